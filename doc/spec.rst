@@ -1,0 +1,494 @@
+SC-FDE burst demodulator: block specification
+=============================================
+
+The block ``fde`` equalizes single-carrier bursts in the frequency domain. It
+takes channelized samples of up to two carriers from the west, removes the
+frequency offset, transforms each 256-symbol block, applies per-bin MMSE
+weights, transforms back, removes the residual phase and sends 8-bit soft
+symbols east. Four copies sit on the hub chip, one per carrier group. The
+block runs on ``clk_core`` at 82.5 MHz. Its register port runs on ``clk_reg``
+at 25 MHz, asynchronous to ``clk_core``.
+
+This document is the specification of the base revision. The bit-exact
+reference model and the testbench follow it. Ports and registers are in
+the interface specification (*SC-FDE burst demodulator: interface*), and the
+floorplan derivation is in *SC-FDE burst demodulator: floorplan*.
+
+Burst format
+------------
+
+A burst is a sequence of complex samples on one carrier. Sample ``n`` counts
+from 0 at the sample that carries ``w_first``.
+
+* Unique word ``m`` (UW, 32 samples) occupies samples ``256m`` to
+  ``256m + 31``, for ``m = 0 .. N+1``.
+* The training block is samples 32 to 287. It is constant-amplitude, and its
+  last 32 samples are UW 1.
+* Data block ``k`` (``k = 1 .. N``) is samples ``256k + 32`` to ``256k + 287``:
+  224 data symbols followed by UW ``k+1``. The UW ahead of each block is its
+  cyclic prefix.
+* The burst has ``N >= 1`` data blocks and ``256(N+1) + 32`` samples.
+  ``w_last`` marks sample ``256N + 287``.
+
+The UW is fixed. Symbol ``i`` (``i = 0 .. 31``) is ``u[i] = uI[i] + j uQ[i]``
+with ``uI[i] = 1 - 2 bit_i(0x6A1F3C95)`` and ``uQ[i] = 1 - 2 bit_i(0x33D258E7)``,
+where ``bit_i`` is bit ``i`` counted from the least significant bit.
+
+Number formats and common operations
+------------------------------------
+
+Complex values hold their real part in bits 15:0 of a 32-bit memory word
+and the imaginary part in bits 31:16, both two's complement. Angles are
+unsigned 16-bit fractions of a turn (``2^16`` is one turn). The operations
+below are used throughout, and every rounding point of the block is one of
+them.
+
+``x >>> s``
+  Arithmetic shift right (floor division by ``2^s``).
+
+``sat_w(x)``
+  Clamp ``x`` to the range of a ``w``-bit two's complement number.
+
+``rnd(x, s)``
+  ``(x + 2^(s-1)) >>> s`` for ``s >= 1``, and ``x * 2^(-s)`` for ``s <= 0``.
+
+``A[i]``
+  Arctangent table, ``round(2^16 atan(2^-i) / 2 pi)`` for ``i = 0 .. 15``:
+  8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+
+Rotation ``ROT(x, y, a)``
+  Rotates ``x + jy`` (16-bit each) by the angle ``a``.
+
+  1. ``q = ((a + 0x2000) mod 2^16) >> 14`` and
+     ``r = ((a + 0x2000) mod 2^14) - 0x2000``.
+  2. Rotate by ``q`` quarter turns, exactly: ``q = 1`` gives ``(-y, x)``,
+     ``q = 2`` gives ``(-x, -y)``, ``q = 3`` gives ``(y, -x)``.
+  3. For ``i = 0 .. 13``: if ``r >= 0`` then ``(x, y, r) = (x - (y >>> i),
+     y + (x >>> i), r - A[i])``, else ``(x, y, r) = (x + (y >>> i),
+     y - (x >>> i), r + A[i])``. All three updates use the values from
+     before the step. ``x`` and ``y`` are held in 19 bits, which never
+     overflow.
+  4. The result is ``sat_16(rnd(x * 19898, 15))`` and
+     ``sat_16(rnd(y * 19898, 15))``. 19898 is ``2^15`` over the gain of
+     the 14 steps (1.646760), rounded.
+
+Angle ``VEC(x, y)``
+  The angle of ``x + jy``, for inputs of up to 22 bits.
+
+  1. If ``x < 0``: ``(x, y) = (-x, -y)`` and ``t = 0x8000``; otherwise
+     ``t = 0``.
+  2. For ``i = 0 .. 15``: if ``y >= 0`` then ``(x, y, t) = (x + (y >>> i),
+     y - (x >>> i), t + A[i])``, else ``(x, y, t) = (x - (y >>> i),
+     y + (x >>> i), t - A[i])``, with ``t`` taken modulo ``2^16``. ``x`` and
+     ``y`` are held in 24 bits.
+  3. The result is ``t``.
+
+Complex product ``MUL(b, c)``
+  ``b`` has 18-bit parts and ``c`` 16-bit parts, with ``c = 16384`` standing
+  for 1.0. The result is ``sat_16(rnd(br cr - bi ci, 15))`` and
+  ``sat_16(rnd(br ci + bi cr, 15))``. The product also halves ``b``.
+
+Frequency offset
+----------------
+
+The offset estimator works on the raw 12-bit samples ``s[n]`` of each burst.
+
+* For each UW ``m``, ``C_m = sum over i of s[256m + i] conj(u[i])``, that is
+  ``Cr = sum(sI uI + sQ uQ)`` and ``Ci = sum(sQ uI - sI uQ)``, exact.
+* ``theta_m = VEC(Cr, Ci)``.
+* For ``m >= 1``, ``f_m`` is ``theta_m - theta_(m-1)``, taken modulo
+  ``2^16`` as a signed 16-bit number and sign-extended to 24 bits. Its unit
+  is ``2^-24`` turn per sample.
+
+Each stored sample (``n >= 32``) is rotated by the phase ``phi[n]``, a 24-bit
+number taken modulo ``2^24``:
+
+* ``phi[32] = 32 f_1``, and ``phi[n+1] = phi[n] + g(n)``.
+* ``g(n) = f_1`` for ``n < 576``, and ``g(n) = f_m`` for
+  ``256m + 64 <= n < 256(m+1) + 64``, ``m >= 2``.
+
+Each new estimate therefore takes effect at a fixed sample, 32 samples after
+its UW ends, whatever the engine is doing. The estimate for UW ``m`` is ready
+within 24 cycles of the UW's last sample, so the interlock that holds
+``w_ready`` low at sample ``256m + 64`` while ``f_m`` is not ready never acts
+at the port's full rate. The block keeps it so that the rule holds for any
+arrival pattern.
+
+The stored value of sample ``n`` is ``ROT(4 sI[n], 4 sQ[n], (-(phi[n] >> 8))
+mod 2^16)``. The factor 4 places the 12-bit input in the 16-bit memory word
+with two bits of headroom.
+
+The training block arrives before ``f_1`` exists, because ``f_1`` needs UW 1,
+which ends the training block. Its samples are stored raw, as
+``(4 sI[n], 4 sQ[n])``. Once ``f_1`` is ready the block replays them: it
+reads each raw sample of the training block, rotates it by ``phi[n]`` and
+writes it back in place. ``w_ready`` is low from the cycle after sample 287
+is accepted until the replay has written its last sample, so sample 288 is
+the first sample that is rotated as it arrives.
+
+Transform
+---------
+
+The engine computes 256-point transforms in place, four samples a cycle, in
+four radix-4 decimation-in-frequency passes. Sample ``n`` has base-4 digits
+``d3 d2 d1 d0`` (``n = 64 d3 + 16 d2 + 4 d1 + d0``).
+
+Memory map
+~~~~~~~~~~
+
+* Bank memories (four, 256 words each) hold four block slots. Sample ``n``
+  of slot ``s`` is in bank ``(d3 + d2 + d1 + d0) mod 4`` at address
+  ``{s[1:0], d3, d2, d1}``.
+* Input buffer (two memories of 512 words) holds two block buffers for each
+  of two contexts. Sample ``j`` (``j = 0 .. 255``, counted from the block's
+  first sample) of buffer ``b`` of context ``c`` is in memory ``j[7]`` at
+  address ``{c, b, j[6], j[5:0]}``. The first pass reads quarter ``j[7:6]``
+  from memory ``j[7]`` on port ``j[6]``, so it reads four operands a cycle.
+* Weight memories (two of 512 words) use the bank index ``B`` of the
+  position that a word belongs to. The word is in memory ``B[1]``. The
+  weight of position ``n`` for context ``c`` is at ``{0, c, B[0], d3, d2,
+  d1}``, and bin ``n`` of reference copy ``r`` at ``{1, r, B[0], d3, d2,
+  d1}``. Port ``B[0]`` of memory ``B[1]`` reads the coefficient for bank
+  ``B``, so a pass reads four coefficients a cycle.
+
+Every butterfly of every pass, in the natural or the digit-reversed order,
+touches each bank exactly once, so no pass has a bank conflict.
+
+Butterfly
+~~~~~~~~~
+
+A pass varies one digit ``v``. A butterfly takes the four samples that share
+the other three digits, ``a_0 .. a_3``, where ``a_k`` has digit ``v`` equal
+to ``k``. The forward butterfly is::
+
+    b0 = a0 + a1 + a2 + a3
+    b1 = a0 - j a1 - a2 + j a3
+    b2 = a0 - a1 + a2 - a3
+    b3 = a0 + j a1 - a2 - j a3
+
+The inverse butterfly exchanges ``j`` and ``-j``. The sums are exact in 18
+bits. Output ``k`` is ``MUL(b_k, c_k)``, written back to the position of
+``a_k``, so each pass halves the values once.
+
+The coefficient ``c_k`` is a twiddle factor, a weight, a reference bin or
+one. Twiddles come from ``TW[e] = (round(16384 cos(2 pi e / 256)),
+round(-16384 sin(2 pi e / 256)))``, with halves rounded away from zero.
+
+* Forward pass ``p`` (``p = 0 .. 3``) varies ``d(3-p)``. Its twiddle is
+  ``TW[(k r 4^p) mod 256]``, where ``r = n mod 4^(3-p)`` is the value of
+  the digits below the varied one.
+* Inverse pass ``p`` varies ``d(p)``. It works on the digit-reversed index
+  ``l`` (digits ``L3 L2 L1 L0 = d0 d1 d2 d3``), and its twiddle is
+  ``conj(TW[(k r 4^p) mod 256])`` with ``r = l mod 4^(3-p)``.
+* The last forward pass has no twiddles (``r = 0``). Its multipliers apply
+  the weights in a data job, the reference spectrum in the first transform
+  of a training job, and one in the second.
+
+After the four forward passes, bin ``K`` of the transform is at the position
+``n`` whose digits are those of ``K`` reversed. The four inverse passes then
+leave time sample ``n`` at position ``n``. With one halving per pass, the
+forward transform gives ``DFT(x) / 16`` and the inverse gives ``IDFT(X)
+256 / 16``, so the pair returns its input.
+
+Pass order
+~~~~~~~~~~
+
+Each pass issues its 64 butterflies in the order below, where ``t`` is the
+issue slot within the pass. The order makes every operand of a pass written
+by the pass before it at least 16 slots before it is read, for a
+read-to-write turnaround ``L`` of up to 15 cycles. Passes therefore follow
+each other with no gap, and a job's passes take 64 cycles each when no other
+reader takes a bank read slot.
+
+============  ===========  ==========================
+pass          varies       issue slot ``t``
+============  ===========  ==========================
+forward 0     ``d3``       ``16 d2 + 4 d1 + d0``
+forward 1     ``d2``       ``16 d1 + 4 d3 + d0``
+forward 2     ``d1``       ``16 d0 + 4 d3 + d2``
+forward 3     ``d0``       ``16 d1 + 4 d3 + d2``
+inverse 0     ``d0``       ``16 d1 + 4 d3 + d2``
+inverse 1     ``d1``       ``16 d2 + 4 d3 + d0``
+inverse 2     ``d2``       ``16 d3 + 4 d1 + d0``
+inverse 3     ``d3``       ``16 d2 + 4 d1 + d0``
+============  ===========  ==========================
+
+The tightest case is the first slot of each pass after forward 0, whose
+last operand was written in slot 48 of the pass before, so ``48 + L < 64``.
+A slot that another reader takes delays the rest of the job by one cycle and
+keeps the order. The engine asserts that no bank word is read while a write
+to it is still in its pipeline.
+
+Jobs
+~~~~
+
+The engine runs one job at a time, with its passes back to back.
+
+=============  ======  ================================================
+job            passes  sequence
+=============  ======  ================================================
+training       12      forward 0 (from the input buffer), forward 1, 2,
+                       forward 3 with the reference spectrum, inverse 0
+                       to 3, forward 0 with the window, forward 1, 2,
+                       forward 3 with one
+data           8       forward 0 (from the input buffer), forward 1, 2,
+                       forward 3 with the weights, inverse 0 to 3
+=============  ======  ================================================
+
+The window of the training job keeps the first 32 taps of the channel
+estimate: in its second forward 0, operand ``n`` is read as zero when
+``n >= 32``. The result of the training job is the smoothed channel estimate
+``H`` of the burst, one value per bin, left in its bank slot.
+
+Channel estimate and weights
+----------------------------
+
+The reference spectrum ``R`` of the training block is written by the host,
+one value per bin ``K`` in natural order (see the interface specification).
+The host chooses ``R[K] = 2^26 / Y[K]``, saturated to 16 bits, where ``Y[K]``
+is the value that bin ``K`` would have at the input of the multipliers of
+forward pass 3 for the transmitted training block. A channel of unit gain
+then gives ``H = 2048``. The test generator computes ``R`` this way.
+
+The weight unit reads ``H`` four bins a read slot and writes one weight a
+cycle, in an order of its own. For each bin, with ``H = (Hr, Hi)`` and the
+register ``NOISE``:
+
+1. ``D = min(Hr^2 + Hi^2 + NOISE, 2^32 - 1)``. If ``D = 0`` the weight is 0.
+2. ``e`` is the number of leading zeros of ``D`` as a 32-bit number,
+   ``m = (D << e) >> 16`` and ``rr = floor(2^31 / m)``.
+3. ``Wr = sat_16(rnd(Hr rr, 22 - e))`` and ``Wi = sat_16(rnd(-Hi rr, 22 - e))``,
+   with the product exact before shifting.
+
+This is ``conj(H) 2^25 / (|H|^2 + NOISE)`` with 16 significant bits in the
+reciprocal. A unit channel with ``NOISE = 0`` gives ``W = 16384``, which is
+one.
+
+Phase tracking and output
+-------------------------
+
+After the last inverse pass of a data job, ``y[n]`` is the equalized block
+in natural order. The phase tracker takes the angle of its trailing UW from
+the write data of that pass:
+
+* ``P = sum over i of y[224 + i] conj(u[i])``, exact, and
+  ``theta = VEC(Pr, Pi)``.
+* ``theta_prev`` is 0 for the first data block of a burst, and the
+  ``theta`` of the burst's previous data block otherwise.
+* ``delta = theta - theta_prev``, modulo ``2^16``, as a signed 16-bit
+  number.
+* Data symbol ``i`` (``i = 0 .. 223``) is rotated by ``-psi_i`` with
+  ``psi_i = ((256 theta_prev + delta (i + 16) + 128) >> 8) mod 2^16``, the
+  sums taken modulo ``2^24``. This interpolates the phase linearly between
+  the centres of the two UWs that surround the block.
+* ``z_i = ROT(yr[i], yi[i], -psi_i mod 2^16)``, and the soft symbol is
+  ``e_i = sat_8(rnd(zr, 5))``, ``e_q = sat_8(rnd(zi, 5))``.
+
+Symbols leave in order ``i = 0 .. 223``, block after block in the order in
+which the engine finished them. The UW is not sent. ``e_first`` marks the
+first symbol of a burst's first data block and ``e_last`` the last symbol
+of its last data block. ``e_carrier`` and ``e_tag`` carry the burst's
+carrier and tag.
+
+Burst handling
+--------------
+
+Contexts
+~~~~~~~~
+
+A burst is open from its first sample until its last sample, and at most two
+are open. Each open burst holds one of two contexts, which keeps its offset
+estimator state, its input block buffers, its weights and its reference
+copy. A context is free again when its burst's last sample is accepted.
+Work that the closed burst still has in the engine and at the east port
+keeps what it needs with the job: carrier, tag, first and last flags and
+the position in the burst travel with the bank slot, and the closed burst's
+last block uses its weights before any later burst of that context can
+write new ones, because jobs run in order.
+
+* A first sample while two bursts are open is a protocol error. It is
+  accepted and dropped, and ``STATUS.overflow`` is set. The rest of that
+  burst is dropped as stray samples.
+* A sample that is not a first sample and whose carrier has no open burst
+  is accepted, dropped, and sets ``STATUS.stray``.
+* A first sample on a carrier that has an open burst aborts that burst and
+  starts a new one in the same cycle.
+* ``w_last`` with any sample other than the last sample of a data block
+  aborts the burst; the sample is accepted and dropped.
+* An aborted burst sets ``STATUS.malformed``. Its incomplete block is
+  discarded, its complete data blocks are processed and sent, and it sends
+  no ``e_last``. A burst that aborts before its training job has started
+  sends nothing.
+
+Each burst takes the reference copy that ``CONTROL.ref_active`` selects when
+its first sample is accepted, and uses it in forward pass 3 of its training
+job. The copy is busy from that first sample until that pass has read it, or
+until the burst aborts if its training job has not started. The host writes
+only the inactive copy, and a write to a busy copy is refused.
+
+Job order
+~~~~~~~~~
+
+Jobs run in the order in which they become ready. A training job becomes
+ready when its replay ends and a bank slot is free. A data job becomes ready
+when its last sample is accepted. The west port holds back the last sample
+of a data block until the block can start at once:
+
+* its burst's weights are written,
+* no other job is waiting, and the engine is idle or has at most 16 issue
+  slots of its current job left, and
+* a bank slot other than that of the current job is free.
+
+This moves any wait for the burst's own preamble work, for another burst's
+training or for a full engine ahead of the last sample, so every data block
+meets the latency bound below from the moment its last sample is accepted.
+A training job waits behind a data job that is already ready, and data
+blocks never wait behind a training job, so no burst's blocks can fill the
+buffers while its training waits (plan review D3).
+
+A bank slot is taken when a job starts. A data job's slot is freed when
+the phase tracker has read its last data symbol, and a training job's slot
+when the weight unit has read the last bin.
+
+Flow control at the west port
+-----------------------------
+
+``w_ready`` is a register output. It is high in a cycle only if every
+sample that could be presented in that cycle would be accepted, so it is
+low whenever the next sample of either open burst must wait. It is low:
+
+* while ``rst_core_n`` is asserted and until the core comes out of reset,
+  and while ``CONTROL.enable`` is 0,
+* during the replay of a training block, and while a job reads its first
+  pass from the input buffer,
+* while the next sample of an open burst is to be stored in a block buffer
+  that still holds a block that the engine has not read,
+* while the next sample of an open burst is the last sample of a data
+  block and the conditions of the job order are not met, and
+* while the next sample of an open burst is sample ``256m + 64`` and
+  ``f_m`` is not ready.
+
+Samples of the two carriers may be interleaved in any order.
+
+Cycle budgets
+-------------
+
+All figures are at four samples a cycle (``LANES = 4``); the RTL supports no
+other width. Numbers marked *bench* are measured by the testbench and
+reported with the run that made them.
+
+Throughput
+~~~~~~~~~~
+
+A data job takes 8 passes of 64 issue slots, plus the slots that the drain
+of the previous block takes (56 reads of four symbols). Each burst adds a
+training job of 12 passes and 64 weight-unit reads.
+
+=============================  ===========================
+burst length ``N``             cycles per data block
+=============================  ===========================
+1                              568 + 832 = 1,400
+4                              568 + 208 = 776
+8                              568 + 104 = 672
+9                              568 + 92 = 660
+10                             568 + 83 = 651
+11                             568 + 76 = 644
+16 (sustained workload)        568 + 52 = 620
+=============================  ===========================
+
+The target of one block per 650 cycles holds for bursts of 11 data blocks or
+more. The sustained workload (two carriers, bursts of 16 data blocks) and
+the shortest such burst are bench runs.
+
+Latency
+~~~~~~~
+
+Latency counts from the cycle in which the last sample of a data block is
+accepted to the cycle in which its first symbol is accepted at the east
+port, with ``e_ready`` high. Every data block is held at the west port until
+it can start (see Job order), so the bound holds for every block whose
+output is not held back at the east port, including the first blocks of a
+burst.
+
+=================================================  =======
+step                                               cycles
+=================================================  =======
+last sample through the rotator, to the buffer     10
+wait for the current job to end (at most)          16
+8 passes of 64 slots                               512
+drain reads of the previous block                  56
+last write after the last read (L)                 12
+trailing-UW angle                                  20
+first drain read, rotation, output register        24
+total (bound)                                      650
+=================================================  =======
+
+The latency target is 700 cycles.
+
+First-block delay
+~~~~~~~~~~~~~~~~~
+
+A burst's first data block waits for the burst's own preamble work. From
+the acceptance of sample 287 (the end of the training block) to the
+acceptance of the first symbol of block 1 this is: the estimate (24), the
+replay (about 280), the training job (768 slots), the weights (64 read
+slots and 256 write cycles) and then one data block (at most 650), about
+2,050 cycles when the engine has no other work. The bound is 2,200 cycles,
+and the bench checks it on single bursts.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-stage synchronizer. Registers that hold state between
+transfers are reset; pipeline data registers behind a reset valid bit are
+not. Memories are never cleared, so the reference copies survive a reset
+and must be written once after power-up.
+
+``rst_core_n`` resets the whole of the ``clk_core`` domain: bursts in
+progress are lost, all registers return to their reset values
+(``CONTROL.enable`` is 0, so ``w_ready`` stays low until the host sets it),
+and ``e_valid`` is low. It must be held low for at least 4 cycles of
+``clk_core``. It also clears, asynchronously, the ``clk_reg`` side's copy of
+the acknowledge, so ``r_ack`` cannot rise while the core is in reset or
+within two ``clk_reg`` cycles of its release.
+
+``rst_reg_n`` resets the ``clk_reg`` side of the register port: ``r_ack`` is
+low and the port returns to idle. It also clears, asynchronously, the
+core's copy of the request. It must be held low for at least 4 cycles of
+``clk_reg``. Traffic at the west and east ports is not affected.
+
+A register access in flight when a reset asserts has one outcome:
+
+* ``rst_core_n``: an access whose ``r_ack`` has not yet risen is performed
+  once the core is out of reset, on the reset register state, and then
+  acknowledged. An access that was acknowledged before is undone by the
+  reset like all other register state.
+* ``rst_reg_n``: the access ends without an acknowledge. A write takes
+  effect if and only if the core committed it before the reset asserted.
+  The core commits an access at the third rising edge of ``clk_core`` after
+  the first rising edge of ``clk_reg`` at which ``r_req`` is high. Reads
+  have no side effects.
+
+No port accepts a transfer while the logic behind it is in reset. An access
+that starts in the first ``clk_reg`` cycle after either reset ends is
+performed normally once both sides are out of reset.
+
+Test modes
+----------
+
+``test_mode`` and ``scan_en`` select the mode: ``func`` (0, 0), ``capture``
+(1, 0) and ``shift`` (1, 1). Both clocks run at 25 MHz in the test modes. In
+``test_mode`` each reset synchronizer passes its reset pin straight through,
+so a scan shift cannot reset the block and the tester controls reset in
+capture. Clock gates take ``test_mode`` on their test enable. Eight scan
+chains, none mixing clock domains and each of at most 1,000 flops, run from
+``scan_in[i]`` to ``scan_out[i]``. The RTL ties ``scan_out`` low; chains are
+stitched after placement.
+
+Utilization
+-----------
+
+Utilization is the standard-cell area of the final layout, without fill,
+decap and tap cells, over the core area less the footprints of the eight
+macros (1.901 mm2). The project's own script measures it.
