@@ -182,7 +182,9 @@ round(-16384 sin(2 pi e / 256)))``, with halves rounded away from zero.
   ``conj(TW[(k r 4^p) mod 256])`` with ``r = l mod 4^(3-p)``.
 * The last forward pass has no twiddles (``r = 0``). Its multipliers apply
   the weights in a data job, the reference spectrum in the first transform
-  of a training job, and one in the second.
+  of a training job, and one in the second. The coefficient of output ``k``
+  is the word for the position of ``a_k``, the position that the output is
+  written to.
 
 After the four forward passes, bin ``K`` of the transform is at the position
 ``n`` whose digits are those of ``K`` reversed. The four inverse passes then
