@@ -476,6 +476,24 @@ No port accepts a transfer while the logic behind it is in reset. An access
 that starts in the first ``clk_reg`` cycle after either reset ends is
 performed normally once both sides are out of reset.
 
+Clocking
+--------
+
+``clk_core`` clocks every unit and all eight memories. ``clk_reg`` clocks
+only the register port's own side: the captured access, the acknowledge and
+the read data register. The two are asynchronous, and the only signals that
+cross are the request and acknowledge levels of the register handshake,
+each through a two-stage synchronizer, the access and read data that are
+held stable while those levels are in flight, and the resets. Each unit
+gates the clock of its wide datapath registers while it is idle, through
+the kit's clock-gate cell with its test enable on ``test_mode``.
+
+One ``clk_core`` tree runs from the pin at the middle of the north edge and
+is balanced to the flops and to the sixteen memory clock pins together, so
+that memory read data meets its capture flops with the same skew as any
+other path. ``clk_reg`` has a small tree of its own beside the register
+block. The floorplan document derives the tree's structure.
+
 Test modes
 ----------
 
