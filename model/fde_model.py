@@ -407,7 +407,6 @@ class Burst:
         self.estimates = {}             # f_m
         self.phase = 0                  # phi of the last stored sample
         self.theta_prev = 0
-        self.blocks_sent = 0
 
 
 def is_data_block_end(n):
@@ -451,6 +450,7 @@ class Demodulator:
         self.close_burst(burst)
 
     def accept(self, sample, ref_active, line):
+        # first samples, strays and overflow
         if sample.first:
             if sample.carrier in self.open:
                 self.abort_burst(self.open[sample.carrier])
@@ -464,6 +464,7 @@ class Demodulator:
             self.status |= STATUS_STRAY
             return
 
+        # w_last anywhere but the end of a data block aborts
         n = burst.count
         if sample.last and not is_data_block_end(n):
             self.abort_burst(burst)
@@ -520,7 +521,6 @@ class Demodulator:
         slot = self.next_slot()
         y = data_job(self.memories, slot, burst.context, block % 2)
         symbols, burst.theta_prev = phase_tracker(y, burst.theta_prev)
-        burst.blocks_sent += 1
         self.blocks.append((burst.line, block, symbols))
         for i, (ei, eq) in enumerate(symbols):
             first = block == 1 and i == 0

@@ -30,9 +30,9 @@ def noise_register(snr_db):
 
 # TRAINING BLOCKS
 
-def quantize(signal):
-    real = numpy.clip(numpy.round(signal.real * AMPLITUDE), -2048, 2047).astype(int)
-    imag = numpy.clip(numpy.round(signal.imag * AMPLITUDE), -2048, 2047).astype(int)
+def quantize(signal, level=1.0):
+    real = numpy.clip(numpy.round(signal.real * AMPLITUDE * level), -2048, 2047).astype(int)
+    imag = numpy.clip(numpy.round(signal.imag * AMPLITUDE * level), -2048, 2047).astype(int)
     return [(int(i), int(q)) for i, q in zip(real, imag)]
 
 
@@ -97,14 +97,14 @@ def make_channel(rng):
 
 
 class BurstPlan:
-    def __init__(self, carrier, tag, blocks, training, copy_name):
+    def __init__(self, carrier, tag, blocks, training, copy_name, level=1.0):
         self.carrier = carrier
         self.tag = tag
         self.blocks = blocks
         self.training = training
         self.copy_name = copy_name
+        self.level = level              # received level against the reference
         self.data = []
-        self.line = None
 
 
 def synthesize(rng, plan, channel, offset, snr_db):
@@ -119,7 +119,7 @@ def synthesize(rng, plan, channel, offset, snr_db):
     received *= numpy.exp(2j * numpy.pi * (offset * n + rng.random()))
     sigma = numpy.sqrt(2 / 10 ** (snr_db / 10) / 2)
     received += sigma * (rng.normal(size=len(n)) + 1j * rng.normal(size=len(n)))
-    return quantize(received)
+    return quantize(received, plan.level)
 
 
 def burst_samples(rng, plan, snr_db=SNR_DB, channel=None, offset=None):
@@ -181,7 +181,6 @@ class Case:
         self.main_blocks = main_blocks
         self.switch = switch
         self.noise = noise_register(snr_db)
-        self.extra = {}
 
 
 def plans(carrier, tags, blocks, training, copy_name="A"):
@@ -201,8 +200,10 @@ def case_latency(rng, training):
 
 def case_first_block(rng, training):
     stream = []
-    for carrier, tag in [(1, 0x11), (6, 0x6C), (13, 0xD5), (15, 0xF0)]:
-        stream += burst_samples(rng, BurstPlan(carrier, tag, 2, training, "A"))
+    # Levels of -6, +3.5 and +6 dB drive the weights, the smoothed estimate and
+    # the soft symbols into saturation, so the bench sees every clamp.
+    for carrier, tag, level in [(1, 0x11, 1.0), (6, 0x6C, 0.5), (13, 0xD5, 1.5), (15, 0xF0, 2.0)]:
+        stream += burst_samples(rng, BurstPlan(carrier, tag, 2, training, "A", level))
     return Case("first_block", stream, 2)
 
 
@@ -329,8 +330,6 @@ def write_case(case, references, directory):
     config[6] = demodulator.bursts
     config[7] = len(demodulator.blocks)
     config[8] = demodulator.status
-    for index, value in case.extra.items():
-        config[index] = value
     if case.name == "reset":
         starts = sorted(bursts)
         east_starts = []
