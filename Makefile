@@ -1,0 +1,90 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build/fde
+THREADS ?= 8
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+YOSYS := TMPDIR=/tmp yosys -c
+TOOL_ENV := BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON)
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+RTL = $(shell tclsh flow/lib/design_files.tcl $(DESIGN_JSON))
+FLOW_COMMON := flow/fde/setup.tcl flow/lib/flow.tcl
+CONSTRAINTS := constraints/fde_clocks.sdc constraints/fde_ports.sdc
+
+.PHONY: all views synth floorplan pdn place congestion check early ci clean FORCE
+all: place
+
+# CONTENT HASHES
+# The checkout is laid anew each session while build/ survives, so a stage
+# reruns when the content of its committed inputs changes, not their dates.
+# Each hash file is rewritten only when its hash changes.
+define stage_hash
+@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+@sum=$$(sha256sum $(1) | sha256sum | cut -d' ' -f1); \
+if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+VIEWS_INPUTS := flow/lib/sram_views.tcl $(foreach m,$(SRAMS),$(KIT_SRAM)/lef/$(m).lef $(KIT_SRAM)/lib/$(m)_TT_1p8V_25C.lib $(KIT_SRAM)/verilog/$(m).v)
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL) $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/synth.tcl flow/fde/abc.script flow/fde/scan_replace.tcl
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/fde/floorplan.tcl
+PDN_INPUTS := $(FLOW_COMMON) flow/fde/pdn.tcl
+PLACE_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/place.tcl flow/fde/scan_chains.tcl
+
+$(BUILD_DIR)/views.hash: FORCE
+	$(call stage_hash,$(VIEWS_INPUTS))
+$(BUILD_DIR)/synth.hash: FORCE
+	$(call stage_hash,$(SYNTH_INPUTS))
+$(BUILD_DIR)/floorplan.hash: FORCE
+	$(call stage_hash,$(FLOORPLAN_INPUTS))
+$(BUILD_DIR)/pdn.hash: FORCE
+	$(call stage_hash,$(PDN_INPUTS))
+$(BUILD_DIR)/place.hash: FORCE
+	$(call stage_hash,$(PLACE_INPUTS))
+
+# STAGES
+views: $(BUILD_DIR)/views/done
+$(BUILD_DIR)/views/done: $(BUILD_DIR)/views.hash
+	tclsh flow/lib/sram_views.tcl $(BUILD_DIR)/views $(SRAMS)
+	touch $@
+
+synth: $(BUILD_DIR)/synth.odb
+$(BUILD_DIR)/synth.odb: $(BUILD_DIR)/synth.hash $(BUILD_DIR)/views/done
+	$(TOOL_ENV) $(YOSYS) flow/fde/synth.tcl 2>&1 | tee $(BUILD_DIR)/logs/synth.log > /dev/null
+	$(TOOL_ENV) $(OPENROAD) flow/fde/scan_replace.tcl 2>&1 | tee $(BUILD_DIR)/logs/scan_replace.log
+	cat $(BUILD_DIR)/reports/synth_scan.rpt
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.odb $(BUILD_DIR)/floorplan.hash
+	$(TOOL_ENV) $(OPENROAD) flow/fde/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/floorplan.log
+
+pdn: $(BUILD_DIR)/pdn.odb
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/pdn.hash
+	$(TOOL_ENV) $(OPENROAD) flow/fde/pdn.tcl 2>&1 | tee $(BUILD_DIR)/logs/pdn.log
+
+place: $(BUILD_DIR)/place.odb
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb $(BUILD_DIR)/place.hash
+	$(TOOL_ENV) $(OPENROAD) flow/fde/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/place.log
+
+# TRIALS AND CHECKS
+# Global route on the placed design, for the congestion of the floorplan.
+congestion: $(BUILD_DIR)/place.odb
+	$(TOOL_ENV) $(OPENROAD) flow/fde/congestion.tcl 2>&1 | tee $(BUILD_DIR)/logs/congestion.log
+
+check: $(BUILD_DIR)/place.odb
+	$(TOOL_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
+
+early: $(BUILD_DIR)/place.odb
+	signoff run signoff/fde.toml --early $(BUILD_DIR)/place.odb
+
+ci:
+	signoff run signoff/fde.toml --only lock,design,bench --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,166 @@
+source flow/fde/setup.tcl
+source flow/lib/flow.tcl
+
+read_libraries
+read_db $build/synth.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc dbu {microns} {
+  global dbu
+  return [expr {round($microns * $dbu)}]
+}
+
+proc snap {value step {offset 0.0}} {
+  return [expr {round(($value - $offset) / $step) * $step + $offset}]
+}
+
+# DIE AND ROWS
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_margin_x}]
+set die_y1 [expr {$core_y1 + $core_margin_y}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+make_tracks
+
+# MACROS
+# Data-flow order from west to east. The south row keeps R0 and the north row
+# is mirrored (MX), so that both rows turn their port-1 face (dout1, clk1)
+# towards the central band and their port-0 face towards an outer channel.
+set macro_rows {
+  south R0 {u_ibuf0 u_bank0 u_bank1 u_wgt0}
+  north MX {u_ibuf1 u_bank2 u_bank3 u_wgt1}
+}
+set macro_boxes {}
+foreach {row orient wrappers} $macro_rows {
+  set tallest 0.0
+  foreach wrapper $wrappers {
+    set inst [$block findInst $wrapper.u_macro]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      error "no macro instance $wrapper.u_macro"
+    }
+    set tallest [expr {max($tallest, [[$inst getMaster] getHeight] / double($dbu))}]
+  }
+  # Every macro of a row has its port-1 face on one line at the band. That
+  # line is 0.8 um above a multiple of 6.9 um, the offset at which stacked
+  # SRAMs of this kit routed without overflow.
+  if {$row eq "south"} {
+    set face [expr {floor(($core_y0 + $outer_channel + $tallest - 0.8) / 6.9) * 6.9 + 0.8}]
+  } else {
+    set face [expr {ceil(($core_y1 - $outer_channel - $tallest - 0.8) / 6.9) * 6.9 + 0.8}]
+  }
+  set x [expr {$core_x0 + $macro_west_margin}]
+  foreach wrapper $wrappers {
+    set inst [$block findInst $wrapper.u_macro]
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set y [snap [expr {$row eq "south" ? $face - $height : $face}] 0.005]
+    set x [snap $x 0.92]
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    dict set macro_boxes $wrapper [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    set x [expr {$x + $width + $macro_gap}]
+  }
+}
+check_macros
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {2 * $tap_distance}]
+
+# CHANNEL BLOCKAGES
+# Soft blockages fill each gap between macros, so that global placement keeps
+# the gaps free for the port-0 wiring and only repair buffers land there.
+foreach {row orient wrappers} $macro_rows {
+  foreach west [lrange $wrappers 0 end-1] east [lrange $wrappers 1 end] {
+    lassign [dict get $macro_boxes $west] - y0 x0 y1
+    lassign [dict get $macro_boxes $east] x1 y2 - y3
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu [expr {min($y0, $y2)}]] [dbu $x1] [dbu [expr {max($y1, $y3)}]]]
+    $blockage setSoft
+  }
+}
+
+# PINS
+# The central band lies between the two macro rows.
+set band_y0 [expr {max([lindex [dict get $macro_boxes u_ibuf0] 3], [lindex [dict get $macro_boxes u_bank0] 3])}]
+set band_y1 [expr {min([lindex [dict get $macro_boxes u_ibuf1] 1], [lindex [dict get $macro_boxes u_bank2] 1])}]
+set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
+lassign [dict get $macro_boxes u_bank2] - - gap_x0
+lassign [dict get $macro_boxes u_bank3] gap_x1
+set north_middle [expr {($gap_x0 + $gap_x1) / 2.0}]
+
+proc bus {name high} {
+  set bits {}
+  for {set bit $high} {$bit >= 0} {incr bit -1} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Pins go on tracks, spaced by pitch, centred on middle along the edge.
+proc place_edge {edge names middle pitch} {
+  global die_x1 die_y1 pin_layer_horizontal pin_layer_vertical
+  set count [llength $names]
+  set start [expr {$middle - ($count - 1) * $pitch / 2.0}]
+  set index 0
+  foreach name $names {
+    set along [expr {$start + $index * $pitch}]
+    switch $edge {
+      west  {set layer $pin_layer_horizontal; set location [list 0.6 [snap $along 0.68 0.34]]; set size {1.2 0.3}}
+      east  {set layer $pin_layer_horizontal; set location [list [expr {$die_x1 - 0.6}] [snap $along 0.68 0.34]]; set size {1.2 0.3}}
+      south {set layer $pin_layer_vertical; set location [list [snap $along 0.46 0.23] 0.6]; set size {0.3 1.2}}
+      north {set layer $pin_layer_vertical; set location [list [snap $along 0.46 0.23] [expr {$die_y1 - 0.6}]]; set size {0.3 1.2}}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+    incr index
+  }
+}
+
+set west_pins [concat w_valid w_first w_last w_ready [bus w_carrier 3] [bus w_tag 7] [bus w_i 11] [bus w_q 11]]
+place_edge west $west_pins $band_middle 2.72
+
+set east_pins [concat e_valid e_first e_last e_ready [bus e_carrier 3] [bus e_tag 7] [bus e_i 7] [bus e_q 7]]
+place_edge east $east_pins $band_middle 2.72
+
+# clk_core sits at the middle of the north edge, with the register port on
+# either side of it.
+set north_west [concat [bus r_wdata 31] [bus r_addr 15] r_write r_req rst_reg_n clk_reg]
+set north_east [concat rst_core_n r_ack [bus r_rdata 31]]
+set north_pins [concat $north_west clk_core $north_east]
+set north_offset [expr {([llength $north_east] - [llength $north_west]) * 1.84 / 2.0}]
+place_edge north $north_pins [expr {$north_middle + $north_offset}] 1.84
+
+# Each clk_core chain covers one seventh of the core from west to east, and
+# its scan pins sit below the middle of that slice. Chain 0 (clk_reg) and the
+# mode pins sit west of the middle pair.
+set slice [expr {$core_width / 7.0}]
+for {set chain 1} {$chain <= 7} {incr chain} {
+  set middle [expr {$core_x0 + ($chain - 0.5) * $slice}]
+  if {$chain == 4} {
+    set middle [expr {$middle + 9.2}]
+  }
+  place_edge south [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $middle 1.84
+}
+place_edge south [list test_mode scan_en "scan_in\[0\]" "scan_out\[0\]"] [expr {$core_x0 + 3.5 * $slice - 9.2}] 1.84
+
+set unplaced [lmap bterm [$block getBTerms] {expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}}]
+if {[llength $unplaced]} {
+  error "pins without a place: $unplaced"
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# REPORT
+set channel [open $build/reports/floorplan.rpt w]
+puts $channel "die 0 0 $die_x1 $die_y1"
+puts $channel "core $core_x0 $core_y0 $core_x1 $core_y1"
+puts $channel "band $band_y0 $band_y1"
+dict for {wrapper box} $macro_boxes {
+  set inst [$block findInst $wrapper.u_macro]
+  puts $channel "macro $wrapper.u_macro [[$inst getMaster] getName] [$inst getOrient] $box"
+}
+close $channel
+write_stage floorplan

@@ -1,0 +1,79 @@
+set design fde
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set threads 8
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/fde"}]
+
+# LIBRARIES
+set cell_lib_dir $kit/sky130_fd_sc_hd/lib
+set cell_libs [dict create \
+  ss $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  tt $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  ff $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set sram_verilog_dir $kit/sky130_sram_macros/verilog
+
+# Run-time copies of the SRAM views (made by make views): the Liberty loses the
+# 0.04 ns address and mask slew limit, and the LEF gains antenna gate areas.
+set view_dir $build/views
+set sram_libs {}
+set sram_lefs {}
+foreach master $sram_masters {
+  lappend sram_libs $view_dir/${master}_TT_1p8V_25C.lib
+  lappend sram_lefs $view_dir/$master.lef
+}
+
+set dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
+  sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__sdlclkp_1
+}
+set tie_cell sky130_fd_sc_hd__conb_1
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set port_buffer sky130_fd_sc_hd__buf_4
+
+# CLOCKS AND MODES
+set core_period 12.121
+set reg_period 40.0
+set test_period 40.0
+
+# FLOORPLAN
+# Core size and macro spacing are derived in the floorplan document.
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set core_margin_x 10.12
+set core_margin_y 10.88
+set core_width 2533.68
+set core_height 1267.52
+set macro_gap 40.48
+set macro_west_margin 36.80
+set outer_channel 49.68
+set macro_halo 2.0
+set tap_distance 14
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# ROUTING
+set signal_layers met1-met4
+set clock_layers met3-met4
+set top_signal_layer met4
+
+# PLACEMENT
+set place_density 0.55
+
+# POWER GRID
+set rail_width 0.48
+set stripe_width 1.6
+set stripe_pitch 54.28
+set strap_width 3.2
+set strap_pitch 108.8
+
+# SCAN
+set scan_chain_count 8
+set scan_chain_limit 1000
+
+# PORT FLOPS
+set port_flop_limit 100.0
+set port_flop_inset 20.0

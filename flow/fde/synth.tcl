@@ -1,0 +1,58 @@
+yosys -import
+package require json
+source flow/fde/setup.tcl
+set design_json [json::json2dict [read [open $::env(DESIGN_JSON)]]]
+
+# SOURCES
+read_liberty -lib [dict get $cell_libs ss]
+set slang_args [list --top [dict get $design_json top]]
+foreach directory [dict get $design_json inc] {
+  lappend slang_args -I $directory
+}
+if {[dict exists $design_json defines]} {
+  foreach define [dict get $design_json defines] {
+    lappend slang_args -D $define
+  }
+}
+# The SRAM wrappers set the model's VERBOSE parameter, so slang must see the
+# parameter list: read a header-only copy of each kit model as a black box.
+foreach master $sram_masters {
+  lappend slang_args --blackboxed-module $master $view_dir/$master.v
+}
+read_slang {*}$slang_args {*}[dict get $design_json files]
+hierarchy -check -top $design
+setparam -unset ADDR_WIDTH -unset DATA_WIDTH -unset DELAY -unset NUM_WMASKS -unset RAM_DEPTH -unset T_HOLD -unset VERBOSE t:sky130_sram_*
+
+# GENERIC SYNTHESIS
+synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+opt_clean -purge
+
+# Flops are named after their output wire before mapping, so that the netlist
+# keeps the RTL register names for equivalence and scan reports.
+splitnets
+yosys rename -wire t:$*DFF*
+
+# MAPPING
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty [dict get $cell_libs ss] {*}$dont_use_args
+opt
+
+set constraints [open $build/abc.constr w]
+puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_1"
+puts $constraints "set_load 5"
+close $constraints
+abc -script flow/fde/abc.script -liberty [dict get $cell_libs ss] {*}$dont_use_args -constr $build/abc.constr -D [expr {int($core_period * 1000)}]
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -hicell $tie_cell HI -locell $tie_cell LO
+insbuf -buf sky130_fd_sc_hd__buf_2 A X
+
+# REPORTS
+tee -o $build/reports/synth_check.rpt check -mapped
+tee -o $build/reports/synth_stat.rpt stat -liberty [dict get $cell_libs ss]
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

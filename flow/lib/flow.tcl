@@ -1,0 +1,138 @@
+# LIBRARIES
+proc read_libraries {} {
+  global tech_lef cell_lef sram_lefs cell_libs sram_libs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
+  # Setup is repaired at the slow corner and hold at the fast one. The SRAMs
+  # have one typical view, which serves every corner with its own derate.
+  define_corners ss ff
+  foreach corner {ss ff} {
+    read_liberty -corner $corner [dict get $cell_libs $corner]
+    foreach lib $sram_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_constraints {} {
+  global core_period reg_period
+  # Read the SDC with its messages caught, so that a name that matches
+  # nothing stops the stage instead of passing as a warning.
+  with_output_to_variable messages {
+    source constraints/fde_clocks.sdc
+    source constraints/fde_ports.sdc
+  }
+  puts -nonewline $messages
+  set misses [regexp -all -line {^\[?(Warning|Error).*(not found|matches nothing|no objects)} $messages]
+  if {$misses} {
+    error "constraints: $misses names match nothing"
+  }
+}
+
+proc set_parasitics {} {
+  global signal_layers clock_layers
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met3
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc read_stage {stage} {
+  global build
+  read_libraries
+  read_db $build/$stage.odb
+  read_constraints
+  set_parasitics
+}
+
+proc write_stage {stage} {
+  global build
+  write_db $build/$stage.odb.tmp
+  file rename -force $build/$stage.odb.tmp $build/$stage.odb
+}
+
+# CHECKS
+proc check_unconstrained {} {
+  with_output_to_variable report {
+    check_setup -verbose -unconstrained_endpoints -unclocked -loops -generated_clocks
+  }
+  puts -nonewline $report
+  if {[string trim $report] ne ""} {
+    error "timing setup is incomplete (see check_setup above)"
+  }
+}
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are not on a supply net"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
+  set faults 0
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set name [$macro getName]
+    if {![$macro isFixed]} {
+      puts "macro $name is not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      puts "macro $name is off the manufacturing grid"
+      incr faults
+    }
+    foreach other $macros {
+      if {$other eq $macro || [$other getName] < $name} continue
+      set them [$other getBBox]
+      if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+        puts "macros $name and [$other getName] overlap"
+        incr faults
+      }
+    }
+  }
+  if {$faults} {
+    error "$faults macro placement faults"
+  }
+  return [llength $macros]
+}
+
+# REPORTS
+proc report_stage {stage} {
+  global build
+  set report $build/reports/$stage.rpt
+  with_output_to_variable text {
+    report_design_area
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_check_types -max_slew -max_capacitance -violators
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+  }
+  set channel [open $report w]
+  puts $channel $text
+  close $channel
+  puts $text
+}

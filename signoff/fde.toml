@@ -1,0 +1,52 @@
+include = "signoff/fde.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fde/synth.v"
+odb = "build/fde/final.odb"
+gds = "build/fde/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fde_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fde_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fde_shift.sdc"]
+
+# MACROS
+# Run-time copies made by make views: the LEF gains antenna gate areas and the
+# Liberty loses the 0.04 ns address and mask slew limit.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/fde/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+lib = { typical = "build/fde/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/fde/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib = { typical = "build/fde/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+
+[[timing.macro_pin]]
+name = ["u_ibuf*.u_macro/addr0", "u_ibuf*.u_macro/addr1", "u_ibuf*.u_macro/wmask0",
+        "u_bank*.u_macro/addr0", "u_bank*.u_macro/addr1", "u_bank*.u_macro/wmask0",
+        "u_wgt*.u_macro/addr0", "u_wgt*.u_macro/addr1", "u_wgt*.u_macro/wmask0"]
+reason = "the kit's SRAM Liberty limits address and mask slew to 0.04 ns, which no standard cell meets; these pins are held to the SDC's max transition"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after synthesis and are stitched into eight chains by placement, replacing the RTL's constant scan outputs"
+
+# POWER
+[power]
+mode = "func"
