@@ -1,0 +1,403 @@
+// Transform engine: radix-4 passes in place over the four banks.
+module fde_engine (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+
+  input  logic             job_start,
+  input  logic             job_train,
+  input  logic [1:0]       job_slot,
+  input  logic             job_ctx,
+  input  logic             job_buf,
+  input  logic             job_copy,
+  output logic             busy,
+  output logic             near_end,
+  output logic             f0_done,
+  output logic             ref_done,
+  output logic             job_done,
+  output logic             job_done_train,
+  output logic [1:0]       job_done_slot,
+
+  output logic             rd_req,
+  output logic             rd_ibuf,
+  output logic             rd_wgt,
+  input  logic             rd_gnt,
+
+  output logic [8:0]       ib_addr_p0,
+  output logic [8:0]       ib_addr_p1,
+  input  logic [3:0][31:0] ib_rdata,
+
+  output logic [3:0][7:0]  bank_rd_addr,
+  input  logic [3:0][31:0] bank_rdata,
+  output logic             bank_wr_en,
+  output logic [3:0][7:0]  bank_wr_addr,
+  output logic [3:0][31:0] bank_wr_data,
+
+  output logic [3:0][8:0]  wgt_rd_addr,
+  input  logic [3:0][31:0] wgt_rdata,
+
+  output logic             tap_valid,
+  output logic [4:0]       tap_index,
+  output logic [31:0]      tap_data
+);
+
+  // Stages after the issue cycle: read data is valid in READ_STAGE, the
+  // butterfly and the multiplier take two stages each, and the write is
+  // presented in WRITE_STAGE, which is the turnaround L.
+  localparam int READ_STAGE  = 3;
+  localparam int WRITE_STAGE = 7;
+
+  localparam logic [3:0] REFERENCE_PASS = 4'd3;
+  localparam logic [3:0] WINDOW_PASS    = 4'd8;
+  localparam logic [3:0] DATA_LAST      = 4'd7;
+  localparam logic [3:0] TRAIN_LAST     = 4'd11;
+  localparam logic [31:0] ONE           = 32'h0000_4000;
+
+  // PASS GEOMETRY
+  // Patterns 0 to 3 are forward passes 0 to 3, patterns 4 to 7 inverse
+  // passes 0 to 3; the second transform of a training job reuses 0 to 3.
+  function automatic logic [2:0] pattern_of(input logic [3:0] pass);
+    return pass[3] ? {1'b0, pass[1:0]} : pass[2:0];
+  endfunction
+
+  // Digits d3 d2 d1 d0 of the position that lane k of issue slot t touches.
+  function automatic logic [7:0] position(input logic [2:0] pattern,
+                                          input logic [5:0] issue,
+                                          input logic [1:0] lane);
+    logic [1:0] high;
+    logic [1:0] middle;
+    logic [1:0] low;
+    high   = issue[5:4];
+    middle = issue[3:2];
+    low    = issue[1:0];
+    case (pattern)
+      3'd0:    return {lane, high, middle, low};
+      3'd1:    return {middle, lane, high, low};
+      3'd2:    return {middle, low, lane, high};
+      3'd3:    return {middle, low, high, lane};
+      3'd4:    return {middle, low, high, lane};
+      3'd5:    return {middle, high, lane, low};
+      3'd6:    return {high, lane, middle, low};
+      default: return {lane, high, middle, low};
+    endcase
+  endfunction
+
+  // Bank of lane 0; lane k sits in bank rotation + k.
+  function automatic logic [1:0] rotation_of(input logic [2:0] pattern,
+                                             input logic [5:0] issue);
+    logic [7:0] digits;
+    digits = position(pattern, issue, 2'd0);
+    return digits[7:6] + digits[5:4] + digits[3:2] + digits[1:0];
+  endfunction
+
+  function automatic logic [7:0] bank_address(input logic [2:0] pattern,
+                                              input logic [5:0] issue,
+                                              input logic [1:0] slot,
+                                              input logic [1:0] rotation,
+                                              input logic [1:0] bank);
+    logic [5:0] word;
+    word = 6'(position(pattern, issue, bank - rotation) >> 2);
+    return {slot, word};
+  endfunction
+
+  // Twiddle exponent of lane 1 (k r 4^p with k = 1), negated for the
+  // inverse so that TW[-e] gives conj(TW[e]).
+  function automatic logic [7:0] exponent_of(input logic [2:0] pattern,
+                                             input logic [5:0] issue);
+    logic [1:0] high;
+    logic [1:0] middle;
+    logic [1:0] low;
+    logic [7:0] exponent;
+    high   = issue[5:4];
+    middle = issue[3:2];
+    low    = issue[1:0];
+    case (pattern)
+      3'd0:    exponent = {2'b00, issue};
+      3'd1:    exponent = {2'b00, high, low, 2'b00};
+      3'd2:    exponent = {2'b00, high, 4'b0000};
+      3'd4:    exponent = {2'b00, high, low, middle};
+      3'd5:    exponent = {2'b00, high, middle, 2'b00};
+      3'd6:    exponent = {2'b00, high, 4'b0000};
+      default: exponent = 8'd0;
+    endcase
+    return pattern[2] ? 8'd0 - exponent : exponent;
+  endfunction
+
+  // JOB STATE
+  logic       busy_q;
+  logic [3:0] pass_q;
+  logic [5:0] issue_q;
+  logic       train_q;
+  logic [1:0] slot_q;
+  logic       ctx_q;
+  logic       buf_q;
+  logic       copy_q;
+
+  logic       issue_fire;
+  logic       last_issue;
+  logic [3:0] last_pass;
+  logic [2:0] pattern;
+  logic [1:0] rotation;
+
+  assign last_pass  = train_q ? TRAIN_LAST : DATA_LAST;
+  assign issue_fire = busy_q & rd_gnt;
+  assign last_issue = (pass_q == last_pass) & (issue_q == 6'd63);
+  assign pattern    = pattern_of(pass_q);
+  assign rotation   = rotation_of(pattern, issue_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q  <= 1'b0;
+      pass_q  <= 4'd0;
+      issue_q <= 6'd0;
+      train_q <= 1'b0;
+      slot_q  <= 2'd0;
+      ctx_q   <= 1'b0;
+      buf_q   <= 1'b0;
+      copy_q  <= 1'b0;
+    end else if (job_start) begin
+      busy_q  <= 1'b1;
+      pass_q  <= 4'd0;
+      issue_q <= 6'd0;
+      train_q <= job_train;
+      slot_q  <= job_slot;
+      ctx_q   <= job_ctx;
+      buf_q   <= job_buf;
+      copy_q  <= job_copy;
+    end else if (issue_fire) begin
+      issue_q <= issue_q + 6'd1;
+      if (issue_q == 6'd63) begin
+        if (last_issue)
+          busy_q <= 1'b0;
+        else
+          pass_q <= pass_q + 4'd1;
+      end
+    end
+  end
+
+  assign busy     = busy_q;
+  assign near_end = busy_q & (pass_q == last_pass) & (issue_q[5:4] == 2'd3);
+  assign rd_req   = busy_q;
+  assign rd_ibuf  = busy_q & (pass_q == 4'd0);
+  assign rd_wgt   = busy_q & (pass_q == REFERENCE_PASS);
+
+  // ISSUE ADDRESSES
+  assign ib_addr_p0 = {ctx_q, buf_q, 1'b0, issue_q};
+  assign ib_addr_p1 = {ctx_q, buf_q, 1'b1, issue_q};
+
+  // Forward pass 3 varies d0 (the lane), with d1 d3 d2 from the slot.
+  // Weights are stored by position (d3 d2 d1), reference bins by bin
+  // number, which is the digit-reversed position (d0 d1 d2).
+  logic [5:0] weight_word;
+  logic [1:0] varied;
+
+  assign weight_word = {issue_q[3:2], issue_q[1:0], issue_q[5:4]};
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      varied = 2'(bank) - rotation;
+      bank_rd_addr[bank] = bank_address(pattern, issue_q, slot_q, rotation, 2'(bank));
+      if (train_q)
+        wgt_rd_addr[bank] = {1'b1, copy_q, 1'(bank), varied, issue_q[5:4], issue_q[1:0]};
+      else
+        wgt_rd_addr[bank] = {1'b0, ctx_q, 1'(bank), weight_word};
+    end
+  end
+
+  // BUTTERFLY PIPELINE
+  typedef struct packed {
+    logic [3:0] pass;
+    logic [5:0] issue;
+    logic [1:0] slot;
+    logic       train;
+    logic [1:0] rotation;
+  } butterfly_t;
+
+  logic       [WRITE_STAGE:1] stage_valid;
+  butterfly_t                 stage [WRITE_STAGE:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stage_valid <= '0;
+    else
+      stage_valid <= {stage_valid[WRITE_STAGE-1:1], issue_fire};
+  end
+
+  always_ff @(posedge clk) begin
+    stage[1] <= '{pass: pass_q, issue: issue_q, slot: slot_q, train: train_q, rotation: rotation};
+    for (int index = 2; index <= WRITE_STAGE; index++)
+      stage[index] <= stage[index-1];
+  end
+
+  // DATAPATH CLOCK
+  // Stages from READ_STAGE to WRITE_STAGE-1 load the wide registers, so the
+  // gate opens while one of them holds a butterfly.
+  logic datapath_enable;
+  logic datapath_clk;
+
+  assign datapath_enable = |stage_valid[WRITE_STAGE-1:READ_STAGE];
+
+  fde_clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (datapath_enable),
+    .test_mode (test_mode),
+    .gated_clk (datapath_clk)
+  );
+
+  // OPERANDS
+  logic            from_ibuf;
+  logic            window;
+  logic [3:0][31:0] operand;
+  logic            inverse;
+
+  assign from_ibuf  = (stage[READ_STAGE].pass == 4'd0);
+  assign window     = stage[READ_STAGE].train & (stage[READ_STAGE].pass == WINDOW_PASS);
+  assign inverse    = ~stage[READ_STAGE].pass[3] & stage[READ_STAGE].pass[2];
+
+  // The window keeps positions below 32, which forward 0 holds only in
+  // lane 0 of the first 32 issue slots.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (from_ibuf)
+        operand[lane] = ib_rdata[lane];
+      else
+        operand[lane] = bank_rdata[stage[READ_STAGE].rotation + 2'(lane)];
+      if (window && (lane != 0 || stage[READ_STAGE].issue[5]))
+        operand[lane] = '0;
+    end
+  end
+
+  logic [3:0][17:0] sum_re;
+  logic [3:0][17:0] sum_im;
+
+  fde_butterfly u_butterfly (
+    .clk     (datapath_clk),
+    .inverse (inverse),
+    .operand (operand),
+    .sum_re  (sum_re),
+    .sum_im  (sum_im)
+  );
+
+  // COEFFICIENTS
+  logic [3:0][31:0] weight_q;
+  logic [3:1][7:0]  exponent_q;
+  logic [7:0]       exponent;
+
+  assign exponent = exponent_of(pattern_of(stage[READ_STAGE].pass), stage[READ_STAGE].issue);
+
+  always_ff @(posedge datapath_clk) begin
+    for (int lane = 0; lane < 4; lane++)
+      weight_q[lane] <= wgt_rdata[stage[READ_STAGE].rotation + 2'(lane)];
+    exponent_q[1] <= exponent;
+    exponent_q[2] <= {exponent[6:0], 1'b0};
+    exponent_q[3] <= exponent + {exponent[6:0], 1'b0};
+  end
+
+  logic [3:1][15:0] twiddle_re;
+  logic [3:1][15:0] twiddle_im;
+
+  for (genvar lane = 1; lane < 4; lane++) begin : g_twiddle
+    fde_twiddle u_twiddle (
+      .index (exponent_q[lane]),
+      .tw_re (twiddle_re[lane]),
+      .tw_im (twiddle_im[lane])
+    );
+  end
+
+  // Lane 0 always has exponent 0, so its twiddle is one.
+  logic [3:0][31:0] coefficient_q;
+
+  always_ff @(posedge datapath_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stage[READ_STAGE+1].pass == REFERENCE_PASS)
+        coefficient_q[lane] <= weight_q[lane];
+      else if (lane == 0)
+        coefficient_q[lane] <= ONE;
+      else
+        coefficient_q[lane] <= {twiddle_im[lane], twiddle_re[lane]};
+    end
+  end
+
+  // MULTIPLIERS
+  logic [3:0][31:0] product;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_cmul
+    fde_cmul u_cmul (
+      .clk  (datapath_clk),
+      .b_re (sum_re[lane]),
+      .b_im (sum_im[lane]),
+      .c_re (coefficient_q[lane][15:0]),
+      .c_im (coefficient_q[lane][31:16]),
+      .p_re (product[lane][15:0]),
+      .p_im (product[lane][31:16])
+    );
+  end
+
+  // WRITE BACK
+  butterfly_t write_stage;
+  logic       write_last;
+
+  assign write_stage = stage[WRITE_STAGE];
+  assign write_last  = (write_stage.pass == (write_stage.train ? TRAIN_LAST : DATA_LAST)) &
+                       (write_stage.issue == 6'd63);
+  assign bank_wr_en  = stage_valid[WRITE_STAGE];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_wr_addr[bank] = bank_address(pattern_of(write_stage.pass), write_stage.issue,
+                                        write_stage.slot, write_stage.rotation, 2'(bank));
+      bank_wr_data[bank] = product[2'(bank) - write_stage.rotation];
+    end
+  end
+
+  // Inverse pass 3 writes sample 192 + t from lane 3, so slots 32 to 63
+  // carry the trailing UW.
+  assign tap_valid = stage_valid[WRITE_STAGE] & ~write_stage.train &
+                     (write_stage.pass == DATA_LAST) & write_stage.issue[5];
+  assign tap_index = write_stage.issue[4:0];
+  assign tap_data  = product[3];
+
+  // JOB EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f0_done        <= 1'b0;
+      ref_done       <= 1'b0;
+      job_done       <= 1'b0;
+      job_done_train <= 1'b0;
+      job_done_slot  <= 2'd0;
+    end else begin
+      f0_done  <= issue_fire & (pass_q == 4'd0) & (issue_q == 6'd63);
+      ref_done <= issue_fire & train_q & (pass_q == REFERENCE_PASS) & (issue_q == 6'd63);
+      job_done <= stage_valid[WRITE_STAGE] & write_last;
+      if (stage_valid[WRITE_STAGE] & write_last) begin
+        job_done_train <= write_stage.train;
+        job_done_slot  <= write_stage.slot;
+      end
+    end
+  end
+
+  // ASSERTIONS
+  // A read of a word whose write is still in the pipeline would return the
+  // value from before the previous pass. Input-buffer reads never touch
+  // the banks.
+  always @(posedge clk) begin
+    if (issue_fire && !rd_ibuf) begin
+      for (int index = 1; index <= WRITE_STAGE; index++) begin
+        if (stage_valid[index]) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            assert (bank_address(pattern_of(stage[index].pass), stage[index].issue, stage[index].slot,
+                                 stage[index].rotation, 2'(bank)) != bank_rd_addr[bank])
+              else $error("fde_engine: bank %0d word %0h read with its write in flight", bank, bank_rd_addr[bank]);
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (job_start)
+      assert (!busy_q || (issue_fire && last_issue))
+        else $error("fde_engine: job_start while the current job has slots left");
+  end
+
+endmodule
