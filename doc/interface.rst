@@ -107,7 +107,8 @@ address   name          access  function
                                 write goes to (reset 0)
 0x0014    REF_DATA      WO      bits 15:0 real and 31:16 imaginary part of the
                                 reference bin; reads as 0
-0x0018    BURSTS        RO      bursts started since reset, modulo ``2^32``
+0x0018    BURSTS        RO      bursts opened since reset (aborted ones too, not
+                                those dropped for overflow), modulo ``2^32``
 0x001C    BLOCKS        RO      data blocks whose last symbol has left the east
                                 port since reset, modulo ``2^32``
 0x0020    LLR_CONTROL   RO      reserved for the LLR revision; reads as 0

@@ -147,8 +147,9 @@ Memory map
 * Weight memories (two of 512 words) use the bank index ``B`` of the
   position that a word belongs to. The word is in memory ``B[1]``. The
   weight of position ``n`` for context ``c`` is at ``{0, c, B[0], d3, d2,
-  d1}``, and bin ``n`` of reference copy ``r`` at ``{1, r, B[0], d3, d2,
-  d1}``. Port ``B[0]`` of memory ``B[1]`` reads the coefficient for bank
+  d1}``. The reference word for position ``n`` of copy ``r`` is at ``{1, r,
+  B[0], d3, d2, d1}``; it holds reference bin ``K``, the bin whose digits are
+  those of ``n`` reversed. Port ``B[0]`` of memory ``B[1]`` reads the coefficient for bank
   ``B``, so a pass reads four coefficients a cycle.
 
 Every butterfly of every pass, in the natural or the digit-reversed order,
@@ -247,10 +248,13 @@ Channel estimate and weights
 
 The reference spectrum ``R`` of the training block is written by the host,
 one value per bin ``K`` in natural order (see the interface specification).
-The host chooses ``R[K] = 2^26 / Y[K]``, saturated to 16 bits, where ``Y[K]``
+The host chooses ``R[K] = 2^25 / Y[K]``, saturated to 16 bits, where ``Y[K]``
 is the value that bin ``K`` would have at the input of the multipliers of
 forward pass 3 for the transmitted training block. A channel of unit gain
-then gives ``H = 2048``. The test generator computes ``R`` this way.
+then gives ``H = 1024``, and its single tap reads 16384 after the training
+job's inverse passes, which leaves 6 dB of headroom below the 16-bit limit
+for channel gain and input level. The test generator computes ``R`` this
+way.
 
 The weight unit reads ``H`` four bins a read slot and writes one weight a
 cycle, in an order of its own. For each bin, with ``H = (Hr, Hi)`` and the
@@ -259,12 +263,13 @@ register ``NOISE``:
 1. ``D = min(Hr^2 + Hi^2 + NOISE, 2^32 - 1)``. If ``D = 0`` the weight is 0.
 2. ``e`` is the number of leading zeros of ``D`` as a 32-bit number,
    ``m = (D << e) >> 16`` and ``rr = floor(2^31 / m)``.
-3. ``Wr = sat_16(rnd(Hr rr, 22 - e))`` and ``Wi = sat_16(rnd(-Hi rr, 22 - e))``,
+3. ``Wr = sat_16(rnd(Hr rr, 23 - e))`` and ``Wi = sat_16(rnd(-Hi rr, 23 - e))``,
    with the product exact before shifting.
 
-This is ``conj(H) 2^25 / (|H|^2 + NOISE)`` with 16 significant bits in the
+This is ``conj(H) 2^24 / (|H|^2 + NOISE)`` with 16 significant bits in the
 reciprocal. A unit channel with ``NOISE = 0`` gives ``W = 16384``, which is
-one.
+one. Weights saturate for bins more than 6 dB below unit gain unless
+``NOISE`` limits them.
 
 Phase tracking and output
 -------------------------
@@ -274,7 +279,8 @@ in natural order. The phase tracker takes the angle of its trailing UW from
 the write data of that pass:
 
 * ``P = sum over i of y[224 + i] conj(u[i])``, exact, and
-  ``theta = VEC(Pr, Pi)``.
+  ``theta = VEC(sat_22(Pr), sat_22(Pi))``. The clamp matters only when
+  every UW sample sits at the 16-bit limit.
 * ``theta_prev`` is 0 for the first data block of a burst, and the
   ``theta`` of the burst's previous data block otherwise.
 * ``delta = theta - theta_prev``, modulo ``2^16``, as a signed 16-bit
@@ -314,7 +320,8 @@ write new ones, because jobs run in order.
 * A sample that is not a first sample and whose carrier has no open burst
   is accepted, dropped, and sets ``STATUS.stray``.
 * A first sample on a carrier that has an open burst aborts that burst and
-  starts a new one in the same cycle.
+  starts a new one in the same cycle, in the context that the abort frees.
+  This is not an overflow, even when two bursts were open.
 * ``w_last`` with any sample other than the last sample of a data block
   aborts the burst; the sample is accepted and dropped.
 * An aborted burst sets ``STATUS.malformed``. Its incomplete block is

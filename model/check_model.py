@@ -135,13 +135,13 @@ def check_weight():
     for _ in range(20000):
         hr, hi = (int(v) for v in rng.integers(-8000, 8000, 2))
         noise = int(rng.integers(0, 200000))
-        ideal = complex(hr, -hi) * 2 ** 25 / (hr * hr + hi * hi + noise)
+        ideal = complex(hr, -hi) * 2 ** 24 / (hr * hr + hi * hi + noise)
         if max(abs(ideal.real), abs(ideal.imag)) > 32767:
             continue
         wr, wi = model.weight(hr, hi, noise)
         excess = max(excess, abs(wr - ideal.real) - abs(ideal.real) * 2 ** -14,
                      abs(wi - ideal.imag) - abs(ideal.imag) * 2 ** -14)
-    unit = model.weight(2048, 0, 0) == (16384, 0)
+    unit = model.weight(1024, 0, 0) == (16384, 0)
     return excess <= 1 and unit, "error within 2^-14 |W| + %.2f LSB, unit channel %s" % (
         excess, "16384" if unit else "wrong")
 

@@ -68,8 +68,6 @@ def rot(x, y, angle):
 
 
 def vec(x, y):
-    # The trailing-UW sum can reach +2^21, one past the 22-bit range, so
-    # only the 24-bit datapath is asserted here.
     if x < 0:
         x, y, t = -x, -y, 0x8000
     else:
@@ -315,7 +313,7 @@ def weight(hr, hi, noise):
     e = 32 - d.bit_length()
     m = ((d << e) & 0xFFFFFFFF) >> 16
     rr = (1 << 31) // m
-    return sat(rnd(hr * rr, 22 - e), 16), sat(rnd(-hi * rr, 22 - e), 16)
+    return sat(rnd(hr * rr, 23 - e), 16), sat(rnd(-hi * rr, 23 - e), 16)
 
 
 def weight_unit(memories, slot, context, noise):
@@ -352,7 +350,7 @@ def store_sample(sample, phase):
 
 def trailing_uw_angle(y):
     pr, pi = uw_correlation(y[DATA_LENGTH:])
-    return vec(pr, pi)
+    return vec(sat(pr, 22), sat(pi, 22))
 
 
 def phase_tracker(y, theta_prev):

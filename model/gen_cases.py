@@ -24,8 +24,8 @@ QPSK = numpy.array([1 + 1j, -1 + 1j, 1 - 1j, -1 - 1j])
 
 
 def noise_register(snr_db):
-    # NOISE in the units of |H|^2, where a unit channel gives H = 2048
-    return int(round(2 ** 22 / 10 ** (snr_db / 10)))
+    # NOISE in the units of |H|^2, where a unit channel gives H = 1024
+    return int(round(2 ** 20 / 10 ** (snr_db / 10)))
 
 
 # TRAINING BLOCKS
@@ -64,8 +64,8 @@ def reference_spectrum(training):
     bins = []
     for yr, yi in model.training_spectrum(stored_training(training)):
         power = yr * yr + yi * yi
-        rr = round_divide((1 << 26) * yr, power)
-        ri = round_divide(-(1 << 26) * yi, power)
+        rr = round_divide((1 << 25) * yr, power)
+        ri = round_divide(-(1 << 25) * yi, power)
         bins.append((model.sat(rr, 16), model.sat(ri, 16)))
     return bins
 
