@@ -16,6 +16,7 @@ module fde_seq (
   input  logic             burst_start,
   input  logic             burst_ctx,
   input  logic             burst_copy,
+  input  logic             burst_dead,           // the new burst ended on its first sample
   input  logic             burst_abort,
   input  logic             abort_pre_train,
   input  logic             last_taken,
@@ -140,9 +141,9 @@ module fde_seq (
   logic [1:0] train_buf;
   logic [1:0] train_copy;
   logic [1:0] train_live;
-  logic       ctx_end;       // the burst in burst_ctx ends this cycle
+  logic [1:0] ctx_end;       // the burst in the context ends this cycle
 
-  assign ctx_end = burst_start || burst_abort;
+  assign ctx_end = {2{burst_start || burst_abort}} & {burst_ctx, !burst_ctx};
 
   // BANK SLOTS
   logic [3:0][1:0] slot_state;
@@ -193,7 +194,7 @@ module fde_seq (
                        && !ib_owner && ib_idle && any_free;
   assign start_data  = data_wait;
   assign start_ctx   = data_wait ? data_ctx : train_ctx[0];
-  assign start_live  = !data_wait && !(ctx_end && burst_ctx == train_ctx[0]);
+  assign start_live  = !data_wait && !ctx_end[train_ctx[0]];
   assign train_drop  = !data_wait && train_valid[0] && !train_live[0] && !ib_owner;
 
   assign ib_hold = job_waiting || ib_owner;
@@ -239,7 +240,7 @@ module fde_seq (
     end
 
     for (int i = 0; i < 2; i++) begin
-      if (ctx_end && train_ctx_next[i] == burst_ctx)
+      if (ctx_end[train_ctx_next[i]])
         train_live_next[i] = 1'b0;
     end
 
@@ -249,13 +250,13 @@ module fde_seq (
         train_ctx_next[0]   = blk_ctx;
         train_buf_next[0]   = blk_buf;
         train_copy_next[0]  = blk_copy;
-        train_live_next[0]  = !(ctx_end && burst_ctx == blk_ctx);
+        train_live_next[0]  = !ctx_end[blk_ctx];
       end else begin
         train_valid_next[1] = 1'b1;
         train_ctx_next[1]   = blk_ctx;
         train_buf_next[1]   = blk_buf;
         train_copy_next[1]  = blk_copy;
-        train_live_next[1]  = !(ctx_end && burst_ctx == blk_ctx);
+        train_live_next[1]  = !ctx_end[blk_ctx];
       end
     end
   end
@@ -386,8 +387,8 @@ module fde_seq (
         weight_start_ctx  <= slot_ctx[weight_wait_slot];
         active_slot       <= weight_wait_slot;
         active_ctx        <= slot_ctx[weight_wait_slot];
-        active_live       <= !(ctx_end && burst_ctx == slot_ctx[weight_wait_slot]);
-      end else if (weight_done || (ctx_end && burst_ctx == active_ctx)) begin
+        active_live       <= !ctx_end[slot_ctx[weight_wait_slot]];
+      end else if (weight_done || ctx_end[active_ctx]) begin
         active_live <= 1'b0;
       end
     end
@@ -399,7 +400,7 @@ module fde_seq (
       weights_ready <= 2'b00;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (ctx_end && burst_ctx == 1'(c))
+        if (ctx_end[c])
           weights_ready[c] <= 1'b0;
         else if (weight_done && active_live && active_ctx == 1'(c))
           weights_ready[c] <= 1'b1;
@@ -440,7 +441,7 @@ module fde_seq (
       slot_live  <= 4'b0000;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (ctx_end && slot_ctx[s] == burst_ctx)
+        if (ctx_end[slot_ctx[s]])
           slot_live[s] <= 1'b0;
 
         if (start_now && free_slot == 2'(s)) begin
@@ -484,7 +485,8 @@ module fde_seq (
   // A burst holds its copy from its first sample. The hold passes to the
   // engine when its training job starts and ends when forward pass 3 has read
   // the copy. A burst that aborts before its training job starts gives the
-  // copy back at once.
+  // copy back at once, and a burst that ends on its first sample never holds
+  // it.
   logic [1:0] burst_hold;
   logic [1:0] burst_hold_copy;
   logic       job_hold;
@@ -502,7 +504,7 @@ module fde_seq (
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (burst_start && burst_ctx == 1'(c)) begin
-          burst_hold[c]      <= 1'b1;
+          burst_hold[c]      <= !burst_dead;
           burst_hold_copy[c] <= burst_copy;
         end else if ((burst_abort && burst_ctx == 1'(c)) || (hold_to_job && train_ctx[0] == 1'(c))) begin
           burst_hold[c] <= 1'b0;
