@@ -127,3 +127,98 @@ does not exist yet, or does not pass yet, says so.
      - Each estimate takes effect 32 samples after its UW ends, with an
        interlock on ``w_ready`` if it is not ready.
      - reference model and every bench run (bit-exact comparison)
+   * - S1
+     - An access acknowledged just before a core reset sees ``r_ack`` fall
+       while ``r_req`` is still high, and runs again after the reset.
+     - serious
+     - The ``clk_reg`` side keeps the access done until ``r_req`` falls and
+       withdraws the request once acknowledged; ``r_ack`` stays high
+       through a core reset.
+     - bench ``test=reset_core``
+   * - S2
+     - The throughput table counted engine time only; one carrier with
+       back-to-back bursts of 11 blocks leaves the engine idle in its own
+       replay and weights and gives about 674 cycles a block.
+     - serious
+     - The table is stated for an engine kept busy by two or more carriers,
+       and the single-carrier cost is given (target from 15 blocks).
+     - bench ``test=short_burst`` (two carriers, 11 blocks) and
+       ``test=workload``
+   * - S3
+     - With no stated priority, a replay could take the input buffer from a
+       data job's first pass and push its latency to about 900.
+     - moderate
+     - Fixed grant order for each shared memory; no replay starts while a
+       job waits.
+     - bench ``test=latency`` and ``test=workload``
+   * - S4
+     - A registered ``w_ready`` with a registered ``w_valid`` cannot know
+       whether the sample before was taken, so the exact list cannot be
+       built.
+     - moderate
+     - ``w_ready`` looks one sample ahead and may fall one sample early.
+     - every bench run (latency bound, no sample lost)
+   * - S5
+     - A registered ``e_ready`` cannot drive a valid/ready output correctly.
+     - moderate
+     - ``e_ready`` drives only the load enables of the output register and
+       its skid register.
+     - bench ``test=backpressure``
+   * - S6
+     - A first sample on an open carrier while two bursts are open had two
+       outcomes (overflow or abort).
+     - moderate
+     - The abort applies, and the new burst opens in the freed context.
+     - bench ``test=malformed``
+   * - S7
+     - At unit channel gain the smoothed estimate's main tap reaches 32768
+       and clips, so every weight of the burst is wrong by the clip.
+     - moderate
+     - Reference scaled to ``2^25 / Y`` (unit channel ``H = 1024``) and the
+       weight shift moved by one, which keeps unit weight at 16384 and gives
+       6 dB of headroom.
+     - model checks; bench ``test=first_block`` (bursts at -6 to +6 dB)
+   * - S8
+     - The reference word for "bin n" could be read at the bin's digits or
+       the position's, which differ for 240 of 256 bins.
+     - moderate
+     - The word for position ``n`` holds bin ``K``, the digit reverse of
+       ``n``.
+     - every bench run (bit-exact comparison)
+   * - S9
+     - The sentence that data blocks never wait behind a training job
+       contradicted the hold rule.
+     - minor
+     - Sentence replaced by the order that the hold rule gives.
+     - specification text only
+   * - S10
+     - A ``REF_DATA`` write interrupted by a core reset can leave its bin in
+       the now active copy.
+     - minor
+     - Memory writes survive a reset; the host reloads both copies after a
+       reset that interrupted a reference load.
+     - specification text only; not tested
+   * - S11
+     - The commit edge is uncertain by one ``clk_core`` cycle, so the
+       ``rst_reg_n`` outcome rule could not be exact.
+     - minor
+     - Either outcome is allowed within one ``clk_core`` cycle after the
+       commit edge, counted from the first edge with both sides out of
+       reset.
+     - bench ``test=reset_reg``
+   * - S12
+     - A register write and an event at the same edge had no stated order.
+     - minor
+     - The event sees the value from before the write.
+     - specification text only; not tested
+   * - S13
+     - ``w_last`` on sample 287 could leave ``w_ready`` low for a replay that
+       never comes.
+     - minor
+     - An aborted burst has no estimate and no replay.
+     - bench ``test=malformed``
+   * - S14
+     - ``BURSTS`` did not say whether dropped or aborted bursts count.
+     - minor
+     - Opened bursts count, aborted ones too; overflow drops do not.
+     - bench ``test=malformed`` and ``test=registers``

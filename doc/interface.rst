@@ -43,8 +43,12 @@ scan_in        in     8               scan chain inputs
 scan_out       out    8               scan chain outputs
 =============  =====  =====  ========  ==========================================
 
-Every output comes from a register. Every input is registered before it
-reaches logic, except the clocks, the resets and the test inputs.
+Every output comes from a register. Every data input goes only to a
+register at its pin. ``w_valid`` drives only the load enable of the west
+input registers, and ``e_ready`` only the load enables of the east output
+register and the skid register behind it, so a transfer is decided in the
+cycle in which it happens. The clocks, the resets and the test inputs are
+the exceptions.
 
 West and east ports
 -------------------
@@ -57,7 +61,9 @@ lowers ``e_valid`` without a transfer and never changes the payload under
 Rules for which samples the block accepts, and when ``w_ready`` is low, are
 in the block specification (Burst handling, Flow control at the west port).
 Both ports are idle (``w_ready`` and ``e_valid`` low) while ``rst_core_n`` is
-asserted.
+asserted. Because ``w_ready`` is decided one cycle ahead, it may fall one
+sample before the sample that has to wait (block specification, Flow
+control at the west port).
 
 East backpressure of any length loses nothing. When it lasts, the bank
 slots fill with finished blocks, data blocks wait at the west port, and
@@ -148,7 +154,8 @@ Where requests meet
 ==========================================  ==================================================
 case                                        outcome
 ==========================================  ==================================================
-register write during traffic               takes effect at its commit edge; bursts already
+register write during traffic               takes effect at its commit edge, and an event at
+                                            that edge sees the old value; bursts already
                                             open keep their reference copy; ``NOISE`` is read
                                             by the weight unit when it starts a burst's
                                             weights
@@ -172,9 +179,12 @@ sample of a carrier with no open burst      dropped, ``stray``
 long east backpressure                      nothing is lost; ``w_ready`` falls once the bank
                                             slots are full
 ``rst_core_n`` during a register access     performed after the core reset on reset state,
-                                            unless already acknowledged
+                                            unless already acknowledged; a high ``r_ack``
+                                            stays high until ``r_req`` falls
 ``rst_reg_n`` during a register access      no acknowledge; a write takes effect if and only
-                                            if committed before the reset asserted
+                                            if committed before the reset asserted (within
+                                            one ``clk_core`` cycle of the commit edge,
+                                            either)
 ``rst_core_n`` during traffic               open bursts and queued blocks are lost; ports
                                             idle; registers at reset values
 ``rst_reg_n`` during traffic                traffic continues; register port idle

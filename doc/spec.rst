@@ -351,9 +351,23 @@ of a data block until the block can start at once:
 This moves any wait for the burst's own preamble work, for another burst's
 training or for a full engine ahead of the last sample, so every data block
 meets the latency bound below from the moment its last sample is accepted.
-A training job waits behind a data job that is already ready, and data
-blocks never wait behind a training job, so no burst's blocks can fill the
-buffers while its training waits (plan review D3).
+A held data block takes no bank slot and no place in the job order, so a
+training job that is waiting runs first, and a training job that becomes
+ready after a data job was accepted runs after it. No burst's blocks can
+then stand between its training job and the engine (plan review D3).
+
+The memories that several units share are granted at each cycle in a fixed
+order:
+
+* Input buffer: the first pass of a job has both ports of both memories
+  for its 64 issue slots. The replay and sample writes use them otherwise,
+  and a replay does not start while a job is waiting to start.
+* Bank read port: drain reads of the phase tracker, then reads of the
+  weight unit, then the engine. A slot that the engine loses delays its job
+  by one cycle.
+* Weight memory port 0: weight-unit writes, then host reference writes,
+  then the engine's reads in forward pass 3, which need port 0 of both
+  memories in the same cycle.
 
 A bank slot is taken when a job starts. A data job's slot is freed when
 the phase tracker has read its last data symbol, and a training job's slot
@@ -362,22 +376,28 @@ when the weight unit has read the last bin.
 Flow control at the west port
 -----------------------------
 
-``w_ready`` is a register output. It is high in a cycle only if every
-sample that could be presented in that cycle would be accepted, so it is
-low whenever the next sample of either open burst must wait. It is low:
+``w_ready`` is a register output, and ``w_valid`` reaches only the load
+enables of the input registers at the pins. The block therefore decides
+``w_ready`` for a cycle before it knows whether a transfer happens at the
+edge that starts that cycle, and looks one sample ahead. ``w_ready`` is low
+in a cycle if one of the conditions below holds for the next sample of
+either open burst, or if ``w_ready`` was high in the cycle before and a
+condition holds for the sample after the next one of either burst. The
+conditions are:
 
-* while ``rst_core_n`` is asserted and until the core comes out of reset,
-  and while ``CONTROL.enable`` is 0,
-* during the replay of a training block, and while a job reads its first
-  pass from the input buffer,
-* while the next sample of an open burst is to be stored in a block buffer
-  that still holds a block that the engine has not read,
-* while the next sample of an open burst is the last sample of a data
-  block and the conditions of the job order are not met, and
-* while the next sample of an open burst is sample ``256m + 64`` and
-  ``f_m`` is not ready.
+* the core is in reset or ``CONTROL.enable`` is 0 (for every sample),
+* a replay is due or running, or a job's first pass holds the input buffer
+  (for every sample); a replay is due from the acceptance of sample 287
+  until it has written its last sample,
+* the sample is to be stored in a block buffer that still holds a block
+  that the engine has not read,
+* the sample is the last sample of a data block and the conditions of the
+  job order are not met, or
+* the sample is sample ``256m + 64`` and ``f_m`` is not ready.
 
-Samples of the two carriers may be interleaved in any order.
+A first sample never waits, so a new burst's first sample needs no
+condition. Samples of the two carriers may be interleaved in any order. An
+aborted burst has no estimate and no replay.
 
 Cycle budgets
 -------------
@@ -391,7 +411,10 @@ Throughput
 
 A data job takes 8 passes of 64 issue slots, plus the slots that the drain
 of the previous block takes (56 reads of four symbols). Each burst adds a
-training job of 12 passes and 64 weight-unit reads.
+training job of 12 passes and 64 weight-unit reads. The table counts engine
+time only, which is the rate when the engine always has work, as it has
+with two or more carriers: one carrier's estimate, replay and weights then
+overlap the other carrier's jobs.
 
 =============================  ===========================
 burst length ``N``             cycles per data block
@@ -407,7 +430,12 @@ burst length ``N``             cycles per data block
 
 The target of one block per 650 cycles holds for bursts of 11 data blocks or
 more. The sustained workload (two carriers, bursts of 16 data blocks) and
-the shortest such burst are bench runs.
+the shortest such burst (two carriers, 11 data blocks) are bench runs.
+
+A single carrier leaves the engine idle while its own preamble work runs:
+about 72 cycles of the replay that no job covers and the 320 cycles of the
+weights, so back-to-back bursts of one carrier cost about ``568 + 1,170 /
+N`` cycles a block, and hold the target from 15 data blocks.
 
 Latency
 ~~~~~~~
@@ -451,8 +479,10 @@ Resets
 Each clock domain has its own reset, asserted asynchronously and released
 through a two-stage synchronizer. Registers that hold state between
 transfers are reset; pipeline data registers behind a reset valid bit are
-not. Memories are never cleared, so the reference copies survive a reset
-and must be written once after power-up.
+not. Memories are never cleared, so the reference copies survive a reset,
+including any bin that an interrupted ``REF_DATA`` write reached. The host
+writes both copies after power-up and again after a core reset that
+interrupted a reference load.
 
 ``rst_core_n`` resets the whole of the ``clk_core`` domain: bursts in
 progress are lost, all registers return to their reset values
@@ -460,7 +490,10 @@ progress are lost, all registers return to their reset values
 and ``e_valid`` is low. It must be held low for at least 4 cycles of
 ``clk_core``. It also clears, asynchronously, the ``clk_reg`` side's copy of
 the acknowledge, so ``r_ack`` cannot rise while the core is in reset or
-within two ``clk_reg`` cycles of its release.
+within two ``clk_reg`` cycles of its release. An ``r_ack`` that is already
+high stays high until ``r_req`` falls: the ``clk_reg`` side keeps the access
+done, and it withdraws the request from the core once the acknowledge has
+arrived, so a core reset never makes an acknowledged access run again.
 
 ``rst_reg_n`` resets the ``clk_reg`` side of the register port: ``r_ack`` is
 low and the port returns to idle. It also clears, asynchronously, the
@@ -476,12 +509,20 @@ A register access in flight when a reset asserts has one outcome:
 * ``rst_reg_n``: the access ends without an acknowledge. A write takes
   effect if and only if the core committed it before the reset asserted.
   The core commits an access at the third rising edge of ``clk_core`` after
-  the first rising edge of ``clk_reg`` at which ``r_req`` is high. Reads
+  the first rising edge of ``clk_reg`` at which ``r_req`` is high and both
+  sides are out of reset. Because the request passes a synchronizer, the
+  commit may come one ``clk_core`` cycle later, so a reset within one
+  ``clk_core`` cycle after the commit edge may give either outcome. Reads
   have no side effects.
 
 No port accepts a transfer while the logic behind it is in reset. An access
 that starts in the first ``clk_reg`` cycle after either reset ends is
 performed normally once both sides are out of reset.
+
+A register write takes effect at its commit edge. An event at the same edge
+(a first sample taking ``ref_active``, the weight unit reading ``NOISE``, a
+transfer under ``CONTROL.enable``, a sticky bit being set) sees the value
+from before the write.
 
 Clocking
 --------
