@@ -272,14 +272,14 @@ module fde_weight (
   end
 
   // ROUNDING SHIFT
-  // rnd(p, 22 - e) for every e: p * 2^10 is shifted right by 31 - e, and the
-  // last bit is rounded off by adding one and halving. A shift of 22 - e <= 0
+  // rnd(p, 23 - e) for every e: p * 2^9 is shifted right by 31 - e, and the
+  // last bit is rounded off by adding one and halving. A shift of 23 - e <= 0
   // then leaves the exact left shift, because the low bits are zero.
   function automatic logic [15:0] round_weight(input logic signed [33:0] product, input logic [4:0] shift);
     logic signed [43:0] aligned;
     logic signed [17:0] clamped;
     logic signed [18:0] rounded;
-    aligned = (44'(product) <<< 10) >>> shift;
+    aligned = (44'(product) <<< 9) >>> shift;
     if (aligned > 44'sd131071)
       clamped = 18'sd131071;
     else if (aligned < -44'sd131072)
