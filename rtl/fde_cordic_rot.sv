@@ -23,6 +23,10 @@ module fde_cordic_rot #(
     14'd81, 14'd41, 14'd20, 14'd10, 14'd5, 14'd3, 14'd1
   };
 
+  // Width of the residual angle after each step, from all 2^16 angles. Only
+  // these low bits are kept, and the sign is read from the top one of them.
+  localparam int R_WIDTH [14] = '{14, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2};
+
   logic               valid_q [LATENCY];
   logic [TAG_WIDTH-1:0] tag_q [LATENCY];
   logic signed [18:0] x_q [PAIRS+1];
@@ -86,6 +90,8 @@ module fde_cordic_rot #(
   for (genvar k = 0; k < PAIRS; k++) begin : g_pair
     localparam int FIRST = 2 * k;
     localparam int SECOND = 2 * k + 1;
+    localparam int MID_SIGN = R_WIDTH[FIRST] - 1;
+    localparam int NEXT_WIDTH = R_WIDTH[SECOND];
 
     logic signed [18:0] x_mid;
     logic signed [18:0] y_mid;
@@ -105,7 +111,7 @@ module fde_cordic_rot #(
         r_mid = r_q[k] + 15'(ATAN[FIRST]);
       end
 
-      if (!r_mid[14]) begin
+      if (!r_mid[MID_SIGN]) begin
         x_next = x_mid - (y_mid >>> SECOND);
         y_next = y_mid + (x_mid >>> SECOND);
         r_next = r_mid - 15'(ATAN[SECOND]);
@@ -119,7 +125,7 @@ module fde_cordic_rot #(
     always_ff @(posedge clk) begin
       x_q[k+1] <= x_next;
       y_q[k+1] <= y_next;
-      r_q[k+1] <= r_next;
+      r_q[k+1] <= (r_next <<< (15 - NEXT_WIDTH)) >>> (15 - NEXT_WIDTH);
     end
   end
 
