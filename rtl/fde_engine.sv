@@ -205,16 +205,12 @@ module fde_engine (
   end
 
   // BUTTERFLY PIPELINE
-  typedef struct packed {
-    logic [3:0] pass;
-    logic [5:0] issue;
-    logic [1:0] slot;
-    logic       train;
-    logic [1:0] rotation;
-  } butterfly_t;
-
-  logic       [WRITE_STAGE:1] stage_valid;
-  butterfly_t                 stage [WRITE_STAGE:1];
+  logic [WRITE_STAGE:1] stage_valid;
+  logic [3:0]           stage_pass     [WRITE_STAGE:1];
+  logic [5:0]           stage_issue    [WRITE_STAGE:1];
+  logic [1:0]           stage_slot     [WRITE_STAGE:1];
+  logic                 stage_train    [WRITE_STAGE:1];
+  logic [1:0]           stage_rotation [WRITE_STAGE:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -224,18 +220,28 @@ module fde_engine (
   end
 
   always_ff @(posedge clk) begin
-    stage[1] <= '{pass: pass_q, issue: issue_q, slot: slot_q, train: train_q, rotation: rotation};
-    for (int index = 2; index <= WRITE_STAGE; index++)
-      stage[index] <= stage[index-1];
+    stage_pass[1]     <= pass_q;
+    stage_issue[1]    <= issue_q;
+    stage_slot[1]     <= slot_q;
+    stage_train[1]    <= train_q;
+    stage_rotation[1] <= rotation;
+    for (int index = 2; index <= WRITE_STAGE; index++) begin
+      stage_pass[index]     <= stage_pass[index-1];
+      stage_issue[index]    <= stage_issue[index-1];
+      stage_slot[index]     <= stage_slot[index-1];
+      stage_train[index]    <= stage_train[index-1];
+      stage_rotation[index] <= stage_rotation[index-1];
+    end
   end
 
   // DATAPATH CLOCK
-  // Stages from READ_STAGE to WRITE_STAGE-1 load the wide registers, so the
-  // gate opens while one of them holds a butterfly.
+  // The twiddle exponent loads in stage 2 and the wide registers in stages
+  // READ_STAGE to WRITE_STAGE-1, so the gate opens while one of these
+  // stages holds a butterfly.
   logic datapath_enable;
   logic datapath_clk;
 
-  assign datapath_enable = |stage_valid[WRITE_STAGE-1:READ_STAGE];
+  assign datapath_enable = |stage_valid[WRITE_STAGE-1:2];
 
   fde_clock_gate u_datapath_gate (
     .clk       (clk),
@@ -245,14 +251,14 @@ module fde_engine (
   );
 
   // OPERANDS
-  logic            from_ibuf;
-  logic            window;
+  logic             from_ibuf;
+  logic             window;
   logic [3:0][31:0] operand;
-  logic            inverse;
+  logic             inverse;
 
-  assign from_ibuf  = (stage[READ_STAGE].pass == 4'd0);
-  assign window     = stage[READ_STAGE].train & (stage[READ_STAGE].pass == WINDOW_PASS);
-  assign inverse    = ~stage[READ_STAGE].pass[3] & stage[READ_STAGE].pass[2];
+  assign from_ibuf = (stage_pass[READ_STAGE] == 4'd0);
+  assign window    = stage_train[READ_STAGE] & (stage_pass[READ_STAGE] == WINDOW_PASS);
+  assign inverse   = ~stage_pass[READ_STAGE][3] & stage_pass[READ_STAGE][2];
 
   // The window keeps positions below 32, which forward 0 holds only in
   // lane 0 of the first 32 issue slots.
@@ -261,60 +267,79 @@ module fde_engine (
       if (from_ibuf)
         operand[lane] = ib_rdata[lane];
       else
-        operand[lane] = bank_rdata[stage[READ_STAGE].rotation + 2'(lane)];
-      if (window && (lane != 0 || stage[READ_STAGE].issue[5]))
+        operand[lane] = bank_rdata[stage_rotation[READ_STAGE] + 2'(lane)];
+      if (window && (lane != 0 || stage_issue[READ_STAGE][5]))
         operand[lane] = '0;
     end
   end
 
   logic [3:0][17:0] sum_re;
   logic [3:0][17:0] sum_im;
+  logic [3:0][18:0] sum_both;
 
   fde_butterfly u_butterfly (
-    .clk     (datapath_clk),
-    .inverse (inverse),
-    .operand (operand),
-    .sum_re  (sum_re),
-    .sum_im  (sum_im)
+    .clk      (datapath_clk),
+    .inverse  (inverse),
+    .operand  (operand),
+    .sum_re   (sum_re),
+    .sum_im   (sum_im),
+    .sum_both (sum_both)
   );
 
-  // COEFFICIENTS
-  logic [3:0][31:0] weight_q;
-  logic [3:1][7:0]  exponent_q;
+  // TWIDDLES
+  // Lane 0 always has exponent 0, so only lanes 1 to 3 look up the table.
   logic [7:0]       exponent;
+  logic [3:1][7:0]  exponent_q;
+  logic [3:1][31:0] twiddle;
+  logic [3:1][31:0] twiddle_q;
 
-  assign exponent = exponent_of(pattern_of(stage[READ_STAGE].pass), stage[READ_STAGE].issue);
+  assign exponent = exponent_of(pattern_of(stage_pass[2]), stage_issue[2]);
 
   always_ff @(posedge datapath_clk) begin
-    for (int lane = 0; lane < 4; lane++)
-      weight_q[lane] <= wgt_rdata[stage[READ_STAGE].rotation + 2'(lane)];
     exponent_q[1] <= exponent;
     exponent_q[2] <= {exponent[6:0], 1'b0};
     exponent_q[3] <= exponent + {exponent[6:0], 1'b0};
   end
 
-  logic [3:1][15:0] twiddle_re;
-  logic [3:1][15:0] twiddle_im;
-
   for (genvar lane = 1; lane < 4; lane++) begin : g_twiddle
     fde_twiddle u_twiddle (
       .index (exponent_q[lane]),
-      .tw_re (twiddle_re[lane]),
-      .tw_im (twiddle_im[lane])
+      .tw_re (twiddle[lane][15:0]),
+      .tw_im (twiddle[lane][31:16])
     );
   end
 
-  // Lane 0 always has exponent 0, so its twiddle is one.
-  logic [3:0][31:0] coefficient_q;
+  // COEFFICIENTS
+  logic [3:0][31:0]   weight_q;
+  logic signed [15:0] coefficient_re [4];
+  logic signed [15:0] coefficient_im [4];
+
+  always_ff @(posedge datapath_clk) begin
+    twiddle_q <= twiddle;
+    for (int lane = 0; lane < 4; lane++)
+      weight_q[lane] <= wgt_rdata[stage_rotation[READ_STAGE] + 2'(lane)];
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stage_pass[READ_STAGE+1] == REFERENCE_PASS)
+        {coefficient_im[lane], coefficient_re[lane]} = weight_q[lane];
+      else if (lane == 0)
+        {coefficient_im[lane], coefficient_re[lane]} = ONE;
+      else
+        {coefficient_im[lane], coefficient_re[lane]} = twiddle_q[lane];
+    end
+  end
+
+  logic signed [15:0] coefficient_re_q   [4];
+  logic signed [16:0] coefficient_diff_q [4];
+  logic signed [16:0] coefficient_sum_q  [4];
 
   always_ff @(posedge datapath_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (stage[READ_STAGE+1].pass == REFERENCE_PASS)
-        coefficient_q[lane] <= weight_q[lane];
-      else if (lane == 0)
-        coefficient_q[lane] <= ONE;
-      else
-        coefficient_q[lane] <= {twiddle_im[lane], twiddle_re[lane]};
+      coefficient_re_q[lane]   <= coefficient_re[lane];
+      coefficient_diff_q[lane] <= 17'(coefficient_im[lane]) - 17'(coefficient_re[lane]);
+      coefficient_sum_q[lane]  <= 17'(coefficient_im[lane]) + 17'(coefficient_re[lane]);
     end
   end
 
@@ -323,38 +348,38 @@ module fde_engine (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_cmul
     fde_cmul u_cmul (
-      .clk  (datapath_clk),
-      .b_re (sum_re[lane]),
-      .b_im (sum_im[lane]),
-      .c_re (coefficient_q[lane][15:0]),
-      .c_im (coefficient_q[lane][31:16]),
-      .p_re (product[lane][15:0]),
-      .p_im (product[lane][31:16])
+      .clk    (datapath_clk),
+      .b_re   (sum_re[lane]),
+      .b_im   (sum_im[lane]),
+      .b_sum  (sum_both[lane]),
+      .c_re   (coefficient_re_q[lane]),
+      .c_diff (coefficient_diff_q[lane]),
+      .c_sum  (coefficient_sum_q[lane]),
+      .p_re   (product[lane][15:0]),
+      .p_im   (product[lane][31:16])
     );
   end
 
   // WRITE BACK
-  butterfly_t write_stage;
-  logic       write_last;
+  logic write_last;
 
-  assign write_stage = stage[WRITE_STAGE];
-  assign write_last  = (write_stage.pass == (write_stage.train ? TRAIN_LAST : DATA_LAST)) &
-                       (write_stage.issue == 6'd63);
+  assign write_last  = (stage_pass[WRITE_STAGE] == (stage_train[WRITE_STAGE] ? TRAIN_LAST : DATA_LAST)) &
+                       (stage_issue[WRITE_STAGE] == 6'd63);
   assign bank_wr_en  = stage_valid[WRITE_STAGE];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_wr_addr[bank] = bank_address(pattern_of(write_stage.pass), write_stage.issue,
-                                        write_stage.slot, write_stage.rotation, 2'(bank));
-      bank_wr_data[bank] = product[2'(bank) - write_stage.rotation];
+      bank_wr_addr[bank] = bank_address(pattern_of(stage_pass[WRITE_STAGE]), stage_issue[WRITE_STAGE],
+                                        stage_slot[WRITE_STAGE], stage_rotation[WRITE_STAGE], 2'(bank));
+      bank_wr_data[bank] = product[2'(bank) - stage_rotation[WRITE_STAGE]];
     end
   end
 
   // Inverse pass 3 writes sample 192 + t from lane 3, so slots 32 to 63
   // carry the trailing UW.
-  assign tap_valid = stage_valid[WRITE_STAGE] & ~write_stage.train &
-                     (write_stage.pass == DATA_LAST) & write_stage.issue[5];
-  assign tap_index = write_stage.issue[4:0];
+  assign tap_valid = stage_valid[WRITE_STAGE] & ~stage_train[WRITE_STAGE] &
+                     (stage_pass[WRITE_STAGE] == DATA_LAST) & stage_issue[WRITE_STAGE][5];
+  assign tap_index = stage_issue[WRITE_STAGE][4:0];
   assign tap_data  = product[3];
 
   // JOB EVENTS
@@ -370,8 +395,8 @@ module fde_engine (
       ref_done <= issue_fire & train_q & (pass_q == REFERENCE_PASS) & (issue_q == 6'd63);
       job_done <= stage_valid[WRITE_STAGE] & write_last;
       if (stage_valid[WRITE_STAGE] & write_last) begin
-        job_done_train <= write_stage.train;
-        job_done_slot  <= write_stage.slot;
+        job_done_train <= stage_train[WRITE_STAGE];
+        job_done_slot  <= stage_slot[WRITE_STAGE];
       end
     end
   end
@@ -385,8 +410,8 @@ module fde_engine (
       for (int index = 1; index <= WRITE_STAGE; index++) begin
         if (stage_valid[index]) begin
           for (int bank = 0; bank < 4; bank++) begin
-            assert (bank_address(pattern_of(stage[index].pass), stage[index].issue, stage[index].slot,
-                                 stage[index].rotation, 2'(bank)) != bank_rd_addr[bank])
+            assert (bank_address(pattern_of(stage_pass[index]), stage_issue[index], stage_slot[index],
+                                 stage_rotation[index], 2'(bank)) != bank_rd_addr[bank])
               else $error("fde_engine: bank %0d word %0h read with its write in flight", bank, bank_rd_addr[bank]);
           end
         end
