@@ -615,8 +615,17 @@ module fde_seq (
   end
 
   // CHECKS
-  always @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b0;
+    else
+      checks_on <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_on) begin
       assert (!(last_taken && data_wait));
       assert (!(blk_valid && !blk_train && (!data_wait || data_ready || blk_ctx != data_ctx)));
       assert (!(train_push && train_valid[1] && !train_pop));
