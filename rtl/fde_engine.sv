@@ -185,22 +185,16 @@ module fde_engine (
   assign ib_addr_p0 = {ctx_q, buf_q, 1'b0, issue_q};
   assign ib_addr_p1 = {ctx_q, buf_q, 1'b1, issue_q};
 
-  // Forward pass 3 varies d0 (the lane), with d1 d3 d2 from the slot.
-  // Weights are stored by position (d3 d2 d1), reference bins by bin
-  // number, which is the digit-reversed position (d0 d1 d2).
-  logic [5:0] weight_word;
-  logic [1:0] varied;
+  // Forward pass 3 varies d0, so the four coefficients share d3 d2 d1.
+  // Weights and reference words are both stored by position.
+  logic [5:0] coefficient_word;
 
-  assign weight_word = {issue_q[3:2], issue_q[1:0], issue_q[5:4]};
+  assign coefficient_word = {issue_q[3:2], issue_q[1:0], issue_q[5:4]};
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      varied = 2'(bank) - rotation;
       bank_rd_addr[bank] = bank_address(pattern, issue_q, slot_q, rotation, 2'(bank));
-      if (train_q)
-        wgt_rd_addr[bank] = {1'b1, copy_q, 1'(bank), varied, issue_q[5:4], issue_q[1:0]};
-      else
-        wgt_rd_addr[bank] = {1'b0, ctx_q, 1'(bank), weight_word};
+      wgt_rd_addr[bank]  = {train_q, train_q ? copy_q : ctx_q, 1'(bank), coefficient_word};
     end
   end
 
