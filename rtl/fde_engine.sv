@@ -308,15 +308,18 @@ module fde_engine (
   logic signed [15:0] coefficient_re [4];
   logic signed [15:0] coefficient_im [4];
 
+  logic               use_weight_q;   // forward 3 of the first transform
+
   always_ff @(posedge datapath_clk) begin
-    twiddle_q <= twiddle;
+    twiddle_q    <= twiddle;
+    use_weight_q <= (stage_pass[READ_STAGE] == REFERENCE_PASS);
     for (int lane = 0; lane < 4; lane++)
       weight_q[lane] <= wgt_rdata[stage_rotation[READ_STAGE] + 2'(lane)];
   end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (stage_pass[READ_STAGE+1] == REFERENCE_PASS)
+      if (use_weight_q)
         {coefficient_im[lane], coefficient_re[lane]} = weight_q[lane];
       else if (lane == 0)
         {coefficient_im[lane], coefficient_re[lane]} = ONE;
