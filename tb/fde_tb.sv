@@ -631,21 +631,25 @@ module fde_tb;
 
   logic reg_previous_ack = 0;
   logic reg_previous_req = 0;
+  logic reg_previous_core_reset = 0;
 
   always @(posedge clk_reg) begin
     reg_cycle = reg_cycle + 1;
     reg_edge_ps = now_ps();
     if (checks_on) begin
       if (rst_reg_n === 1'b0 && r_ack !== 1'b0) fail("r_ack is high while rst_reg_n is asserted");
+      // A rise seen at this edge happened at the edge before.
       if (r_ack === 1'b1 && reg_previous_ack === 1'b0) begin
         if (reg_previous_req !== 1'b1) fail("r_ack rose without a request");
-        if (rst_core_n === 1'b0) fail("r_ack rose while rst_core_n is asserted");
-        else if (core_release_ps >= 0 && now_ps() <= core_release_ps + 6 * REG_HALF_PS)
+        if (reg_previous_core_reset) fail("r_ack rose while rst_core_n is asserted");
+        else if (core_release_ps >= 0 && now_ps() - 2 * REG_HALF_PS > core_release_ps &&
+                 now_ps() - 2 * REG_HALF_PS <= core_release_ps + 4 * REG_HALF_PS)
           fail("r_ack rose within two clk_reg cycles of the core reset release");
       end
     end
     reg_previous_ack = r_ack;
     reg_previous_req = r_req;
+    reg_previous_core_reset = (rst_core_n === 1'b0);
   end
 
   // REGISTER HOST
@@ -985,6 +989,7 @@ module fde_tb;
     wait_until(at_ps);
     rst_core_n = 1'b0;
     core_reset_asserted();
+    $display("rst_core_n asserted at %0.3f ns for %0d cycles", $realtime, CORE_RESET_CYCLES);
     #((CORE_RESET_CYCLES * core_period_ps) / 1000.0);
     rst_core_n = 1'b1;
     core_release_ps = now_ps();
@@ -994,6 +999,7 @@ module fde_tb;
     wait_until(at_ps);
     rst_reg_n = 1'b0;
     r_req = 1'b0;
+    $display("rst_reg_n asserted at %0.3f ns for %0d cycles", $realtime, REG_RESET_CYCLES);
     #((REG_RESET_CYCLES * 2 * REG_HALF_PS) / 1000.0);
     rst_reg_n = 1'b1;
   endtask
