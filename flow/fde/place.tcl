@@ -13,35 +13,8 @@ global_placement -timing_driven -density $place_density
 
 # PORT FLOPS
 # West and east port flops must stay within port_flop_limit of their pin.
-# Any that the placer left further away are moved to port_flop_inset inside
-# the pin, and legalization then finds them a site.
-proc port_flops {bterm} {
-  set found {}
-  set nets [list [$bterm getNet]]
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set pin [[$iterm getMTerm] getName]
-        if {[$master isSequential]} {
-          if {($pin eq "D" && [$bterm getIoType] eq "INPUT") || ($pin in {Q Q_N} && [$bterm getIoType] eq "OUTPUT")} {
-            lappend found $inst
-          }
-        } elseif {[string match *buf* [$master getName]]} {
-          set through [$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]]
-          if {$through ne $iterm && [$through getNet] ne "NULL"} {
-            lappend next [$through getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
+# Any that the placer left further than 60% of that away are moved to
+# port_flop_inset inside the pin, and legalization then finds them a site.
 set moved 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -90,6 +63,7 @@ check_placement -verbose
 
 # CHECKS
 global_connect
+write_db $build/place_unchecked.odb
 check_supplies
 check_macros
 estimate_parasitics -placement

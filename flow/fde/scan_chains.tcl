@@ -33,6 +33,11 @@ proc clock_root {net} {
   return ""
 }
 
+proc clock_pin {inst} {
+  set pin [$inst findITerm CLK]
+  return [expr {$pin eq "NULL" ? [$inst findITerm CLK_N] : $pin}]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -101,6 +106,32 @@ proc compare_keys {a b} {
   return 0
 }
 
+# A synchronizer's first stage takes a flop of the other clock or a constant
+# (a reset synchronizer), and must not end a chain.
+proc synchronizer_first_stages {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$inst findITerm D] eq "NULL"} continue
+    set clock [clock_pin $inst]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set root [clock_root [$clock getNet]]
+    set data [[$inst findITerm D] getNet]
+    set driver [expr {$data eq "NULL" ? "" : [net_driver $data]}]
+    if {$driver eq ""} continue
+    set source [$driver getInst]
+    set source_master [$source getMaster]
+    if {[string match *conb* [$source_master getName]]} {
+      lappend found $inst
+    } elseif {[$source_master isSequential] && [clock_pin $source] ne "NULL" && [[clock_pin $source] getNet] ne "NULL"} {
+      if {[clock_root [[clock_pin $source] getNet]] ne $root} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
 proc stitch_scan_chains {chain_count max_length} {
   global port_buffer
   set block [ord::get_db_block]
@@ -108,30 +139,16 @@ proc stitch_scan_chains {chain_count max_length} {
 
   # SCAN FLOPS AND DOMAINS
   set domains [dict create clk_reg {} clk_core {}]
-  set first_stages {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master findMTerm SCE] eq "NULL" || ![$master isSequential]} continue
-    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {[$master findMTerm SCD] eq "NULL" || ![$master isSequential]} continue
+    set root [clock_root [[clock_pin $inst] getNet]]
     if {![dict exists $domains $root]} {
       error "scan flop [$inst getName] is clocked from '$root'"
     }
     dict lappend domains $root $inst
-    # A synchronizer's first stage takes a flop of the other clock or a
-    # constant, and must not end a chain.
-    set driver [net_driver [[$inst findITerm D] getNet]]
-    if {$driver ne ""} {
-      set source [$driver getInst]
-      set source_master [$source getMaster]
-      if {[string match *conb* [$source_master getName]]} {
-        lappend first_stages $inst
-      } elseif {[$source_master isSequential] && [$source_master findMTerm CLK] ne "NULL"} {
-        if {[clock_root [[$source findITerm CLK] getNet]] ne $root} {
-          lappend first_stages $inst
-        }
-      }
-    }
   }
+  set first_stages [synchronizer_first_stages $block]
 
   # PARTITION
   # Chain 0 takes the clk_reg flops and chains 1 to 7 the clk_core flops,

@@ -26,7 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set channel [open $build/reports/synth_scan.rpt w]
 puts $channel "flops $flops"
 puts $channel "scan flops $scan_flops"
-puts $channel [with_output_to_variable area {report_design_area}]
+puts $channel [capture {report_design_area}]
 close $channel
 if {$flops != $scan_flops} {
   error "[expr {$flops - $scan_flops}] flops have no scan twin"

@@ -77,3 +77,10 @@ set scan_chain_limit 1000
 # PORT FLOPS
 set port_flop_limit 100.0
 set port_flop_inset 20.0
+
+# FLOORPLAN TARGETS
+# Utilization is measured by scripts/utilization.tcl. The placed design must
+# lie between the target and the target less the largest expected growth.
+set utilization_target 43.5
+set routing_growth_max 1.2
+set macro_edge_min 14.0

@@ -17,16 +17,34 @@ proc read_libraries {} {
   }
 }
 
-proc read_constraints {} {
-  global core_period reg_period
-  # Read the SDC with its messages caught, so that a name that matches
-  # nothing stops the stage instead of passing as a warning.
-  with_output_to_variable messages {
-    source constraints/fde_clocks.sdc
-    source constraints/fde_ports.sdc
+# Runs a script in the caller's scope and returns what it printed. Unlike
+# with_output_to_variable, an error in the script is raised again.
+proc capture {script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} result options]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    puts -nonewline $text
+    return -options $options $result
   }
+  return $text
+}
+
+proc read_constraints {} {
+  # A name that matches nothing only warns in OpenSTA, so the SDC's messages
+  # are caught and such a warning stops the stage.
+  set messages [capture {
+    uplevel #0 {
+      source constraints/fde_clocks.sdc
+      source constraints/fde_ports.sdc
+    }
+  }]
   puts -nonewline $messages
-  set misses [regexp -all -line {^\[?(Warning|Error).*(not found|matches nothing|no objects)} $messages]
+  # The flow times the functional clocks with scan_en free, so that shift
+  # paths get hold repair. test_mode stays low: it is static in every mode,
+  # and left free it would time the reset bypass at the functional period.
+  set_case_analysis 0 [get_ports test_mode]
+  set misses [regexp -all -line -nocase {^\[?(Warning|Error).*(not found|matches nothing|no objects)} $messages]
   if {$misses} {
     error "constraints: $misses names match nothing"
   }
@@ -53,11 +71,40 @@ proc write_stage {stage} {
   file rename -force $build/$stage.odb.tmp $build/$stage.odb
 }
 
+# PORTS
+# The flops behind a port, through any buffers.
+proc port_flops {bterm} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isSequential]} {
+          if {($pin eq "D" && [$bterm getIoType] eq "INPUT") || ($pin in {Q Q_N} && [$bterm getIoType] eq "OUTPUT")} {
+            lappend found $inst
+          }
+        } elseif {[string match *buf* [$master getName]]} {
+          set through [$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]]
+          if {$through ne "NULL" && $through ne $iterm && [$through getNet] ne "NULL"} {
+            lappend next [$through getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
 # CHECKS
 proc check_unconstrained {} {
-  with_output_to_variable report {
-    check_setup -verbose -unconstrained_endpoints -unclocked -loops -generated_clocks
-  }
+  set report [capture {
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  }]
   puts -nonewline $report
   if {[string trim $report] ne ""} {
     error "timing setup is incomplete (see check_setup above)"
@@ -123,14 +170,14 @@ proc check_macros {} {
 proc report_stage {stage} {
   global build
   set report $build/reports/$stage.rpt
-  with_output_to_variable text {
+  set text [capture {
     report_design_area
     report_tns
     report_wns
     report_worst_slack -max
     report_check_types -max_slew -max_capacitance -violators
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
-  }
+  }]
   set channel [open $report w]
   puts $channel $text
   close $channel
