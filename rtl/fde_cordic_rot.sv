@@ -130,13 +130,18 @@ module fde_cordic_rot #(
   end
 
   // GAIN
-  // 19898 over 2^15 undoes the CORDIC gain. The rounding constant is added
-  // with the product and only the bits above the rounding point are kept.
+  // 19898 over 2^15 undoes the CORDIC gain. The product is written in
+  // signed digits (2^14 + 2^12 - 2^9 - 2^6 - 2^3 + 2^1), which maps to one
+  // carry-save tree, and the rounding constant joins the same sum.
+  logic signed [31:0] x_gain;
+  logic signed [31:0] y_gain;
   logic signed [31:0] x_scaled;
   logic signed [31:0] y_scaled;
 
-  assign x_scaled = 32'(x_q[PAIRS]) * 32'sd19898 + 32'sd16384;
-  assign y_scaled = 32'(y_q[PAIRS]) * 32'sd19898 + 32'sd16384;
+  assign x_gain = 32'(x_q[PAIRS]);
+  assign y_gain = 32'(y_q[PAIRS]);
+  assign x_scaled = (x_gain <<< 14) + (x_gain <<< 12) - (x_gain <<< 9) - (x_gain <<< 6) - (x_gain <<< 3) + (x_gain <<< 1) + 32'sd16384;
+  assign y_scaled = (y_gain <<< 14) + (y_gain <<< 12) - (y_gain <<< 9) - (y_gain <<< 6) - (y_gain <<< 3) + (y_gain <<< 1) + 32'sd16384;
 
   always_ff @(posedge clk) begin
     x_round_q <= 17'(x_scaled >>> 15);
