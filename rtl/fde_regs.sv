@@ -93,7 +93,9 @@ module fde_regs (
 
   // The access is sampled at every edge while the port is idle, so the first
   // edge with r_req high holds it without a gate between the pins and flops.
-  assign port_idle = !req_q && !r_ack && !ack_seen;
+  // The port stays busy while the core is in reset, so the commit edge counts
+  // from an edge at which both sides are out of reset.
+  assign port_idle = core_ready_n && !req_q && !r_ack && !ack_seen;
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
