@@ -33,7 +33,7 @@ module fde_phase (
   localparam logic [31:0] UW_I_BITS = 32'h6A1F3C95;
   localparam logic [31:0] UW_Q_BITS = 32'h33D258E7;
   localparam int QUEUE_DEPTH = 4;       // three blocks in slots and one leaving
-  localparam int FIFO_DEPTH = 16;       // symbols between the rotator and the port
+  localparam int FIFO_DEPTH = 12;       // symbols between the rotator and the port
 
   // TRAILING UW CORRELATION
   // Each sum stays inside 22 bits: a term reaches 65536 only where the UW
@@ -342,21 +342,24 @@ module fde_phase (
 
   // SYMBOL FIFO
   logic [15:0] fifo_q [FIFO_DEPTH];
-  logic [4:0]  fifo_write_q;
-  logic [4:0]  fifo_read_q;
+  logic [3:0]  fifo_write_q;
+  logic [3:0]  fifo_read_q;
+  logic [4:0]  fifo_count_q;
   logic        fifo_empty;
 
-  assign fifo_empty = fifo_write_q == fifo_read_q;
+  assign fifo_empty = fifo_count_q == 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_write_q <= 5'd0;
-      fifo_read_q <= 5'd0;
+      fifo_write_q <= 4'd0;
+      fifo_read_q <= 4'd0;
+      fifo_count_q <= 5'd0;
     end else begin
       if (rot_valid)
-        fifo_write_q <= fifo_write_q + 5'd1;
+        fifo_write_q <= fifo_write_q == 4'(FIFO_DEPTH - 1) ? 4'd0 : fifo_write_q + 4'd1;
       if (fifo_pop)
-        fifo_read_q <= fifo_read_q + 5'd1;
+        fifo_read_q <= fifo_read_q == 4'(FIFO_DEPTH - 1) ? 4'd0 : fifo_read_q + 4'd1;
+      fifo_count_q <= fifo_count_q + (rot_valid ? 5'd1 : 5'd0) - (fifo_pop ? 5'd1 : 5'd0);
     end
   end
 
@@ -368,7 +371,7 @@ module fde_phase (
   );
 
   always_ff @(posedge fifo_clk) begin
-    fifo_q[fifo_write_q[3:0]] <= {soft_symbol(rot_y), soft_symbol(rot_x)};
+    fifo_q[fifo_write_q] <= {soft_symbol(rot_y), soft_symbol(rot_x)};
   end
 
   // EAST PORT
@@ -396,7 +399,7 @@ module fde_phase (
                          entry_first[out_entry] && out_count_q == 8'd0,
                          entry_tag[out_entry],
                          entry_carrier[out_entry],
-                         fifo_q[fifo_read_q[3:0]]};
+                         fifo_q[fifo_read_q]};
   assign port_load = !port_valid_q || e_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -443,7 +446,7 @@ module fde_phase (
     assert (!(start && pending_q));
     assert (!(vec_start && vec_busy));
     assert (!(start && 3'(push_ptr_q - out_ptr_q) >= 3'(QUEUE_DEPTH)));
-    assert (!(rot_valid && 5'(fifo_write_q - fifo_read_q) >= 5'(FIFO_DEPTH)));
+    assert (!(rot_valid && !fifo_pop && fifo_count_q == 5'(FIFO_DEPTH)));
   end
 
 endmodule
