@@ -1028,7 +1028,14 @@ module fde_tb;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     core_reset_asserted();
-    #1;
+
+    // From a random start a reset net may already be low, so the flops behind it
+    // see no falling edge and clear only at a clock edge. Outputs are judged from
+    // the third edge of each clock.
+    fork
+      repeat (2) @(posedge clk_core);
+      repeat (2) @(posedge clk_reg);
+    join
     checks_on = 1;
     #(10 * core_period_ps / 1000.0);
     rst_core_n = 1'b1;
