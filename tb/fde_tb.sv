@@ -46,6 +46,7 @@ module fde_tb;
   localparam int STRAY        = 3;
   localparam int MALFORMED    = 4;
   localparam int TRAINING_END = 5;
+  localparam int EXTRA_STRAY  = -2;    // west_line_on_bus of a stray sample the bench adds
 
   // PORTS
   logic        clk_core;
@@ -162,6 +163,7 @@ module fde_tb;
   int          west_waiting_at = -1;
   int          west_accepted = 0;
   longint      west_last_accept_cycle = 0;
+  longint      west_last_accept_ps = 0;
   longint      block_end_cycle [BLOCK_DEPTH];
   longint      training_end_cycle [BURST_DEPTH];
 
@@ -539,6 +541,12 @@ module fde_tb;
     longint time_ps;
     line = west_line_on_bus;
     idle_cycles = 0;
+    if (line == EXTRA_STRAY && !west_took) begin
+      west_took = 1;
+      west_last_accept_ps = now_ps();
+      note_sticky(1, west_last_accept_ps);
+      return;
+    end
     if (line < 0 || west_took) begin
       fail("a west sample was accepted that the bench did not present");
       return;
@@ -549,6 +557,7 @@ module fde_tb;
     west_accepted++;
     west_last_accept_cycle = cycle;
     time_ps = now_ps();
+    west_last_accept_ps = time_ps;
     flags = line_flags[line];
     if (flags[OPENS] && burst_open_count < EVENT_DEPTH) begin
       burst_open_ps[burst_open_count] = time_ps;
@@ -1159,6 +1168,58 @@ module fde_tb;
     reg_expect(REG_STATUS, 32'h0, "STATUS after clearing every sticky bit at the end");
   endtask
 
+  // A stray sample meets a W1C of STATUS.stray at edges around the commit edge. The
+  // block's input pipeline delays the event by a depth the bench cannot see, so the
+  // read-back must turn from clear to set exactly once as the sample moves later.
+  task automatic sticky_collision_sweep();
+    logic [31:0] data;
+    longint commit_ps;
+    longint target_ps;
+    int offset;
+    int turned;
+    int previous;
+    turned = 0;
+    previous = -1000;
+    for (int step = -6; step <= 8; step++) begin
+      clear_status(4'b0010);
+      host_avoid_core_edges = 1;
+      host_raised = 0;
+      fork
+        reg_write(REG_STATUS, 32'h2);
+        begin
+          wait (host_raised);
+          commit_ps = next_core_edge(host_sample_ps) + 2 * core_period_ps;
+          target_ps = commit_ps + step * core_period_ps - core_period_ps + longint'(DRIVE_NS * 1000.0);
+          if (target_ps > now_ps()) wait_until(target_ps);
+          else core_cycles(1);
+          w_first = 1'b0;
+          w_last = 1'b0;
+          w_carrier = 4'd7;
+          w_tag = 8'h0;
+          west_line_on_bus = EXTRA_STRAY;
+          west_took = 0;
+          w_valid = 1'b1;
+          do core_cycles(1); while (!west_took);
+          w_valid = 1'b0;
+          west_line_on_bus = -1;
+        end
+      join
+      host_avoid_core_edges = 0;
+      offset = int'((west_last_accept_ps - commit_ps) / core_period_ps);
+      reg_read(REG_STATUS, data);
+      if (offset > previous) begin
+        $display("stray sample accepted %0d cycles from the W1C commit edge: STATUS.stray reads %b", offset, data[1]);
+        if (data[1] === 1'b1) turned = 1;
+        else if (turned) fail($sformatf("STATUS.stray is clear for a stray sample %0d cycles after the W1C commit edge, set for an earlier one", offset));
+        previous = offset;
+      end
+    end
+    if (!turned) fail("STATUS.stray stays clear for stray samples up to 8 cycles after a W1C commit edge");
+    core_cycles(40);
+    clear_status(4'b0010);
+    check_status("after the collision sweep", data);
+  endtask
+
   // RUNS
 
   task automatic run_traffic();
@@ -1170,6 +1231,7 @@ module fde_tb;
     start_west(0, west_lines);
     finish_traffic({test_name, " traffic"});
     final_checks();
+    if (test_name == "malformed") sticky_collision_sweep();
     if (test_name == "backpressure" && !stall_done) fail("the long east stall did not take place");
   endtask
 
@@ -1291,8 +1353,8 @@ module fde_tb;
       end else if (!rewrote && !switched && west_accepted > 400) begin
         // The idle copy holds B, so writing the same bins again changes nothing.
         reg_write(REG_REF_ADDR, 32'd100);
-        for (int bin = 100; bin < 116; bin++) reg_write(REG_REF_DATA, ref_mem[256 + bin]);
-        reg_expect(REG_REF_ADDR, 32'd116, "REF_ADDR after writes to the idle copy during traffic");
+        for (int bin = 100; bin < 164; bin++) reg_write(REG_REF_DATA, ref_mem[256 + bin]);
+        reg_expect(REG_REF_ADDR, 32'd164, "REF_ADDR after writes to the idle copy during traffic");
         check_status("after writes to the idle copy", data);
         rewrote = 1;
       end else if (!paused && west_accepted > 1500) begin
