@@ -1064,6 +1064,7 @@ module fde_tb;
     longint reset_ps;
     longint commit_ps;
     logic [31:0] expected;
+    bit either;
     string what;
     previous = 0;
     if (kind == 1) reg_read(REG_REF_ADDR, previous);
@@ -1089,6 +1090,9 @@ module fde_tb;
     host_avoid_core_edges = 0;
     if (kind == 1 && host_ack_ps >= 0 && host_ack_ps < reset_ps && reset_ps < commit_ps)
       fail("an access was acknowledged before its commit edge");
+    // The commit may come one clk_core cycle after its edge, so a register reset
+    // inside that cycle may keep or lose the write.
+    either = (kind == 1 && reset_ps > commit_ps && reset_ps < commit_ps + core_period_ps);
     case (kind)
       0: expected = (host_ack_ps >= 0 && host_ack_ps < reset_ps) ? 32'h0 : {24'h0, value};
       1: expected = (reset_ps > commit_ps) ? {24'h0, value} : previous;
@@ -1100,16 +1104,20 @@ module fde_tb;
                      (kind == 0) ? "rst_core_n" : (kind == 1) ? "rst_reg_n" : "both resets", slot,
                      (reset_ps - host_req_ps) / 1000.0, (commit_ps - host_req_ps) / 1000.0);
     reg_read(REG_REF_ADDR, data);
-    $display("%s: %s", what, (data === {24'h0, value}) ? "write kept" : "write lost");
+    if (either) what = {what, " (either outcome allowed)"};
+    if (data === {24'h0, value}) $display("%s: write kept", what);
+    else $display("%s: write lost", what);
     if (host_aborted) fail({what, ": read-back not acknowledged"});
-    else if (data !== expected) fail($sformatf("%s: REF_ADDR reads %h, expected %h", what, data, expected));
+    else if (data !== expected && !(either && data === previous))
+      fail($sformatf("%s: REF_ADDR reads %h, expected %h", what, data, expected));
   endtask
 
   task automatic handshake_sweep(int kind);
     for (int slot = 0; slot <= handshake_cycles + 1; slot++) handshake_reset(kind, slot, 0, 8'h11 + 8'(slot * 13));
     if (kind == 1) begin
       handshake_reset(1, -1, -3000, 8'hC3);
-      handshake_reset(1, -1, 3000, 8'h3C);
+      handshake_reset(1, -1, 3000, 8'h5A);
+      handshake_reset(1, -1, core_period_ps + 3000, 8'h3C);
     end
   endtask
 
