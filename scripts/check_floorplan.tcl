@@ -211,39 +211,61 @@ set faults {}
 set chained {}
 set lengths {}
 set first_stages [synchronizer_first_stages $block]
+# What a scan net reaches through buffers: scan data pins and the scan port.
+proc scan_successors {net port} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          lappend found port
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SCD"} {
+          lappend found $inst
+        } elseif {$pin eq "A" && [string match *buf* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set port "scan_out\[$chain\]"
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set domain ""
   set length 0
   set last ""
   set reached 0
   while {$length <= 2 * $scan_chain_limit} {
-    if {[llength [lmap bterm [$net getBTerms] {expr {[$bterm getName] eq "scan_out\[$chain\]" ? 1 : [continue]}}]]} {
+    set successors [scan_successors $net $port]
+    if {[llength $successors] != 1} {
+      lappend faults "chain $chain forks or ends after [expr {$last eq "" ? "scan_in" : [$last getName]}] ([llength $successors] successors)"
+      break
+    }
+    if {$successors eq "port"} {
       set reached 1
       break
     }
-    set next ""
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      if {$pin eq "SCD"} {
-        set next [$inst findITerm Q]
-        set last $inst
-        incr length
-        dict set chained [$inst getName] $chain
-        set root [clock_root [[clock_pin $inst] getNet]]
-        if {$domain eq ""} {
-          set domain $root
-        } elseif {$root ne $domain} {
-          lappend faults "chain $chain mixes $domain and $root at [$inst getName]"
-        }
-        break
-      } elseif {$pin eq "A" && [string match *buf* [[$inst getMaster] getName]]} {
-        set next [$inst findITerm X]
-      }
+    set inst [lindex $successors 0]
+    set last $inst
+    incr length
+    dict set chained [$inst getName] $chain
+    set root [clock_root [[clock_pin $inst] getNet]]
+    if {$domain eq ""} {
+      set domain $root
+    } elseif {$root ne $domain} {
+      lappend faults "chain $chain mixes $domain and $root at [$inst getName]"
     }
-    if {$next eq "" || [$next getNet] eq "NULL"} break
-    set net [$next getNet]
+    set net [[$inst findITerm Q] getNet]
   }
   if {!$reached} {
     lappend faults "chain $chain does not reach scan_out\[$chain\]"

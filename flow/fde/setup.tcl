@@ -45,8 +45,8 @@ set row_height 2.72
 set site_width 0.46
 set core_margin_x 10.12
 set core_margin_y 10.88
-set core_width 2533.68
-set core_height 1267.52
+set core_width 2668.00
+set core_height 1332.80
 set macro_gap 40.48
 set macro_west_margin 36.80
 set outer_channel 49.68

@@ -21,6 +21,7 @@ foreach master $sram_masters {
 }
 read_slang {*}$slang_args {*}[dict get $design_json files]
 hierarchy -check -top $design
+chformal -remove
 setparam -unset ADDR_WIDTH -unset DATA_WIDTH -unset DELAY -unset NUM_WMASKS -unset RAM_DEPTH -unset T_HOLD -unset VERBOSE t:sky130_sram_*
 
 # GENERIC SYNTHESIS

@@ -76,7 +76,7 @@ proc write_stage {stage} {
 proc port_flops {bterm} {
   set found {}
   set nets [list [$bterm getNet]]
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
