@@ -151,8 +151,6 @@ module fde_tb;
 
   // CLOCK EDGES
   longint      cycle = 0;
-  longint      reg_cycle = 0;
-  longint      reg_edge_ps = 0;
 
   // WEST STATE
   int          west_line_on_bus = -1;
@@ -181,7 +179,6 @@ module fde_tb;
   longint      stall_start = -1;
   longint      stall_cycles = 0;
   bit          stall_done = 0;
-  bit          stall_checked = 0;
 
   // FIGURES
   int          latency_max = 0;
@@ -229,6 +226,7 @@ module fde_tb;
   int          idle_cycles = 0;
   longint      cycle_limit = 2000000;
 
+  // RANDOM STREAMS
   int unsigned random_west_state = 1;
   int unsigned random_east_state = 1;
   int unsigned random_reset_state = 1;
@@ -643,8 +641,6 @@ module fde_tb;
   logic reg_previous_core_reset = 0;
 
   always @(posedge clk_reg) begin
-    reg_cycle = reg_cycle + 1;
-    reg_edge_ps = now_ps();
     if (checks_on) begin
       if (rst_reg_n === 1'b0 && r_ack !== 1'b0) fail("r_ack is high while rst_reg_n is asserted");
       // A rise seen at this edge happened at the edge before.
@@ -973,7 +969,6 @@ module fde_tb;
             end else if (west_last_accept_cycle > stall_start + stall_cycles - 2000) begin
               fail($sformatf("w_ready still accepts samples %0d cycles into a long east stall", west_last_accept_cycle - stall_start));
             end else begin
-              stall_checked = 1;
               $display("long east stall: last west sample accepted %0d cycles after the stall began", west_last_accept_cycle - stall_start);
             end
           end
