@@ -36,7 +36,7 @@ module fde_tb;
   localparam longint REG_HALF_PS  = 20000;
   localparam longint REG_PHASE_PS = 7300;    // first clk_reg edge, unrelated to clk_core
   localparam int     STATUS_SLACK = 20;      // clk_core cycles from an accepted sample to its status bit
-  localparam int     IDLE_LIMIT   = 40000;   // clk_core cycles without any transfer
+  localparam int     IDLE_LIMIT   = 30000;   // clk_core cycles without a west or east transfer, over twice the reference load
   localparam int     ACCESS_LIMIT = 400;     // clk_reg cycles for one register access
 
   // LINE FLAGS OF THE WEST STREAM
@@ -516,7 +516,7 @@ module fde_tb;
         east_observe();
       end
       if (idle_cycles > IDLE_LIMIT) begin
-        fail($sformatf("watchdog: no transfer at any port for %0d cycles (west line %0d, east line %0d)",
+        fail($sformatf("watchdog: no west or east transfer for %0d cycles (west line %0d, east line %0d)",
                        IDLE_LIMIT, west_line_on_bus, east_index));
         $finish;
       end
@@ -709,7 +709,6 @@ module fde_tb;
         end
         if (host_cycles > ACCESS_LIMIT) fail($sformatf("r_ack stays high after the access to %h", host_addr));
       end
-      idle_cycles = 0;
       host_go = 0;
       host_done = 1;
     end
