@@ -113,8 +113,8 @@ module fde_input (
   logic       hit;
   logic       hit_ctx;
   logic       new_ctx;
-  logic [7:0] cur_pos;
-  logic [1:0] cur_block;
+  logic [7:0] current_pos;
+  logic [1:0] current_block;
   logic       data_end;
   logic       start_new;
   logic       dead;
@@ -134,9 +134,9 @@ module fde_input (
   assign hit_ctx = match[1];
   // A first sample on an open carrier reopens the context that its abort frees.
   assign new_ctx = hit ? hit_ctx : !free[0];
-  assign cur_pos = pos_q[hit_ctx];
-  assign cur_block = block_q[hit_ctx];
-  assign data_end = (cur_pos == 8'd255) && cur_block[1];
+  assign current_pos = pos_q[hit_ctx];
+  assign current_block = block_q[hit_ctx];
+  assign data_end = (current_pos == 8'd255) && current_block[1];
 
   assign start_new = take && in_first_q && (free != 2'b00);
   assign dead = start_new && in_last_q;
@@ -221,7 +221,7 @@ module fde_input (
 
   // OFFSET ESTIMATOR
   logic [1:0] switch_next;
-  logic [1:0] est_ready;
+  logic [1:0] estimate_ready;
   logic       replay_busy;
   logic       block_done;
   logic       offset_idle;
@@ -234,19 +234,19 @@ module fde_input (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
-    .smp_any     (take),
-    .smp_valid   (keep_old || (start_new && !dead)),
-    .smp_ctx     (in_first_q ? new_ctx : hit_ctx),
-    .smp_i       (in_i_q),
-    .smp_q       (in_q_q),
-    .smp_pos     (in_first_q ? 8'd224 : cur_pos),
-    .smp_block   (in_first_q ? BLOCK_UW0 : cur_block),
-    .smp_buf     (buf_q[hit_ctx]),
-    .smp_open    (in_first_q),
-    .smp_close   (close_old),
+    .sample_any     (take),
+    .sample_valid   (keep_old || (start_new && !dead)),
+    .sample_ctx     (in_first_q ? new_ctx : hit_ctx),
+    .sample_i       (in_i_q),
+    .sample_q       (in_q_q),
+    .sample_pos     (in_first_q ? 8'd224 : current_pos),
+    .sample_block   (in_first_q ? BLOCK_UW0 : current_block),
+    .sample_buf     (buf_q[hit_ctx]),
+    .sample_open    (in_first_q),
+    .sample_close   (close_old),
     .ctx_end     (ctx_end),
     .switch_next (switch_next),
-    .est_ready   (est_ready),
+    .estimate_ready   (estimate_ready),
     .replay_busy (replay_busy),
     .train_done  (train_done),
     .train_ctx   (train_ctx),
@@ -270,7 +270,7 @@ module fde_input (
   // cycle is not yet seen. While w_ready is high, the next two samples of
   // every open burst must therefore be acceptable.
   logic       last_taken_q;
-  logic       last_risk;
+  logic [1:0] last_risk;
   logic [1:0] last_next;
   logic [1:0] context_ok;
   logic       ready_next;
@@ -302,8 +302,8 @@ module fde_input (
       assign sample_last[o] = (pos == 8'd255) && block[1];
       assign sample_ok[o] = !((pos == 8'd0) && (block != BLOCK_UW0) && full_q[c][buffer])
                          && !((pos == 8'd0) && (block == BLOCK_FIRST) && !trained)
-                         && !((pos == 8'd32) && (block == BLOCK_LATER) && !est_ready[c])
-                         && !(sample_last[o] && !(last_ok[c] && !last_risk));
+                         && !((pos == 8'd32) && (block == BLOCK_LATER) && !estimate_ready[c])
+                         && !(sample_last[o] && !(last_ok[c] && !last_risk[c]));
     end
 
     assign opens = start_new && !dead && (new_ctx == 1'(c));
@@ -316,8 +316,11 @@ module fde_input (
   end
 
   // A last sample is held while another one may still be unseen by the
-  // sequencer: in the lookup stage, in the event register, or on the port.
-  assign last_risk = (keep_old && data_end) || last_taken_q || (w_ready_q && (last_next != 2'b00));
+  // sequencer: in the lookup stage, in the event register, or on the port
+  // for the other context.
+  for (genvar c = 0; c < 2; c++) begin : g_risk
+    assign last_risk[c] = (keep_old && data_end) || last_taken_q || (w_ready_q && last_next[1-c]);
+  end
 
   assign ready_next = cfg_enable && !ib_hold && !(replay_busy && !train_done)
                    && context_ok[0] && context_ok[1];
@@ -413,7 +416,7 @@ module fde_input (
       end_ctx_q <= hit_ctx;
       end_buf_q <= buf_q[hit_ctx];
       end_copy_q <= copy_q[hit_ctx];
-      end_first_q <= (cur_block == BLOCK_FIRST);
+      end_first_q <= (current_block == BLOCK_FIRST);
       end_last_q <= in_last_q;
       end_carrier_q <= carrier_q[hit_ctx];
       end_tag_q <= tag_q[hit_ctx];

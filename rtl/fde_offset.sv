@@ -5,25 +5,25 @@ module fde_offset (
   input  logic             test_mode,
 
   // samples at the lookup stage
-  input  logic             smp_any,        // a sample was accepted last cycle
-  input  logic             smp_valid,      // it is kept for an open burst
-  input  logic             smp_ctx,
-  input  logic [11:0]      smp_i,
-  input  logic [11:0]      smp_q,
-  input  logic [7:0]       smp_pos,        // position in its block
-  input  logic [1:0]       smp_block,      // 0 UW 0, 1 training, 2 first data block, 3 later
-  input  logic             smp_buf,
-  input  logic             smp_open,       // first sample of a new burst
-  input  logic             smp_close,      // last sample of its burst
-  input  logic [1:0]       ctx_end,        // the burst of the context closes or aborts
-  input  logic [1:0]       switch_next,    // the next sample of the context is 256m + 64, m >= 2
+  input  logic             sample_any,        // an accepted sample is in the lookup stage
+  input  logic             sample_valid,      // it is kept for an open burst
+  input  logic             sample_ctx,
+  input  logic [11:0]      sample_i,
+  input  logic [11:0]      sample_q,
+  input  logic [7:0]       sample_pos,        // position in its block
+  input  logic [1:0]       sample_block,      // 0 UW 0, 1 training, 2 first data block, 3 later
+  input  logic             sample_buf,
+  input  logic             sample_open,       // first sample of a new burst
+  input  logic             sample_close,      // last sample of its burst
+  input  logic [1:0]       ctx_end,           // the burst of the context closes or aborts
+  input  logic [1:0]       switch_next,       // the next sample of the context is 256m + 64, m >= 2
 
   // to the burst tracker
-  output logic [1:0]       est_ready,      // f_m waits for sample 256m + 64
-  output logic             replay_busy,    // a training block waits for f_1 or is replayed
-  output logic             train_done,     // pulse: the replay wrote its last sample
+  output logic [1:0]       estimate_ready,    // f_m waits for sample 256m + 64
+  output logic             replay_busy,       // a training block waits for f_1 or is replayed
+  output logic             train_done,        // pulse: the replay wrote its last sample
   output logic             train_ctx,
-  output logic             block_done,     // pulse: the last sample of a data block was written
+  output logic             block_done,        // pulse: the last sample of a data block was written
   output logic             idle,
 
   // input buffer
@@ -45,7 +45,16 @@ module fde_offset (
   localparam logic [31:0] UW_Q_BITS = 32'h33D258E7;
 
   localparam int ROT_LATENCY = 9;
-  localparam int TAG_WIDTH = 37;
+
+  typedef struct packed {
+    logic        raw;                       // training sample, written as it came
+    logic        block_end;                 // last sample of a data block
+    logic        train_end;                 // last word of the replay
+    logic        sel;
+    logic [8:0]  addr;
+    logic [11:0] raw_i;
+    logic [11:0] raw_q;
+  } write_tag_t;
 
   // ESTIMATE CLASSES
   // UW 0 only gives theta_0, UW 1 gives f_1 and starts the replay, later
@@ -59,8 +68,8 @@ module fde_offset (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       generation_q <= '0;
-    else if (smp_valid && smp_open)
-      generation_q[smp_ctx] <= ~generation_q[smp_ctx];
+    else if (sample_valid && sample_open)
+      generation_q[sample_ctx] <= ~generation_q[sample_ctx];
   end
 
   // CORRELATOR TERMS
@@ -74,11 +83,11 @@ module fde_offset (
   logic signed [12:0] term_i;
   logic               uw_sample;
 
-  assign uw_i_bit = UW_I_BITS[smp_pos[4:0]];
-  assign uw_q_bit = UW_Q_BITS[smp_pos[4:0]];
-  assign sum_plus = 13'(signed'(smp_i)) + 13'(signed'(smp_q));
-  assign sum_minus = 13'(signed'(smp_i)) - 13'(signed'(smp_q));
-  assign uw_sample = smp_valid && (smp_pos[7:5] == 3'b111);
+  assign uw_i_bit = UW_I_BITS[sample_pos[4:0]];
+  assign uw_q_bit = UW_Q_BITS[sample_pos[4:0]];
+  assign sum_plus = 13'(signed'(sample_i)) + 13'(signed'(sample_q));
+  assign sum_minus = 13'(signed'(sample_i)) - 13'(signed'(sample_q));
+  assign uw_sample = sample_valid && (sample_pos[7:5] == 3'b111);
 
   always_comb begin
     case ({uw_i_bit, uw_q_bit})
@@ -119,12 +128,12 @@ module fde_offset (
 
   always_ff @(posedge clk) begin
     if (uw_sample) begin
-      term_ctx_q <= smp_ctx;
-      term_start_q <= (smp_pos[4:0] == 5'd0);
-      term_final_q <= (smp_pos[4:0] == 5'd31) && !smp_close;
-      term_class_q <= (smp_block == BLOCK_UW0) ? CLASS_FIRST :
-                      (smp_block == BLOCK_TRAIN) ? CLASS_REPLAY : CLASS_NEXT;
-      term_generation_q <= smp_open ? ~generation_q[smp_ctx] : generation_q[smp_ctx];
+      term_ctx_q <= sample_ctx;
+      term_start_q <= (sample_pos[4:0] == 5'd0);
+      term_final_q <= (sample_pos[4:0] == 5'd31) && !sample_close;
+      term_class_q <= (sample_block == BLOCK_UW0) ? CLASS_FIRST :
+                      (sample_block == BLOCK_TRAIN) ? CLASS_REPLAY : CLASS_NEXT;
+      term_generation_q <= sample_open ? ~generation_q[sample_ctx] : generation_q[sample_ctx];
       term_r_q <= term_r;
       term_i_q <= term_i;
     end
@@ -212,7 +221,7 @@ module fde_offset (
   logic signed [15:0] theta_q [2];
   logic signed [15:0] step_now_q [2];       // f in use
   logic signed [15:0] step_next_q [2];      // f_m waiting for its sample
-  logic [1:0]         est_ready_q;
+  logic [1:0]         estimate_ready_q;
   logic               replay_init_q;        // f_1 is in step_now_q of the replay context
   logic               switch_taken [2];
 
@@ -234,20 +243,20 @@ module fde_offset (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_ready_q <= '0;
+      estimate_ready_q <= '0;
       replay_init_q <= 1'b0;
     end else begin
       replay_init_q <= result_live && (op_class_q == CLASS_REPLAY);
       for (int c = 0; c < 2; c++) begin
-        if (switch_taken[c] || (smp_valid && smp_open && smp_ctx == c[0]))
-          est_ready_q[c] <= 1'b0;
+        if (switch_taken[c] || (sample_valid && sample_open && sample_ctx == c[0]))
+          estimate_ready_q[c] <= 1'b0;
         else if (result_live && op_class_q == CLASS_NEXT && op_ctx_q == c[0])
-          est_ready_q[c] <= 1'b1;
+          estimate_ready_q[c] <= 1'b1;
       end
     end
   end
 
-  assign est_ready = est_ready_q;
+  assign estimate_ready = estimate_ready_q;
 
   // REPLAY CONTROL
   logic       replay_wait_q;                // sample 287 kept, replay not finished
@@ -263,7 +272,7 @@ module fde_offset (
   logic       rot_in_valid;
   logic       rot_out_valid;
 
-  assign train_end_sample = smp_valid && (smp_block == BLOCK_TRAIN) && (smp_pos == 8'd255);
+  assign train_end_sample = sample_valid && (sample_block == BLOCK_TRAIN) && (sample_pos == 8'd255);
   assign replay_arrive = read_valid_q[2];
 
   // The replay reads only once the rotator is empty, so a raw write of
@@ -284,7 +293,7 @@ module fde_offset (
     end else begin
       if (train_end_sample) begin
         replay_wait_q <= 1'b1;
-        replay_ctx_q <= smp_ctx;
+        replay_ctx_q <= sample_ctx;
       end else if (train_done) begin
         replay_wait_q <= 1'b0;
       end
@@ -324,11 +333,11 @@ module fde_offset (
     logic               sample_step;
     logic               replay_step;
 
-    assign switch_taken[c] = smp_valid && !smp_open && smp_ctx == 1'(c) && switch_next[c];
+    assign switch_taken[c] = sample_valid && !sample_open && sample_ctx == 1'(c) && switch_next[c];
     assign step = switch_next[c] ? step_next_q[c] : step_now_q[c];
     assign low_sum = {1'b0, phase_low_q[c]} + {1'b0, step[7:0]};
     assign angle_next = angle_q[c] + ~{{8{step[15]}}, step[15:8]} + {15'd0, ~low_sum[8]};
-    assign sample_step = smp_valid && smp_ctx == 1'(c) && smp_block[1];
+    assign sample_step = sample_valid && sample_ctx == 1'(c) && sample_block[1];
     assign replay_step = replay_arrive && replay_ctx_q == 1'(c);
 
     always_ff @(posedge clk) begin
@@ -345,31 +354,41 @@ module fde_offset (
   // ROTATOR
   // Raw training samples bypass the rotation, but travel in its tag so that
   // every input buffer write leaves at the same distance from its sample.
-  logic [15:0]          rot_x;
-  logic [15:0]          rot_y;
-  logic [15:0]          rot_angle;
-  logic [TAG_WIDTH-1:0] rot_tag;
-  logic [15:0]          rot_out_x;
-  logic [15:0]          rot_out_y;
-  logic [TAG_WIDTH-1:0] rot_out_tag;
-  logic [31:0]          replay_word;
+  logic [15:0] rot_x;
+  logic [15:0] rot_y;
+  logic [15:0] rot_angle;
+  write_tag_t  rot_tag;
+  logic [15:0] rot_out_x;
+  logic [15:0] rot_out_y;
+  write_tag_t  rot_out_tag;
+  logic [31:0] replay_word;
 
   assign replay_word = ib_p1_rdata[read_sel_q[2]];
-  assign rot_in_valid = replay_arrive || (smp_valid && smp_block != BLOCK_UW0);
+  assign rot_in_valid = replay_arrive || (sample_valid && sample_block != BLOCK_UW0);
 
   always_comb begin
     if (replay_arrive) begin
       rot_x = replay_word[15:0];
       rot_y = replay_word[31:16];
       rot_angle = angle_q[replay_ctx_q];
-      rot_tag = {1'b0, 1'b0, (arrive_index_q == 8'd255), arrive_index_q[7],
-                 replay_ctx_q, 1'b0, arrive_index_q[6:0], 24'd0};
+      rot_tag.raw = 1'b0;
+      rot_tag.block_end = 1'b0;
+      rot_tag.train_end = (arrive_index_q == 8'd255);
+      rot_tag.sel = arrive_index_q[7];
+      rot_tag.addr = {replay_ctx_q, 1'b0, arrive_index_q[6:0]};
+      rot_tag.raw_i = '0;
+      rot_tag.raw_q = '0;
     end else begin
-      rot_x = {smp_i[11], smp_i[11], smp_i, 2'b00};
-      rot_y = {smp_q[11], smp_q[11], smp_q, 2'b00};
-      rot_angle = angle_q[smp_ctx];
-      rot_tag = {(smp_block == BLOCK_TRAIN), (smp_pos == 8'd255) && smp_block[1], 1'b0, smp_pos[7],
-                 smp_ctx, smp_buf, smp_pos[6:0], smp_i, smp_q};
+      rot_x = {sample_i[11], sample_i[11], sample_i, 2'b00};
+      rot_y = {sample_q[11], sample_q[11], sample_q, 2'b00};
+      rot_angle = angle_q[sample_ctx];
+      rot_tag.raw = (sample_block == BLOCK_TRAIN);
+      rot_tag.block_end = (sample_pos == 8'd255) && sample_block[1];
+      rot_tag.train_end = 1'b0;
+      rot_tag.sel = sample_pos[7];
+      rot_tag.addr = {sample_ctx, sample_buf, sample_pos[6:0]};
+      rot_tag.raw_i = sample_i;
+      rot_tag.raw_q = sample_q;
     end
   end
 
@@ -377,12 +396,12 @@ module fde_offset (
 
   fde_clock_gate u_rot_gate (
     .clk       (clk),
-    .enable    (smp_any || replay_arrive || inflight_q != 4'd0),
+    .enable    (sample_any || replay_arrive || inflight_q != 4'd0),
     .test_mode (test_mode),
     .gated_clk (rot_clock)
   );
 
-  fde_cordic_rot #(.TAG_WIDTH(TAG_WIDTH)) u_rot (
+  fde_cordic_rot #(.TAG_WIDTH($bits(write_tag_t))) u_rot (
     .clk       (rot_clock),
     .rst_n     (rst_n),
     .in_valid  (rot_in_valid),
@@ -404,30 +423,28 @@ module fde_offset (
   end
 
   // INPUT BUFFER WRITES
-  logic        out_raw;
   logic [11:0] out_raw_i;
   logic [11:0] out_raw_q;
 
-  assign out_raw = rot_out_tag[36];
-  assign out_raw_i = rot_out_tag[23:12];
-  assign out_raw_q = rot_out_tag[11:0];
+  assign out_raw_i = rot_out_tag.raw_i;
+  assign out_raw_q = rot_out_tag.raw_q;
 
   assign ib_wr_en = rot_out_valid;
-  assign ib_wr_sel = rot_out_tag[33];
-  assign ib_wr_addr = rot_out_tag[32:24];
-  assign ib_wr_data = out_raw ? {out_raw_q[11], out_raw_q[11], out_raw_q, 2'b00,
-                                 out_raw_i[11], out_raw_i[11], out_raw_i, 2'b00}
-                              : {rot_out_y, rot_out_x};
+  assign ib_wr_sel = rot_out_tag.sel;
+  assign ib_wr_addr = rot_out_tag.addr;
+  assign ib_wr_data = rot_out_tag.raw ? {out_raw_q[11], out_raw_q[11], out_raw_q, 2'b00,
+                                         out_raw_i[11], out_raw_i[11], out_raw_i, 2'b00}
+                                      : {rot_out_y, rot_out_x};
 
-  assign block_done = rot_out_valid && rot_out_tag[35];
-  assign train_done = rot_out_valid && rot_out_tag[34];
+  assign block_done = rot_out_valid && rot_out_tag.block_end;
+  assign train_done = rot_out_valid && rot_out_tag.train_end;
   assign train_ctx = replay_ctx_q;
 
-  assign idle = !ib_rd_en && (read_valid_q == 3'b000) && !smp_any && (inflight_q == 4'd0);
+  assign idle = !ib_rd_en && (read_valid_q == 3'b000) && !sample_any && (inflight_q == 4'd0);
 
   // CHECKS
   always @(posedge clk) begin
-    assert (!(replay_arrive && smp_valid && smp_block != BLOCK_UW0))
+    assert (!(replay_arrive && sample_valid && sample_block != BLOCK_UW0))
       else $error("replay data and a stored sample meet at the rotator");
     assert (!(train_end_sample && replay_wait_q))
       else $error("second training block before the replay ended");
