@@ -99,22 +99,27 @@ holds no rows.
 Height
 ------
 
-========================================  =========
-item                                      um
-========================================  =========
-south outer channel (512x32 macros)       at least 49.68
-south row (tallest macro)                 416.54
-central band                              about 400
-north row (tallest macro)                 416.54
-north outer channel (512x32 macros)       at least 49.68
-core height (490 rows)                    1332.80
-========================================  =========
+=======================================  ==================  ==================
+item                                     beside 512x32 (um)  beside 256x32 (um)
+=======================================  ==================  ==================
+south outer channel                      49.48               68.52
+south row                                416.54              397.50
+central band                             407.10              407.10
+north row                                416.54              397.50
+north outer channel                      43.14               62.18
+core height (490 rows)                   1332.80             1332.80
+=======================================  ==================  ==================
+
+The band edges follow from the 6.9 um rule above. The south face line is the
+highest grid line that leaves at least 49.68 um below the taller macros. The
+north face line is the lowest grid line at or above the one that would leave
+49.68 um above them, so the north channel came out 6.5 um shorter.
 
 The outer channels hold the port-0 flops of each wrapper: 32 write data, 9
 address and 2 control flops and 32 ``dout0`` capture flops, about 2,500 um2
-a macro, which uses under a tenth of the channel beside it. Below the 256x32
-macros the channel is 19 um taller, because their port-1 face is on the same
-line as that of the taller 512x32 macros.
+a macro, which uses under a tenth of the channel beside it. Beside the
+256x32 macros the channels are 19 um taller, because their port-1 face is on
+the same line as that of the taller 512x32 macros.
 
 Blockages
 ---------
