@@ -135,6 +135,8 @@ module fde_tb;
 
   // WEST STREAM AS THE SPECIFICATION READS IT
   logic [5:0]  line_flags [WEST_DEPTH];
+  logic [1:0]  line_open_change [WEST_DEPTH];   // 1 opens a burst, 2 closes one, 0 neither or both
+  int          line_aborted [WEST_DEPTH];       // burst that the sample aborts, or -1
   int          line_burst [WEST_DEPTH];
   int          line_block [WEST_DEPTH];
   int          block_line [BLOCK_DEPTH];
@@ -208,6 +210,15 @@ module fde_tb;
   int          handshake_cycles = 8;
 
   // EXPECTED STATUS AND COUNTERS
+  int          burst_copy [BURST_DEPTH];
+  longint      burst_open_at [BURST_DEPTH];
+  longint      burst_training_at [BURST_DEPTH];
+  longint      burst_abort_at [BURST_DEPTH];
+  longint      burst_sent_at [BURST_DEPTH];
+  longint      open_change_ps [EVENT_DEPTH];
+  int          open_change_count [EVENT_DEPTH];
+  int          open_changes = 0;
+  int          open_now = 0;
   longint      sticky_first_ps [STATUS_STICKY];
   longint      sticky_last_ps [STATUS_STICKY];
   longint      clear_req_ps [STATUS_STICKY];
@@ -379,6 +390,8 @@ module fde_tb;
       line_flags[line] = 6'b0;
       line_burst[line] = -1;
       line_block[line] = -1;
+      line_open_change[line] = 2'd0;
+      line_aborted[line] = -1;
       if (word[37:36] != 2'b00) fail($sformatf("west line %0d has bits 37:36 set", line));
 
       found = -1;
@@ -388,6 +401,7 @@ module fde_tb;
       if (first) begin
         if (found >= 0) begin
           line_flags[line][MALFORMED] = 1'b1;
+          line_aborted[line] = context_burst[found];
           free = found;
         end else if (context_open[0] && context_open[1]) begin
           line_flags[line][OVERFLOW] = 1'b1;
@@ -409,6 +423,7 @@ module fde_tb;
           burst_tag[burst_total] = word[31:24];
           line_flags[line][OPENS] = 1'b1;
           line_burst[line] = burst_total;
+          if (found < 0) line_open_change[line] = 2'd1;
           burst_total++;
           if (carriers_seen[carrier] == 0) begin
             carriers_seen[carrier] = 1;
@@ -416,6 +431,8 @@ module fde_tb;
           end
           if (last) begin
             line_flags[line][MALFORMED] = 1'b1;
+            line_aborted[line] = burst_total - 1;
+            line_open_change[line] = (found < 0) ? 2'd0 : 2'd2;
             context_open[free] = 0;
           end
         end
@@ -437,9 +454,14 @@ module fde_tb;
           block_number[block_count] = (sample - 287) / 256;
           block_closes[block_count] = last;
           block_count++;
-          if (last) context_open[found] = 0;
+          if (last) begin
+            context_open[found] = 0;
+            line_open_change[line] = 2'd2;
+          end
         end else if (last) begin
           line_flags[line][MALFORMED] = 1'b1;
+          line_aborted[line] = context_burst[found];
+          line_open_change[line] = 2'd2;
           context_open[found] = 0;
         end else if (sample == 287) begin
           line_flags[line][TRAINING_END] = 1'b1;
@@ -532,6 +554,15 @@ module fde_tb;
     if (sticky_first_ps[bit_index] < 0 && time_ps > clear_ack_ps[bit_index]) sticky_first_ps[bit_index] = time_ps;
   endfunction
 
+  function automatic void note_open_count(int count, longint time_ps);
+    open_now = count;
+    if (open_changes < EVENT_DEPTH) begin
+      open_change_ps[open_changes] = time_ps;
+      open_change_count[open_changes] = count;
+      open_changes++;
+    end
+  endfunction
+
   function automatic void west_accept();
     int line;
     logic [5:0] flags;
@@ -561,6 +592,13 @@ module fde_tb;
       burst_open_ps[burst_open_count] = time_ps;
       burst_open_count++;
     end
+    if (flags[OPENS]) begin
+      burst_copy[line_burst[line]] = ref_active ? 1 : 0;
+      burst_open_at[line_burst[line]] = time_ps;
+    end
+    if (line_aborted[line] >= 0) burst_abort_at[line_aborted[line]] = time_ps;
+    if (flags[TRAINING_END]) burst_training_at[line_burst[line]] = time_ps;
+    if (line_open_change[line] != 2'd0) note_open_count(open_now + ((line_open_change[line] == 2'd1) ? 1 : -1), time_ps);
     if (flags[OVERFLOW]) note_sticky(0, time_ps);
     if (flags[STRAY]) note_sticky(1, time_ps);
     if (flags[MALFORMED]) note_sticky(2, time_ps);
@@ -615,6 +653,7 @@ module fde_tb;
           if (latency_run && latency > LATENCY_TARGET)
             fail($sformatf("block %0d: latency %0d cycles exceeds %0d", block, latency, LATENCY_TARGET));
         end
+        if (block_number[block] == 1) burst_sent_at[block_burst[block]] = now_ps();
         if (block_number[block] == 1 && training_end_cycle[block_burst[block]] >= 0) begin
           latency = int'(cycle - training_end_cycle[block_burst[block]]);
           first_block_count++;
@@ -758,6 +797,43 @@ module fde_tb;
     return 2;
   endfunction
 
+  // Open bursts between two times, for the count of set open bits.
+  function automatic void open_range(longint from_ps, longint until_ps, output int low, output int high);
+    int count;
+    count = 0;
+    for (int index = 0; index < open_changes && open_change_ps[index] <= from_ps; index++) count = open_change_count[index];
+    low = count;
+    high = count;
+    for (int index = 0; index < open_changes; index++) begin
+      if (open_change_ps[index] > from_ps && open_change_ps[index] <= until_ps) begin
+        if (open_change_count[index] < low) low = open_change_count[index];
+        if (open_change_count[index] > high) high = open_change_count[index];
+      end
+    end
+  endfunction
+
+  // A copy is surely busy while a burst that took it is between its first sample and
+  // sample 287, and surely free once each burst that took it has sent its first
+  // symbol or aborted before sample 287. Returns 1, 0, or 2 for either.
+  function automatic int busy_expect(int copy, longint request_ps, longint ack_ps);
+    longint slack;
+    bit settled;
+    slack = STATUS_SLACK * core_period_ps;
+    settled = 1;
+    for (int burst = 0; burst < burst_total; burst++) begin
+      if (burst_open_at[burst] >= 0 && burst_open_at[burst] > core_reset_ps && burst_copy[burst] == copy) begin
+        if (burst_open_at[burst] < request_ps - slack &&
+            !(burst_training_at[burst] >= 0 && burst_training_at[burst] <= ack_ps) &&
+            !(burst_abort_at[burst] >= 0 && burst_abort_at[burst] <= ack_ps)) return 1;
+        if (burst_open_at[burst] <= ack_ps &&
+            !(burst_sent_at[burst] >= 0 && burst_sent_at[burst] < request_ps - slack) &&
+            !(burst_abort_at[burst] >= 0 && burst_abort_at[burst] < request_ps - slack && burst_training_at[burst] < 0))
+          settled = 0;
+      end
+    end
+    return settled ? 0 : 2;
+  endfunction
+
   function automatic void sticky_reset();
     for (int index = 0; index < STATUS_STICKY; index++) begin
       sticky_first_ps[index] = -1;
@@ -781,6 +857,8 @@ module fde_tb;
 
   task automatic check_status(input string what, output logic [31:0] data);
     int expected;
+    int low;
+    int high;
     reg_read(REG_STATUS, data);
     if (host_aborted) return;
     if ((data & ~STATUS_DEFINED) != 0) fail($sformatf("%s: STATUS %h has reserved bits set", what, data));
@@ -788,6 +866,14 @@ module fde_tb;
       expected = sticky_expect(index, host_req_ps);
       if (expected != 2 && data[index] != expected[0])
         fail($sformatf("%s: STATUS bit %0d reads %b, expected %0d (STATUS %h)", what, index, data[index], expected, data));
+    end
+    open_range(host_req_ps - STATUS_SLACK * core_period_ps, host_ack_ps, low, high);
+    if (int'(data[12]) + int'(data[13]) < low || int'(data[12]) + int'(data[13]) > high)
+      fail($sformatf("%s: STATUS %h shows %0d open bursts, expected %0d to %0d", what, data, int'(data[12]) + int'(data[13]), low, high));
+    for (int copy = 0; copy < 2; copy++) begin
+      expected = busy_expect(copy, host_req_ps, host_ack_ps);
+      if (expected != 2 && data[8 + copy] != expected[0])
+        fail($sformatf("%s: STATUS %h, ref_busy%0d expected %0d", what, data, copy, expected));
     end
   endtask
 
@@ -986,6 +1072,7 @@ module fde_tb;
     ref_active = 0;
     expect_ready_low = 0;
     sticky_reset();
+    note_open_count(0, core_reset_ps);
   endfunction
 
   task automatic pulse_core_reset(longint at_ps);
@@ -1507,7 +1594,14 @@ module fde_tb;
       block_first_cycle[index] = -1;
       block_done[index] = 0;
     end
-    for (int index = 0; index < BURST_DEPTH; index++) training_end_cycle[index] = -1;
+    for (int index = 0; index < BURST_DEPTH; index++) begin
+      training_end_cycle[index] = -1;
+      burst_copy[index] = 0;
+      burst_open_at[index] = -1;
+      burst_training_at[index] = -1;
+      burst_abort_at[index] = -1;
+      burst_sent_at[index] = -1;
+    end
 
     load_case();
     parse_case();
