@@ -1488,8 +1488,8 @@ module fde_tb;
     ready_mode = 2;
     start_west(0, restart_line);
 
-    moment = 50 + int'(random_reset() % (restart_line - 100));
-    delay = int'(random_reset() % 600);
+    moment = 287 + int'(random_reset() % (restart_line - 300));
+    delay = int'(random_reset() % 1500);
     while (west_accepted <= moment) core_cycles(1);
     core_cycles(delay);
     reset_ps = now_ps() + 1000 + longint'(random_reset() % (core_period_ps - 2000));
