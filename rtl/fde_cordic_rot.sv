@@ -18,14 +18,18 @@ module fde_cordic_rot #(
   localparam int PAIRS = 7;             // two micro-rotations a stage
   localparam int LATENCY = PAIRS + 2;   // in_valid to out_valid, cycles
 
-  localparam logic [13:0] ATAN [14] = '{
-    14'd8192, 14'd4836, 14'd2555, 14'd1297, 14'd651, 14'd326, 14'd163,
-    14'd81, 14'd41, 14'd20, 14'd10, 14'd5, 14'd3, 14'd1
+  // Arctangent steps A[13] down to A[0], entry i in bits 14i + 13 to 14i
+  localparam logic [195:0] ATAN = {
+    14'd1, 14'd3, 14'd5, 14'd10, 14'd20, 14'd41, 14'd81,
+    14'd163, 14'd326, 14'd651, 14'd1297, 14'd2555, 14'd4836, 14'd8192
   };
 
-  // Width of the residual angle after each step, from all 2^16 angles. Only
-  // these low bits are kept, and the sign is read from the top one of them.
-  localparam int R_WIDTH [14] = '{14, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2};
+  // The residual angle after step i fits in min(14, 15 - i) bits, as a run
+  // over all 2^16 angles shows. Only these low bits are kept,
+  // and the sign is read from the top one of them.
+  function automatic int residual_width(input int step);
+    return (step < 2) ? 14 : 15 - step;
+  endfunction
 
   logic               valid_q [LATENCY];
   logic [TAG_WIDTH-1:0] tag_q [LATENCY];
@@ -90,8 +94,10 @@ module fde_cordic_rot #(
   for (genvar k = 0; k < PAIRS; k++) begin : g_pair
     localparam int FIRST = 2 * k;
     localparam int SECOND = 2 * k + 1;
-    localparam int MID_SIGN = R_WIDTH[FIRST] - 1;
-    localparam int NEXT_WIDTH = R_WIDTH[SECOND];
+    localparam int MID_SIGN = residual_width(FIRST) - 1;
+    localparam int NEXT_WIDTH = residual_width(SECOND);
+    localparam logic signed [14:0] ATAN_FIRST = 15'(ATAN[14*FIRST +: 14]);
+    localparam logic signed [14:0] ATAN_SECOND = 15'(ATAN[14*SECOND +: 14]);
 
     logic signed [18:0] x_mid;
     logic signed [18:0] y_mid;
@@ -104,21 +110,21 @@ module fde_cordic_rot #(
       if (!r_q[k][14]) begin
         x_mid = x_q[k] - (y_q[k] >>> FIRST);
         y_mid = y_q[k] + (x_q[k] >>> FIRST);
-        r_mid = r_q[k] - 15'(ATAN[FIRST]);
+        r_mid = r_q[k] - ATAN_FIRST;
       end else begin
         x_mid = x_q[k] + (y_q[k] >>> FIRST);
         y_mid = y_q[k] - (x_q[k] >>> FIRST);
-        r_mid = r_q[k] + 15'(ATAN[FIRST]);
+        r_mid = r_q[k] + ATAN_FIRST;
       end
 
       if (!r_mid[MID_SIGN]) begin
         x_next = x_mid - (y_mid >>> SECOND);
         y_next = y_mid + (x_mid >>> SECOND);
-        r_next = r_mid - 15'(ATAN[SECOND]);
+        r_next = r_mid - ATAN_SECOND;
       end else begin
         x_next = x_mid + (y_mid >>> SECOND);
         y_next = y_mid - (x_mid >>> SECOND);
-        r_next = r_mid + 15'(ATAN[SECOND]);
+        r_next = r_mid + ATAN_SECOND;
       end
     end
 

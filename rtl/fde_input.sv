@@ -470,13 +470,26 @@ module fde_input (
   assign blk_tag = blk_tag_q;
 
   // CHECKS
+  // The checks wait for the first edge after reset, so that a four-state
+  // simulation does not judge the unreset pipeline.
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b0;
+    else
+      checks_on <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    assert (match != 2'b11)
-      else $error("two open bursts on one carrier");
-    assert (!(keep_old && data_end && end_pending_q && !block_done))
-      else $error("second data block ended before the first was written");
-    assert (!(train_done && block_done))
-      else $error("training and data block handed over together");
+    if (checks_on) begin
+      assert (match != 2'b11)
+        else $error("two open bursts on one carrier");
+      assert (!(keep_old && data_end && end_pending_q && !block_done))
+        else $error("second data block ended before the first was written");
+      assert (!(train_done && block_done))
+        else $error("training and data block handed over together");
+    end
   end
 
 endmodule

@@ -443,15 +443,28 @@ module fde_offset (
   assign idle = !ib_rd_en && (read_valid_q == 3'b000) && !sample_any && (inflight_q == 4'd0);
 
   // CHECKS
+  // The checks wait for the first edge after reset, so that a four-state
+  // simulation does not judge the unreset pipeline.
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b0;
+    else
+      checks_on <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    assert (!(replay_arrive && sample_valid && sample_block != BLOCK_UW0))
-      else $error("replay data and a stored sample meet at the rotator");
-    assert (!(train_end_sample && replay_wait_q))
-      else $error("second training block before the replay ended");
-    assert (!(ib_rd_en && ib_wr_en && ib_rd_sel == ib_wr_sel && ib_rd_addr == ib_wr_addr))
-      else $error("input buffer read and write of one word in one cycle");
-    assert (inflight_q <= 4'(ROT_LATENCY))
-      else $error("rotator count out of range");
+    if (checks_on) begin
+      assert (!(replay_arrive && sample_valid && sample_block != BLOCK_UW0))
+        else $error("replay data and a stored sample meet at the rotator");
+      assert (!(train_end_sample && replay_wait_q))
+        else $error("second training block before the replay ended");
+      assert (!(ib_rd_en && ib_wr_en && ib_rd_sel == ib_wr_sel && ib_rd_addr == ib_wr_addr))
+        else $error("input buffer read and write of one word in one cycle");
+      assert (inflight_q <= 4'(ROT_LATENCY))
+        else $error("rotator count out of range");
+    end
   end
 
 endmodule
