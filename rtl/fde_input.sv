@@ -151,16 +151,15 @@ module fde_input (
   end
 
   // STATE UPDATE
+  logic [1:0] opens;
+  logic [1:0] advances;
   logic [1:0] train_done_ctx;
   logic       train_done;
   logic       train_ctx;
 
   for (genvar c = 0; c < 2; c++) begin : g_context
-    logic opens;
-    logic advances;
-
-    assign opens = start_new && !dead && (new_ctx == 1'(c));
-    assign advances = keep_old && (hit_ctx == 1'(c));
+    assign opens[c] = start_new && !dead && (new_ctx == 1'(c));
+    assign advances[c] = keep_old && (hit_ctx == 1'(c));
     assign train_done_ctx[c] = train_done && (train_ctx == 1'(c));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -174,7 +173,7 @@ module fde_input (
         buf_q[c] <= 1'b0;
         trained_q[c] <= 1'b0;
       end else begin
-        if (opens) begin
+        if (opens[c]) begin
           open_q[c] <= 1'b1;
           carrier_q[c] <= in_carrier_q;
           tag_q[c] <= in_tag_q;
@@ -186,7 +185,7 @@ module fde_input (
         end else begin
           if (ctx_end[c])
             open_q[c] <= 1'b0;
-          if (advances) begin
+          if (advances[c]) begin
             pos_q[c] <= pos_q[c] + 8'd1;
             if (pos_q[c] == 8'd255) begin
               buf_q[c] <= ~buf_q[c];
@@ -231,9 +230,9 @@ module fde_input (
   end
 
   fde_offset u_offset (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .sample_any     (take),
     .sample_valid   (keep_old || (start_new && !dead)),
     .sample_ctx     (in_first_q ? new_ctx : hit_ctx),
@@ -244,23 +243,23 @@ module fde_input (
     .sample_buf     (buf_q[hit_ctx]),
     .sample_open    (in_first_q),
     .sample_close   (close_old),
-    .ctx_end     (ctx_end),
-    .switch_next (switch_next),
-    .estimate_ready   (estimate_ready),
-    .replay_busy (replay_busy),
-    .train_done  (train_done),
-    .train_ctx   (train_ctx),
-    .block_done  (block_done),
-    .idle        (offset_idle),
-    .ib_wr_en    (ib_wr_en),
-    .ib_wr_sel   (ib_wr_sel),
-    .ib_wr_addr  (ib_wr_addr),
-    .ib_wr_data  (ib_wr_data),
-    .ib_rd_en    (ib_rd_en),
-    .ib_rd_sel   (ib_rd_sel),
-    .ib_rd_addr  (ib_rd_addr),
-    .ib_p1_rdata (ib_p1_rdata),
-    .ib_hold     (ib_hold)
+    .ctx_end        (ctx_end),
+    .switch_next    (switch_next),
+    .estimate_ready (estimate_ready),
+    .replay_busy    (replay_busy),
+    .train_done     (train_done),
+    .train_ctx      (train_ctx),
+    .block_done     (block_done),
+    .idle           (offset_idle),
+    .ib_wr_en       (ib_wr_en),
+    .ib_wr_sel      (ib_wr_sel),
+    .ib_wr_addr     (ib_wr_addr),
+    .ib_wr_data     (ib_wr_data),
+    .ib_rd_en       (ib_rd_en),
+    .ib_rd_sel      (ib_rd_sel),
+    .ib_rd_addr     (ib_rd_addr),
+    .ib_p1_rdata    (ib_p1_rdata),
+    .ib_hold        (ib_hold)
   );
 
   assign ib_idle = !w_ready_q && offset_idle;
@@ -276,11 +275,9 @@ module fde_input (
   logic       ready_next;
 
   for (genvar c = 0; c < 2; c++) begin : g_ready
-    logic [2:0] sample_ok;
-    logic [2:0] sample_last;
+    logic [2:0] acceptable;
+    logic [2:0] ends_block;
     logic       live;
-    logic       opens;
-    logic       advances;
     logic       trained;
     logic       ok_next;
     logic       ok_after;
@@ -299,20 +296,18 @@ module fde_input (
       assign pos = pos_sum[7:0];
       assign block = (wrap && block_q[c] != BLOCK_LATER) ? block_q[c] + 2'd1 : block_q[c];
       assign buffer = buf_q[c] ^ wrap;
-      assign sample_last[o] = (pos == 8'd255) && block[1];
-      assign sample_ok[o] = !((pos == 8'd0) && (block != BLOCK_UW0) && full_q[c][buffer])
+      assign ends_block[o] = (pos == 8'd255) && block[1];
+      assign acceptable[o] = !((pos == 8'd0) && (block != BLOCK_UW0) && full_q[c][buffer])
                          && !((pos == 8'd0) && (block == BLOCK_FIRST) && !trained)
                          && !((pos == 8'd32) && (block == BLOCK_LATER) && !estimate_ready[c])
-                         && !(sample_last[o] && !(last_ok[c] && !last_risk[c]));
+                         && !(ends_block[o] && !(last_ok[c] && !last_risk[c]));
     end
 
-    assign opens = start_new && !dead && (new_ctx == 1'(c));
-    assign advances = keep_old && (hit_ctx == 1'(c));
     assign live = open_q[c] && !ctx_end[c];
-    assign last_next[c] = live && (advances ? sample_last[1] : sample_last[0]);
-    assign ok_next = advances ? sample_ok[1] : sample_ok[0];
-    assign ok_after = advances ? sample_ok[2] : sample_ok[1];
-    assign context_ok[c] = opens || !live || (ok_next && (!w_ready_q || ok_after));
+    assign last_next[c] = live && (advances[c] ? ends_block[1] : ends_block[0]);
+    assign ok_next = advances[c] ? acceptable[1] : acceptable[0];
+    assign ok_after = advances[c] ? acceptable[2] : acceptable[1];
+    assign context_ok[c] = opens[c] || !live || (ok_next && (!w_ready_q || ok_after));
   end
 
   // A last sample is held while another one may still be unseen by the
