@@ -1204,8 +1204,8 @@ module fde_tb;
 
   // SETUP
 
-  task automatic load_references(input bit check_address);
-    logic [31:0] data;
+  // Copy A goes to the inactive copy, which then becomes active.
+  task automatic load_first_copy(input bit check_address);
     reg_write(REG_REF_ADDR, 32'h0);
     for (int bin = 0; bin < 256; bin++) begin
       reg_write(REG_REF_DATA, ref_mem[bin]);
@@ -1215,9 +1215,19 @@ module fde_tb;
     if (check_address) reg_expect(REG_REF_ADDR, 32'h0, "REF_ADDR after 256 REF_DATA writes");
     ref_active = !ref_active;
     write_control();
+  endtask
+
+  // B, or A again when the case has no switch, goes to the copy that is now inactive.
+  // No burst takes that copy, so these writes may meet traffic.
+  task automatic load_second_copy();
+    reg_write(REG_REF_ADDR, 32'h0);
     for (int bin = 0; bin < 256; bin++) reg_write(REG_REF_DATA, (switch_line >= 0) ? ref_mem[256 + bin] : ref_mem[bin]);
-    ref_active = (copy_with_a == 1);
-    write_control();
+    reg_expect(REG_REF_ADDR, 32'h0, "REF_ADDR after loading the second copy");
+  endtask
+
+  task automatic load_references(input bit check_address);
+    load_first_copy(check_address);
+    load_second_copy();
   endtask
 
   task automatic program_block();
@@ -1312,12 +1322,13 @@ module fde_tb;
   // RUNS
 
   task automatic run_traffic();
-    load_references(0);
+    load_first_copy(0);
     program_block();
     east_index = 0;
     east_end = east_lines;
     ready_mode = (test_name == "backpressure") ? 1 : 0;
     start_west(0, west_lines);
+    load_second_copy();
     finish_traffic({test_name, " traffic"});
     final_checks();
     if (test_name == "malformed") sticky_collision_sweep();
