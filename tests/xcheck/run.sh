@@ -16,12 +16,16 @@ for tool in yosys iverilog vvp; do
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 kit="$PDK_ROOT/sky130A/libs.ref"
-[ -f rtl/fde.sv ] || fail "rtl/fde.sv does not exist"
+[ -f design.json ] || fail "design.json does not exist"
+sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  || fail "design.json has no file list"
+for file in $sources; do
+  [ -f "$file" ] || fail "$file is listed in design.json but does not exist"
+done
 
 # ELABORATE
 # Kit cells and SRAM macros stay as instances, so the kit's own models simulate them.
-# The cells come in from the Liberty file, and each macro used by rtl/ is read as a black box.
-sources=$(echo rtl/*.sv)
+# The cells come in from the Liberty file, and each macro that the RTL uses is read as a black box.
 liberty="$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
 [ -f "$liberty" ] || fail "no kit Liberty file at $liberty"
 macros=$(grep -ho '\bsky130_sram_[A-Za-z0-9_]*' $sources | sort -u)
