@@ -1275,7 +1275,7 @@ module fde_tb;
     longint commit_ps;
     longint target_ps;
     int offset;
-    int turned;
+    bit turned;
     int previous;
     turned = 0;
     previous = -1000;
