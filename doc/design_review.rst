@@ -74,7 +74,7 @@ does not exist yet, or does not pass yet, says so.
        per-burst work is 832 cycles.
      - moderate
      - The specification tabulates cycles per block against burst length;
-       the target holds from 11 data blocks.
+       the target holds from 15 data blocks (see S15).
      - bench ``test=workload`` and ``test=short_burst``
    * - D8
      - A host rewriting the single reference spectrum during traffic mixes
@@ -140,9 +140,8 @@ does not exist yet, or does not pass yet, says so.
        back-to-back bursts of 11 blocks leaves the engine idle in its own
        replay and weights and gives about 674 cycles a block.
      - serious
-     - The table is stated for an engine kept busy by two or more carriers,
-       and the single-carrier cost is given (target from 15 blocks).
-     - bench ``test=short_burst`` (two carriers, 11 blocks) and
+     - The table is restated from measured costs (see S15).
+     - bench ``test=short_burst`` (two carriers, 15 blocks since S15) and
        ``test=workload``
    * - S3
      - With no stated priority, a replay could take the input buffer from a
@@ -222,3 +221,15 @@ does not exist yet, or does not pass yet, says so.
      - minor
      - Opened bursts count, aborted ones too; overflow drops do not.
      - bench ``test=malformed`` and ``test=registers``
+   * - S15
+     - Found by the bench, not by reading: two carriers that change bursts
+       together, with bursts of 11 data blocks, gave 674.6 cycles a block
+       against 650. Both carriers' preamble work falls in the same window,
+       so neither covers the other's, and each burst change costs about
+       1,125 cycles a burst instead of 832.
+     - moderate
+     - The throughput table is restated from the measured cost for aligned
+       carriers, and the shortest burst that holds the target is 15 data
+       blocks. The sustained workload (16 blocks, 642.8) is unchanged.
+     - bench ``test=short_burst`` at 15 blocks; the 11-block measurement is
+       kept in the run records

@@ -410,32 +410,35 @@ Throughput
 ~~~~~~~~~~
 
 A data job takes 8 passes of 64 issue slots, plus the slots that the drain
-of the previous block takes (56 reads of four symbols). Each burst adds a
-training job of 12 passes and 64 weight-unit reads. The table counts engine
-time only, which is the rate when the engine always has work, as it has
-with two or more carriers: one carrier's estimate, replay and weights then
-overlap the other carrier's jobs.
+of the previous block takes (56 reads of four symbols), so blocks inside a
+burst leave about 570 cycles apart. Each burst adds a training job of 12
+passes, 64 weight-unit reads, and the time in which the burst's own
+preamble work (samples 0 to 287, the estimate, the replay and the weights)
+holds the west port or leaves the engine without a job. How much of that
+time another carrier's jobs cover depends on how the carriers' bursts line
+up. The worst case is two carriers that change bursts in the same cycle:
+every burst change then costs about 1,125 cycles a burst beyond the
+blocks' own time, and a burst of ``N`` data blocks takes about
+``572 + 1,125 / N`` cycles a block.
 
 =============================  ===========================
 burst length ``N``             cycles per data block
 =============================  ===========================
-1                              568 + 832 = 1,400
-4                              568 + 208 = 776
-8                              568 + 104 = 672
-9                              568 + 92 = 660
-10                             568 + 83 = 651
-11                             568 + 76 = 644
-16 (sustained workload)        568 + 52 = 620
+4                              853
+8                              713
+11                             674 (bench, 674.6)
+14                             652
+15                             647
+16 (sustained workload)        642 (bench, 642.8)
 =============================  ===========================
 
-The target of one block per 650 cycles holds for bursts of 11 data blocks or
-more. The sustained workload (two carriers, bursts of 16 data blocks) and
-the shortest such burst (two carriers, 11 data blocks) are bench runs.
-
-A single carrier leaves the engine idle while its own preamble work runs:
-about 72 cycles of the replay that no job covers and the 320 cycles of the
-weights, so back-to-back bursts of one carrier cost about ``568 + 1,170 /
-N`` cycles a block, and hold the target from 15 data blocks.
+The target of one block per 650 cycles holds for bursts of 15 data blocks or
+more, with the carriers' bursts aligned. The sustained workload (two
+carriers, bursts of 16 data blocks) and the shortest such burst (two
+carriers, 15 data blocks) are bench runs. An engine-time estimate that
+counts only the training job and the weight reads (832 cycles a burst)
+would give 11 blocks; it holds only when the carriers' burst changes are
+spread apart, which the block cannot assume.
 
 Latency
 ~~~~~~~

@@ -208,9 +208,9 @@ def case_first_block(rng, training):
 
 
 def case_short_burst(rng, training):
-    first = back_to_back(rng, plans(4, [0x40, 0x41], 11, training))
-    second = back_to_back(rng, plans(5, [0x50, 0x51], 11, training))
-    return Case("short_burst", interleave([first, second]), 11)
+    first = back_to_back(rng, plans(4, [0x40, 0x41], 15, training))
+    second = back_to_back(rng, plans(5, [0x50, 0x51], 15, training))
+    return Case("short_burst", interleave([first, second]), 15)
 
 
 def case_backpressure(rng, training):
