@@ -135,9 +135,13 @@ module fde_weight (
   // GROUP CAPTURE
   logic [3:0][31:0] group_q;
 
+  // Bin k of a group is taken in the k-th cycle after it lands, always from
+  // word 0, so the group shifts down by one word a cycle.
   always_ff @(posedge datapath_clk) begin
     if (landing_q[2])
       group_q <= bank_rdata;
+    else
+      group_q <= {group_q[3], group_q[3:1]};
   end
 
   // SELECT AND SQUARE
@@ -150,8 +154,8 @@ module fde_weight (
   logic [30:0]        square_re;
   logic [30:0]        square_im;
 
-  assign bin_re = group_q[bin_q][15:0];
-  assign bin_im = group_q[bin_q][31:16];
+  assign bin_re = group_q[0][15:0];
+  assign bin_im = group_q[0][31:16];
   assign square_re = bin_re * bin_re;
   assign square_im = bin_im * bin_im;
 
@@ -203,7 +207,10 @@ module fde_weight (
     norm_nhi_q <= den_nhi_q;
   end
 
-  // RECIPROCAL
+  // RECIPROCAL AND SCALED H
+  // H is shifted left by floor(e / 2) here, which is exact because
+  // |H|^2 <= D < 2^(32 - e) keeps the result inside 17 bits. The rounding
+  // shift 23 - e then becomes 23 - ceil(e / 2), from 7 to 23, always right.
   // floor(2^31 / m) for a normalized m. Bit 16 is set only for m = 0x8000,
   // whose quotient is exactly 0x10000, and bit 15 is set for every other m.
   // The remaining bits 14..0 take one restoring step each, two a stage.
@@ -218,8 +225,8 @@ module fde_weight (
   logic [15:0]        div_m_q    [DIV_STAGES];
   logic [14:0]        div_q_q    [DIV_STAGES];
   logic               div_pow2_q [DIV_STAGES];
-  logic [4:0]         div_e_q    [DIV_STAGES];
-  logic signed [15:0] div_hr_q   [DIV_STAGES];
+  logic [4:0]         div_shift_q [DIV_STAGES];  // rounding shift less one
+  logic signed [16:0] div_hr_q   [DIV_STAGES];
   logic signed [16:0] div_nhi_q  [DIV_STAGES];
   logic [16:0]        high_step  [DIV_STAGES];
   logic [16:0]        low_step   [DIV_STAGES];
@@ -236,6 +243,8 @@ module fde_weight (
       quotient[stage][15-2*stage] = high_step[stage][16];
       quotient[stage][14-2*stage] = low_step[stage][16];
     end
+    if (div_pow2_q[DIV_STAGES-2])
+      quotient[DIV_STAGES-1] = 15'd0;
   end
 
   always_ff @(posedge datapath_clk) begin
@@ -243,15 +252,15 @@ module fde_weight (
     div_m_q[0] <= norm_m_q;
     div_q_q[0] <= quotient[0];
     div_pow2_q[0] <= norm_m_q[14:0] == 15'd0;
-    div_e_q[0] <= norm_e_q;
-    div_hr_q[0] <= norm_hr_q;
-    div_nhi_q[0] <= norm_nhi_q;
+    div_shift_q[0] <= 5'd22 - 5'((6'(norm_e_q) + 6'd1) >> 1);
+    div_hr_q[0] <= 17'(norm_hr_q) <<< norm_e_q[4:1];
+    div_nhi_q[0] <= norm_nhi_q <<< norm_e_q[4:1];
     for (int stage = 1; stage < DIV_STAGES; stage++) begin
       div_rem_q[stage] <= low_step[stage][15:0];
       div_m_q[stage] <= div_m_q[stage-1];
       div_q_q[stage] <= quotient[stage];
       div_pow2_q[stage] <= div_pow2_q[stage-1];
-      div_e_q[stage] <= div_e_q[stage-1];
+      div_shift_q[stage] <= div_shift_q[stage-1];
       div_hr_q[stage] <= div_hr_q[stage-1];
       div_nhi_q[stage] <= div_nhi_q[stage-1];
     end
@@ -261,42 +270,41 @@ module fde_weight (
   logic [16:0]        reciprocal;
   logic signed [33:0] prod_re_q;
   logic signed [33:0] prod_im_q;
-  logic [4:0]         prod_e_q;
+  logic [4:0]         prod_shift_q;
 
-  assign reciprocal = div_pow2_q[DIV_STAGES-1] ? 17'h10000 : {2'b01, div_q_q[DIV_STAGES-1]};
+  // The reciprocal is the first operand, so that each product recodes its
+  // own H and the shared reciprocal is only a multiplicand.
+  assign reciprocal = {div_pow2_q[DIV_STAGES-1], !div_pow2_q[DIV_STAGES-1], div_q_q[DIV_STAGES-1]};
 
   always_ff @(posedge datapath_clk) begin
-    prod_re_q <= div_hr_q[DIV_STAGES-1] * signed'({1'b0, reciprocal});
-    prod_im_q <= div_nhi_q[DIV_STAGES-1] * signed'({1'b0, reciprocal});
-    prod_e_q <= div_e_q[DIV_STAGES-1];
+    prod_re_q <= signed'({1'b0, reciprocal}) * div_hr_q[DIV_STAGES-1];
+    prod_im_q <= signed'({1'b0, reciprocal}) * div_nhi_q[DIV_STAGES-1];
+    prod_shift_q <= div_shift_q[DIV_STAGES-1];
   end
 
   // ROUNDING SHIFT
-  // rnd(p, 23 - e) for every e: p * 2^9 is shifted right by 31 - e, and the
-  // last bit is rounded off by adding one and halving. A shift of 23 - e <= 0
-  // then leaves the exact left shift, because the low bits are zero.
+  // The product is shifted right by one bit less than the rounding shift, so
+  // the last bit of the shifted value is the rounding bit. The range check
+  // and the increment then run side by side.
   function automatic logic [15:0] round_weight(input logic signed [33:0] product, input logic [4:0] shift);
-    logic signed [43:0] aligned;
-    logic signed [17:0] clamped;
-    logic signed [18:0] rounded;
-    aligned = (44'(product) <<< 9) >>> shift;
-    if (aligned > 44'sd131071)
-      clamped = 18'sd131071;
-    else if (aligned < -44'sd131072)
-      clamped = -18'sd131072;
-    else
-      clamped = aligned[17:0];
-    rounded = (19'(clamped) + 19'sd1) >>> 1;
-    if (rounded > 19'sd32767)
+    logic signed [33:0] aligned;
+    logic [32:0]        half;
+    logic               round_bit;
+    logic               fits;
+    aligned = product >>> shift;
+    half = aligned[33:1];
+    round_bit = aligned[0];
+    fits = half[32:15] == '0 || half[32:15] == '1;
+    if (!fits)
+      round_weight = half[32] ? 16'h8000 : 16'h7fff;
+    else if (half[15:0] == 16'h7fff && round_bit)
       round_weight = 16'h7fff;
-    else if (rounded < -19'sd32768)
-      round_weight = 16'h8000;
     else
-      round_weight = rounded[15:0];
+      round_weight = half[15:0] + 16'(round_bit);
   endfunction
 
   always_ff @(posedge datapath_clk) begin
-    wr_data <= {round_weight(prod_im_q, ~prod_e_q), round_weight(prod_re_q, ~prod_e_q)};
+    wr_data <= {round_weight(prod_im_q, prod_shift_q), round_weight(prod_re_q, prod_shift_q)};
   end
 
   // CHECKS
