@@ -145,6 +145,24 @@ module fde_weight (
   end
 
   // SELECT AND SQUARE
+  // A folded squarer: with y = x ^ {16{sign}}, x^2 = y^2 + sign (2y + 1),
+  // and y^2 needs each cross product y_i y_j once, at weight 2^(i+j+1). It
+  // takes about half the cells of a general multiplier.
+  function automatic logic [30:0] square(input logic [15:0] value);
+    logic [14:0] magnitude;
+    logic        negative;
+    logic [30:0] sum;
+    negative = value[15];
+    magnitude = value[14:0] ^ {15{negative}};
+    sum = {15'd0, {magnitude, 1'b1} & {16{negative}}};
+    for (int i = 0; i < 15; i++) begin
+      sum = sum + (31'(magnitude[i]) << (2 * i));
+      for (int j = i + 1; j < 15; j++)
+        sum = sum + (31'(magnitude[i] & magnitude[j]) << (i + j + 1));
+    end
+    return sum;
+  endfunction
+
   logic signed [15:0] bin_re;
   logic signed [15:0] bin_im;
   logic signed [15:0] sq_hr_q;
@@ -156,8 +174,8 @@ module fde_weight (
 
   assign bin_re = group_q[0][15:0];
   assign bin_im = group_q[0][31:16];
-  assign square_re = bin_re * bin_re;
-  assign square_im = bin_im * bin_im;
+  assign square_re = square(bin_re);
+  assign square_im = square(bin_im);
 
   always_ff @(posedge datapath_clk) begin
     sq_hr_q <= bin_re;
