@@ -379,6 +379,7 @@ module fde_phase (
   // register or the FIFO head, and the skid register takes the FIFO head
   // when the output register is full and not taken.
   localparam int PAYLOAD = 8 + 8 + 4 + 8 + 3;
+  localparam int FLAGS = 3;             // block end, last, first
 
   logic [1:0]         out_entry;
   logic [7:0]         out_count_q;        // symbol index within the block
@@ -390,6 +391,7 @@ module fde_phase (
   logic               port_valid_q;
   logic               port_load;
   logic               block_sent_q;
+  logic [FLAGS-1:0]   port_flags_q;
 
   assign out_entry = out_ptr_q[1:0];
   assign out_end = out_count_q == 8'd223;
@@ -424,10 +426,19 @@ module fde_phase (
         skid_valid_q <= fifo_pop && !port_load;
 
       if (e_ready)
-        block_sent_q <= port_valid_q && port_q[PAYLOAD-1];
+        block_sent_q <= port_valid_q && port_flags_q[FLAGS-1];
       else
         block_sent_q <= 1'b0;
     end
+  end
+
+  // The flag bits are reset so that e_first and e_last are known from reset,
+  // like e_valid; the symbol, tag and carrier bits are not.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      port_flags_q <= '0;
+    else if (port_load)
+      port_flags_q <= skid_valid_q ? skid_q[PAYLOAD-1 -: FLAGS] : fifo_pop ? head_payload[PAYLOAD-1 -: FLAGS] : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -438,7 +449,8 @@ module fde_phase (
   end
 
   assign e_valid = port_valid_q;
-  assign {e_last, e_first, e_tag, e_carrier, e_q, e_i} = port_q[PAYLOAD-2:0];
+  assign {e_last, e_first} = port_flags_q[FLAGS-2:0];
+  assign {e_tag, e_carrier, e_q, e_i} = port_q[PAYLOAD-FLAGS-1:0];
   assign block_sent = block_sent_q;
 
   // CHECKS
