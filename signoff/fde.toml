@@ -19,6 +19,22 @@ sdc = ["constraints/fde_capture.sdc"]
 name = "shift"
 sdc = ["constraints/fde_shift.sdc"]
 
+# PORTS
+# Drivers and loads of every port, and the budgets that the SDCs give where
+# the specification names none: the scan ports in every mode, and every port
+# in the test modes, where the same delays stand against a 40 ns clock.
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
 # MACROS
 # Run-time copies made by make views: the LEF gains antenna gate areas and the
 # Liberty loses the 0.04 ns address and mask slew limit.
