@@ -95,3 +95,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD_DIR)
+include flow/fde/back_end.mk

@@ -1,0 +1,52 @@
+BACK_END_THREADS ?= 6
+BACK_END_OPENROAD := openroad -threads $(BACK_END_THREADS) -no_init -exit
+SIGNOFF_OUT ?= build/signoff/fde
+ECO_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+
+.PHONY: cts route finish eco signoff
+
+CTS_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/clock.tcl flow/fde/scan_chains.tcl scripts/utilization.tcl
+ROUTE_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/route.tcl scripts/utilization.tcl
+FINISH_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/finish.tcl flow/fde/stream_gds.py scripts/utilization.tcl
+ECO_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/eco.tcl
+
+$(BUILD_DIR)/cts.hash: FORCE
+	$(call stage_hash,$(CTS_INPUTS))
+$(BUILD_DIR)/route.hash: FORCE
+	$(call stage_hash,$(ROUTE_INPUTS))
+$(BUILD_DIR)/finish.hash: FORCE
+	$(call stage_hash,$(FINISH_INPUTS))
+$(BUILD_DIR)/eco.hash: FORCE
+	$(call stage_hash,$(ECO_INPUTS))
+
+# STAGES
+cts: $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(BUILD_DIR)/cts.hash
+	$(TOOL_ENV) $(BACK_END_OPENROAD) flow/fde/clock.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts.log
+
+route: $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.hash
+	$(TOOL_ENV) $(BACK_END_OPENROAD) flow/fde/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/route.log
+
+finish: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(BUILD_DIR)/finish.hash
+	$(TOOL_ENV) FINISH_STAGE=route $(BACK_END_OPENROAD) flow/fde/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
+
+# The ECO reads the parasitics of a sign-off run on the finished layout and
+# writes final.odb, final.def, final.v and final.gds again.
+eco: $(BUILD_DIR)/eco.done
+$(BUILD_DIR)/eco.done: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.hash
+	$(TOOL_ENV) ECO_PARASITICS=$(ECO_PARASITICS) $(BACK_END_OPENROAD) flow/fde/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
+	$(TOOL_ENV) FINISH_STAGE=eco $(BACK_END_OPENROAD) flow/fde/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_finish.log
+	touch $@
+
+# SIGN-OFF
+# Every check runs even when an earlier one fails, and the target fails if
+# any of them did.
+signoff: $(BUILD_DIR)/final.gds
+	status=0; \
+	signoff run signoff/fde.toml --out $(SIGNOFF_OUT) -j 6 || status=1; \
+	$(MAKE) check || status=1; \
+	bash tests/xcheck/run.sh || status=1; \
+	UTILIZATION_DB=$(BUILD_DIR)/final.odb $(TOOL_ENV) $(BACK_END_OPENROAD) scripts/utilization.tcl || status=1; \
+	exit $$status

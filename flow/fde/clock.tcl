@@ -1,0 +1,160 @@
+source flow/fde/setup.tcl
+source flow/lib/flow.tcl
+source flow/fde/scan_chains.tcl
+source scripts/utilization.tcl
+
+read_stage place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $dont_use
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# MACRO CLOCK PINS
+# The tree builder gives macros a tree of their own and clocked them ahead of
+# the flops in earlier blocks. Their clock pins are taken off clk_core here
+# and hung on the leaf net of the nearest ungated flop once the tree stands,
+# so that each macro is clocked with the port flops that face it.
+set core_net [[$block findBTerm clk_core] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $core_net && [[$iterm getMTerm] getSigType] ne "POWER"} {
+      lappend macro_clock_pins $iterm
+    }
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+set ungated_flops {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm SCD] ne "NULL"} {
+    lappend ungated_flops $inst
+  }
+}
+puts "macro clock pins taken off clk_core: [llength $macro_clock_pins], ungated flops: [llength $ungated_flops]"
+
+# TEST MODE BUFFER
+# buffer_ports skips test_mode because the flow holds it by case analysis, so
+# the pin drove every clock gate and reset bypass unbuffered (1.14 ns slew).
+set test_net [[$block findBTerm test_mode] getNet]
+set test_driven 0
+foreach iterm [$test_net getITerms] {
+  if {[string match *buf* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    set test_driven 1
+  }
+}
+if {!$test_driven} {
+  insert_buffer -buffer_cell $port_buffer -net test_mode -buffer_name test_mode_port_buffer -net_name test_mode_buffered
+}
+
+# CLOCK TREE
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 60 \
+  -balance_levels \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# MACRO CLOCK PINS ON THE TREE
+set hung 0
+foreach iterm $macro_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 1e18
+  foreach flop $ungated_flops {
+    lassign [center $flop] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $flop
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  $iterm connect $leaf
+  puts [format "%s/%s on %s (flop %s, %.1f um)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$leaf getName] [$nearest getName] [expr {$best / double($dbu)}]]
+  incr hung
+}
+if {$hung != [llength $macro_clock_pins]} {
+  error "only $hung of [llength $macro_clock_pins] macro clock pins were hung on the tree"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival of the built tree, so the SDC is
+# read again with the tree marked as built.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set channel [open $build/reports/clock_skew.rpt w]
+puts $channel [capture {
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_clock_min_period
+}]
+close $channel
+puts "after the tree"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# SLEW AND CAPACITANCE
+# test_mode is freed for this step alone so that its net is buffered too.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
+# SETUP
+# Setup is repaired with scan_en held low, as in the functional mode. Left
+# free, its net is timed at the clk_core period, which only the 40 ns shift
+# mode ever applies to it.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+
+# HOLD
+# Hold is repaired with scan_en free, so that shift paths are covered. The
+# margin covers the minimum-RC extraction of sign-off against the flow's
+# nominal wire model.
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+global_connect
+check_supplies
+estimate_parasitics -placement
+set port_faults 0
+foreach bterm [$block getBTerms] {
+  if {![string match {[we]_*} [$bterm getName]]} continue
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach flop [port_flops $bterm] {
+    lassign [center $flop] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $port_flop_limit * $dbu} {
+      puts "port flop [$flop getName] of [$bterm getName] is over $port_flop_limit um from its pin"
+      incr port_faults
+    }
+  }
+}
+if {$port_faults} {
+  error "$port_faults port flops moved away from their pins"
+}
+puts [format "utilization %.2f%%" [dict get [utilization $block] utilization_pct]]
+report_worst_slack -min
+
+# The stage report times setup in the functional mode.
+set_case_analysis 0 [get_ports scan_en]
+report_stage cts
+write_stage cts
