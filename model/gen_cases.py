@@ -18,6 +18,8 @@ SNR_DB = 25.0
 MAX_OFFSET = 2e-4                       # turn per sample
 MAX_DELAY = 20
 NO_SWITCH = 0xFFFFFFFF
+SWEEP_STEPS = 64                        # issue slots in a pass
+SWEEP_LAG = 100                         # least rounds between the two bursts of a sweep pair
 
 UW_SYMBOLS = numpy.array([complex(i, q) for i, q in model.UW])
 QPSK = numpy.array([1 + 1j, -1 + 1j, 1 - 1j, -1 - 1j])
@@ -245,7 +247,17 @@ def case_malformed(rng, training):
     # w_last on the last training sample, then a normal burst
     training_only = end_at(burst_samples(rng, BurstPlan(4, 0x42, 1, training, "A")), model.TRAINING_END + 1)
     normal = burst_samples(rng, BurstPlan(4, 0x43, 1, training, "A"))
-    return Case("malformed", ended + middle + training_only + normal, 2)
+
+    # A burst on carrier 2 aborts on its first sample after the replay, while its training
+    # job waits behind that of a burst on carrier 3. Each pair starts carrier 2 one round
+    # later, so the drop of the waiting job meets every issue slot of a pass. The pair
+    # after the last step uses both contexts again.
+    sweep = []
+    for step in range(SWEEP_STEPS + 1):
+        running = end_at(burst_samples(rng, BurstPlan(3, 0x80 + step % 64, 1, training, "A")), model.TRAINING_END + 4)
+        waiting = end_at(burst_samples(rng, BurstPlan(2, 0x20 + step % 64, 1, training, "A")), model.TRAINING_END + 2)
+        sweep += interleave([running, waiting], [0, SWEEP_LAG + step % SWEEP_STEPS])
+    return Case("malformed", ended + middle + training_only + normal + sweep, 2)
 
 
 def case_registers(rng, training, training_b):
