@@ -16,7 +16,6 @@ FLOW_COMMON := flow/fde/setup.tcl flow/lib/flow.tcl
 CONSTRAINTS := constraints/fde_clocks.sdc constraints/fde_ports.sdc
 
 .PHONY: all views synth floorplan pdn place congestion check early ci clean FORCE
-KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 all: place
 
 # CONTENT HASHES
@@ -75,11 +74,11 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb $(BUILD_DIR)/place.hash
 congestion: $(BUILD_DIR)/place.odb
 	$(TOOL_ENV) $(OPENROAD) flow/fde/congestion.tcl 2>&1 | tee $(BUILD_DIR)/logs/congestion.log
 
-# Layout picture of a stage, for run records: make image-place
-image-%: $(BUILD_DIR)/%.odb
-	$(TOOL_ENV) STAGE=$* $(OPENROAD) flow/lib/write_def.tcl > $(BUILD_DIR)/logs/image-$*.log 2>&1
-	python3 flow/lib/layout_image.py $(BUILD_DIR)/$*.def $(BUILD_DIR)/$*.png $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef \
-	  $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(foreach m,$(SRAMS),$(BUILD_DIR)/views/$(m).lef)
+# Floorplan picture of a stage (macros, blockages, pins and cell density in
+# 20 um bins), for run records: make image-place
+image-%:
+	$(TOOL_ENV) STAGE=$* $(OPENROAD) flow/lib/layout_boxes.tcl > $(BUILD_DIR)/logs/image-$*.log 2>&1
+	python3 flow/lib/layout_image.py $(BUILD_DIR)/$*.boxes $(BUILD_DIR)/$*.png
 
 check: $(BUILD_DIR)/place.odb
 	$(TOOL_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log

@@ -1,33 +1,40 @@
-import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-def_path, png_path = sys.argv[1], sys.argv[2]
+boxes_path, png_path = sys.argv[1], sys.argv[2]
 
-options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = [os.path.abspath(path) for path in sys.argv[3:]]
-options.lefdef_config.produce_cell_outlines = True
+# Density shades from light to dark, then macros, blockages, pins and outlines.
+styles = [
+    ("bin0", 0xd8e8ff), ("bin1", 0x9ec5ff), ("bin2", 0x5a96f0), ("bin3", 0x1f5fc0), ("bin4", 0x0b2f70),
+    ("macro", 0x808080), ("blockage", 0x20a020), ("pin", 0xe00000), ("core", 0x000000), ("die", 0x000000),
+]
 layout = db.Layout()
-layout.read(def_path, options)
+layout.dbu = 0.01
+top = layout.create_cell("floorplan")
+layers = {name: layout.layer(index + 1, 0, name) for index, (name, _) in enumerate(styles)}
 
-# Outlines, blockages, pins and the two top metals, so that the floorplan
-# reads at a glance.
-colors = {"OUTLINE": 0x404040, "PLACEMENT_BLK": 0x00a000, "met5": 0x3050ff, "met2.PIN": 0xff0000, "met3.PIN": 0xff0000}
+for line in open(boxes_path):
+    kind, x0, y0, x1, y1, value = line.split()
+    box = db.DBox(float(x0), float(y0), float(x1), float(y1))
+    if kind == "bin":
+        kind = "bin%d" % min(4, int(float(value) / 0.2))
+    top.shapes(layers[kind]).insert(box)
+
 view = lay.LayoutView()
-view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
+view.show_layout(layout, False)
 view.max_hier()
 iterator = view.begin_layers()
+solid = {"bin0", "bin1", "bin2", "bin3", "bin4", "macro", "pin"}
 while not iterator.at_end():
     layer = iterator.current()
-    info = layout.get_info(layer.layer_index()) if layer.layer_index() >= 0 else None
-    layer.visible = info is not None and info.name in colors
-    if layer.visible:
-        layer.dither_pattern = 1
-        layer.frame_color = colors[info.name]
-        layer.fill_color = colors[info.name]
+    name = layout.get_info(layer.layer_index()).name
+    color = dict(styles)[name]
+    layer.fill_color = color
+    layer.frame_color = color
+    layer.dither_pattern = 0 if name in solid else (5 if name == "blockage" else 1)
     iterator.next()
 view.zoom_fit()
 view.save_image(png_path, 1600, 840)
