@@ -189,7 +189,9 @@ the tree reaches into the outer channels through the gaps. ``clk_reg`` has a
 small tree beside the register block, whose clk_reg flops take the register
 port from the north pins.
 
-The clock stage is not written yet, so no tree has been built or measured.
+The tree is built by the clock stage (``flow/fde/clock.tcl``) after
+placement. The runs recorded with this floorplan stop at placement, with
+ideal clocks, so no tree has been measured against it yet.
 
 Scan chains
 -----------
