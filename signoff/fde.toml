@@ -56,6 +56,44 @@ name = ["u_ibuf*.u_macro/addr0", "u_ibuf*.u_macro/addr1", "u_ibuf*.u_macro/wmask
         "u_wgt*.u_macro/addr0", "u_wgt*.u_macro/addr1", "u_wgt*.u_macro/wmask0"]
 reason = "the kit's SRAM Liberty limits address and mask slew to 0.04 ns, which no standard cell meets; these pins are held to the SDC's max transition"
 
+# CROSSINGS
+# Drafted from a crossings run on the first placed RTL.
+[[crossing]]
+scheme = "other"
+modes = ["capture", "shift"]
+from = ["rst_core_n", "rst_reg_n", "u_regs.addr_q", "u_regs.wdata_q", "u_regs.write_q"]
+reason = "in the test modes each reset synchronizer passes its pin straight through, so the tester drives both resets and holds the register access stable itself"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_core", "u_regs.req_q"]
+reason = "request and acknowledge levels of the register handshake, each through an fde_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_regs.u_core_seen.stage1_q", "u_regs.u_core_seen.stage2_q"]
+reason = "asserted asynchronously and released through an fde_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage1_q", "u_reg_reset.stage2_q", "u_regs.u_reg_seen.stage1_q", "u_regs.u_reg_seen.stage2_q"]
+reason = "asserted asynchronously and released through an fde_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.addr_q", "u_regs.wdata_q", "u_regs.write_q"]
+reason = "the access is held stable from the request until the acknowledge, and clk_core reads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_core"]
+to = ["r_rdata"]
+reason = "read data is held stable while the acknowledge is in flight, and r_rdata loads only after the synchronized acknowledge"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
