@@ -70,6 +70,12 @@ because no port entry gave drivers, loads, the scan ports' budgets or any
 budget in the test modes. The configuration now gives them, and the run
 passed lock, sdc, constrained, exceptions and taps (SIGNOFF PARTIAL).
 
+A crossings run on the same database listed the register handshake, the
+held access and read data, and the two resets, and drafted the
+``[[crossing]]`` entries of the sign-off configuration. With them it passed
+10 of 10 items; the test-mode reset bypass stands as ``other``, which
+sign-off takes on its reason alone.
+
 Open points
 -----------
 
