@@ -9,7 +9,7 @@ set_dont_use $dont_use
 
 # GLOBAL PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+global_placement -timing_driven -density $place_density
 
 # PORT FLOPS
 # West and east port flops must stay within port_flop_limit of their pin.
