@@ -9,6 +9,87 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# OUTER CHANNELS
+# Global placement filled the channels outside the macro rows with about
+# 10,000 band cells, whose nets then crossed the macros and overflowed global
+# routing there (17,389 overflows, nearly all over the macros). The channels
+# are kept for the port-0 cells: every channel cell that is not on a net of a
+# macro pin is unplaced, and incremental global placement places it again
+# outside hard blockages over the channels, with the port-0 cells and the
+# west and east port flops locked.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set south_bottom [$core yMax]
+set north_top [$core yMin]
+set row_x0 [$core xMax]
+set row_x1 [$core xMin]
+foreach box $macro_boxes {
+  if {[$box yMax] < $middle_y} {
+    set south_bottom [expr {min($south_bottom, [$box yMin])}]
+  } else {
+    set north_top [expr {max($north_top, [$box yMax])}]
+  }
+  set row_x0 [expr {min($row_x0, [$box xMin])}]
+  set row_x1 [expr {max($row_x1, [$box xMax])}]
+}
+
+proc on_macro_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set locked {}
+set leaving {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} continue
+  lassign [center $inst] x y
+  if {$x < $row_x0 || $x > $row_x1 || ($y > $south_bottom && $y < $north_top)} continue
+  if {[on_macro_net $inst]} {
+    lappend locked $inst
+  } else {
+    lappend leaving $inst
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[string match {[we]_*} [$bterm getName]]} {
+    lappend locked {*}[port_flops $bterm]
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+foreach inst $leaving {
+  $inst setPlacementStatus NONE
+}
+set blockages [list \
+  [odb::dbBlockage_create $block $row_x0 [$core yMin] $row_x1 $south_bottom] \
+  [odb::dbBlockage_create $block $row_x0 $north_top $row_x1 [$core yMax]]]
+puts "outer channels: [llength $leaving] cells leave, [llength $locked] port-0 and port cells stay"
+global_placement -incremental -density $place_density -pad_left 0 -pad_right 0
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement -verbose
+
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own and clocked them ahead of
 # the flops in earlier blocks. Their clock pins are taken off clk_core here
@@ -37,8 +118,8 @@ foreach iterm [$core_net getITerms] {
 puts "macro clock pins taken off clk_core: [llength $macro_clock_pins], ungated flops: [llength $ungated_flops]"
 
 # TEST MODE BUFFER
-# buffer_ports skips test_mode because the flow holds it by case analysis, so
-# the pin drove every clock gate and reset bypass unbuffered (1.14 ns slew).
+# test_mode drives every clock gate and reset bypass. A placement that left
+# its port without a buffer gets one here, and repair_design buffers the net.
 set test_net [[$block findBTerm test_mode] getNet]
 set test_driven 0
 foreach iterm [$test_net getITerms] {
@@ -106,24 +187,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# SLEW AND CAPACITANCE
-# test_mode is freed for this step alone so that its net is buffered too.
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-
-# SETUP
-# Setup is repaired with scan_en held low, as in the functional mode. Left
-# free, its net is timed at the clk_core period, which only the 40 ns shift
-# mode ever applies to it.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-
-# HOLD
-# Hold is repaired with scan_en free, so that shift paths are covered. The
+# REPAIR
+# Setup is repaired at the slow corner and hold at the fast one. The hold
 # margin covers the minimum-RC extraction of sign-off against the flow's
 # nominal wire model.
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 
 detailed_placement
@@ -153,8 +222,5 @@ if {$port_faults} {
 }
 puts [format "utilization %.2f%%" [dict get [utilization $block] utilization_pct]]
 report_worst_slack -min
-
-# The stage report times setup in the functional mode.
-set_case_analysis 0 [get_ports scan_en]
 report_stage cts
 write_stage cts

@@ -21,10 +21,8 @@ foreach {corner name} {ss ss_100C_1v60 ff ff_n40C_1v95} {
 }
 
 proc report_slack {label} {
-  set_case_analysis 0 [get_ports scan_en]
   set setup [sta::worst_slack_cmd max]
   set tns [sta::total_negative_slack_cmd max]
-  unset_case_analysis [get_ports scan_en]
   puts [format "%-14s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f" $label $setup $tns [sta::worst_slack_cmd min]]
 }
 report_slack "before the ECO"
@@ -39,9 +37,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
 # LEGALIZATION

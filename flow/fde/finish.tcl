@@ -43,7 +43,6 @@ if {$unrouted} {
 
 # OUTPUTS
 estimate_parasitics -placement
-set_case_analysis 0 [get_ports scan_en]
 report_stage final
 write_stage final
 write_def $build/final.def

@@ -9,13 +9,25 @@ set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set diode_cell sky130_fd_sc_hd__diode_2
 
-# Functional setup and all hold, as in the clock stage.
+# Total overflow from the router's congestion report, which it writes only
+# when some remains.
+proc overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set total 0
+  foreach {- count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+    incr total $count
+  }
+  close $channel
+  return $total
+}
+
 proc report_slack {label} {
   global build
-  set_case_analysis 0 [get_ports scan_en]
   set setup [sta::worst_slack_cmd max]
   set tns [sta::total_negative_slack_cmd max]
-  unset_case_analysis [get_ports scan_en]
   set hold [sta::worst_slack_cmd min]
   set line [format "%-22s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f" $label $setup $tns $hold]
   puts $line
@@ -24,37 +36,43 @@ proc report_slack {label} {
   close $channel
   return [list $setup $hold]
 }
-file delete $build/reports/route_slack.rpt
+file delete $build/reports/route_slack.rpt $build/reports/route_congestion.rpt $build/reports/route_congestion_repair.rpt
 
 # GLOBAL ROUTE
-# Capacity is reserved on met1 and met2 for pin access and the router's
-# detours, as in the congestion trial.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# Every signal between the band and a macro's outer face passes through the
+# 40 um gaps or the row ends, because the macros block met1 to met4. With
+# 0.35 held back on met2 and 0.1 on met4 the gaps filled and about 15,000
+# overflows spilled over the macros, so only met1 keeps a reserve for pin
+# access.
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.0
 pin_access
-global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 lassign [report_slack "after repair"] setup hold
+set overflow [overflow $build/reports/route_congestion_repair.rpt]
+puts "global route overflow after repair: $overflow"
 
-# Stop here when setup or hold is far from met, rather than spend the
-# detailed route on a database that needs a new placement or tree.
-if {$setup < -0.3 || $hold < -0.1} {
+# Stop here when global routing overflows or setup or hold is far from met,
+# rather than spend the detailed route on a database that needs a new
+# placement or floorplan. ROUTE_OVERFLOW_LIMIT lets a run that is known to
+# be dirty go on to sign-off.
+set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
+if {$overflow > $overflow_limit || $setup < -0.3 || $hold < -0.1} {
   write_db $build/route_failed.odb
-  error [format "global route: setup %.3f ns, hold %.3f ns, too far to close in detailed routing" $setup $hold]
+  error [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $setup $hold]
 }
 
 # ANTENNAS
@@ -84,6 +102,5 @@ check_supplies
 estimate_parasitics -global_routing
 report_slack "detailed route"
 puts [format "utilization %.2f%%" [dict get [utilization $block] utilization_pct]]
-set_case_analysis 0 [get_ports scan_en]
 report_stage route
 write_stage route
