@@ -53,7 +53,7 @@ module fde_scan_tb;
   integer unknown_after;
   integer first_wrong;
   reg expected_bit;
-  reg [8*160-1:0] reason;
+  string reason;
 
   initial begin
     load_chains;
@@ -108,24 +108,27 @@ module fde_scan_tb;
       end
 
       reason = "";
-      if (netlist_length[chain] < 0)
-        reason = "no path from scan_in to scan_out in the netlist";
-      else if (measured < 0)
-        $sformat(reason, "scan_out[%0d] stays unknown (%0d of %0d cycles after the fill)",
-                 chain, unknown_after, cycles - expected_length[chain] + 1);
+      if (measured < 0)
+        reason = $sformatf("scan_out[%0d] stays unknown (x in %0d of %0d cycles after the fill)",
+                           chain, unknown_after, cycles - expected_length[chain] + 1);
       else if (first_wrong >= 0)
-        $sformat(reason, "scan_out[%0d] is %b at cycle %0d, expected %b",
-                 chain, observed[first_wrong][chain], first_wrong,
-                 pattern(chain, first_wrong - measured) ^ inverted[chain]);
-      else if (measured != netlist_length[chain])
-        $sformat(reason, "measured %0d, netlist %0d", measured, netlist_length[chain]);
-      if (reason == "" && report_length[chain] != measured)
-        $sformat(reason, "measured %0d, report %0d", measured, report_length[chain]);
+        reason = $sformatf("scan_out[%0d] is %b at cycle %0d, expected %b", chain,
+                           observed[first_wrong][chain], first_wrong,
+                           pattern(chain, first_wrong - measured) ^ inverted[chain]);
+      if (netlist_length[chain] < 0)
+        reason = {reason, reason == "" ? "" : ", ", "no path from scan_in to scan_out in the netlist"};
+      else if (measured > 0 && measured != netlist_length[chain])
+        reason = {reason, reason == "" ? "" : ", ", $sformatf("measured %0d, netlist %0d", measured, netlist_length[chain])};
+      if (measured > 0 && measured != report_length[chain])
+        reason = {reason, reason == "" ? "" : ", ", $sformatf("measured %0d, report %0d", measured, report_length[chain])};
 
       if (reason == "") begin
         $display("chain %0d length %0d: PASS", chain, measured);
       end else begin
-        $display("chain %0d length %0d: FAIL, %0s", chain, measured, reason);
+        if (measured > 0)
+          $display("chain %0d length %0d: FAIL, %0s", chain, measured, reason);
+        else
+          $display("chain %0d length unknown: FAIL, %0s", chain, reason);
         failures = failures + 1;
       end
     end

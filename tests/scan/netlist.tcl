@@ -1,6 +1,7 @@
 set database $::env(SCAN_DB)
 set out $::env(SCAN_OUT)
 set report_file $::env(SCAN_REPORT)
+source tests/scan/trace.tcl
 
 read_db $database
 set block [ord::get_db_block]
@@ -64,91 +65,21 @@ puts $channel ");"
 close $channel
 
 # CHAIN TRACE
-# From a net, follow buffers and inverters to the scan data pins and scan
-# ports that it reaches. Each hit is {kind object inverted}.
-proc scan_successors {net inverted} {
-  set found {}
-  set front [list [list $net $inverted]]
-  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
-    set next {}
-    foreach item $front {
-      lassign $item net inverted
-      foreach bterm [$net getBTerms] {
-        if {[string match {scan_out*} [$bterm getName]]} {
-          lappend found [list port [$bterm getName] $inverted]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SCD"} {
-          lappend found [list flop $inst $inverted]
-        } elseif {$pin eq "A" && [regexp {__(clk)?(buf|dlygate|dlymetal|inv)} $master -> clock kind]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
-            }
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return $found
-}
-
 set chain_count [dict get $widths scan_in]
-set limit 4000
 set chained [dict create]
 set traced {}
 set trace_channel [open $out/trace.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set inverted 0
-  set length 0
-  set status "no net on scan_in\[$chain\]"
-  set last "scan_in\[$chain\]"
-  while {$net ne "NULL" && $length <= $limit} {
-    set hits [scan_successors $net $inverted]
-    if {[llength $hits] == 0} {
-      set status "cut after $last"
-      break
-    }
-    if {[llength $hits] > 1} {
-      set status "forks after $last into [llength $hits] branches"
-      break
-    }
-    lassign [lindex $hits 0] kind object inverted
-    if {$kind eq "port"} {
-      set status [expr {$object eq "scan_out\[$chain\]" ? "ok" : "reaches $object"}]
-      break
-    }
-    set name [$object getName]
-    if {[dict exists $chained $name]} {
-      set status "reaches $name a second time"
-      break
+  lassign [trace_chain $block $chain] flops inverted status
+  foreach flop $flops {
+    set name [$flop getName]
+    if {[dict exists $chained $name] && $status eq "ok"} {
+      set status "shares $name with chain [dict get $chained $name]"
     }
     dict set chained $name $chain
-    incr length
-    set last $name
-
-    # The stitch takes Q. A flop that drives the chain from Q_N inverts it.
-    set net [[$object findITerm Q] getNet]
-    if {$net eq "NULL" || ![llength [scan_successors $net $inverted]]} {
-      set complement [$object findITerm Q_N]
-      if {$complement ne "NULL" && [$complement getNet] ne "NULL"} {
-        set net [$complement getNet]
-        set inverted [expr {!$inverted}]
-      }
-    }
   }
-  if {$length > $limit} {
-    set status "runs past $limit flops"
-  }
-  lappend traced [list $chain $length $inverted $status]
-  puts $trace_channel "chain $chain length $length inverted $inverted: $status"
+  lappend traced [list $chain [llength $flops] $inverted $status]
+  puts $trace_channel "chain $chain length [llength $flops] inverted $inverted: $status"
 }
 
 # SCAN FLOPS ON NO CHAIN

@@ -13,7 +13,7 @@ threads=2
 # slower.
 case "${SCAN_NETLIST:-shift}" in
   shift) netlist=fde_shift.v; limit=600 ;;
-  full) netlist=fde_scan.v; limit=3600 ;;
+  full) netlist=fde_scan.v; limit=3600; out=${out}_full ;;
   *) echo "SCAN_NETLIST must be shift or full"; echo "SCAN FAIL"; exit 1 ;;
 esac
 
