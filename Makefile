@@ -78,7 +78,7 @@ congestion: $(BUILD_DIR)/place.odb
 # 20 um bins), for run records: make image-place
 image-%:
 	$(TOOL_ENV) STAGE=$* $(OPENROAD) flow/lib/layout_boxes.tcl > $(BUILD_DIR)/logs/image-$*.log 2>&1
-	python3 flow/lib/layout_image.py $(BUILD_DIR)/$*.boxes $(BUILD_DIR)/$*.png
+	python3 flow/lib/layout_image.py $(BUILD_DIR)/$*.boxes $(BUILD_DIR)/$*.png $(wildcard $(BUILD_DIR)/reports/$*_markers.rpt)
 
 check: $(BUILD_DIR)/place.odb
 	$(TOOL_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log

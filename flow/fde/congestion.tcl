@@ -10,8 +10,8 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $build/reports/congestion_markers.rpt -verbose
 
 estimate_parasitics -global_routing
 report_stage congestion
-write_def $build/congestion.def
+write_stage congestion
