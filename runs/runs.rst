@@ -3,9 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is at
 ss_100C_1v60 with 5% OCV and 3% setup uncertainty, ideal clocks and LEF wire
-RC after placement, so every figure here is an estimate and rests on the
-typical-only SRAM views. Hold, overflow and DRC are not measured before
-routing.
+RC after placement (global-route RC after global routing), so every figure
+here is an estimate and rests on the typical-only SRAM views. Hold and DRC
+are not measured before the clock tree and detailed routing.
 
 ========================  ==============  =================  ========  ========  ====  ========  ===  ===========  ===========
 run                       design          stage reached      WNS (ns)  TNS (ns)  hold  overflow  DRC  cell area    utilization
@@ -13,7 +13,9 @@ run                       design          stage reached      WNS (ns)  TNS (ns) 
 `trial_flow`_             stand-in top    detailed place     -2.78     -202.34   --    --        --   0.212 mm2    16.2%
 `rtl_first_place`_        RTL, first      detailed place     -5.57     -4621     --    --        --   0.648 mm2    39.2%
 `rtl_first_place`_        same, retimed   detailed place     +0.92     0.00      --    --        --   0.648 mm2    39.2%
+`rtl_first_groute`_       same            global route       -6.55     -182.29   --    15,193    --   0.648 mm2    39.2%
 ========================  ==============  =================  ========  ========  ====  ========  ===  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
 .. _rtl_first_place: rtl_first_place.rst
+.. _rtl_first_groute: rtl_first_groute.rst
