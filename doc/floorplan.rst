@@ -207,6 +207,9 @@ chain    clock     flops
                    core from west (chain 1) to east (chain 7)
 =======  ========  =========================================================
 
+On the first placed RTL (6,276 flops) chain 0 held 90 flops and chains 1 to 7
+held 882 to 884, under the limit of 1,000.
+
 Each chain runs north along the west half of its slice and back south along
 the east half, in 50 um bands, so that it starts and ends near its pins on
 the south edge. A chain never ends on the first stage of a synchronizer.
