@@ -40,14 +40,12 @@ proc read_constraints {} {
     }
   }]
   puts -nonewline $messages
-  # The flow times the functional clocks with scan_en free, so that shift
-  # paths get hold repair. The scan enable is timed over three clk_core
-  # periods (36.4 ns), near the 40 ns shift clock, instead of one. test_mode
-  # is static in every mode and is not timed here at all; it is still
-  # buffered and repaired as a net.
-  set_multicycle_path -setup 3 -from [get_ports scan_en]
-  set_multicycle_path -hold 2 -from [get_ports scan_en]
-  set_false_path -from [get_ports test_mode]
+  # The flow times the functional clocks with scan_en and test_mode free, so
+  # that shift paths get hold repair and both nets get buffered. Both are
+  # static in the functional mode and change only under the 40 ns test clock,
+  # so their paths are timed over three clk_core periods (36.4 ns).
+  set_multicycle_path -setup 3 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 2 -from [get_ports {scan_en test_mode}]
   set misses [regexp -all -line -nocase {^\[?(Warning|Error).*(not found|matches nothing|no objects)} $messages]
   if {$misses} {
     error "constraints: $misses names match nothing"
