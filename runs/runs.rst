@@ -14,8 +14,10 @@ run                       design          stage reached      WNS (ns)  TNS (ns) 
 `rtl_first_place`_        RTL, first      detailed place     -5.57     -4621     --    --        --   0.648 mm2    39.2%
 `rtl_first_place`_        same, retimed   detailed place     +0.92     0.00      --    --        --   0.648 mm2    39.2%
 `rtl_first_groute`_       same            global route       -6.55     -182.29   --    15,193    --   0.648 mm2    39.2%
+`rtl_place`_              design JSON     detailed place     +1.60     0.00      --    --        --   0.644 mm2    38.9%
 ========================  ==============  =================  ========  ========  ====  ========  ===  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
 .. _rtl_first_place: rtl_first_place.rst
 .. _rtl_first_groute: rtl_first_groute.rst
+.. _rtl_place: rtl_place.rst
