@@ -19,10 +19,11 @@ proc scan_successors {net inverted} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD"} {
           lappend found [list flop $inst $inverted]
-        } elseif {$pin eq "A" && [regexp {__(clk)?(buf|dlygate|dlymetal|inv)} $master -> clock kind]} {
+        } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|inv|clkinv)} $master]} {
+          set flip [string match *inv* $master]
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+              lappend next [list [$output getNet] [expr {$flip ? !$inverted : $inverted}]]
             }
           }
         }
