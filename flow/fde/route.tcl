@@ -2,11 +2,6 @@ source flow/fde/setup.tcl
 source flow/lib/flow.tcl
 source scripts/utilization.tcl
 
-set ::clock_tree_built 1
-read_stage cts
-set block [ord::get_db_block]
-set_dont_use $dont_use
-set_placement_padding -masters $tie_cell -left 1 -right 1
 set diode_cell sky130_fd_sc_hd__diode_2
 
 # Total overflow from the router's congestion report, which it writes only
@@ -26,9 +21,9 @@ proc overflow {report} {
 
 proc report_slack {label} {
   global build
-  set setup [sta::worst_slack_cmd max]
-  set tns [sta::total_negative_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
+  set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
+  set tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
+  set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
   set line [format "%-22s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f" $label $setup $tns $hold]
   puts $line
   set channel [open $build/reports/route_slack.rpt a]
@@ -36,53 +31,67 @@ proc report_slack {label} {
   close $channel
   return [list $setup $hold]
 }
-file delete $build/reports/route_slack.rpt $build/reports/route_congestion.rpt $build/reports/route_congestion_repair.rpt
 
-# GLOBAL ROUTE
-# Every signal between the band and a macro's outer face passes through the
-# 40 um gaps or the row ends, because the macros block met1 to met4. With
-# 0.35 held back on met2 and 0.1 on met4 the gaps filled and about 15,000
-# overflows spilled over the macros, so only met1 keeps a reserve for pin
-# access.
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.1
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.0
-pin_access
-global_route -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_slack "global route"
+# ROUTE_FROM=global_route resumes from the database that the judge below
+# stopped on, whose global routes are kept in it.
+set ::clock_tree_built 1
+set resume [expr {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) eq "global_route"}]
+read_stage [expr {$resume ? "global_route" : "cts"}]
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_placement_padding -masters $tie_cell -left 1 -right 1
+if {!$resume} {
+  file delete $build/reports/route_slack.rpt $build/reports/route_congestion.rpt $build/reports/route_congestion_repair.rpt
 
-# REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-lassign [report_slack "after repair"] setup hold
-set overflow [overflow $build/reports/route_congestion_repair.rpt]
-puts "global route overflow after repair: $overflow"
+  # GLOBAL ROUTE
+  # Every signal between the band and a macro's outer face passes through the
+  # 40 um gaps or the row ends, because the macros block met1 to met4. With
+  # 0.35 held back on met2 and 0.1 on met4 the gaps filled and about 15,000
+  # overflows spilled over the macros, so only met1 keeps a reserve for pin
+  # access.
+  set_global_routing_layer_adjustment met1 0.3
+  set_global_routing_layer_adjustment met2 0.1
+  set_global_routing_layer_adjustment met3 0.05
+  set_global_routing_layer_adjustment met4 0.0
+  pin_access
+  global_route -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_slack "global route"
 
-# Stop here when global routing overflows or setup or hold is far from met,
-# rather than spend the detailed route on a database that needs a new
-# placement or floorplan. ROUTE_OVERFLOW_LIMIT lets a run that is known to
-# be dirty go on to sign-off.
-set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
-if {$overflow > $overflow_limit || $setup < -0.3 || $hold < -0.1} {
-  write_db $build/route_failed.odb
-  error [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $setup $hold]
+  # REPAIR ON GLOBAL ROUTES
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  lassign [report_slack "after repair"] setup hold
+  set overflow [overflow $build/reports/route_congestion_repair.rpt]
+  puts "global route overflow after repair: $overflow"
+
+  # ANTENNAS AND JUDGEMENT
+  # Stop here when global routing overflows or setup or hold is far from met,
+  # rather than spend the detailed route on a database that needs a new
+  # placement or floorplan. ROUTE_OVERFLOW_LIMIT lets a run that is known to
+  # be dirty go on to sign-off.
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  global_connect
+  write_db $build/global_route.odb
+  set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
+  if {$overflow > $overflow_limit || $setup < -0.3 || $hold < -0.1} {
+    error [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $setup $hold]
+  }
 }
 
-# ANTENNAS
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-check_placement -verbose
-global_connect
-write_db $build/global_route.odb
-
 # DETAILED ROUTE
+# ROUTE_END_ITER caps the router's iterations for a run that is known to be
+# dirty, where the last iterations cannot clear what global routing left.
 set route_args [list -bottom_routing_layer met1 -top_routing_layer $top_signal_layer -verbose 1]
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+}
 detailed_route -output_drc $build/reports/route_drc.rpt {*}$route_args
 
 # Diodes added after detailed routing need another route of the nets they
@@ -99,7 +108,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # CHECKS
 global_connect
 check_supplies
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_slack "detailed route"
 puts [format "utilization %.2f%%" [dict get [utilization $block] utilization_pct]]
 report_stage route
