@@ -30,22 +30,43 @@ wire length                            --               5.75 m
 Diagnosis
 ---------
 
-The overflow sits on met2 and met1, while met4 carries a quarter of its
-capacity. The worst path after routing is the placement's worst path in the
-engine's complex multiplier, now with two detoured nets (0.16 pF and 0.28
-pF on ``nand2_1`` outputs, 4.4 ns of slew), so the congestion lies where the
-engine is densest in the band, not only at the mouths of the gaps. The
-congestion markers of this run were overwritten by the stage report (both
-used one file name); the router now writes them to
-``congestion_markers.rpt``, and ``make image-congestion`` draws them over
-the floorplan.
+.. image:: rtl_first_groute.png
+
+Picture: ``make image-congestion`` (overflow markers of the router in orange
+over the floorplan; macros grey, soft blockages hatched, cell area per 20 um
+bin in blue). The run was repeated once with the markers written to a file
+of their own, with the same result.
+
+The band is free of overflow. Almost every marker lies over a macro, in
+gcells whose capacity is zero: the SRAMs obstruct met1 to met4, signals may
+not use met5, and the router has run nets between the band and the outer
+channels straight across the rows. The south row is the worst. Three kinds
+of net cross the rows:
+
+- port-0 nets of the wrappers whose flops the placer put in the band
+  instead of the outer channel beside their macro,
+- band logic that the placer spread into the outer channels, which the
+  picture shows as dense bins under the south row's banks, and
+- the scan chains, which run north and south through a whole slice of the
+  core and so cross both rows several times, and the scan enable and reset
+  trees, which reach every flop.
+
+The gaps (40.48 um) carry what they can, and are crowded at their mouths.
+The worst path after routing is the placement's worst path in the engine's
+complex multiplier, with two detoured nets (0.16 pF and 0.28 pF on
+``nand2_1`` outputs, 4.4 ns of slew).
 
 What follows
 ------------
 
-The outline and gaps stand until a run with the markers shows where the
-overflow lies. The candidates, none of them tried yet, are a lower placement
-density (0.55 now) to spread the engine into the channels, routability-driven
-placement, and a smaller reserve on met1 and met2. The clock tree stage also
-removes the three unbuffered clock nets from this count. This trial decided
-nothing about the gaps yet; it is recorded because it failed.
+None of these has been tried yet:
+
+- Chain the flops of the band, of each outer channel and of each row end
+  apart, and join the pieces only through the gaps.
+- Move each wrapper's port-0 flops into the outer channel beside its macro
+  after global placement, as the port flops are moved to their pins.
+- Keep general logic out of the outer channels (partial blockages), or
+  widen the gaps where the picture shows crowded mouths.
+
+The outline and gap widths stand until then. This trial decided nothing about
+them; it is recorded because it failed.
