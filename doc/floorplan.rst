@@ -84,6 +84,12 @@ east end of each row          184.00
 core width                    2668.00
 ============================  =========
 
+The first global route of the RTL did not settle this. It overflowed on
+15,193 gcell edges, nearly all over the macros, on nets that cross the rows
+(port-0 flops placed in the band, band logic spread into the outer channels,
+and scan chains that run through both rows). Until those nets are kept to
+their side of the rows, the gap width is not confirmed.
+
 The core at 2:1 is wider than the 2,480 um that the gaps need, so the aspect
 stays at 2:1 and the banks keep their R0 and MX orientation. The extra width
 goes to the east end of the rows, where the band, the east port and the
