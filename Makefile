@@ -87,10 +87,12 @@ early: $(BUILD_DIR)/place.odb
 	signoff run signoff/fde.toml --early $(BUILD_DIR)/place.odb
 
 ci:
-	signoff run signoff/fde.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	tests/xcheck/run.sh
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check
+	tests/scan/run.sh $(BUILD_DIR)/place.odb
 
 clean:
 	rm -rf $(BUILD_DIR)

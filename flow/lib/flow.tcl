@@ -74,11 +74,25 @@ proc write_stage {stage} {
 }
 
 # PORTS
-# The flops behind a port, through any buffers.
+# The flops behind a port, through any buffers. An input that reaches no
+# flop that way (e_ready, which drives only the load enables of the east
+# output and skid registers) is traced through up to six gates instead,
+# to the data and enable pins of the flops that it loads.
 proc port_flops {bterm} {
+  set found [port_flops_through $bterm buffers]
+  if {![llength $found] && [$bterm getIoType] eq "INPUT"} {
+    set found [port_flops_through $bterm gates]
+  }
+  return $found
+}
+
+proc port_flops_through {bterm kind} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set depth_limit [expr {$kind eq "buffers" ? 8 : 6}]
   set found {}
+  set seen {}
   set nets [list [$bterm getNet]]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < $depth_limit && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -86,20 +100,30 @@ proc port_flops {bterm} {
         set master [$inst getMaster]
         set pin [[$iterm getMTerm] getName]
         if {[$master isSequential]} {
-          if {($pin eq "D" && [$bterm getIoType] eq "INPUT") || ($pin in {Q Q_N} && [$bterm getIoType] eq "OUTPUT")} {
+          if {$input && ($pin eq "D" || ($kind eq "gates" && $pin eq "DE"))} {
+            lappend found $inst
+          } elseif {!$input && $pin in {Q Q_N}} {
             lappend found $inst
           }
-        } elseif {[string match *buf* [$master getName]]} {
-          set through [$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]]
+        } elseif {$kind eq "buffers" && [string match *buf* [$master getName]]} {
+          set through [$inst findITerm [expr {$input ? "X" : "A"}]]
           if {$through ne "NULL" && $through ne $iterm && [$through getNet] ne "NULL"} {
             lappend next [$through getNet]
+          }
+        } elseif {$kind eq "gates" && $input && ![$master isBlock] && [$iterm isInputSignal]} {
+          foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set net_name [[$output getNet] getName]
+            if {$net_name in $seen} continue
+            lappend seen $net_name
+            lappend next [$output getNet]
           }
         }
       }
     }
     set nets $next
   }
-  return $found
+  return [lsort -unique $found]
 }
 
 # CHECKS
