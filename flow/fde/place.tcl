@@ -12,28 +12,47 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $place_density
 
 # PORT FLOPS
-# West and east port flops must stay within port_flop_limit of their pin.
-# Any that the placer left further than 60% of that away are moved to
-# port_flop_inset inside the pin, and legalization then finds them a site.
-set moved 0
+# West and east port flops must stay within port_flop_limit of their pin. A
+# flop can serve several pins (an east output register also takes e_ready on
+# its load enable), so each is judged against every pin it serves, and one
+# that the placer left further than 60% of the limit from any of them is
+# moved to port_flop_inset inside the centre of those pins. Legalization
+# then finds it a site.
+set flop_pins [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match {[we]_*} $name]} continue
   set pin [$bterm getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set flops [port_flops $bterm]
   if {![llength $flops]} {
     puts "port $name reaches no flop"
   }
   foreach flop $flops {
-    set box [$flop getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$distance <= 0.6 * $port_flop_limit * $dbu} continue
-    set inward [expr {[string match w_* $name] ? 1 : -1}]
-    $flop setLocation [expr {round($pin_x + $inward * ($port_flop_inset * $dbu) - ($inward < 0 ? [$box getDX] : 0))}] [expr {$pin_y - [$box getDY] / 2}]
-    incr moved
+    dict lappend flop_pins $flop [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] [string match w_* $name]]
   }
+}
+set moved 0
+dict for {flop pins} $flop_pins {
+  set box [$flop getBBox]
+  set flop_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set flop_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far 0
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign $pin pin_x pin_y west
+    if {abs($flop_x - $pin_x) + abs($flop_y - $pin_y) > 0.6 * $port_flop_limit * $dbu} {
+      set far 1
+    }
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+  }
+  if {!$far} continue
+  set centre_x [expr {$sum_x / [llength $pins]}]
+  set centre_y [expr {$sum_y / [llength $pins]}]
+  set inward [expr {$west ? 1 : -1}]
+  $flop setLocation [expr {round($centre_x + $inward * ($port_flop_inset * $dbu) - ($inward < 0 ? [$box getDX] : 0))}] [expr {$centre_y - [$box getDY] / 2}]
+  incr moved
 }
 puts "port flops moved: $moved"
 
