@@ -7,17 +7,24 @@ RC after placement (global-route RC after global routing), so every figure
 here is an estimate and rests on the typical-only SRAM views. Hold and DRC
 are not measured before the clock tree and detailed routing.
 
-========================  ==============  =================  ========  ========  ====  ========  ===  ===========  ===========
-run                       design          stage reached      WNS (ns)  TNS (ns)  hold  overflow  DRC  cell area    utilization
-========================  ==============  =================  ========  ========  ====  ========  ===  ===========  ===========
-`trial_flow`_             stand-in top    detailed place     -2.78     -202.34   --    --        --   0.212 mm2    16.2%
-`rtl_first_place`_        RTL, first      detailed place     -5.57     -4621     --    --        --   0.648 mm2    39.2%
-`rtl_first_place`_        same, retimed   detailed place     +0.92     0.00      --    --        --   0.648 mm2    39.2%
-`rtl_first_groute`_       same            global route       -6.55     -182.29   --    15,193    --   0.648 mm2    39.2%
-`rtl_place`_              design JSON     detailed place     +1.60     0.00      --    --        --   0.644 mm2    38.9%
-========================  ==============  =================  ========  ========  ====  ========  ===  ===========  ===========
+=========================  ==============  =================  ========  ========  =====  ========  ===  ===========  ===========
+run                        design          stage reached      WNS (ns)  TNS (ns)  hold   overflow  DRC  cell area    utilization
+=========================  ==============  =================  ========  ========  =====  ========  ===  ===========  ===========
+`trial_flow`_              stand-in top    detailed place     -2.78     -202.34   --     --        --   0.212 mm2    16.2%
+`rtl_first_place`_         RTL, first      detailed place     -5.57     -4621     --     --        --   0.648 mm2    39.2%
+`rtl_first_place`_         same, retimed   detailed place     +0.92     0.00      --     --        --   0.648 mm2    39.2%
+`rtl_first_groute`_        same            global route       -6.55     -182.29   --     15,193    --   0.648 mm2    39.2%
+`rtl_place`_               design JSON     detailed place     +1.60     0.00      --     --        --   0.644 mm2    38.9%
+`ci_first`_                clean clone     detailed place     +1.47     0.00      --     --        --   0.644 mm2    38.9%
+`backend_route_overflow`_  RTL, first      global route       +0.66     0.00      +0.10  17,389    --   0.675 mm2    40.8%
+`backend_route_overflow`_  same, channels  global route       +0.05     0.00      +0.05  15,388    --   0.678 mm2    41.0%
+`backend_dirty_route`_     same            global route       -3.62     -90.69    +0.01  5,433     --   --           --
+=========================  ==============  =================  ========  ========  =====  ========  ===  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
 .. _rtl_first_place: rtl_first_place.rst
 .. _rtl_first_groute: rtl_first_groute.rst
 .. _rtl_place: rtl_place.rst
+.. _ci_first: ci_first.rst
+.. _backend_route_overflow: backend_route_overflow.rst
+.. _backend_dirty_route: backend_dirty_route.rst

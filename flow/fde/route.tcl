@@ -59,15 +59,20 @@ if {!$resume} {
   report_slack "global route"
 
   # REPAIR ON GLOBAL ROUTES
-  global_route -start_incremental
+  # Repair runs on the global-route parasitics outside incremental mode; in
+  # it, neither repair_design nor repair_timing finished its first iteration
+  # in 15 minutes. Only the legalization is routed incrementally.
   repair_design
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion_repair.rpt
   estimate_parasitics -global_routing
   lassign [report_slack "after repair"] setup hold
-  set overflow [overflow $build/reports/route_congestion_repair.rpt]
+  # The incremental route reports only the nets that it routed again, so the
+  # larger of the two counts stands.
+  set overflow [expr {max([overflow $build/reports/route_congestion.rpt], [overflow $build/reports/route_congestion_repair.rpt])}]
   puts "global route overflow after repair: $overflow"
 
   # ANTENNAS AND JUDGEMENT
