@@ -139,7 +139,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 60 \
-  -balance_levels \
   -apply_ndr none \
   -repair_clock_nets
 
