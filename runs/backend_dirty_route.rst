@@ -52,3 +52,18 @@ nets.
 The judge stopped the run at setup -3.62 ns, as intended, after writing the
 global-route database. Detailed routing was resumed from that database
 (``ROUTE_FROM=global_route``).
+
+Not finished
+------------
+
+Antenna repair on the global routes was still running 20 minutes after it
+had inserted the 7,112 diodes (its later iterations route the changed nets
+again), so the detailed route of this run, the fill and GDS stage and the
+full sign-off run had not been reached when this record was written. No
+DRC count, antenna count, final utilization, wire length or sign-off result
+exists for this layout yet.
+
+The next run should start from the current placement of the flow and a
+floorplan with wider gaps, rather than from this database: with 5,433
+overflows left, detailed routing can only draw the crossing nets over the
+macros' obstructions or leave them open.
