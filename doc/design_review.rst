@@ -233,3 +233,17 @@ does not exist yet, or does not pass yet, says so.
        blocks. The sustained workload (16 blocks, 642.8) is unchanged.
      - bench ``test=short_burst`` at 15 blocks; the 11-block measurement is
        kept in the run records
+   * - S16
+     - Found by global routing, not by reading: about 190 nets cross the
+       north macro row and 130 the south row (port-0 nets, scan links,
+       clock and high-fanout trees, and a write-data flop that synthesis
+       shared between two wrappers), against gaps sized for about 60
+       signals each. Global routing overflows over the macros (5,433 to
+       17,389 gcells).
+     - serious
+     - Not fixed yet. Candidates: wider gaps (each row end has 184 um to
+       spare), port-0 flops held on their macro's outer face, scan chains
+       that stay on one side of a row, and wrapper pin registers kept
+       apart in synthesis.
+     - global-route runs in runs/ (rtl_first_groute, backend_route_overflow,
+       backend_dirty_route); no passing run yet
