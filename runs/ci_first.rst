@@ -31,3 +31,7 @@ utilization                  38.89%      38.89%
 
 The scan flush, the last step of ``make ci``, did not run in the first
 attempt because the check stopped the run before it.
+
+A second ``.ci/run`` on a fresh clone of commit a9d9112 passed every step,
+the scan flush included (eight chains: 90, six of 884 and 880 flops), in
+24 minutes 22 seconds.

@@ -98,8 +98,8 @@ from the kit into the repository.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check; the four-state reset check |
+| `make ci` | lock, design, bench, coverage and mutants; the four-state reset check; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan flush. About 25 minutes on 15 cores (runs/ci_first.rst) |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement into build/fde/ |
-| `make signoff` | every stage to GDS and the whole sign-off with the project's own scripts |
+| `make signoff` | every stage to GDS and the whole sign-off with the project's own scripts; not yet run to the end, since global routing overflows |
 | `python3 model/check_model.py` | the model's own checks |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
