@@ -6,9 +6,9 @@ ECO_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 .PHONY: cts route finish eco signoff
 
 CTS_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/clock.tcl flow/fde/scan_chains.tcl scripts/utilization.tcl
-ROUTE_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/route.tcl scripts/utilization.tcl
+ROUTE_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/route.tcl flow/lib/detail_route.tcl scripts/utilization.tcl
 FINISH_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/finish.tcl flow/fde/stream_gds.py scripts/utilization.tcl
-ECO_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/eco.tcl
+ECO_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/eco.tcl flow/lib/detail_route.tcl
 
 $(BUILD_DIR)/cts.hash: FORCE
 	$(call stage_hash,$(CTS_INPUTS))

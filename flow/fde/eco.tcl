@@ -1,5 +1,6 @@
 source flow/fde/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/detail_route.tcl
 
 set ::clock_tree_built 1
 read_stage final
@@ -79,15 +80,7 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_congest
 
 # DETAILED ROUTE
 set route_args [list -bottom_routing_layer met1 -top_routing_layer $top_signal_layer -verbose 1]
-detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $build/reports/eco_antenna.rpt]
-  puts "antenna round $round: $violations nets"
-  if {!$violations} break
-  repair_antennas $diode_cell -iterations 1 -ratio_margin 10
-  global_connect
-  detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args
-}
+detail_route_with_antennas $diode_cell eco $route_args
 
 global_connect
 check_supplies

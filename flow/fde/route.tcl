@@ -1,6 +1,7 @@
 source flow/fde/setup.tcl
 source flow/lib/flow.tcl
 source scripts/utilization.tcl
+source flow/lib/detail_route.tcl
 
 set diode_cell sky130_fd_sc_hd__diode_2
 
@@ -97,18 +98,7 @@ set route_args [list -bottom_routing_layer met1 -top_routing_layer $top_signal_l
 if {[info exists ::env(ROUTE_END_ITER)]} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
-detailed_route -output_drc $build/reports/route_drc.rpt {*}$route_args
-
-# Diodes added after detailed routing need another route of the nets they
-# join. Three rounds cleared the few long nets that remained in earlier blocks.
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $build/reports/route_antenna.rpt]
-  puts "antenna round $round: $violations nets"
-  if {!$violations} break
-  repair_antennas $diode_cell -iterations 1 -ratio_margin 10
-  global_connect
-  detailed_route -output_drc $build/reports/route_drc.rpt {*}$route_args
-}
+detail_route_with_antennas $diode_cell route $route_args
 
 # CHECKS
 global_connect
