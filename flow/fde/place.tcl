@@ -11,6 +11,88 @@ set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $place_density
 
+# OUTER CHANNELS
+# Global placement fills the channels outside the macro rows with about
+# 10,000 band cells, whose nets then cross the macros and overflowed global
+# routing there (17,389 overflows, nearly all over the macros). The channels
+# are kept for the port-0 cells: every channel cell that is not on a net of a
+# macro pin is unplaced, and incremental global placement places it again
+# outside hard blockages over the channels, with the port-0 cells and the
+# west and east port flops locked. This runs ahead of scan stitching: done
+# after it (in the clock stage, as first built), it left the chains stitched
+# through the channels, and about 60 scan links crossed the north row.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set south_bottom [$core yMax]
+set north_top [$core yMin]
+set row_x0 [$core xMax]
+set row_x1 [$core xMin]
+foreach box $macro_boxes {
+  if {[$box yMax] < $middle_y} {
+    set south_bottom [expr {min($south_bottom, [$box yMin])}]
+  } else {
+    set north_top [expr {max($north_top, [$box yMax])}]
+  }
+  set row_x0 [expr {min($row_x0, [$box xMin])}]
+  set row_x1 [expr {max($row_x1, [$box xMax])}]
+}
+
+proc on_macro_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set locked {}
+set leaving {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} continue
+  lassign [center $inst] x y
+  if {$x < $row_x0 || $x > $row_x1 || ($y > $south_bottom && $y < $north_top)} continue
+  if {[on_macro_net $inst]} {
+    lappend locked $inst
+  } else {
+    lappend leaving $inst
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[string match {[we]_*} [$bterm getName]]} {
+    lappend locked {*}[port_flops $bterm]
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+foreach inst $leaving {
+  $inst setPlacementStatus NONE
+}
+set blockages [list \
+  [odb::dbBlockage_create $block $row_x0 [$core yMin] $row_x1 $south_bottom] \
+  [odb::dbBlockage_create $block $row_x0 $north_top $row_x1 [$core yMax]]]
+puts "outer channels: [llength $leaving] cells leave, [llength $locked] port-0 and port cells stay"
+global_placement -incremental -density $place_density -pad_left 0 -pad_right 0
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+
 # PORT FLOPS
 # West and east port flops must stay within port_flop_limit of their pin. A
 # flop can serve several pins (an east output register also takes e_ready on

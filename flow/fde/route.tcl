@@ -46,14 +46,13 @@ if {!$resume} {
 
   # GLOBAL ROUTE
   # Every signal between the band and a macro's outer face passes through the
-  # 40 um gaps or the row ends, because the macros block met1 to met4. With
-  # 0.35 held back on met2 and 0.1 on met4 the gaps filled and about 15,000
-  # overflows spilled over the macros, so only met1 keeps a reserve for pin
-  # access.
-  set_global_routing_layer_adjustment met1 0.3
-  set_global_routing_layer_adjustment met2 0.1
-  set_global_routing_layer_adjustment met3 0.05
-  set_global_routing_layer_adjustment met4 0.0
+  # gaps or the row ends, because the macros block met1 to met4. With 0.35
+  # held back on met2 and 0.1 on met4 the first 40 um gaps filled and about
+  # 15,000 overflows spilled over the macros. The gaps are now 81 um wide and
+  # the adjustments (setup.tcl) keep a moderate reserve for detailed routing.
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   pin_access
   global_route -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt -verbose
   estimate_parasitics -global_routing

@@ -47,7 +47,7 @@ set core_margin_x 10.12
 set core_margin_y 10.88
 set core_width 2668.00
 set core_height 1332.80
-set macro_gap 40.48
+set macro_gap 80.96
 set macro_west_margin 36.80
 set outer_channel 49.68
 set macro_halo 2.0
@@ -59,6 +59,9 @@ set pin_layer_vertical met2
 set signal_layers met1-met4
 set clock_layers met3-met4
 set top_signal_layer met4
+# Global-route capacity held back on each layer, for the congestion trial and
+# the route stage alike.
+set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
 
 # PLACEMENT
 set place_density 0.55
