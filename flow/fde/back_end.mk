@@ -1,4 +1,4 @@
-BACK_END_THREADS ?= 6
+BACK_END_THREADS ?= 8
 BACK_END_OPENROAD := openroad -threads $(BACK_END_THREADS) -no_init -exit
 SIGNOFF_OUT ?= build/signoff/fde
 ECO_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
