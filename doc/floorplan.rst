@@ -68,33 +68,35 @@ on the south and north for pins, which is four rows and 22 sites.
 Width and gaps
 --------------
 
-Each row holds 2,325.76 um of macro. Each gap between macros carries about 60
-port-0 and side-face signals. On met2 (0.46 um pitch) and met4 (0.92 um pitch)
-together that is 3.26 tracks per micron, so 60 signals need 18.4 um at full
-use and about 30 um with the usual share of blocked and detoured tracks. We
-use 40.48 um, which also leaves room for one met4 power stripe.
+Each row holds 2,325.76 um of macro. Every signal between the band and a
+macro's outer face passes through a gap or a row end, because the macros
+block met1 to met4. Counting nets with pins on both sides of a row on the
+first placed RTL gave about 190 crossings of the north row and 130 of the
+south row: port-0 signals, scan links, clock nets and high-fanout trees.
+Spread over three gaps and two row ends, that is up to 60 a passage, and
+with the port-0 signals of two macros meeting at a gap, up to 100.
+
+On met2 (0.46 um pitch) and met4 (0.92 um pitch) together a passage holds
+3.26 tracks per micron. The first gaps of 40.48 um filled at the route
+stage's adjustments and overflowed onto the macros (15,388 gcells, see the
+run record ``backend_route_overflow``). We now use 80.96 um (88 met4
+pitches), about 260 tracks less a met4 stripe, which also follows the rule
+of at least 60 um between SRAMs of this kit.
 
 ============================  =========
 item                          um
 ============================  =========
 west end of each row          36.80
-three gaps of 40.48           121.44
+three gaps of 80.96           242.88
 macros                        2325.76
-east end of each row          184.00
+east end of each row          62.56
 core width                    2668.00
 ============================  =========
 
-The first global route of the RTL did not settle this. It overflowed on
-15,193 gcell edges, nearly all over the macros, on nets that cross the rows
-(port-0 flops placed in the band, band logic spread into the outer channels,
-and scan chains that run through both rows). Until those nets are kept to
-their side of the rows, the gap width is not confirmed.
-
-The core at 2:1 is wider than the 2,480 um that the gaps need, so the aspect
-stays at 2:1 and the banks keep their R0 and MX orientation. The extra width
-goes to the east end of the rows, where the band, the east port and the
-phase tracker meet. That end keeps room for the logic of the final drop
-(about 8% more cells beside the phase tracker) without moving a macro.
+The core at 2:1 is wider than the 2,605 um that the row needs, so the
+aspect stays at 2:1 and the banks keep their R0 and MX orientation. The
+remaining width is the east end of the rows, where the band and the east
+port meet.
 
 The west end of each row is 36.80 um, over the 14 um below which a row gets
 no tap, so that no macro is flush with the core edge and every row segment
@@ -123,7 +125,13 @@ north face line is the lowest grid line at or above the one that would leave
 
 The outer channels hold the port-0 flops of each wrapper: 32 write data, 9
 address and 2 control flops and 32 ``dout0`` capture flops, about 2,500 um2
-a macro, which uses under a tenth of the channel beside it. Beside the
+a macro, which uses under a tenth of the channel beside it. Global placement
+also fills the channels with band logic, whose nets then cross the macros.
+Right after global placement, every channel cell that is not on a net of a
+macro pin is therefore unplaced and placed again by incremental global
+placement under hard blockages over the channels, with the port-0 cells and
+the port flops locked. This step comes ahead of scan stitching, so that no
+chain is stitched through cells that later leave the channels. Beside the
 256x32 macros the channels are 19 um taller, because their port-1 face is on
 the same line as that of the taller 512x32 macros.
 
