@@ -22,12 +22,45 @@ proc utilization {block} {
     free_area_um2 $free_area utilization_pct [expr {100.0 * $cell_area / $free_area}]]
 }
 
+# VERDICT
+# With UTILIZATION_DB set, the script judges that database against the
+# flow's utilization target, or against UTILIZATION_MAX where it is given.
 if {[info exists ::env(UTILIZATION_DB)]} {
-  source flow/fde/setup.tcl
-  source flow/lib/flow.tcl
-  read_libraries
-  read_db $::env(UTILIZATION_DB)
-  dict for {key value} [utilization [ord::get_db_block]] {
+  proc utilization_fail {reason} {
+    puts $reason
+    puts "UTILIZATION FAIL"
+    exit 1
+  }
+
+  if {[catch {source flow/fde/setup.tcl} message]} {
+    utilization_fail "could not read the flow settings: $message"
+  }
+  set database $::env(UTILIZATION_DB)
+  set maximum $utilization_target
+  if {[info exists ::env(UTILIZATION_MAX)]} {
+    set maximum $::env(UTILIZATION_MAX)
+  }
+  if {![string is double -strict $maximum]} {
+    utilization_fail "maximum '$maximum' is not a number"
+  }
+
+  if {![file isfile $database] || ![file readable $database]} {
+    utilization_fail "no readable database at $database"
+  }
+  if {[catch {read_db $database} message]} {
+    utilization_fail "could not read $database: $message"
+  }
+  if {[catch {utilization [ord::get_db_block]} measure]} {
+    utilization_fail "could not measure $database: $measure"
+  }
+
+  dict for {key value} $measure {
     puts [format "%-16s %.2f" $key $value]
   }
+  set measured [dict get $measure utilization_pct]
+  if {$measured > $maximum} {
+    utilization_fail [format "utilization %.2f%% of %s is over the maximum of %.2f%%" $measured $database $maximum]
+  }
+  puts [format "utilization %.2f%% of %s is within the maximum of %.2f%%" $measured $database $maximum]
+  puts "UTILIZATION PASS"
 }
