@@ -62,9 +62,11 @@ for file in "${models[@]}"; do
 done
 
 # BUILD
+# Verilator runs make for its C++ build. The flags of a calling make are
+# cleared first, so that its dry run or job server does not reach this build.
 rm -rf "$out"
 mkdir -p "$out"
-timeout 1800 verilator --binary --timing --timescale 1ns/1ps --threads 1 -j $jobs \
+timeout 1800 env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL verilator --binary --timing --timescale 1ns/1ps --threads 1 -j $jobs \
   -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
   --x-initial unique --x-assign unique --top-module "$top" --Mdir "$out/obj" -o bench \
   $includes "${models[@]}" $sources >"$out/build.log" 2>&1 \

@@ -42,11 +42,14 @@ $(BUILD_DIR)/eco.done: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.hash
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if
-# any of them did.
+# any of them did. The recipe calls $(MAKE), so make -n runs all of it
+# instead of printing it.
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
 	signoff run signoff/fde.toml --out $(SIGNOFF_OUT) -j 6 || status=1; \
 	$(MAKE) check || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
+	bash scripts/targets.sh || status=1; \
+	bash tests/scan/run.sh $(BUILD_DIR)/final.odb || status=1; \
 	UTILIZATION_DB=$(BUILD_DIR)/final.odb $(TOOL_ENV) $(BACK_END_OPENROAD) scripts/utilization.tcl || status=1; \
 	exit $$status
