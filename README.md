@@ -81,7 +81,7 @@ Open (the block is not signed off; no `signoff run` without `--only` or
 | tests/xcheck/ | four-state reset check in Icarus |
 | constraints/ | SDC for the modes `func`, `capture` and `shift` |
 | flow/ | Tcl flow: synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO |
-| scripts/ | the project's own checks (floorplan and scan targets, utilization) |
+| scripts/ | the project's own checks (floorplan and scan targets, utilization, cycle targets) |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | table of runs and a record of each run that decided something |
 | doc/ | specification, interface, floorplan, design review |
@@ -103,3 +103,14 @@ from the kit into the repository.
 | `make signoff` | every stage to GDS and the whole sign-off with the project's own scripts; not yet run to the end, since global routing overflows |
 | `python3 model/check_model.py` | the model's own checks |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
+
+The sign-off command holds the bench to the sustained-workload throughput
+and the latency. `scripts/targets.sh` covers the two cycle targets that it
+does not measure. It runs the bench's `first_block` and `short_burst` runs on
+the RTL in Verilator and fails unless the first-block delay is within 2,200
+cycles and the 15-block bursts take at most 650 cycles a block.
+`make signoff` runs it after the command, with the floorplan and scan check,
+the four-state check, the scan flush of the final database and the
+utilization verdict of `scripts/utilization.tcl` (at most 43.5%), and fails
+if any of them fails. runs/own_checks.rst shows the targets check and the
+utilization verdict failing on bad inputs.
