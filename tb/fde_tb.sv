@@ -1660,7 +1660,7 @@ module fde_tb;
   // blocks before the last block so the drain at the end stays out, and spans whole
   // periods, each with one burst transition per carrier. Cycles are counted between the
   // acceptance of the first symbols of the window's first and end blocks. Workload:
-  // blocks 16 to 80 of 96; short_burst: blocks 11 to 33 of 44.
+  // blocks 16 to 80 of 96; short_burst: blocks 15 to 45 of 60.
   task automatic report();
     int period;
     int start;
