@@ -21,26 +21,40 @@ global_placement -timing_driven -density $place_density
 # west and east port flops locked. This runs ahead of scan stitching: done
 # after it (in the clock stage, as first built), it left the chains stitched
 # through the channels, and about 60 scan links crossed the north row.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_boxes [$inst getBBox]
-  }
-}
 set core [$block getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set south_bottom [$core yMax]
 set north_top [$core yMin]
 set row_x0 [$core xMax]
 set row_x1 [$core xMin]
-foreach box $macro_boxes {
+set channels {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
   if {[$box yMax] < $middle_y} {
     set south_bottom [expr {min($south_bottom, [$box yMin])}]
+    lappend channels [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
   } else {
     set north_top [expr {max($north_top, [$box yMax])}]
+    lappend channels [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
   }
   set row_x0 [expr {min($row_x0, [$box xMin])}]
   set row_x1 [expr {max($row_x1, [$box xMax])}]
+}
+# The channels beside the shorter 256x32 macros reach 19 um further in than
+# the strips below and above the rows.
+lappend channels [list $row_x0 [$core yMin] $row_x1 $south_bottom] [list $row_x0 $north_top $row_x1 [$core yMax]]
+
+proc in_channel {inst} {
+  global channels
+  lassign [center $inst] x y
+  foreach box $channels {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc on_macro_net {inst} {
@@ -61,8 +75,7 @@ set leaving {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} continue
-  lassign [center $inst] x y
-  if {$x < $row_x0 || $x > $row_x1 || ($y > $south_bottom && $y < $north_top)} continue
+  if {![in_channel $inst]} continue
   if {[on_macro_net $inst]} {
     lappend locked $inst
   } else {
@@ -80,9 +93,7 @@ foreach inst $locked {
 foreach inst $leaving {
   $inst setPlacementStatus NONE
 }
-set blockages [list \
-  [odb::dbBlockage_create $block $row_x0 [$core yMin] $row_x1 $south_bottom] \
-  [odb::dbBlockage_create $block $row_x0 $north_top $row_x1 [$core yMax]]]
+set blockages [lmap box $channels {odb::dbBlockage_create $block {*}$box}]
 puts "outer channels: [llength $leaving] cells leave, [llength $locked] port-0 and port cells stay"
 global_placement -incremental -density $place_density -pad_left 0 -pad_right 0
 foreach blockage $blockages {
