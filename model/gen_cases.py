@@ -20,6 +20,10 @@ MAX_DELAY = 20
 NO_SWITCH = 0xFFFFFFFF
 SWEEP_STEPS = 64                        # issue slots in a pass
 SWEEP_LAG = 100                         # least rounds between the two bursts of a sweep pair
+REUSE_PAIRS = 16
+REUSE_LEAD = 104                        # strays ahead of the second burst in the first pair
+REUSE_STEP = 4                          # strays added in each later pair
+REUSE_GAP = 320                         # strays ahead of each pair, while the pair before drains
 
 UW_SYMBOLS = numpy.array([complex(i, q) for i, q in model.UW])
 QPSK = numpy.array([1 + 1j, -1 + 1j, 1 - 1j, -1 - 1j])
@@ -273,6 +277,26 @@ def case_reset(rng, training):
     return Case("reset", stream, 2)
 
 
+def case_slot_reuse(rng, training):
+    # The carrier 13 replay ends REUSE_STEP cycles later in each pair, and the middle
+    # pairs start its training job in the bank slot that the weight unit has just freed
+    # by reading the last bin of the carrier 12 estimate, before its last weight write.
+    # Carrier 12 keeps back the last three samples of its block 1 until then, because
+    # w_ready looks two samples ahead and a block end that waits for weights stops the
+    # whole port.
+    training_end = model.TRAINING_END + 1
+    block_end = model.TRAINING_END + model.BLOCK_LENGTH + 1
+    lines = []
+    for step in range(REUSE_PAIRS):
+        first = burst_samples(rng, BurstPlan(12, 0xC0 + step, 1, training, "A"))
+        second = burst_samples(rng, BurstPlan(13, 0xD0 + step, 1, training, "A"))
+        lead = stray_samples(rng, 15, REUSE_LEAD + REUSE_STEP * step)
+        lines += stray_samples(rng, 15, REUSE_GAP) + first[:training_end] + lead
+        lines += interleave([first[training_end:block_end - 3], second[:training_end]])
+        lines += first[block_end - 3:] + second[training_end:]
+    return Case("slot_reuse", lines, 1)
+
+
 # FILES
 
 def west_word(sample):
@@ -363,7 +387,7 @@ def build_cases():
     references = {"A": reference_spectrum(training), "B": reference_spectrum(training_b)}
 
     builders = [case_workload, case_latency, case_first_block, case_short_burst, case_backpressure,
-                case_third_burst, case_back_to_back, case_malformed, case_reset]
+                case_third_burst, case_back_to_back, case_malformed, case_reset, case_slot_reuse]
     cases = []
     for seed, builder in enumerate(builders):
         cases.append(builder(numpy.random.default_rng(1000 + seed), training))
