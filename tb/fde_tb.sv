@@ -116,6 +116,7 @@ module fde_tb;
   // RUN SETTINGS
   string       test_name = "workload";
   string       case_name = "workload";
+  string       next_case = "";
   bit          latency_run = 0;
   bit          first_block_run = 0;
   int unsigned seed = 1;
@@ -336,6 +337,22 @@ module fde_tb;
   endfunction
 
   // CASE FILES
+
+  task automatic clear_case_state();
+    for (int index = 0; index < BLOCK_DEPTH; index++) begin
+      block_end_cycle[index] = -1;
+      block_first_cycle[index] = -1;
+      block_done[index] = 0;
+    end
+    for (int index = 0; index < BURST_DEPTH; index++) begin
+      training_end_cycle[index] = -1;
+      burst_copy[index] = 0;
+      burst_open_at[index] = -1;
+      burst_training_at[index] = -1;
+      burst_abort_at[index] = -1;
+      burst_sent_at[index] = -1;
+    end
+  endtask
 
   task automatic load_case();
     string base;
@@ -1335,6 +1352,24 @@ module fde_tb;
     if (test_name == "backpressure" && !stall_done) fail("the long east stall did not take place");
   endtask
 
+  // Sign-off allows the bench twelve runs, so a traffic run may play a second
+  // case after its own. A core reset between them gives the second case the
+  // state of a fresh run, and its bursts are counted from that reset.
+  task automatic run_next_case();
+    if (errors > 0) return;
+    pulse_core_reset(place_reset(now_ps() + 1000));
+    case_name = next_case;
+    clear_case_state();
+    load_case();
+    parse_case();
+    cycle_limit = cycle + 40 * longint'(west_lines + east_lines) + 400000;
+    $display("then case %s: %0d west lines, %0d bursts, %0d data blocks", case_name, west_lines, burst_total, block_count);
+    if (errors > 0) return;
+    reg_expect(REG_ID, ID_VALUE, "access in the first clk_reg cycle after the reset between cases");
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after the reset between cases");
+    run_traffic();
+  endtask
+
   // Reset values, masks, read-only and unlisted addresses, before any traffic.
   task automatic register_map_checks();
     logic [15:0] unlisted [8];
@@ -1569,6 +1604,7 @@ module fde_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("then=%s", next_case));
     void'($value$plusargs("period_ns=%f", period_ns));
     core_half_ps = longint'(period_ns * 500.0 + 0.5);
     core_period_ps = 2 * core_half_ps;
@@ -1600,20 +1636,7 @@ module fde_tb;
     rst_core_n = 1'b1;
     rst_reg_n = 1'b1;
     sticky_reset();
-    for (int index = 0; index < BLOCK_DEPTH; index++) begin
-      block_end_cycle[index] = -1;
-      block_first_cycle[index] = -1;
-      block_done[index] = 0;
-    end
-    for (int index = 0; index < BURST_DEPTH; index++) begin
-      training_end_cycle[index] = -1;
-      burst_copy[index] = 0;
-      burst_open_at[index] = -1;
-      burst_training_at[index] = -1;
-      burst_abort_at[index] = -1;
-      burst_sent_at[index] = -1;
-    end
-
+    clear_case_state();
     load_case();
     parse_case();
     cycle_limit = 40 * longint'(west_lines + east_lines) + 400000;
@@ -1635,7 +1658,10 @@ module fde_tb;
 
     case (test_name)
       "workload", "latency", "first_block", "short_burst", "backpressure", "third_burst", "back_to_back", "malformed":
-        run_traffic();
+        begin
+          run_traffic();
+          if (next_case != "") run_next_case();
+        end
       "registers":
         run_registers();
       "reset_core":
