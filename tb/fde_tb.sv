@@ -119,6 +119,7 @@ module fde_tb;
   string       next_case = "";
   bit          latency_run = 0;
   bit          first_block_run = 0;
+  bit          latency_trace = 0;     // +latency_trace prints the latency of every block
   int unsigned seed = 1;
   real         period_ns = 12.121;
   longint      core_half_ps = 6061;
@@ -186,6 +187,7 @@ module fde_tb;
   // FIGURES
   int          latency_max = 0;
   int          latency_block = -1;
+  string       latency_case = "";
   int          latency_count = 0;
   int          first_block_max = 0;
   int          first_block_count = 0;
@@ -666,7 +668,12 @@ module fde_tb;
           if (latency > latency_max) begin
             latency_max = latency;
             latency_block = block;
+            latency_case = case_name;
           end
+          if (latency_trace)
+            $display("LATENCY block %0d burst %0d carrier %0d tag %h number %0d: last sample at cycle %0d, first symbol at cycle %0d, %0d cycles",
+                     block, block_burst[block], burst_carrier[block_burst[block]], burst_tag[block_burst[block]],
+                     block_number[block], block_end_cycle[block], cycle, latency);
           if (latency_run && latency > LATENCY_TARGET)
             fail($sformatf("block %0d: latency %0d cycles exceeds %0d", block, latency, LATENCY_TARGET));
         end
@@ -1606,6 +1613,7 @@ module fde_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("then=%s", next_case));
     void'($value$plusargs("period_ns=%f", period_ns));
+    latency_trace = $test$plusargs("latency_trace");
     core_half_ps = longint'(period_ns * 500.0 + 0.5);
     core_period_ps = 2 * core_half_ps;
     random_west_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
@@ -1707,7 +1715,7 @@ module fde_tb;
       end
     end
     if (errors == 0 && ready_mode == 0 && latency_count > 0) begin
-      $display("largest latency %0d cycles (block %0d) over %0d blocks", latency_max, latency_block, latency_count);
+      $display("largest latency %0d cycles (block %0d of case %s) over %0d blocks", latency_max, latency_block, latency_case, latency_count);
       $display("FIGURE latency_cycles %0d", latency_max);
     end
     if (errors == 0 && test_name == "first_block") begin
