@@ -412,13 +412,14 @@ Throughput
 A data job takes 8 passes of 64 issue slots, plus the slots that the drain
 of the previous block takes (56 reads of four symbols), so blocks inside a
 burst leave about 570 cycles apart. Each burst adds a training job of 12
-passes, 64 weight-unit reads, and the time in which the burst's own
-preamble work (samples 0 to 287, the estimate, the replay and the weights)
-holds the west port or leaves the engine without a job. How much of that
-time another carrier's jobs cover depends on how the carriers' bursts line
-up. The worst case is two carriers that change bursts in the same cycle:
-every burst change then costs about 1,125 cycles a burst beyond the
-blocks' own time, and a burst of ``N`` data blocks takes about
+passes, the weight unit's reads and writes, which hold back the next job's
+forward pass 3 by up to 89 cycles (see Latency), and the time in which the
+burst's own preamble work (samples 0 to 287, the estimate, the replay and
+the weights) holds the west port or leaves the engine without a job. How
+much of that time another carrier's jobs cover depends on how the carriers'
+bursts line up. The worst case is two carriers that change bursts in the
+same cycle: every burst change then costs about 1,125 cycles a burst beyond
+the blocks' own time, and a burst of ``N`` data blocks takes about
 ``572 + 1,125 / N`` cycles a block.
 
 =============================  ===========================
@@ -446,24 +447,58 @@ Latency
 Latency counts from the cycle in which the last sample of a data block is
 accepted to the cycle in which its first symbol is accepted at the east
 port, with ``e_ready`` high. Every data block is held at the west port until
-it can start (see Job order), so the bound holds for every block whose
-output is not held back at the east port, including the first blocks of a
-burst.
+it can start (see Job order), so the bound holds for every block, including
+the first blocks of a burst, while ``e_ready`` stays high. East
+backpressure, on the block itself or on an earlier block, adds to the
+latency and is not counted.
 
-=================================================  =======
-step                                               cycles
-=================================================  =======
-last sample through the rotator, to the buffer     10
-wait for the current job to end (at most)          16
-8 passes of 64 slots                               512
-drain reads of the previous block                  56
-last write after the last read (L)                 12
-trailing-UW angle                                  20
-first drain read, rotation, output register        24
-total (bound)                                      650
-=================================================  =======
+A data job that has started still shares its memories with three units,
+and each of them can take issue slots from it:
 
-The latency target is 700 cycles.
+* The phase tracker drains the previous data block, with 56 bank reads ahead
+  of the engine.
+* A data block whose last sample is accepted in the last 16 slots of another
+  burst's training job starts as that job ends, and that burst's weights are
+  then computed beside it. The weight unit's 64 reads go ahead of the engine
+  at the bank read port, and its 256 writes hold port 0 of the weight
+  memories, which the engine reads in forward pass 3. Forward pass 3 can
+  issue its first slot only after the last write, 281 cycles after the data
+  job's first issue slot instead of 192, so it starts up to 89 cycles late.
+  A block that starts later loses fewer slots.
+* A host write to ``REF_DATA`` during forward pass 3 takes one slot.
+  Register accesses are committed at least six ``clk_reg`` cycles apart
+  (about 20 ``clk_core`` cycles), so at most 4 such writes meet one pass.
+
+Without east backpressure, the drain and the weights never fall in the same
+data job. A data job that follows a training job finds the previous block
+drained, because the training job takes 768 slots, and a data job that
+follows another data job finds the weight unit done, because that job took
+at least 512. The table counts the larger of the two.
+
+===========================================  =====  ========
+step                                         bound  measured
+===========================================  =====  ========
+rotator (10), end of the current job (16)    26     16
+8 passes of 64 slots                         512    512
+drain (56) or another burst's weights (89)   89     89
+host reference writes in forward pass 3      4      3
+last write after the last read (L)           12     8
+trailing-UW angle (20), first symbol (24)    44     37
+total                                        687    663
+===========================================  =====  ========
+
+The bound is 687 cycles against the latency target of 700. The measured
+column gives the largest figure of each step over the 256 blocks of the
+eight bench runs that report a latency (``workload``, ``latency``,
+``first_block``, ``short_burst``, ``third_burst`` with ``slot_reuse``,
+``back_to_back``, ``malformed`` and ``registers``). The step figures come
+from event probes in a simulation copy of the RTL, and each step peaks in a
+block of its own. The largest latency, 663 (bench), is the carrier 12 block
+of ``slot_reuse`` pairs 0 and 1 in the ``third_burst`` run: it lost 89
+slots to the carrier 13 weights and 2 to the bench's reference load. The
+weights alone give 660 (bench) in the ``back_to_back`` run (block 5 of the
+carrier 12 burst) and in the ``registers`` run. The largest drain loss is
+49 slots.
 
 First-block delay
 ~~~~~~~~~~~~~~~~~
@@ -472,8 +507,8 @@ A burst's first data block waits for the burst's own preamble work. From
 the acceptance of sample 287 (the end of the training block) to the
 acceptance of the first symbol of block 1 this is: the estimate (24), the
 replay (about 280), the training job (768 slots), the weights (64 read
-slots and 256 write cycles) and then one data block (at most 650), about
-2,050 cycles when the engine has no other work. The bound is 2,200 cycles,
+slots and 256 write cycles) and then one data block (at most 687), about
+2,080 cycles when the engine has no other work. The bound is 2,200 cycles,
 and the bench checks it on single bursts.
 
 Resets
