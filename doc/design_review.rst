@@ -35,7 +35,7 @@ does not exist yet, or does not pass yet, says so.
      - serious
      - Passes run back to back in an order in which every operand is
        written at least 16 slots before it is read (turnaround up to 15).
-       Latency bound 650.
+       Latency bound 650, restated as 687 in S17.
      - engine assertion (no read of a word with a write in flight);
        bench ``test=latency``
    * - D3
@@ -247,3 +247,22 @@ does not exist yet, or does not pass yet, says so.
        apart in synthesis.
      - global-route runs in runs/ (rtl_first_groute, backend_route_overflow,
        backend_dirty_route); no passing run yet
+   * - S17
+     - Found by the bench, not by reading: the latency table gave a bound of
+       650, but blocks took 660 in the ``back_to_back`` and ``registers``
+       runs and 663 in the ``third_burst`` run (``slot_reuse`` pairs 0 and
+       1). Each was accepted in the last 16 slots of another burst's
+       training job. That burst's weight unit then ran beside the data job,
+       and its reads and writes held back forward pass 3 by 89 cycles,
+       against the 56 drain reads that the table counted. The table also
+       left out host reference writes in forward pass 3 (2 of the 663).
+     - moderate
+     - The table counts the larger of the drain and another burst's weights
+       (89), and up to 4 host reference writes. The bound is 687, 13 below
+       the target, and the table gives the largest measured figure of each
+       step beside its bound.
+     - bench ``test=back_to_back`` and ``test=third_burst`` with
+       ``then=slot_reuse`` (``FIGURE latency_cycles``, 660 and 663), with
+       ``+latency_trace`` for each block. The bench checks 700 in
+       ``test=latency``, and sign-off checks 700 over all runs. No run
+       checks 687.
