@@ -75,20 +75,26 @@ if {!$resume} {
   set overflow [expr {max([overflow $build/reports/route_congestion.rpt], [overflow $build/reports/route_congestion_repair.rpt])}]
   puts "global route overflow after repair: $overflow"
 
-  # ANTENNAS AND JUDGEMENT
+  # JUDGEMENT
   # Stop here when global routing overflows or setup or hold is far from met,
   # rather than spend the detailed route on a database that needs a new
   # placement or floorplan. ROUTE_OVERFLOW_LIMIT lets a run that is known to
-  # be dirty go on to sign-off.
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-  check_placement -verbose
-  global_connect
+  # be dirty go on to sign-off, resumed from the saved database.
   write_db $build/global_route.odb
   set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
   if {$overflow > $overflow_limit || $setup < -0.3 || $hold < -0.1} {
     error [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $setup $hold]
   }
 }
+
+# ANTENNAS ON THE GLOBAL ROUTES
+# One round only. Five rounds at a ratio margin of 30 inserted 7,946 diodes
+# and then ran in one thread for over 20 minutes without finishing, here
+# and in the first route run.
+# Whatever this round leaves is repaired after detailed routing.
+repair_antennas $diode_cell -iterations 1 -ratio_margin 10
+check_placement -verbose
+global_connect
 
 # DETAILED ROUTE
 # ROUTE_END_ITER caps the router's iterations for a run that is known to be
