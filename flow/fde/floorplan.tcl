@@ -43,11 +43,13 @@ foreach {row orient wrappers} $macro_rows {
     }
     set tallest [expr {max($tallest, [[$inst getMaster] getHeight] / double($dbu))}]
   }
-  # Every macro of a row has its port-1 face on one line at the band. That
-  # line is 0.8 um above a multiple of 6.9 um, the offset at which stacked
-  # SRAMs of this kit routed without overflow.
+  # Every macro of a row has its port-1 face on one line at the band. The
+  # face pins (1.06 um deep) must lie in one 6.9 um gcell whose band-side
+  # edge is outside the macro, so the north face is 0.8 um above a gcell
+  # line and the south face 0.8 um below one. With the south face 0.8 um
+  # above a line, the pins straddled it and every net to them overflowed.
   if {$row eq "south"} {
-    set face [expr {floor(($core_y0 + $outer_channel + $tallest - 0.8) / 6.9) * 6.9 + 0.8}]
+    set face [expr {ceil(($core_y0 + $outer_channel + $tallest + 0.8) / 6.9) * 6.9 - 0.8}]
   } else {
     set face [expr {ceil(($core_y1 - $outer_channel - $tallest - 0.8) / 6.9) * 6.9 + 0.8}]
   }
