@@ -33,9 +33,13 @@ the band, and the port-0 faces towards the outer channels, where the write
 flops and ``dout0`` capture flops of each wrapper are placed.
 
 Every macro of a row has its port-1 face on one line, which gives the band
-straight edges. That line is set 0.8 um above a multiple of 6.9 um, the
-offset at which stacked SRAMs of this kit routed without overflow in earlier
-blocks. Macro x positions are snapped to 0.92 um, the met4 pitch, which is
+straight edges. Global routing works on 6.9 um gcells counted from the die
+origin, and the face pins are 1.06 um deep. Each face is placed so that its
+pins lie in one gcell whose band-side edge is outside the macro: the north
+face 0.8 um above a gcell line and the south face 0.8 um below one. With
+the south face 0.8 um above a line, as first built, the pins straddled it,
+and the nets to them overflowed on the zero-capacity edge inside the macro
+(428 gcells, run record ``gap81_congestion``). Macro x positions are snapped to 0.92 um, the met4 pitch, which is
 also a multiple of the site width.
 
 Outline
@@ -110,18 +114,19 @@ Height
 =======================================  ==================  ==================
 item                                     beside 512x32 (um)  beside 256x32 (um)
 =======================================  ==================  ==================
-south outer channel                      49.48               68.52
+south outer channel                      54.78               73.82
 south row                                416.54              397.50
-central band                             407.10              407.10
+central band                             401.80              401.80
 north row                                416.54              397.50
 north outer channel                      43.14               62.18
 core height (490 rows)                   1332.80             1332.80
 =======================================  ==================  ==================
 
-The band edges follow from the 6.9 um rule above. The south face line is the
-highest grid line that leaves at least 49.68 um below the taller macros. The
-north face line is the lowest grid line at or above the one that would leave
-49.68 um above them, so the north channel came out 6.5 um shorter.
+The band edges follow from the gcell rule above. The south face is the
+lowest allowed line that leaves at least 49.68 um below the taller macros,
+which gives a 54.78 um channel. The north face is the lowest allowed line at
+or above the one that would leave 49.68 um above them, so the north channel
+came out 6.5 um shorter (43.14 um).
 
 The outer channels hold the port-0 flops of each wrapper: 32 write data, 9
 address and 2 control flops and 32 ``dout0`` capture flops, about 2,500 um2
