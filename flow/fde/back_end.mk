@@ -44,9 +44,12 @@ $(BUILD_DIR)/eco.done: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.hash
 # Every check runs even when an earlier one fails, and the target fails if
 # any of them did. The recipe calls $(MAKE), so make -n runs all of it
 # instead of printing it.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
-	signoff run signoff/fde.toml --out $(SIGNOFF_OUT) -j 6 || status=1; \
+	signoff run signoff/fde.toml --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
 	bash scripts/targets.sh || status=1; \
