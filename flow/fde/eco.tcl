@@ -79,7 +79,7 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 # DETAILED ROUTE
-set route_args [list -bottom_routing_layer met1 -top_routing_layer $top_signal_layer -verbose 1]
+set route_args [list -verbose 1]
 detail_route_with_antennas $diode_cell eco $route_args
 
 global_connect
