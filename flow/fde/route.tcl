@@ -98,8 +98,9 @@ global_connect
 
 # DETAILED ROUTE
 # The layers come from set_routing_layers, since this OpenROAD stops on the
-# router's own layer options (DRT-0509). ROUTE_END_ITER caps the router's iterations for a run that is known to be
-# dirty, where the last iterations cannot clear what global routing left.
+# router's own layer options (DRT-0509). ROUTE_END_ITER caps the router's
+# iterations for a run that is known to be dirty, where the last iterations
+# cannot clear what global routing left.
 set route_args [list -verbose 1]
 if {[info exists ::env(ROUTE_END_ITER)]} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
