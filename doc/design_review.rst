@@ -241,12 +241,17 @@ does not exist yet, or does not pass yet, says so.
        signals each. Global routing overflows over the macros (5,433 to
        17,389 gcells).
      - serious
-     - Not fixed yet. Candidates: wider gaps (each row end has 184 um to
-       spare), port-0 flops held on their macro's outer face, scan chains
-       that stay on one side of a row, and wrapper pin registers kept
-       apart in synthesis.
-     - global-route runs in runs/ (rtl_first_groute, backend_route_overflow,
-       backend_dirty_route); no passing run yet
+     - Mostly fixed in the floorplan and placement. The gaps are 80.96 um.
+       Every cell in the outer channels (beside every macro) that is not on
+       a macro net is placed again in the band before scan stitching, so no
+       chain runs through them. The south face follows the gcell rule of
+       the north face. The congestion trial of the placed block then routes
+       with no overflow. After the clock tree, 54 gcells of overflow remain
+       over the outer edge of ``u_wgt1``. Still open: logic placed in the
+       37 um row ends, whose nets detour around the macros (-3.47 ns setup
+       at global-route parasitics after repair, against +0.46 ns with
+       placement estimates).
+     - runs/gap81_congestion.rst (three trials); runs/route_first.rst
    * - S17
      - Found by the bench, not by reading: the latency table gave a bound of
        650, but blocks took 660 in the ``back_to_back`` and ``registers``
