@@ -1,5 +1,6 @@
 include = "signoff/fde.limits.toml"
 design = "design.json"
+patience = 3                       # about 100,000 cells flat: gate-level runs, equivalence and the decks need longer
 
 [files]
 synth = "build/fde/synth.v"
