@@ -19,6 +19,11 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `backend_route_overflow`_  RTL, first      global route       +0.66     0.00      +0.10  17,389    --   0.675 mm2    40.8%
 `backend_route_overflow`_  same, channels  global route       +0.05     0.00      +0.05  15,388    --   0.678 mm2    41.0%
 `backend_dirty_route`_     same            global route       -3.62     -90.69    +0.01  5,433     --   --           --
+`gap81_congestion`_        81 um gaps      global route       -6.19     -235.90   --     2,375     --   --           --
+`gap81_congestion`_        whole channels  global route       -1.15     -16.19    --     101       --   --           --
+`gap81_congestion`_        south face      global route       -8.64     -109.58   --     0         --   --           39.3%
+`route_first`_             clean clone     global route       -3.47     -27.11    +0.08  54        --   0.673 mm2    40.7%
+`ci_second`_               clean clone     detailed place     0.00      0.00      --     --        --   --           --
 =========================  ==============  =================  ========  ========  =====  ========  ===  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -28,3 +33,6 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _ci_first: ci_first.rst
 .. _backend_route_overflow: backend_route_overflow.rst
 .. _backend_dirty_route: backend_dirty_route.rst
+.. _gap81_congestion: gap81_congestion.rst
+.. _route_first: route_first.rst
+.. _ci_second: ci_second.rst

@@ -1,0 +1,24 @@
+CI run after the floorplan changes
+==================================
+
+``.ci/run`` ran on a fresh clone of commit e984f60 with an empty HOME and
+an empty build folder, beside a detailed route on eight threads. It passed
+in 30 minutes 18 seconds (wall clock), against 24 minutes 22 seconds for
+the first passing run, which had the machine to itself.
+
+=====================================  ===========================================
+step                                   result
+=====================================  ===========================================
+lock, design, bench, coverage,         ``SIGNOFF PARTIAL``, 4 passed, lock not
+mutants                                applicable outside the project's workspace
+four-state reset check                 ``XCHECK PASS``
+flow to placement                      81 um gaps, channels cleared, south face
+                                       on the gcell rule
+early run on the placed database       ``SIGNOFF PARTIAL``, 4 passed
+floorplan and scan check               all passed, port flops at most 71.2 um
+                                       from their pins, chains 90, 6 x 884, 880
+scan flush                             ``SCAN PASS``, every chain
+=====================================  ===========================================
+
+The bench in this run includes the ``slot_reuse`` case (played by the
+``third_burst`` run) and the latency trace option, off by default.
