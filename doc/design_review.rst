@@ -241,16 +241,15 @@ does not exist yet, or does not pass yet, says so.
        signals each. Global routing overflows over the macros (5,433 to
        17,389 gcells).
      - serious
-     - Mostly fixed in the floorplan and placement. The gaps are 80.96 um.
+     - Fixed in the floorplan and placement. The gaps are 80.96 um.
        Every cell in the outer channels (beside every macro) that is not on
        a macro net is placed again in the band before scan stitching, so no
        chain runs through them. The south face follows the gcell rule of
-       the north face. The congestion trial of the placed block then routes
-       with no overflow. After the clock tree, 54 gcells of overflow remain
-       over the outer edge of ``u_wgt1``. Still open: logic placed in the
-       37 um row ends, whose nets detour around the macros (-3.47 ns setup
-       at global-route parasitics after repair, against +0.46 ns with
-       placement estimates).
+       the north face. Logic in the 37 um row ends detoured around the
+       macros (-3.47 ns setup at global-route parasitics after repair in
+       the first route), so the row ends are cleared too. The congestion
+       trial of the placed block then routes with no overflow and no setup
+       miss. The clock and route stages have not yet run on that placement.
      - runs/gap81_congestion.rst (three trials); runs/route_first.rst
    * - S17
      - Found by the bench, not by reading: the latency table gave a bound of

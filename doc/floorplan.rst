@@ -136,7 +136,11 @@ Right after global placement, every channel cell that is not on a net of a
 macro pin is therefore unplaced and placed again by incremental global
 placement under hard blockages over the channels, with the port-0 cells and
 the port flops locked. This step comes ahead of scan stitching, so that no
-chain is stitched through cells that later leave the channels. Beside the
+chain is stitched through cells that later leave the channels. The row ends, between the core edge and the first
+or last macro of a row, are passages for port-0 nets like the gaps, and are
+cleared in the same step. Input rotator logic left in the 37 um west ends
+detoured around the macros and missed setup by 6 ns at global-route
+parasitics (run record ``route_first``). Beside the
 256x32 macros the channels are 19 um taller, because their port-1 face is on
 the same line as that of the taller 512x32 macros.
 

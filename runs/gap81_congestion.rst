@@ -112,8 +112,7 @@ Its WNS at global-route parasitics was -8.64 ns, on a path of the input
 rotator that placement had spread into the 37 um strip at the west end of
 the north row (x = 34 to 58 um, y = 870 to 1,091 um), with slews of 6.4 and
 5.8 ns on two xor2_1 outputs. The row ends are passages for port-0 nets like
-the gaps, but have no blockage. This is a placement weakness, not yet fixed;
-the route stage's repair buffers such wires.
+the gaps, but had no blockage.
 
 ==========================  ============  ============  ============
 item                        first         second        third
@@ -124,3 +123,39 @@ placed WNS, ideal clocks    -0.14 ns      0.00 ns       0.00 ns
 congestion-trial overflow   2,375         101           0
 WNS at global route         -6.19 ns      -1.15 ns      -8.64 ns
 ==========================  ============  ============  ============
+
+Fourth trial, row ends cleared
+------------------------------
+
+The channel step now also clears the row ends (between the core edge and
+the first or last macro of each row, over the row's height), under the same
+hard blockages during its incremental placement. ``make place`` and ``make
+congestion`` on four threads from a clean clone of the main branch with
+that change moved 18,779 cells (413 stayed) and gave::
+
+   met1            341625        149183           43.67%             0 /  0 /  0
+   met2            388821        169958           43.71%             0 /  0 /  0
+   met3            310803        119413           38.42%             0 /  0 /  0
+   met4            211646         33798           15.97%             0 /  0 /  0
+   Total          1252895        472352           37.70%             0 /  0 /  0
+   tns max 0.00
+   wns max 0.00
+
+.. image:: rowend_congestion.png
+
+No overflow, and no setup miss at global-route parasitics with ideal clocks,
+against -8.64 ns in the third trial. The floorplan and scan check passed
+(utilization 39.05%, port flops at most 71.2 um from their pins), the early
+sign-off run passed its four checks, and the scan flush passed. The clock
+and route stages have not run on this placement yet; the first route of the
+full block (run ``route_first``) used the third trial's placement.
+
+==========================  ============  ============
+item                        third         fourth
+==========================  ============  ============
+cells moved off channels    13,194        18,779
+congestion-trial overflow   0             0
+WNS at global route         -8.64 ns      0.00 ns
+TNS at global route         -109.58 ns    0.00 ns
+wire usage (all layers)     39.86%        37.70%
+==========================  ============  ============

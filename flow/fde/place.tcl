@@ -27,15 +27,19 @@ set south_bottom [$core yMax]
 set north_top [$core yMin]
 set row_x0 [$core xMax]
 set row_x1 [$core xMin]
+set south_face [$core yMin]
+set north_face [$core yMax]
 set channels {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$box yMax] < $middle_y} {
     set south_bottom [expr {min($south_bottom, [$box yMin])}]
+    set south_face [expr {max($south_face, [$box yMax])}]
     lappend channels [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
   } else {
     set north_top [expr {max($north_top, [$box yMax])}]
+    set north_face [expr {min($north_face, [$box yMin])}]
     lappend channels [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
   }
   set row_x0 [expr {min($row_x0, [$box xMin])}]
@@ -44,6 +48,13 @@ foreach inst [$block getInsts] {
 # The channels beside the shorter 256x32 macros reach 19 um further in than
 # the strips below and above the rows.
 lappend channels [list $row_x0 [$core yMin] $row_x1 $south_bottom] [list $row_x0 $north_top $row_x1 [$core yMax]]
+
+# The row ends are passages for port-0 nets like the gaps. Input rotator
+# logic placed in the 37 um west ends detoured around the macros and missed
+# setup by 6 ns at global-route parasitics, so the row ends are cleared too.
+foreach {y0 y1} [list [$core yMin] $south_face $north_face [$core yMax]] {
+  lappend channels [list [$core xMin] $y0 $row_x0 $y1] [list $row_x1 $y0 [$core xMax] $y1]
+}
 
 proc in_channel {inst} {
   global channels
