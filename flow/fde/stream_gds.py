@@ -32,5 +32,9 @@ for name in orphans:
 if empty or orphans:
     sys.exit(1)
 
-result.write(out_file)
+# The output name ends in .tmp until the stream is complete, so the format is
+# given rather than taken from the name.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+result.write(out_file, save)
 print(f"wrote {out_file} with {result.cells()} cells")
