@@ -39,8 +39,9 @@ pins lie in one gcell whose band-side edge is outside the macro: the north
 face 0.8 um above a gcell line and the south face 0.8 um below one. With
 the south face 0.8 um above a line, as first built, the pins straddled it,
 and the nets to them overflowed on the zero-capacity edge inside the macro
-(428 gcells, run record ``gap81_congestion``). Macro x positions are snapped to 0.92 um, the met4 pitch, which is
-also a multiple of the site width.
+(428 gcells, run record ``gap81_congestion``). Macro x positions are
+snapped to 0.92 um, the met4 pitch, which is also a multiple of the site
+width.
 
 Outline
 -------
@@ -68,6 +69,33 @@ netlist to routing (clock tree, timing repair and hold buffers). It is an
 estimate until the first routed run, from whose measured cell area the
 outline is frozen. The die adds 10.12 um on the west and east and 10.88 um
 on the south and north for pins, which is four rows and 22 sites.
+
+Outline derived from the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed run (run record ``route_first``) measured 687,937 um2 of
+standard cells on the finished layout, without fill and tap cells but with
+the 5,877 antenna diodes, which is 41.57% of the present core. Detailed
+routing moves no cell, so this area holds for that placement, though the
+layout still has routing violations and the ECO that clears them may add
+cells. At 43.5% by the same definition the outline becomes:
+
+==========================================  ==================
+item                                        value
+==========================================  ==================
+routed cell area                            0.688 mm2
+free area at 43.5%                          1.581 mm2
+core area                                   3.483 mm2
+core at 2:1, snapped to 485 rows and sites  2639.94 x 1319.20 um
+utilization of that core                    43.50%
+die (core plus the pin margins)             2660.18 x 1340.96 um
+die area                                    3.567 mm2 (3,567,195 um2)
+==========================================  ==================
+
+The rows still fit: each needs 2,605.44 um of width, which leaves 34.5 um at
+the east end, and the band loses 13.6 um of height. The 8% more logic of
+the final drop would bring the same core to 47.0%. The present runs keep
+the 2,668.00 x 1,332.80 um core until the outline is frozen in the limits.
 
 Width and gaps
 --------------
