@@ -80,6 +80,10 @@ image-%:
 	$(TOOL_ENV) STAGE=$* $(OPENROAD) flow/lib/layout_boxes.tcl > $(BUILD_DIR)/logs/image-$*.log 2>&1
 	python3 flow/lib/layout_image.py $(BUILD_DIR)/$*.boxes $(BUILD_DIR)/$*.png $(wildcard $(BUILD_DIR)/reports/$*_markers.rpt)
 
+# Picture of the streamed layout: make image-gds
+image-gds: $(BUILD_DIR)/final.gds
+	$(PYTHON_EXE) flow/lib/gds_image.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_gds.png
+
 check: $(BUILD_DIR)/place.odb
 	$(TOOL_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
 
