@@ -79,3 +79,91 @@ overflowed, and can now rise.
 To reach sign-off with a layout, however dirty, the stage was resumed
 again with ``ROUTE_END_ITER=3`` and ``ROUTE_ANTENNA_ROUNDS=0`` (commit
 5fc505d).
+
+The third resume ran four iterations (0 to 3) in 80 minutes and stopped with
+39,695 violations, nearly all shorts and spacing on met1::
+
+   [INFO DRT-0199]   Number of violations = 113170.
+   [INFO DRT-0199]   Number of violations = 88249.
+   [INFO DRT-0199]   Number of violations = 82310.
+   [INFO DRT-0199]   Number of violations = 39695.
+   Viol/Layer        mcon   met1    via   met2   met3   met4
+   Cut Spacing         70      0     12      0      0      0
+   Metal Spacing        0   9895      0   1901    258      7
+   Short                0  23218     11   3806    445     47
+   detailed route         setup WNS   0.442 TNS     0.000  hold WNS   0.039
+
+The slack line uses placement-estimated wires. The finish stage (fill, GDS)
+was then run directly with ``FINISH_STAGE=route``, after a fix to the GDS
+stream, which could not take the format from its ``.tmp`` name
+(``RuntimeError: Cannot determine format from filename in Layout.write``;
+commit d39fd1b names GDS2)::
+
+   utilization_pct 41.57
+   cell_area_um2 687937
+   antenna_nets 286
+   unrouted_nets 0
+
+.. image:: route_first.png
+
+Picture: ``make image-route``, cell density of the routed database. The
+streamed GDS is in ``route_first_gds.png`` (``make image-gds``).
+
+The project's own checks on this layout, run from the clone:
+
+==================================  =============================================
+check                               result
+==================================  =============================================
+scan flush of final.odb             ``SCAN PASS``, chains 90, 6 x 884, 880
+utilization verdict                 ``UTILIZATION PASS``, 41.57% (at most 43.5%)
+targets (RTL bench)                 ``TARGETS PASS``, 1,933 and 647.5 cycles
+four-state reset check (RTL)        ``XCHECK PASS``
+==================================  =============================================
+
+Sign-off
+--------
+
+``signoff run signoff/fde.toml`` ran on this layout from the clone, every
+check in the modes ``func``, ``capture`` and ``shift`` at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, in about 22 minutes::
+
+   SIGNOFF FAIL fde (not signed off): 19 passed; failed: rtl, routing, antenna, drc, lvs, parasitics, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Lock was not applicable, since the clone lies outside the project's
+workspace. Each failure stands in signoff/pending with its figure and
+cause. The main figures:
+
+==========================================  ==========================================
+figure                                      value
+==========================================  ==========================================
+setup slack, func                           -7.40 ns ss, +2.42 ns tt, +3.28 ns ff
+hold slack, every mode                      +0.21 ns ss, +0.048 ns tt, +0.018 ns ff
+setup slack, capture and shift (40 ns)      +15.02 ns ss
+clock latency and skew, clk_core (ss)       4.13 ns, 1.11 ns; port skew 0.45 ns
+clock slew, worst (tt)                      349 ps on 17 pins (limit 150 ps)
+power on the workload (func, tt)            131.8 mW, of which macros 63.6 mW
+static IR drop                              0.10% (1.8 mV)
+router violations (sign-off's checker)      30,092
+DRC deck violations                         9,132
+LVS                                         1,322 shorts
+antenna                                     286 nets
+bench, gatesim, equiv, coverage, mutants    pass (24 gate-level runs)
+crossings, structure, constrained, sdc      pass
+==========================================  ==========================================
+
+The worst setup path is the one that global routing showed, in the input
+rotator placed in the west row ends::
+
+   fail setup/func/ss_100C_1v60: -7.4045 ns (at least 0), u_input.u_offset.u_rot.y_q[0][63]$_DFF_P_/Q to u_input.u_offset.u_rot.y_q[1][17]$_DFF_P_/D; 398 of 14570 endpoints miss, by 477.4 ns in all
+
+The ``rtl`` check compares the final netlist with the RTL register by
+register and found 859 RTL registers without a partner by name, 26 that
+differ and 484 undecided. ``equiv`` (final netlist against the synthesised
+one) and ``gatesim`` pass, so we read this as a fault of register matching
+between the RTL and the synthesised names, not yet investigated and not
+yet shown. ``record`` failed for want of runs/signoff.csv, which a second
+run with ``--record`` wrote.
+
+Not run on this layout: an ECO stage, and ``make signoff`` as one command
+from the clean clone (the route and finish stages and the sign-off were
+resumed and run by hand as described above).

@@ -24,6 +24,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `gap81_congestion`_        south face      global route       -8.64     -109.58   --     0         --   --           39.3%
 `gap81_congestion`_        row ends        global route       0.00      0.00      --     0         --   --           39.1%
 `route_first`_             clean clone     global route       -3.47     -27.11    +0.08  54        --   0.673 mm2    40.7%
+`route_first`_             same, routed    sign-off           -7.40     -477.4    +0.02  --        9132  0.688 mm2    41.6%
 `ci_second`_               clean clone     detailed place     0.00      0.00      --     --        --   --           --
 =========================  ==============  =================  ========  ========  =====  ========  ===  ===========  ===========
 

@@ -8,7 +8,7 @@ the residual phase from the unique words and sends 8-bit soft symbols east.
 It is built for sky130hd at 82.5 MHz, with eight SRAM macros, and is the
 base revision: the final revision (LLR scaling) is not built yet.
 
-![placed block](runs/rtl_place.png)
+![first routed layout](runs/route_first_gds.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan and clocking
@@ -17,58 +17,88 @@ plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures come from commit 040ebd4 unless a row names another. Timing after
-placement rests on ideal clocks, estimated wires and the SRAMs'
-typical-only Liberty views, so it is an estimate, and the block is flat, so
-its own timing is its flat timing.
+The block is flat, so its own timing is its flat timing. Figures after
+placement rest on ideal clocks and estimated wires, and every timing figure
+rests on the SRAMs' typical-only Liberty views, so each is an estimate. The
+RTL figures come from commit c732694 (the RTL freeze) with the bench of
+commit 8d5cb8a; the layout figures name their run in runs/.
 
 | target | required | measured | where |
 |---|---|---|---|
-| clk_core, setup at ss_100C_1v60, 5% OCV, 3% uncertainty | 12.121 ns, slack >= 0 | WNS +1.47 ns, TNS 0 after placement (estimate); not routed | runs/rtl_place.rst |
-| hold at ff_n40C_1v95 | slack >= 0 | not measured on a routed layout | open |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | 12.121 ns, slack >= 0 | -7.40 ns at ss_100C_1v60 on 398 of 14,570 endpoints (first routed layout, with routing violations); +2.42 ns at tt, +3.28 ns at ff | sign-off run in runs/route_first.rst |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.018 ns (+0.21 ns at ss, +0.048 ns at tt), every mode | sign-off run in runs/route_first.rst |
 | throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | bench `test=workload` |
-| throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | bench `test=short_burst` |
-| latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 660 at most over all runs | bench, figure bench_max_latency_cycles |
-| first-block delay (specification bound) | <= 2,200 cycles | 1,933 | bench `test=first_block` |
-| size | about 37,000 cells (plan) | 95,699 cells, 0.570 mm2 after synthesis; 55,009 with an area mapping that misses timing | runs/synthesis_mapping.rst |
+| throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
+| latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 663 at most over all runs (specification bound 687) | bench, figure bench_max_latency_cycles; runs/latency_bound.rst |
+| first-block delay (specification bound) | <= 2,200 cycles | 1,933 | bench `test=first_block`, `scripts/targets.sh` |
+| size | about 37,000 cells (plan); at most 111,000 by the locked limit | 95,699 cells, 0.570 mm2 after synthesis; 55,009 with an area mapping that misses timing | runs/synthesis_mapping.rst |
 | engine width `LANES` | 2 to 4 | 4 (the locked cycle goals need four samples a cycle; 2 is not built) | doc/spec.rst |
-| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,274 flops; chains of 90 (clk_reg), 6 x 884, 880; all flush | tests/scan/README.rst |
-| utilization (specification definition) | 43.5% on the routed base | 38.89% after placement; routed value not measured | runs/rtl_place.rst |
-| outline | near 2:1, long axis west to east | 2,668.0 x 1,332.8 um core, estimate until the first routed run | doc/floorplan.rst |
-| static IR drop | <= 3% per rail | not measured | open |
+| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,274 flops; chains of 90 (clk_reg), 6 x 884, 880; all flush after placement | runs/ci_second.rst |
+| utilization (specification definition) | 43.5% on the routed base | 41.57% on the first routed layout (687,937 um2 of cells) | `scripts/utilization.tcl`, runs/route_first.rst |
+| outline | near 2:1, long axis west to east | core 2,668.0 x 1,332.8 um as built; derived from the routed area at 43.5%: core 2,639.94 x 1,319.20 um, die 2,660.18 x 1,340.96 um (3.567 mm2), not yet built | doc/floorplan.rst |
+| static IR drop | <= 3% per rail | 0.10% (1.8 mV) at 131.8 mW on the workload (func, tt_025C_1v80); the layout still has shorts | sign-off run in runs/route_first.rst |
 | coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff mutants, runs/mutants.rst |
 
+The layout figures come from the first routed layout: a clean clone of
+commit aaabad2 through global routing, resumed with the fixes of commits
+b21ef7a, 5fc505d and d39fd1b (runs/route_first.rst). The sign-off run on it
+completed every check in every mode: 19 passed, 10 failed, and each failure
+stands in signoff/pending.
+
+RTL freeze is declared at commit c732694, the last change to rtl/. The
+runs of the back end called for no RTL change: the routing faults were in
+the floorplan and placement, and the latency bound was a fault of the
+specification, which now counts two more terms (review row S17).
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface specification and review table; bit-exact model
-  and generated cases; full RTL at four lanes; testbench of twelve runs,
-  all passing bit for bit on the RTL; coverage and mutant bars met; the
-  four-state reset check passes.
+  and generated cases; full RTL at four lanes, frozen; testbench of twelve
+  runs, all passing bit for bit on the RTL; coverage and mutant bars met,
+  with mutant 108 now caught by the ``slot_reuse`` case; the four-state
+  reset check passes.
 - Constraints for the three modes; the flow through placement on the
-  designed floorplan, with placed setup slack +1.47 ns (estimate); the
-  sign-off early run on the placed database passes; the floorplan and scan
-  check and the scan flush pass. `make ci` runs all of these.
+  designed floorplan; the sign-off early run, the floorplan and scan check
+  and the scan flush pass. `make ci` runs all of these (runs/ci_second.rst,
+  30 minutes).
+- The macro-row crossing overflow (review row S16): 81 um gaps, the outer
+  channels cleared before scan stitching and the south face on the gcell
+  rule. The placed block's congestion trial routes with no overflow.
+- The project's own checks for the first-block delay and the 15-block
+  throughput, and the utilization verdict, each seen to fail on a bad input
+  (runs/own_checks.rst).
 
-Open (the block is not signed off; no `signoff run` without `--only` or
-`--early` has completed on it yet):
+Open (the block is not signed off):
 
-- Routing: global routing of the placed block overflows (about 15,000
-  gcells, mostly met2 over the macro rows), because more nets cross the
-  macro rows than the gaps hold. See runs/backend_route_overflow.rst.
-- Clock tree, hold, routed timing, antennas, DRC, LVS, power and IR drop,
-  gate-level simulation of the final netlist, equivalence and the outline
-  frozen from a routed run are not done. RTL freeze is not declared.
+- The first routed layout is dirty. Detailed routing stopped after four
+  iterations with 39,695 violations, and sign-off fails routing, DRC
+  (9,132), LVS (1,322 shorts), antenna (286 nets), parasitics (one open
+  net), setup (-7.40 ns at ss), clock slew at tt (17 pins) and slew and
+  capacitance. Most of it traces to logic in the row ends, now cleared
+  (commit 8d782b5; its congestion trial routes with no overflow and no
+  setup miss), and to the low global-route adjustments, which let met1
+  fill beyond what the detailed router can realise. The clock and route
+  stages have not run on the new placement.
+- `make signoff` has not run to the end from one clean checkout. The
+  routed layout came from a clean clone that was resumed by hand after the
+  route fixes (runs/route_first.rst); on the current commit the route
+  stage's own judgement decides whether detailed routing starts.
+- The `rtl` check fails on register matching (859 RTL registers without a
+  partner by name); equivalence of the final netlist with synthesis and the
+  gate-level bench pass. Not yet investigated.
+- `record`: runs/signoff.csv is written by `make signoff SIGNOFF_ARGS=--record`
+  on this layout and must be renewed with the next layout.
+- No ECO stage has run (`flow/fde/eco.tcl` is written, not run).
+- The derived outline is reported in doc/floorplan.rst; the floorplan
+  still uses the 2,668.0 x 1,332.8 um core until the outline joins the limits.
 - The cell count is 2.6 times the plan's estimate; the delay-oriented
   mapping that the clock needs is most of the difference.
-- Six mutants survive (the bars pass); five are shown unreachable from the
-  ports and one (108) is reachable but has no test yet. See
-  runs/mutants.rst.
+- Five mutants survive (the bars pass), each shown unreachable from the
+  ports (runs/mutants.rst).
 - The final revision (`fde_final`, LLR scaling) is not started.
-
 
 ## Layout of the repository
 
@@ -100,7 +130,8 @@ from the kit into the repository.
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | lock, design, bench, coverage and mutants; the four-state reset check; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan flush. About 25 minutes on 15 cores (runs/ci_first.rst) |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement into build/fde/ |
-| `make signoff` | every stage to GDS and the whole sign-off with the project's own scripts; not yet run to the end, since global routing overflows |
+| `make signoff` | every stage to GDS and the whole sign-off with the project's own scripts (`SIGNOFF_ARGS=--record` renews runs/signoff.csv); not yet run to the end from one clean checkout |
+| `make image-route`, `make image-gds` | layout pictures of the routed database and of the GDS |
 | `python3 model/check_model.py` | the model's own checks |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
