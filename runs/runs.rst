@@ -25,6 +25,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `gap81_congestion`_        row ends        global route       0.00      0.00      --     0         --      --           39.1%
 `route_first`_             clean clone     global route       -3.47     -27.11    +0.08  54        --      0.673 mm2    40.7%
 `route_first`_             same, routed    sign-off           -7.40     -477.4    +0.02  --        9,132   0.688 mm2    41.6%
+`rowend_route`_            row ends        global route       -1.00     -8.68     +0.08  16        --      --           40.3%
 `ci_second`_               clean clone     detailed place     0.00      0.00      --     --        --      --           --
 =========================  ==============  =================  ========  ========  =====  ========  ======  ===========  ===========
 
@@ -38,3 +39,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _gap81_congestion: gap81_congestion.rst
 .. _route_first: route_first.rst
 .. _ci_second: ci_second.rst
+.. _rowend_route: rowend_route.rst
