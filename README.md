@@ -80,8 +80,10 @@ Open (the block is not signed off):
   capacitance. Most of it traces to logic in the row ends, now cleared
   (commit 8d782b5; its congestion trial routes with no overflow and no
   setup miss), and to the low global-route adjustments, which let met1
-  fill beyond what the detailed router can realise. The clock and route
-  stages have not run on the new placement.
+  fill beyond what the detailed router can realise. On the new placement
+  the route stage reached global routing with +0.25 ns setup, then stopped
+  at its judgement with 16 overflows and -1.00 ns after repair
+  (runs/rowend_route.rst).
 - `make signoff` has not run to the end from one clean checkout. The
   routed layout came from a clean clone that was resumed by hand after the
   route fixes (runs/route_first.rst); on the current commit the route
