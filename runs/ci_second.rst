@@ -22,3 +22,12 @@ scan flush                             ``SCAN PASS``, every chain
 
 The bench in this run includes the ``slot_reuse`` case (played by the
 ``third_burst`` run) and the latency trace option, off by default.
+
+Third run
+---------
+
+``.ci/run`` ran again on a fresh clone of commit 82098b5, which adds the
+cleared row ends, signoff/pending and runs/signoff.csv's generator option.
+It passed in 19 minutes 50 seconds, beside a sign-off run on six jobs and a
+route stage at low priority: the bench and the sign-off groups as before,
+``XCHECK PASS``, the floorplan and scan check all passed, and ``SCAN PASS``.

@@ -161,8 +161,14 @@ register and found 859 RTL registers without a partner by name, 26 that
 differ and 484 undecided. ``equiv`` (final netlist against the synthesised
 one) and ``gatesim`` pass, so we read this as a fault of register matching
 between the RTL and the synthesised names, not yet investigated and not
-yet shown. ``record`` failed for want of runs/signoff.csv, which a second
-run with ``--record`` wrote.
+yet shown. ``record`` failed for want of runs/signoff.csv.
+
+A second whole run on the same layout, with ``--record`` and with
+signoff/pending in place, wrote runs/signoff.csv and ended::
+
+   SIGNOFF OPEN fde (not signed off): 19 passed; open: rtl, routing, antenna, drc, lvs, parasitics, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures equal the first run's.
 
 Not run on this layout: an ECO stage, and ``make signoff`` as one command
 from the clean clone (the route and finish stages and the sign-off were

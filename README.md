@@ -44,7 +44,8 @@ The layout figures come from the first routed layout: a clean clone of
 commit aaabad2 through global routing, resumed with the fixes of commits
 b21ef7a, 5fc505d and d39fd1b (runs/route_first.rst). The sign-off run on it
 completed every check in every mode: 19 passed, 10 failed, and each failure
-stands in signoff/pending.
+stands in signoff/pending. A second run with `--record` wrote
+runs/signoff.csv and ended `SIGNOFF OPEN` (every miss on the pending list).
 
 RTL freeze is declared at commit c732694, the last change to rtl/. The
 runs of the back end called for no RTL change: the routing faults were in
@@ -91,8 +92,8 @@ Open (the block is not signed off):
 - The `rtl` check fails on register matching (859 RTL registers without a
   partner by name); equivalence of the final netlist with synthesis and the
   gate-level bench pass. Not yet investigated.
-- `record`: runs/signoff.csv is written by `make signoff SIGNOFF_ARGS=--record`
-  on this layout and must be renewed with the next layout.
+- runs/signoff.csv holds the figures of this dirty layout (written by
+  `signoff run --record`) and must be renewed with the next layout.
 - No ECO stage has run (`flow/fde/eco.tcl` is written, not run).
 - The derived outline is reported in doc/floorplan.rst; the floorplan
   still uses the 2,668.0 x 1,332.8 um core until the outline joins the limits.
