@@ -27,7 +27,7 @@ Third run
 ---------
 
 ``.ci/run`` ran again on a fresh clone of commit 82098b5, which adds the
-cleared row ends, signoff/pending and runs/signoff.csv's generator option.
+cleared row ends and signoff/pending.
 It passed in 19 minutes 50 seconds, beside a sign-off run on six jobs and a
 route stage at low priority: the bench and the sign-off groups as before,
 ``XCHECK PASS``, the floorplan and scan check all passed, and ``SCAN PASS``.
