@@ -271,3 +271,14 @@ does not exist yet, or does not pass yet, says so.
        ``+latency_trace`` for each block. The bench checks 700 in
        ``test=latency``, and sign-off checks 700 over all runs. No run
        checks 687.
+   * - S18
+     - Found by sign-off, not by reading: the ``rtl`` check of the first
+       routed layout left 859 RTL registers without a partner by name
+       (split vectors such as ``u_input.estimate_ready`` against
+       ``estimate_ready[0]``, and wrapper address flops that synthesis
+       merged), and 26 registers that differ and 484 undecided behind them.
+     - moderate
+     - Not investigated yet. ``equiv`` (final netlist against synthesis)
+       and ``gatesim`` (24 gate-level runs) pass, so no functional fault
+       is shown, but none is excluded either.
+     - sign-off run in runs/route_first.rst; signoff/pending
