@@ -100,12 +100,15 @@ global_connect
 # The layers come from set_routing_layers, since this OpenROAD stops on the
 # router's own layer options (DRT-0509). ROUTE_END_ITER caps the router's
 # iterations for a run that is known to be dirty, where the last iterations
-# cannot clear what global routing left.
+# cannot clear what global routing left. ROUTE_ANTENNA_ROUNDS=0 leaves the
+# antennas to sign-off in such a run, where each round would cost another
+# full detailed route.
 set route_args [list -verbose 1]
 if {[info exists ::env(ROUTE_END_ITER)]} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
-detail_route_with_antennas $diode_cell route $route_args
+set antenna_rounds [expr {[info exists ::env(ROUTE_ANTENNA_ROUNDS)] ? $::env(ROUTE_ANTENNA_ROUNDS) : 3}]
+detail_route_with_antennas $diode_cell route $route_args $antenna_rounds
 
 # CHECKS
 global_connect
