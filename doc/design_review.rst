@@ -241,7 +241,7 @@ does not exist yet, or does not pass yet, says so.
        signals each. Global routing overflows over the macros (5,433 to
        17,389 gcells).
      - serious
-     - Fixed in the floorplan and placement. The gaps are 80.96 um.
+     - Mostly fixed in the floorplan and placement. The gaps are 80.96 um.
        Every cell in the outer channels (beside every macro) that is not on
        a macro net is placed again in the band before scan stitching, so no
        chain runs through them. The south face follows the gcell rule of

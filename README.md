@@ -64,10 +64,12 @@ Closed:
 - Constraints for the three modes; the flow through placement on the
   designed floorplan; the sign-off early run, the floorplan and scan check
   and the scan flush pass. `make ci` runs all of these (runs/ci_second.rst,
-  30 minutes).
-- The macro-row crossing overflow (review row S16): 81 um gaps, the outer
-  channels cleared before scan stitching and the south face on the gcell
-  rule. The placed block's congestion trial routes with no overflow.
+  20 to 30 minutes).
+- Most of the macro-row crossing overflow (review row S16): 81 um gaps,
+  the outer channels and row ends cleared before scan stitching and the
+  south face on the gcell rule. The placed block's congestion trial routes
+  with no overflow; 16 gcells over ``u_wgt1`` remain after the clock tree
+  (open, below).
 - The project's own checks for the first-block delay and the 15-block
   throughput, and the utilization verdict, each seen to fail on a bad input
   (runs/own_checks.rst).
