@@ -61,18 +61,17 @@ if {!$resume} {
   # REPAIR ON GLOBAL ROUTES
   # Repair runs on the global-route parasitics outside incremental mode; in
   # it, neither repair_design nor repair_timing finished its first iteration
-  # in 15 minutes. Only the legalization is routed incrementally.
+  # in 15 minutes. The block is then routed again from scratch, because an
+  # incremental route after legalization detoured the repaired nets and left
+  # setup at -1.00 ns where a full route of the same database gave +0.25 ns.
   repair_design
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_congestion_repair.rpt
+  global_route -allow_congestion -congestion_report_file $build/reports/route_congestion_repair.rpt -verbose
   estimate_parasitics -global_routing
   lassign [report_slack "after repair"] setup hold
-  # The incremental route reports only the nets that it routed again, so the
-  # larger of the two counts stands.
-  set overflow [expr {max([overflow $build/reports/route_congestion.rpt], [overflow $build/reports/route_congestion_repair.rpt])}]
+  set overflow [overflow $build/reports/route_congestion_repair.rpt]
   puts "global route overflow after repair: $overflow"
 
   # JUDGEMENT
