@@ -7,27 +7,29 @@ RC after placement (global-route RC after global routing), so every figure
 here is an estimate and rests on the typical-only SRAM views. Hold and DRC
 are not measured before the clock tree and detailed routing.
 
-=========================  ==============  =================  ========  ========  =====  ========  ======  ===========  ===========
-run                        design          stage reached      WNS (ns)  TNS (ns)  hold   overflow  DRC     cell area    utilization
-=========================  ==============  =================  ========  ========  =====  ========  ======  ===========  ===========
-`trial_flow`_              stand-in top    detailed place     -2.78     -202.34   --     --        --      0.212 mm2    16.2%
-`rtl_first_place`_         RTL, first      detailed place     -5.57     -4621     --     --        --      0.648 mm2    39.2%
-`rtl_first_place`_         same, retimed   detailed place     +0.92     0.00      --     --        --      0.648 mm2    39.2%
-`rtl_first_groute`_        same            global route       -6.55     -182.29   --     15,193    --      0.648 mm2    39.2%
-`rtl_place`_               design JSON     detailed place     +1.60     0.00      --     --        --      0.644 mm2    38.9%
-`ci_first`_                clean clone     detailed place     +1.47     0.00      --     --        --      0.644 mm2    38.9%
-`backend_route_overflow`_  RTL, first      global route       +0.66     0.00      +0.10  17,389    --      0.675 mm2    40.8%
-`backend_route_overflow`_  same, channels  global route       +0.05     0.00      +0.05  15,388    --      0.678 mm2    41.0%
-`backend_dirty_route`_     same            global route       -3.62     -90.69    +0.01  5,433     --      --           --
-`gap81_congestion`_        81 um gaps      global route       -6.19     -235.90   --     2,375     --      --           --
-`gap81_congestion`_        whole channels  global route       -1.15     -16.19    --     101       --      --           --
-`gap81_congestion`_        south face      global route       -8.64     -109.58   --     0         --      --           39.3%
-`gap81_congestion`_        row ends        global route       0.00      0.00      --     0         --      --           39.1%
-`route_first`_             clean clone     global route       -3.47     -27.11    +0.08  54        --      0.673 mm2    40.7%
-`route_first`_             same, routed    sign-off           -7.40     -477.4    +0.02  --        9,132   0.688 mm2    41.6%
-`rowend_route`_            row ends        global route       -1.00     -8.68     +0.08  16        --      --           40.3%
-`ci_second`_               clean clone     detailed place     0.00      0.00      --     --        --      --           --
-=========================  ==============  =================  ========  ========  =====  ========  ======  ===========  ===========
+=========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
+run                        design          stage reached      WNS (ns)  TNS (ns)  hold   overflow  DRC      cell area    utilization
+=========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
+`trial_flow`_              stand-in top    detailed place     -2.78     -202.34   --     --        --       0.212 mm2    16.2%
+`rtl_first_place`_         RTL, first      detailed place     -5.57     -4621     --     --        --       0.648 mm2    39.2%
+`rtl_first_place`_         same, retimed   detailed place     +0.92     0.00      --     --        --       0.648 mm2    39.2%
+`rtl_first_groute`_        same            global route       -6.55     -182.29   --     15,193    --       0.648 mm2    39.2%
+`rtl_place`_               design JSON     detailed place     +1.60     0.00      --     --        --       0.644 mm2    38.9%
+`ci_first`_                clean clone     detailed place     +1.47     0.00      --     --        --       0.644 mm2    38.9%
+`backend_route_overflow`_  RTL, first      global route       +0.66     0.00      +0.10  17,389    --       0.675 mm2    40.8%
+`backend_route_overflow`_  same, channels  global route       +0.05     0.00      +0.05  15,388    --       0.678 mm2    41.0%
+`backend_dirty_route`_     same            global route       -3.62     -90.69    +0.01  5,433     --       --           --
+`gap81_congestion`_        81 um gaps      global route       -6.19     -235.90   --     2,375     --       --           --
+`gap81_congestion`_        whole channels  global route       -1.15     -16.19    --     101       --       --           --
+`gap81_congestion`_        south face      global route       -8.64     -109.58   --     0         --       --           39.3%
+`gap81_congestion`_        row ends        global route       0.00      0.00      --     0         --       --           39.1%
+`route_first`_             clean clone     global route       -3.47     -27.11    +0.08  54        --       0.673 mm2    40.7%
+`route_first`_             same, routed    sign-off           -7.40     -477.4    +0.02  --        9,132    0.688 mm2    41.6%
+`rowend_route`_            row ends        global route       -1.00     -8.68     +0.08  16        --       --           40.3%
+`route_repair_groute`_     full reroute    global route       +0.06     --        --     21        --       --           --
+`route_repair_groute`_     same            detailed iter 0    --        --        --     --        126,015  --           --
+`ci_second`_               clean clone     detailed place     0.00      0.00      --     --        --       --           --
+=========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
 .. _rtl_first_place: rtl_first_place.rst
@@ -40,3 +42,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _route_first: route_first.rst
 .. _ci_second: ci_second.rst
 .. _rowend_route: rowend_route.rst
+.. _route_repair_groute: route_repair_groute.rst
