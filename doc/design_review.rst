@@ -278,7 +278,11 @@ does not exist yet, or does not pass yet, says so.
        ``estimate_ready[0]``, and wrapper address flops that synthesis
        merged), and 26 registers that differ and 484 undecided behind them.
      - moderate
-     - Not investigated yet. ``equiv`` (final netlist against synthesis)
-       and ``gatesim`` (24 gate-level runs) pass, so no functional fault
-       is shown, but none is excluded either.
-     - sign-off run in runs/route_first.rst; signoff/pending
+     - Fixed in synthesis. Yosys's memory pass joined neighbouring words
+       of register arrays under one name and moved a table's address
+       register behind the table; it now runs with ``-nowiden -nordff``.
+       The one register that synthesis ties to a constant
+       (``u_regs.ref_wr_addr[8]``) is listed under ``[[retimed]]``. No
+       register differed in value.
+     - ``rtl`` passes on the synthesized netlist (runs/rtl_check.rst); not
+       yet run on a routed layout of it

@@ -28,6 +28,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `rowend_route`_            row ends        global route       -1.00     -8.68     +0.08  16        --       --           40.3%
 `route_repair_groute`_     full reroute    global route       +0.06     --        --     21        --       --           --
 `route_repair_groute`_     same            detailed iter 0    --        --        --     --        126,015  --           --
+`rtl_check`_               no widening     synthesis          --        --        --     --        --       0.570 mm2    --
 `ci_second`_               clean clone     detailed place     0.00      0.00      --     --        --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
@@ -43,3 +44,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _ci_second: ci_second.rst
 .. _rowend_route: rowend_route.rst
 .. _route_repair_groute: route_repair_groute.rst
+.. _rtl_check: rtl_check.rst
