@@ -278,11 +278,12 @@ does not exist yet, or does not pass yet, says so.
        ``estimate_ready[0]``, and wrapper address flops that synthesis
        merged), and 26 registers that differ and 484 undecided behind them.
      - moderate
-     - Fixed in synthesis. Yosys's memory pass joined neighbouring words
-       of register arrays under one name and moved a table's address
-       register behind the table; it now runs with ``-nowiden -nordff``.
-       The one register that synthesis ties to a constant
-       (``u_regs.ref_wr_addr[8]``) is listed under ``[[retimed]]``. No
-       register differed in value.
-     - ``rtl`` passes on the synthesized netlist (runs/rtl_check.rst); not
-       yet run on a routed layout of it
+     - Cause found. Yosys's memory pass joined neighbouring words of
+       register arrays under one name and moved a table's address register
+       behind the table. With ``-nowiden -nordff`` and the register that
+       synthesis ties to a constant (``u_regs.ref_wr_addr[8]``) listed
+       under ``[[retimed]]``, no register differs. The synthesis change is
+       not in the flow yet, because its placement moved an east port flop
+       past the 100 um limit. Open.
+     - ``rtl`` passes on that synthesized netlist (runs/rtl_check.rst);
+       signoff/pending

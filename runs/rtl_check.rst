@@ -32,9 +32,35 @@ their alias names and were unmatched only because their inputs were.
 Fix
 ---
 
-Synthesis now runs Yosys's coarse steps itself, with ``memory -nomap
--nowiden -nordff`` in place of the plain ``memory -nomap``, and the rest of
-``synth`` as before. One register remains without a partner: bit 8 of the
+Synthesis runs Yosys's coarse steps itself, with ``memory -nomap -nowiden
+-nordff`` in place of the plain ``memory -nomap``, and the rest of ``synth``
+as before. In ``flow/fde/synth.tcl`` the ``synth`` line becomes::
+
+   set synth_args [list -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v]
+   synth {*}$synth_args -run begin:coarse
+   yosys proc
+   check
+   flatten
+   opt_expr
+   opt_clean
+   check
+   opt -nodffe -nosdff
+   fsm
+   opt
+   wreduce
+   peepopt
+   opt_clean
+   booth
+   alumacc
+   share
+   opt
+   memory -nomap -nowiden -nordff
+   opt_clean
+   synth {*}$synth_args -run fine:
+
+These are Yosys 0.69's own coarse steps for these options, with only the
+``memory`` flags added (``proc`` is called through ``yosys`` because Tcl has
+a ``proc`` of its own). One register remains without a partner: bit 8 of the
 reference-spectrum write address (``u_regs.ref_wr_addr[8]``) has no reset and
 only ever loads 1, so ``opt_dff`` ties it to 1. It is listed under
 ``[[retimed]]`` in the sign-off configuration, so what it feeds rests on the
@@ -62,6 +88,17 @@ products and divider. Synthesis gives 95,226 cells and 570,027 um2 against
 95,699 cells and 569,958 um2 before, with 6,271 flops for 6,274 (the copies of
 the table address register are gone).
 
-Not run: the ``rtl`` check on a routed layout of the new netlist. The clean
-run that started before this change (runs/runs.rst) still uses the old
-synthesis.
+Not in the flow yet
+-------------------
+
+The change was committed (133b61e) and taken out again before landing.
+``.ci/run`` on a clean clone of that commit failed the floorplan check::
+
+   FAIL port_flops: e_i[3] flop e_i\[3\]$_DFFE_PP_ is 104.0 um away
+   floorplan check: 1 failed
+
+The flop serves e_i[3] and, on its load enable, e_ready, so the placement
+step moves it to the centre of both pins. With the new netlist the
+legalizer then pushed it 65 um south, out of a crowded east end. The
+synthesis change waits for a placement step that keeps every east flop
+within the limit. Not run: the ``rtl`` check on a routed layout.

@@ -25,31 +25,7 @@ chformal -remove
 setparam -unset ADDR_WIDTH -unset DATA_WIDTH -unset DELAY -unset NUM_WMASKS -unset RAM_DEPTH -unset T_HOLD -unset VERBOSE t:sky130_sram_*
 
 # GENERIC SYNTHESIS
-# The coarse stage is written out so that memory runs with -nowiden and
-# -nordff. Otherwise memory_share joins array words under one register name,
-# and memory_dff moves the address register of a constant table to its output,
-# so the rtl check finds no partner for those RTL registers.
-set synth_args [list -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v]
-synth {*}$synth_args -run begin:coarse
-yosys proc
-check
-flatten
-opt_expr
-opt_clean
-check
-opt -nodffe -nosdff
-fsm
-opt
-wreduce
-peepopt
-opt_clean
-booth
-alumacc
-share
-opt
-memory -nomap -nowiden -nordff
-opt_clean
-synth {*}$synth_args -run fine:
+synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # Flops are named after their output wire before mapping, so that the netlist

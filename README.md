@@ -80,20 +80,28 @@ Open (the block is not signed off):
   iterations with 39,695 violations, and sign-off fails routing, DRC
   (9,132), LVS (1,322 shorts), antenna (286 nets), parasitics (one open
   net), setup (-7.40 ns at ss), clock slew at tt (17 pins) and slew and
-  capacitance. Most of it traces to logic in the row ends, now cleared
-  (commit 8d782b5; its congestion trial routes with no overflow and no
-  setup miss), and to the low global-route adjustments, which let met1
-  fill beyond what the detailed router can realise. On the new placement
-  the route stage reached global routing with +0.25 ns setup, then stopped
-  at its judgement with 16 overflows and -1.00 ns after repair
-  (runs/rowend_route.rst).
+  capacitance. The timing part traced to logic in the row ends, now
+  cleared (commit 8d782b5). On the new placement the route stage reached
+  +0.25 ns at global routing; the -1.00 ns after repair came from an
+  incremental reroute, and a full reroute gives +0.06 ns (commit cc5abd2,
+  runs/route_repair_groute.rst).
+- Detailed routing converges too slowly to finish in one session: 126,015
+  violations after iteration 0 on the new placement, mostly met1 shorts.
+  The central band holds 97% of the standard-cell area at 62.9% density,
+  and higher global-route reserves only overflow it (70 to 34,879
+  overflows in trials). The cell area from synthesis is the next lever.
+- 21 global-route overflows remain over the outer face of `u_wgt1`, whose
+  height puts that face 3.34 um above a gcell line when its band face sits
+  on the floorplan's gcell rule.
 - `make signoff` has not run to the end from one clean checkout. The
   routed layout came from a clean clone that was resumed by hand after the
   route fixes (runs/route_first.rst); on the current commit the route
   stage's own judgement decides whether detailed routing starts.
-- The `rtl` check fails on register matching (859 RTL registers without a
-  partner by name); equivalence of the final netlist with synthesis and the
-  gate-level bench pass. Not yet investigated.
+- The `rtl` check fails on register names (859 RTL registers without a
+  partner, 26 differing behind them), because Yosys's memory pass joins
+  words of register arrays. Synthesis with `memory -nowiden -nordff` passes
+  `rtl` on its netlist (runs/rtl_check.rst), but it is not in the flow yet:
+  its placement left an east port flop 104 um from its pin.
 - runs/signoff.csv holds the figures of this dirty layout (written by
   `signoff run --record`) and must be renewed with the next layout.
 - No ECO stage has run (`flow/fde/eco.tcl` is written, not run).
