@@ -89,9 +89,16 @@ if {!$resume} {
 # ANTENNAS ON THE GLOBAL ROUTES
 # One round only. Five rounds at a ratio margin of 30 inserted 7,946 diodes
 # and then ran in one thread for over 20 minutes without finishing, here
-# and in the first route run.
-# Whatever this round leaves is repaired after detailed routing.
-repair_antennas $diode_cell -iterations 1 -ratio_margin 10
+# and in the first route run. The round is skipped while global routing
+# overflows, because its reroute of the diode nets then stops on GRT-0232
+# (5,243 diodes, 20,349 nets rerouted for 26 minutes, 13 overflows).
+# Whatever is left is repaired after detailed routing.
+set overflow [overflow $build/reports/route_congestion_repair.rpt]
+if {$overflow == 0} {
+  repair_antennas $diode_cell -iterations 1 -ratio_margin 10
+} else {
+  puts "antenna repair on global routes skipped: overflow $overflow"
+}
 check_placement -verbose
 global_connect
 
