@@ -31,3 +31,18 @@ cleared row ends and signoff/pending.
 It passed in 19 minutes 50 seconds, beside a sign-off run on six jobs and a
 route stage at low priority: the bench and the sign-off groups as before,
 ``XCHECK PASS``, the floorplan and scan check all passed, and ``SCAN PASS``.
+
+Fourth and fifth runs
+---------------------
+
+``.ci/run`` on a fresh clone of commit 133b61e, which ran the memory pass
+with ``-nowiden -nordff`` (runs/rtl_check.rst), failed in its floorplan
+check::
+
+   FAIL port_flops: e_i[3] flop e_i\[3\]$_DFFE_PP_ is 104.0 um away
+   floorplan check: 1 failed
+
+Commit 31e5ee5 took the synthesis change out again. ``.ci/run`` on a fresh
+clone of it, with an empty HOME, passed in 28 minutes 9 seconds beside a
+route stage on eight threads and a synthesis study on four: the floorplan
+and scan check all passed (chains 90, 6 x 884, 880) and ``SCAN PASS``.
