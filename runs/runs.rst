@@ -29,6 +29,9 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `route_repair_groute`_     full reroute    global route       +0.06     --        --     21        --       --           --
 `route_repair_groute`_     same            detailed iter 0    --        --        --     --        126,015  --           --
 `rtl_check`_               no widening     synthesis          --        --        --     --        --       0.570 mm2    --
+`clean_signoff`_           clean clone     global route       +0.02     0.00      +0.09  13        --       --           40.3%
+`clean_signoff`_           same, routed    sign-off           -3.23     -295.9    -0.01  --        14,701   0.668 mm2    40.4%
+`synthesis_abc_choice`_    choice mapping  detailed place     -0.34     -1.33     --     --        --       0.567 mm2    34.3%
 `ci_second`_               clean clone     detailed place     0.00      0.00      --     --        --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
@@ -45,3 +48,5 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _rowend_route: rowend_route.rst
 .. _route_repair_groute: route_repair_groute.rst
 .. _rtl_check: rtl_check.rst
+.. _clean_signoff: clean_signoff.rst
+.. _synthesis_abc_choice: synthesis_abc_choice.rst
