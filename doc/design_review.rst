@@ -249,8 +249,10 @@ does not exist yet, or does not pass yet, says so.
        macros (-3.47 ns setup at global-route parasitics after repair in
        the first route), so the row ends are cleared too. The congestion
        trial of the placed block then routes with no overflow and no setup
-       miss. The route stage on it leaves 16 overflows over the outer
-       edge of ``u_wgt1`` after repair (runs/rowend_route.rst).
+       miss. The route stage on it leaves 13 to 21 overflows over the outer
+       edge of ``u_wgt1`` after repair. The 2 kbyte macro is 416.54 um
+       tall, so with its band face on the gcell rule its outer face sits
+       3.34 um above a gcell line (runs/route_repair_groute.rst). Open.
      - runs/gap81_congestion.rst (three trials); runs/route_first.rst
    * - S17
      - Found by the bench, not by reading: the latency table gave a bound of
