@@ -70,7 +70,10 @@ The failures that were not yet on the pending list:
   runs after detailed routing. Now pending.
 - ``record`` failed because the main figures moved (setup -3.23 against the
   recorded -7.40 ns, cell area 668,416 against 687,937 um2). A second run
-  with ``--record`` renewed runs/signoff.csv.
+  on the same layout, with ``--record`` and the renewed pending list, wrote
+  runs/signoff.csv and ended ``SIGNOFF OPEN fde (not signed off): 20
+  passed; open: rtl, routing, antenna, drc, lvs, slack, clocks,
+  electrical``, with every miss on the pending list.
 
 The worst setup path runs from ``u_engine.coefficient_sum_q[2][3]`` into the
 third complex multiplier, and starts on a detoured net::
