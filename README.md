@@ -47,8 +47,9 @@ step, in the same build folder, where make rebuilt only the route stage.
 Detailed routing was capped at two iterations to reach sign-off in the
 session. The sign-off run completed every check in every mode and ended
 `SIGNOFF FAIL` with 19 checks passed. The misses are in signoff/pending,
-and a second run with `--record` renewed runs/signoff.csv. The block is
-not signed off.
+and a second run with `--record` and that list renewed runs/signoff.csv
+and ended `SIGNOFF OPEN` (20 passed, every miss pending). The block is not
+signed off.
 
 RTL freeze is declared at commit c732694, the last change to rtl/. The
 runs of the back end called for no RTL change: the routing faults were in
