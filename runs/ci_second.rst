@@ -46,3 +46,7 @@ Commit 31e5ee5 took the synthesis change out again. ``.ci/run`` on a fresh
 clone of it, with an empty HOME, passed in 28 minutes 9 seconds beside a
 route stage on eight threads and a synthesis study on four: the floorplan
 and scan check all passed (chains 90, 6 x 884, 880) and ``SCAN PASS``.
+
+A sixth run, on a fresh clone of commit e9de2ef with an empty HOME and the
+machine otherwise idle, passed in 21 minutes 14 seconds with the same
+results.
