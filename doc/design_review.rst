@@ -276,9 +276,8 @@ does not exist yet, or does not pass yet, says so.
    * - S18
      - Found by sign-off, not by reading: the ``rtl`` check of the first
        routed layout left 859 RTL registers without a partner by name
-       (split vectors such as ``u_input.estimate_ready`` against
-       ``estimate_ready[0]``, and wrapper address flops that synthesis
-       merged), and 26 registers that differ and 484 undecided behind them.
+       (for example the words of ``u_phase.landing_entry_q``), and 26
+       registers that differ and 484 undecided behind them.
      - moderate
      - Cause found. Yosys's memory pass joined neighbouring words of
        register arrays under one name and moved a table's address register

@@ -85,5 +85,4 @@ cores. The first routed layout started at 113,170 (runs/route_first.rst),
 so clearing the row ends did not change the start of detailed routing.
 Met1 carries more wire than met3, and most violations are met1 shorts in
 the band. The band's density, not the macro faces, limits detailed routing;
-the next lever is the cell area from synthesis (runs/synthesis_mapping.rst),
-which is being measured.
+the next lever is the cell area from synthesis (runs/synthesis_abc_choice.rst).

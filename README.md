@@ -72,8 +72,8 @@ Closed:
 - Most of the macro-row crossing overflow (review row S16): 81 um gaps,
   the outer channels and row ends cleared before scan stitching and the
   south face on the gcell rule. The placed block's congestion trial routes
-  with no overflow; 16 gcells over ``u_wgt1`` remain after the clock tree
-  (open, below).
+  with no overflow; 13 to 21 gcells over ``u_wgt1`` remain after the clock
+  tree (open, below).
 - The project's own checks for the first-block delay and the 15-block
   throughput, and the utilization verdict, each seen to fail on a bad input
   (runs/own_checks.rst).
@@ -84,13 +84,16 @@ Closed:
 Open (the block is not signed off):
 
 - Detailed routing converges too slowly to finish in one session: 126,015
-  violations after iteration 0 on the new placement, mostly met1 shorts.
+  violations after iteration 0 on the cleared-row-end placement
+  (runs/route_repair_groute.rst) and 88,800 in the clean run, mostly met1
+  shorts.
   The central band holds 97% of the standard-cell area at 62.9% density,
   and higher global-route reserves only overflow it (70 to 34,879
   overflows in trials). The cell area from synthesis is the next lever.
-- 21 global-route overflows remain over the outer face of `u_wgt1`, whose
-  height puts that face 3.34 um above a gcell line when its band face sits
-  on the floorplan's gcell rule.
+- 13 to 21 global-route overflows remain over the outer face of `u_wgt1`
+  (13 in the clean run, 21 in runs/route_repair_groute.rst), whose height
+  puts that face 3.34 um above a gcell line when its band face sits on the
+  floorplan's gcell rule.
 - `make signoff` ran from a clean clone to the GDS, the sign-off command and
   the project's own checks (all of which passed), but with detailed routing
   capped at two iterations and a restart at the route stage after a fix
