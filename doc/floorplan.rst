@@ -2,8 +2,9 @@ Floorplan and clocking
 ======================
 
 The block is one flat level, ``fde``, on sky130hd. Eight SRAM macros stand in
-two rows of four, and the logic lives in a central band between the rows, in
-two outer channels and in the gaps and ends of the rows. Data enters at the
+two rows of four, and the logic lives in a central band between the rows,
+with the port-1 flops of each memory wrapper in an outer channel beside its
+macro. Data enters at the
 west end of the band and leaves at its east end. The floorplan is written in
 ``flow/fde/floorplan.tcl``, which finds every macro by its instance and
 master name and computes its place from the settings in
@@ -16,125 +17,129 @@ From west to east each row holds an input buffer, two banks and a weight
 memory, in the order in which data passes through them.
 
 ========  ===========  ==================================  ===========
-row       orientation  macros, west to east                port-1 face
+row       orientation  macros, west to east                port-0 face
 ========  ===========  ==================================  ===========
-south     R0           u_ibuf0, u_bank0, u_bank1, u_wgt0   north
-north     MX           u_ibuf1, u_bank2, u_bank3, u_wgt1   south
+south     MX           u_ibuf0, u_bank0, u_bank1, u_wgt0   north
+north     R0           u_ibuf1, u_bank2, u_bank3, u_wgt1   south
 ========  ===========  ==================================  ===========
 
-We read the pin sides from the kit's LEF views. Both masters carry port 1 on
-the top edge of the master (``dout1`` and ``clk1``), and port 0 on the bottom
-edge (``din0``, ``dout0``, ``wmask0`` and part of ``addr0``), all on met4.
-``csb0``, ``web0`` and the rest of ``addr0`` sit low on the west edge on met3,
-and ``csb1`` and part of ``addr1`` high on the east edge. ``clk0`` is on the
-west edge of the 512x32 macro and on the bottom edge of the 256x32 macro. So
-R0 in the south row and MX in the north row turn both port-1 faces towards
-the band, and the port-0 faces towards the outer channels, where the write
-flops and ``dout0`` capture flops of each wrapper are placed.
+We read the pin sides from the kit's LEF views. Both masters carry port 0 on
+the bottom edge of the master and port 1 on the top edge, all on met4, with
+the rest of each port's control on the west edge (port 0, low) and the east
+edge (port 1, high) on met3.
 
-Every macro of a row has its port-1 face on one line, which gives the band
-straight edges. Global routing works on 6.9 um gcells counted from the die
-origin, and the face pins are 1.06 um deep. Each face is placed so that its
-pins lie in one gcell whose band-side edge is outside the macro: the north
-face 0.8 um above a gcell line and the south face 0.8 um below one. With
-the south face 0.8 um above a line, as first built, the pins straddled it,
-and the nets to them overflowed on the zero-capacity edge inside the macro
-(428 gcells, run record ``gap81_congestion``). Macro x positions are
-snapped to 0.92 um, the met4 pitch, which is also a multiple of the site
-width.
+=========================  ====================================  ====================================
+edge of the master         512x32 signal pins                    256x32 signal pins
+=========================  ====================================  ====================================
+bottom (port 0)            74: din0, dout0, wmask0, 2 addr0,     74: din0, dout0, wmask0, 1 addr0,
+                           2 addr1                               4 addr1, clk0
+top (port 1)               35: dout1, 2 addr1, clk1              34: dout1, 1 addr1, clk1
+west                       10: 7 addr0, csb0, web0, clk0         9: 7 addr0, csb0, web0
+east                       6: 5 addr1, csb1                      4: 3 addr1, csb1
+=========================  ====================================  ====================================
+
+Each wrapper registers both ports at the macro. Port 0 takes 44 input
+flops and 32 capture flops, port 1 takes 11 input flops and 32 capture
+flops. MX in the south row and R0 in the north row turn the port-0 face,
+with twice as many pins, towards the band, and the port-1 face towards an
+outer channel. Every signal from an outer face to the band passes through a
+gap or a row end, because the macros block met1 to met4, so this choice
+sets the crossing count. On placed layouts we counted the nets with pins in
+an outer channel and in the band (a short OpenROAD query over every net):
+
+==========================================  ==========  ==========
+layout                                      south row   north row
+==========================================  ==========  ==========
+port 1 at the band, 95,699-cell netlist     303         371
+port 0 at the band, 54,601-cell netlist     157         232
+==========================================  ==========  ==========
+
+The north row carries the register port, clocks and resets from the north
+pins as well (86 nets), which is why it has more crossings than the south
+row.
+
+Global routing works on 6.9 um gcells counted from the die origin, and the
+face pins are 1.06 um deep. Each band face is placed so that its pins lie in
+one gcell whose band-side edge is outside the macro: a north face 0.8 um
+above a gcell line and a south face 0.8 um below one. With the south face
+0.8 um above a line, as first built, the pins straddled it and the nets to
+them overflowed on the zero-capacity edge inside the macro (428 gcells, run
+record ``gap81_congestion``). The macro height then sets where the outer
+face falls. It is 3.56 um (512x32) or 1.90 um (256x32) inside the gcell
+next to its line, and with port 0 on the outer face of the 512x32 macro
+(3.34 um) 13 to 21 gcells over ``u_wgt1`` overflowed. Port 1 on that face
+has half the pins. Macro x positions are snapped to 0.92 um, the met4
+pitch, which is also a multiple of the site width.
 
 Outline
 -------
 
-The outline is sized for 43.5% utilization, defined as the standard-cell
-area of the final layout (no fill, decap or tap cells) over the core area
-less the macro footprints. It is measured by ``scripts/utilization.tcl``.
+Utilization is defined as the standard-cell area of the final layout (no
+fill, decap or tap cells) over the core area less the macro footprints. It
+is measured by ``scripts/utilization.tcl``, and the base is sized for
+43.5%.
 
 ==========================================  ==================
 item                                        value
 ==========================================  ==================
 macro footprints, 4 x 683.10 x 416.54
-plus 4 x 479.78 x 397.50                    1.901 mm2
-scan-inserted cell area after synthesis     0.627 mm2
-growth to the routed layout (estimate)      x 1.15
-routed cell area (estimate)                 0.721 mm2
-free area at 43.5%                          1.658 mm2
-core area                                   3.559 mm2
-core at 2:1, snapped to sites and rows      2668.00 x 1332.80 um
-utilization of that core at 0.721 mm2       43.6%
+plus 4 x 479.78 x 397.50                    1,901,021 um2
+scan netlist after synthesis                520,836 um2
+routed cell area (estimate)                 580,000 um2
+free area at 43.5%                          1,333,333 um2
+core area                                   3,234,354 um2
+core width, from the macro rows             2538.74 um
+core height, 469 rows                       1275.68 um
+utilization of that core at 580,000 um2     43.36%
+die (core plus the pin margins)             2558.98 x 1297.44 um
+die area                                    3,320,116 um2
 ==========================================  ==================
 
-The growth factor is the middle of the 10 to 20% expected from the scan
-netlist to routing (clock tree, timing repair and hold buffers). It is an
-estimate until the first routed run, from whose measured cell area the
-outline is frozen. The die adds 10.12 um on the west and east and 10.88 um
-on the south and north for pins, which is four rows and 22 sites.
+The routed area is an estimate from the first placement of this netlist
+(579,600 um2 with taps, 557,000 um2 without) and the 3.5% that the clock
+tree, repair and diodes added from placement to routing on the previous
+netlist (646,232 to 668,416 um2, run record ``clean_signoff``). At the
+clock stage of that placement the layout stood at 43.29%. The core width
+follows from the rows and the height from the area, which gives an aspect
+of 1.99. The die adds 10.12 um on the west and east and 10.88 um on the
+south and north for pins, which is four rows and 22 sites. The 8% more
+logic of the final drop would bring the same core to about 47%.
 
-Outline derived from the routed layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The first routed run (run record ``route_first``) measured 687,937 um2 of
-standard cells on the finished layout, without fill and tap cells but with
-the 5,877 antenna diodes, which is 41.57% of the present core. Detailed
-routing moves no cell, so this area holds for that placement, though the
-layout still has routing violations and the ECO that clears them may add
-cells. At 43.5% by the same definition the outline becomes:
-
-==========================================  ==================
-item                                        value
-==========================================  ==================
-routed cell area                            0.688 mm2
-free area at 43.5%                          1.581 mm2
-core area                                   3.483 mm2
-core at 2:1, snapped to 485 rows and sites  2639.94 x 1319.20 um
-utilization of that core                    43.50%
-die (core plus the pin margins)             2660.18 x 1340.96 um
-die area                                    3.567 mm2 (3,567,195 um2)
-==========================================  ==================
-
-The rows still fit: each needs 2,605.44 um of width, which leaves 34.5 um at
-the east end, and the band loses 13.6 um of height. The 8% more logic of
-the final drop would bring the same core to 47.0%. The present runs keep
-the 2,668.00 x 1,332.80 um core until the outline is frozen in the limits.
+The outline is frozen with the commit that brings it in. Pins, met4 stripes
+and met5 straps are placed from the core outline alone, so the final
+revision keeps them however its netlist and macros differ.
 
 Width and gaps
 --------------
 
-Each row holds 2,325.76 um of macro. Every signal between the band and a
-macro's outer face passes through a gap or a row end, because the macros
-block met1 to met4. Counting nets with pins on both sides of a row on the
-first placed RTL gave about 190 crossings of the north row and 130 of the
-south row: port-0 signals, scan links, clock nets and high-fanout trees.
-Spread over three gaps and two row ends, that is up to 60 a passage, and
-with the port-0 signals of two macros meeting at a gap, up to 100.
-
-On met2 (0.46 um pitch) and met4 (0.92 um pitch) together a passage holds
-3.26 tracks per micron. The first gaps of 40.48 um filled at the route
-stage's adjustments and overflowed onto the macros (15,388 gcells, see the
-run record ``backend_route_overflow``). We now use 80.96 um (88 met4
-pitches), about 260 tracks less a met4 stripe, which also follows the rule
-of at least 60 um between SRAMs of this kit.
+Each row holds 2,325.76 um of macro.
 
 ============================  =========
 item                          um
 ============================  =========
-west end of each row          36.80
-three gaps of 80.96           242.88
+west end of each row          14.72
+three gaps of 60.26 to 61.18  182.62
 macros                        2325.76
-east end of each row          62.56
-core width                    2668.00
+east end of each row          14.72
+core width                    2538.74
 ============================  =========
 
-The core at 2:1 is wider than the 2,605 um that the row needs, so the
-aspect stays at 2:1 and the banks keep their R0 and MX orientation. The
-remaining width is the east end of the rows, where the band and the east
-port meet.
+A passage carries about 45 crossings from the outer channel, half from each
+neighbouring macro (11 input and 32 capture nets a macro, a clock and scan
+links), and the middle gap of the north row adds the 86 register-port,
+clock and reset nets. On met2 (0.46 um pitch) and met4 (0.92 um pitch) a
+passage holds 3.26 tracks per micron, or 2.8 after the route stage's
+adjustments and a met4 stripe. A 60.72 um gap (66 met4 pitches) therefore
+holds about 170 vertical tracks, which is at least 1.3 times the 131 nets
+of the busiest gap. That is also the 60 um that the kit's SRAMs should keep
+between them. The first gaps of 40.48 um, with port 0 outside, filled at
+the route stage's adjustments and overflowed onto the macros (15,388
+gcells, see the run record ``backend_route_overflow``).
 
-The west end of each row is 36.80 um, over the 14 um below which a row gets
-no tap, so that no macro is flush with the core edge and every row segment
-beside a macro is long enough for taps. Row segments shorter than 28 um are
-removed (``cut_rows -row_min_width``), and a 2 um halo around each macro
-holds no rows.
+The row ends are passages only. At 14.72 um they are over the 14 um below
+which a row gets no tap, and row segments shorter than 28 um are removed
+(``cut_rows -row_min_width``), so no cell is placed there. A 2 um halo
+around each macro holds no rows.
 
 Height
 ------
@@ -142,67 +147,90 @@ Height
 =======================================  ==================  ==================
 item                                     beside 512x32 (um)  beside 256x32 (um)
 =======================================  ==================  ==================
-south outer channel                      54.78               73.82
+south outer channel                      27.18               25.52
 south row                                416.54              397.50
-central band                             401.80              401.80
+central band                             388.00              429.40
 north row                                416.54              397.50
-north outer channel                      43.14               62.18
-core height (490 rows)                   1332.80             1332.80
+north outer channel                      27.42               25.76
+core height (469 rows)                   1275.68             1275.68
 =======================================  ==================  ==================
 
-The band edges follow from the gcell rule above. The south face is the
-lowest allowed line that leaves at least 49.68 um below the taller macros,
-which gives a 54.78 um channel. The north face is the lowest allowed line at
-or above the one that would leave 49.68 um above them, so the north channel
-came out 6.5 um shorter (43.14 um).
+Each macro's band face is the allowed gcell line nearest to an outer
+channel of 27.20 um (``outer_channel``), so the shorter 256x32 macros leave
+the band 41.4 um taller beside them and the outer faces of a row stay
+within 2 um of one line.
 
-The outer channels hold the port-0 flops of each wrapper: 32 write data, 9
-address and 2 control flops and 32 ``dout0`` capture flops, about 2,500 um2
-a macro, which uses under a tenth of the channel beside it. Global placement
-also fills the channels with band logic, whose nets then cross the macros.
-Right after global placement, every channel cell that is not on a net of a
-macro pin is therefore unplaced and placed again by incremental global
-placement under hard blockages over the channels, with the port-0 cells and
-the port flops locked. This step comes ahead of scan stitching, so that no
-chain is stitched through cells that later leave the channels. The row ends, between the core edge and the first
-or last macro of a row, are passages for port-0 nets like the gaps, and are
-cleared in the same step. Input rotator logic left in the 37 um west ends
-detoured around the macros and missed setup by 6 ns at global-route
-parasitics (run record ``route_first``). Beside the
-256x32 macros the channels are 19 um taller, because their port-1 face is on
-the same line as that of the taller 512x32 macros.
+An outer channel holds the port-1 flops of each wrapper and the horizontal
+wiring from the port-1 face to the passages. At the mouth of a passage
+about 45 nets run side by side. A 27 um channel has 80 met1 and 40 met3
+tracks, or about 90 after the adjustments, so the wiring takes half of it,
+and the 43 flops of a wrapper take about 1,400 um2 of the 18,500 um2 beside
+it. We placed and routed the same netlist with channels of 27 and 19 um
+(run record ``floorplan_flipped``). Both routed globally with no overflow,
+but the first detailed-route iteration left 47,916 violations with 27 um
+and 65,281 with 19 um, so the band's 14 um of extra height does not pay for
+the narrower channels.
+
+Global placement also fills the channels with band logic, whose nets then
+cross the macros. Right after global placement, every channel cell that is
+not on a net of a macro pin is therefore unplaced and placed again by
+incremental global placement under hard blockages over the channels, with
+the port-1 cells and the port flops locked. This step comes ahead of scan
+stitching, so that no chain is stitched through cells that later leave the
+channels.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The band holds nearly all of the logic, so its density sets whether
+detailed routing converges. With 580,000 um2 of cells the band (about
+0.97 mm2 of rows) comes to about 57% at the end of the flow. Placement
+spreads cells to a target density of 0.55, and ``scripts/density.tcl``
+measures the placed density by region (band, outer channels, gaps, row
+ends) and in 50 um bins inside the band. The previous floorplan put the
+band at 62.9% on the routed layout, with 97% of the cell area in it, and
+no detailed route on met1 to met4 converged there.
 
 Blockages
 ---------
 
 A soft placement blockage covers each of the six gaps between macros. Global
-placement then leaves the gaps to the port-0 wiring, and only repair buffers
-may be legalized there. Without it the placer fills the gaps with logic and
-global routing overflows at their mouths.
+placement then leaves the gaps to the crossing wires, and only repair
+buffers may be legalized there. Without it the placer fills the gaps with
+logic and global routing overflows at their mouths.
 
 Pins
 ----
 
-Pins are placed by ``place_pin`` at computed positions on routing tracks, so
-that they stay where they are when the netlist changes.
+Pins are placed by ``place_pin`` at positions computed from the core
+outline, on routing tracks, so that they stay where they are when the
+netlist or the macro positions change.
 
 =================================  ======  =====  ============================================
 pins                               edge    layer  position
 =================================  ======  =====  ============================================
-``w_*``                            west    met3   centred on the band, 2.72 um pitch
-``e_*``                            east    met3   centred on the band, 2.72 um pitch
-``r_*``, clocks, resets            north   met2   centred on the middle gap, 1.84 um pitch,
+``w_*``                            west    met3   centred on the core, 2.72 um pitch,
+                                                  ``w_ready`` near the middle
+``e_*``                            east    met3   centred on the core, 2.72 um pitch,
+                                                  ``e_ready`` near the middle
+``r_*``, clocks, resets            north   met2   centred on the core, 1.84 um pitch,
                                                   ``clk_core`` at the middle
 ``scan_in[i]``, ``scan_out[i]``    south   met2   below the middle of chain i's slice
 ``test_mode``, ``scan_en``         south   met2   west of the middle
 =================================  ======  =====  ============================================
 
-The middle gap of the north row lies between ``u_bank2`` and ``u_bank3``, at
-the middle of the core, because the row is symmetric.
+The core's middle falls on the middle gap of the north row, between
+``u_bank2`` and ``u_bank3``, because the row is symmetric.
 
-Every west and east port flop must stand within 100 um of its pin. After
-global placement, any that lies further than 60 um from its pin is moved 20
-um inside it, and legalization gives it a site.
+Every west and east port flop must stand within 100 um of its pin. The east
+output flops also take ``e_ready`` on their load enable, so each is judged
+against two pins. With ``e_ready`` at the end of the edge, as first built,
+those flops were placed between the two pins and legalization pushed one
+104 um from its data pin (clean clone of commit 133b61e). With the
+handshake pins in the middle of each edge no such pair is more than 16
+pitches (44 um) apart. After global placement, any port flop that lies
+further than 60 um from one of its pins is moved 20 um inside the centre of
+its pins, and legalization gives it a site.
 
 Power grid
 ----------
@@ -225,8 +253,11 @@ three or four points on each side. met5 straps alternate ``VPWR`` and
 Static drop is dominated by the macros (4 mW each, about 2.2 mA at 1.8 V).
 The logic's current reaches a met4 stripe from at most 27 um of met1 rail,
 and a stripe carries it at most 54 um to a strap, so the drop below the
-straps is small next to the 54 mV (3%) allowed per rail. The drop is
-measured by sign-off on the routed layout and is not yet run.
+straps is small next to the 54 mV (3%) allowed per rail. Sign-off measured
+0.10% on the routed layout of the previous floorplan (run record
+``clean_signoff``). The stripes and straps are placed from the core's
+origin at fixed pitches, so the grid follows the outline and not the
+netlist.
 
 Clocking
 --------
@@ -235,14 +266,14 @@ Clocking
 One tree, built in the clock stage, is to be balanced to the flops and to
 the sixteen macro clock pins together, so that read data meets its capture
 flops with the skew of any other path. The macro clock pins sit on the
-port-1 faces at the band (``clk1``) and on the port-0 side (``clk0``), so
-the tree reaches into the outer channels through the gaps. ``clk_reg`` has a
+port-1 faces in the outer channels (``clk1``) and on the port-0 side at the
+band (``clk0``), so the tree reaches into the outer channels through the
+gaps, where the port-1 flops also sit. ``clk_reg`` has a
 small tree beside the register block, whose clk_reg flops take the register
 port from the north pins.
 
 The tree is built by the clock stage (``flow/fde/clock.tcl``) after
-placement. The runs recorded with this floorplan stop at placement, with
-ideal clocks, so no tree has been measured against it yet.
+placement.
 
 Scan chains
 -----------

@@ -47,7 +47,7 @@ verdict utilization $faults [format "%.2f%%" $placed]
 # MACRO ROWS AND ORIENTATION
 set faults {}
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-foreach {row orient wrappers} {south R0 {u_ibuf0 u_bank0 u_bank1 u_wgt0} north MX {u_ibuf1 u_bank2 u_bank3 u_wgt1}} {
+foreach {row orient wrappers} {south MX {u_ibuf0 u_bank0 u_bank1 u_wgt0} north R0 {u_ibuf1 u_bank2 u_bank3 u_wgt1}} {
   set previous ""
   foreach wrapper $wrappers {
     if {![dict exists $macros $wrapper.u_macro]} {
@@ -65,7 +65,7 @@ foreach {row orient wrappers} {south R0 {u_ibuf0 u_bank0 u_bank1 u_wgt0} north M
     if {$previous ne "" && [$box xMin] <= [[$previous getBBox] xMax]} {
       lappend faults "$wrapper.u_macro is not east of [$previous getName]"
     }
-    # Port 1 faces the band and port 0 the outer channel.
+    # Port 0 faces the band and port 1 the outer channel.
     set port_y {}
     foreach bus {dout0 dout1} {
       set sum 0.0
@@ -78,9 +78,9 @@ foreach {row orient wrappers} {south R0 {u_ibuf0 u_bank0 u_bank1 u_wgt0} north M
       }
       dict set port_y $bus [expr {$sum / max($count, 1)}]
     }
-    set band_side [expr {$row eq "south" ? [dict get $port_y dout1] > [dict get $port_y dout0] : [dict get $port_y dout1] < [dict get $port_y dout0]}]
+    set band_side [expr {$row eq "south" ? [dict get $port_y dout0] > [dict get $port_y dout1] : [dict get $port_y dout0] < [dict get $port_y dout1]}]
     if {!$band_side} {
-      lappend faults "$wrapper.u_macro turns port 1 away from the band"
+      lappend faults "$wrapper.u_macro turns port 0 away from the band"
     }
     set previous $inst
   }

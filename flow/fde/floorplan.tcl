@@ -26,40 +26,38 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area
 make_tracks
 
 # MACROS
-# Data-flow order from west to east. The south row keeps R0 and the north row
-# is mirrored (MX), so that both rows turn their port-1 face (dout1, clk1)
-# towards the central band and their port-0 face towards an outer channel.
+# Data-flow order from west to east. The south row is mirrored (MX) and the
+# north row keeps R0, so that both rows turn their port-0 face (din0, dout0,
+# wmask0) towards the central band and the port-1 face (dout1, clk1), which
+# has half as many pins, towards an outer channel.
 set macro_rows {
-  south R0 {u_ibuf0 u_bank0 u_bank1 u_wgt0}
-  north MX {u_ibuf1 u_bank2 u_bank3 u_wgt1}
+  south MX {u_ibuf0 u_bank0 u_bank1 u_wgt0}
+  north R0 {u_ibuf1 u_bank2 u_bank3 u_wgt1}
 }
 set macro_boxes {}
 foreach {row orient wrappers} $macro_rows {
-  set tallest 0.0
+  set x [expr {$core_x0 + $row_end}]
   foreach wrapper $wrappers {
     set inst [$block findInst $wrapper.u_macro]
     if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
       error "no macro instance $wrapper.u_macro"
     }
-    set tallest [expr {max($tallest, [[$inst getMaster] getHeight] / double($dbu))}]
-  }
-  # Every macro of a row has its port-1 face on one line at the band. The
-  # face pins (1.06 um deep) must lie in one 6.9 um gcell whose band-side
-  # edge is outside the macro, so the north face is 0.8 um above a gcell
-  # line and the south face 0.8 um below one. With the south face 0.8 um
-  # above a line, the pins straddled it and every net to them overflowed.
-  if {$row eq "south"} {
-    set face [expr {ceil(($core_y0 + $outer_channel + $tallest + 0.8) / 6.9) * 6.9 - 0.8}]
-  } else {
-    set face [expr {ceil(($core_y1 - $outer_channel - $tallest - 0.8) / 6.9) * 6.9 + 0.8}]
-  }
-  set x [expr {$core_x0 + $macro_west_margin}]
-  foreach wrapper $wrappers {
-    set inst [$block findInst $wrapper.u_macro]
     set master [$inst getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
-    set y [snap [expr {$row eq "south" ? $face - $height : $face}] 0.005]
+
+    # The band face pins (1.06 um deep) must lie in one 6.9 um gcell whose
+    # band-side edge is outside the macro, so a south face is 0.8 um below a
+    # gcell line and a north face 0.8 um above one. Each macro takes the
+    # nearest such line to an outer channel of outer_channel, so the shorter
+    # 256x32 macros leave the band taller beside them.
+    if {$row eq "south"} {
+      set face [expr {round(($core_y0 + $outer_channel + $height + 0.8) / 6.9) * 6.9 - 0.8}]
+      set y [snap [expr {$face - $height}] 0.005]
+    } else {
+      set face [expr {round(($core_y1 - $outer_channel - $height - 0.8) / 6.9) * 6.9 + 0.8}]
+      set y [snap $face 0.005]
+    }
     set x [snap $x 0.92]
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
@@ -85,13 +83,10 @@ foreach {row orient wrappers} $macro_rows {
 }
 
 # PINS
-# The central band lies between the two macro rows.
-set band_y0 [expr {max([lindex [dict get $macro_boxes u_ibuf0] 3], [lindex [dict get $macro_boxes u_bank0] 3])}]
-set band_y1 [expr {min([lindex [dict get $macro_boxes u_ibuf1] 1], [lindex [dict get $macro_boxes u_bank2] 1])}]
-set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
-lassign [dict get $macro_boxes u_bank2] - - gap_x0
-lassign [dict get $macro_boxes u_bank3] gap_x1
-set north_middle [expr {($gap_x0 + $gap_x1) / 2.0}]
+# Pin positions follow from the core alone, so that they stay where they are
+# when the netlist or the macro positions change.
+set core_middle_x [expr {($core_x0 + $core_x1) / 2.0}]
+set core_middle_y [expr {($core_y0 + $core_y1) / 2.0}]
 
 proc bus {name high} {
   set bits {}
@@ -120,19 +115,22 @@ proc place_edge {edge names middle pitch} {
   }
 }
 
-set west_pins [concat w_valid w_first w_last w_ready [bus w_carrier 3] [bus w_tag 7] [bus w_i 11] [bus w_q 11]]
-place_edge west $west_pins $band_middle 2.72
+# The handshake pin sits in the middle of its edge, because every port
+# flop on the east edge also takes e_ready, and each must stay within
+# port_flop_limit of both of its pins.
+set west_pins [concat [bus w_i 11] [bus w_carrier 3] w_valid w_first w_last w_ready [bus w_tag 7] [bus w_q 11]]
+place_edge west $west_pins $core_middle_y 2.72
 
-set east_pins [concat e_valid e_first e_last e_ready [bus e_carrier 3] [bus e_tag 7] [bus e_i 7] [bus e_q 7]]
-place_edge east $east_pins $band_middle 2.72
+set east_pins [concat [bus e_carrier 3] [bus e_i 7] e_valid e_first e_last e_ready [bus e_tag 7] [bus e_q 7]]
+place_edge east $east_pins $core_middle_y 2.72
 
-# clk_core sits at the middle of the north edge, with the register port on
-# either side of it.
+# clk_core sits at the middle of the north edge, above the middle gap of the
+# north row, with the register port on either side of it.
 set north_west [concat [bus r_wdata 31] [bus r_addr 15] r_write r_req rst_reg_n clk_reg]
 set north_east [concat rst_core_n r_ack [bus r_rdata 31]]
 set north_pins [concat $north_west clk_core $north_east]
 set north_offset [expr {([llength $north_east] - [llength $north_west]) * 1.84 / 2.0}]
-place_edge north $north_pins [expr {$north_middle + $north_offset}] 1.84
+place_edge north $north_pins [expr {$core_middle_x + $north_offset}] 1.84
 
 # Each clk_core chain covers one seventh of the core from west to east, and
 # its scan pins sit below the middle of that slice. Chain 0 (clk_reg) and the
@@ -159,7 +157,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_h
 set channel [open $build/reports/floorplan.rpt w]
 puts $channel "die 0 0 $die_x1 $die_y1"
 puts $channel "core $core_x0 $core_y0 $core_x1 $core_y1"
-puts $channel "band $band_y0 $band_y1"
 dict for {wrapper box} $macro_boxes {
   set inst [$block findInst $wrapper.u_macro]
   puts $channel "macro $wrapper.u_macro [[$inst getMaster] getName] [$inst getOrient] $box"

@@ -15,9 +15,9 @@ global_placement -timing_driven -density $place_density
 # Global placement fills the channels outside the macro rows with about
 # 10,000 band cells, whose nets then cross the macros and overflowed global
 # routing there (17,389 overflows, nearly all over the macros). The channels
-# are kept for the port-0 cells: every channel cell that is not on a net of a
+# are kept for the port-1 cells: every channel cell that is not on a net of a
 # macro pin is unplaced, and incremental global placement places it again
-# outside hard blockages over the channels, with the port-0 cells and the
+# outside hard blockages over the channels, with the port-1 cells and the
 # west and east port flops locked. This runs ahead of scan stitching: done
 # after it (in the clock stage, as first built), it left the chains stitched
 # through the channels, and about 60 scan links crossed the north row.
@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 # the strips below and above the rows.
 lappend channels [list $row_x0 [$core yMin] $row_x1 $south_bottom] [list $row_x0 $north_top $row_x1 [$core yMax]]
 
-# The row ends are passages for port-0 nets like the gaps. Input rotator
+# The row ends are passages for port-1 nets like the gaps. Input rotator
 # logic placed in the 37 um west ends detoured around the macros and missed
 # setup by 6 ns at global-route parasitics, so the row ends are cleared too.
 foreach {y0 y1} [list [$core yMin] $south_face $north_face [$core yMax]] {
@@ -81,6 +81,82 @@ proc on_macro_net {inst} {
   return 0
 }
 
+# PORT FLOPS
+# West and east port flops must stay within port_flop_limit of their pin. A
+# flop can serve several pins (an east output register also takes e_ready on
+# its load enable), so each is judged against every pin it serves, and one
+# that the placer left further than half the limit from any of them is
+# moved to port_flop_inset inside the centre of those pins. The move comes
+# ahead of the incremental placement below, in which the port flops are
+# locked, so that the other cells spread around them. Moved after it, into
+# the densest bins of the band, flops were pushed up to 97 um from a pin by
+# legalization.
+set flop_pins [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match {[we]_*} $name]} continue
+  set pin [$bterm getBBox]
+  set flops [port_flops $bterm]
+  if {![llength $flops]} {
+    puts "port $name reaches no flop"
+  }
+  foreach flop $flops {
+    dict lappend flop_pins $flop [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] [string match w_* $name]]
+  }
+}
+set moved 0
+dict for {flop pins} $flop_pins {
+  set box [$flop getBBox]
+  set flop_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set flop_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far 0
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign $pin pin_x pin_y west
+    if {abs($flop_x - $pin_x) + abs($flop_y - $pin_y) > 0.5 * $port_flop_limit * $dbu} {
+      set far 1
+    }
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+  }
+  if {!$far} continue
+  set centre_x [expr {$sum_x / [llength $pins]}]
+  set centre_y [expr {$sum_y / [llength $pins]}]
+  set inward [expr {$west ? 1 : -1}]
+  $flop setLocation [expr {round($centre_x + $inward * ($port_flop_inset * $dbu) - ($inward < 0 ? [$box getDX] : 0))}] [expr {$centre_y - [$box getDY] / 2}]
+  incr moved
+}
+puts "port flops moved: $moved"
+
+# The placer pulls about 40% of the port-1 flops through the gaps into the
+# band, up to 950 um from their macro pin, because their other nets are
+# there. Each cell on a short net of an outer-face pin is moved into the
+# channel, 8 um outside the face at the pin's x, and stays locked with the
+# other port-1 cells while the rest of the channel is placed again.
+set moved_out {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set south [expr {[$box yMax] < $middle_y}]
+  set macro_middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 4} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found || ($south ? $pin_y > $macro_middle : $pin_y < $macro_middle)} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isFixed] || [in_channel $inst]} continue
+      set cell [$inst getBBox]
+      set y [expr {$south ? [$box yMin] - round(8 * $dbu) - [$cell getDY] : [$box yMax] + round(8 * $dbu)}]
+      $inst setLocation [expr {$pin_x - [$cell getDX] / 2}] $y
+      lappend moved_out $inst
+    }
+  }
+}
+puts "port-1 cells moved into the outer channels: [llength $moved_out]"
+
 set locked {}
 set leaving {}
 foreach inst [$block getInsts] {
@@ -105,7 +181,7 @@ foreach inst $leaving {
   $inst setPlacementStatus NONE
 }
 set blockages [lmap box $channels {odb::dbBlockage_create $block {*}$box}]
-puts "outer channels: [llength $leaving] cells leave, [llength $locked] port-0 and port cells stay"
+puts "outer channels: [llength $leaving] cells leave, [llength $locked] port-1 and port cells stay"
 global_placement -incremental -density $place_density -pad_left 0 -pad_right 0
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
@@ -114,51 +190,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-
-# PORT FLOPS
-# West and east port flops must stay within port_flop_limit of their pin. A
-# flop can serve several pins (an east output register also takes e_ready on
-# its load enable), so each is judged against every pin it serves, and one
-# that the placer left further than 60% of the limit from any of them is
-# moved to port_flop_inset inside the centre of those pins. Legalization
-# then finds it a site.
-set flop_pins [dict create]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![string match {[we]_*} $name]} continue
-  set pin [$bterm getBBox]
-  set flops [port_flops $bterm]
-  if {![llength $flops]} {
-    puts "port $name reaches no flop"
-  }
-  foreach flop $flops {
-    dict lappend flop_pins $flop [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] [string match w_* $name]]
-  }
-}
-set moved 0
-dict for {flop pins} $flop_pins {
-  set box [$flop getBBox]
-  set flop_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set flop_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set far 0
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign $pin pin_x pin_y west
-    if {abs($flop_x - $pin_x) + abs($flop_y - $pin_y) > 0.6 * $port_flop_limit * $dbu} {
-      set far 1
-    }
-    incr sum_x $pin_x
-    incr sum_y $pin_y
-  }
-  if {!$far} continue
-  set centre_x [expr {$sum_x / [llength $pins]}]
-  set centre_y [expr {$sum_y / [llength $pins]}]
-  set inward [expr {$west ? 1 : -1}]
-  $flop setLocation [expr {round($centre_x + $inward * ($port_flop_inset * $dbu) - ($inward < 0 ? [$box getDX] : 0))}] [expr {$centre_y - [$box getDY] / 2}]
-  incr moved
-}
-puts "port flops moved: $moved"
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

@@ -45,11 +45,11 @@ set row_height 2.72
 set site_width 0.46
 set core_margin_x 10.12
 set core_margin_y 10.88
-set core_width 2668.00
-set core_height 1332.80
-set macro_gap 80.96
-set macro_west_margin 36.80
-set outer_channel 49.68
+set core_width 2538.74
+set core_height 1275.68
+set macro_gap 60.72
+set row_end 14.72
+set outer_channel 27.20
 set macro_halo 2.0
 set tap_distance 14
 set pin_layer_horizontal met3

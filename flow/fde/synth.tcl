@@ -25,7 +25,32 @@ chformal -remove
 setparam -unset ADDR_WIDTH -unset DATA_WIDTH -unset DELAY -unset NUM_WMASKS -unset RAM_DEPTH -unset T_HOLD -unset VERBOSE t:sky130_sram_*
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+# These are the coarse steps of Yosys's synth for these options, with the
+# memory pass told neither to widen nor to absorb read registers. Widening
+# joined words of register arrays, and absorbing moved a table's address
+# register behind the table, so that the netlist lost registers of the RTL
+# that equivalence pairs by name.
+set synth_args [list -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v]
+synth {*}$synth_args -run begin:coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap -nowiden -nordff
+opt_clean
+synth {*}$synth_args -run fine:
 opt_clean -purge
 
 # Flops are named after their output wire before mapping, so that the netlist
@@ -45,7 +70,7 @@ set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_1"
 puts $constraints "set_load 5"
 close $constraints
-abc -script flow/fde/abc.script -liberty [dict get $cell_libs ss] {*}$dont_use_args -constr $build/abc.constr -D [expr {int($core_period * 1000)}]
+abc -script flow/fde/abc.script -liberty [dict get $cell_libs ss] {*}$dont_use_args -constr $build/abc.constr
 
 setundef -zero
 splitnets
