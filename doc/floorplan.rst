@@ -167,8 +167,8 @@ tracks, or about 90 after the adjustments, so the wiring takes half of it,
 and the 43 flops of a wrapper take about 1,400 um2 of the 18,500 um2 beside
 it. We placed and routed the same netlist with channels of 27 and 19 um
 (run record ``floorplan_flipped``). Both routed globally with no overflow,
-but the first detailed-route iteration left 47,916 violations with 27 um
-and 65,281 with 19 um, so the band's 14 um of extra height does not pay for
+but the first detailed-route iteration left 53,293 violations with 27 um
+and 71,466 with 19 um, so the band's 14 um of extra height does not pay for
 the narrower channels.
 
 Global placement also fills the channels with band logic, whose nets then

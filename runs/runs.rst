@@ -33,6 +33,9 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `clean_signoff`_           same, routed    sign-off           -3.23     -295.9    -0.01  --        14,701   0.668 mm2    40.4%
 `synthesis_abc_choice`_    choice mapping  detailed place     -0.34     -1.33     --     --        --       0.567 mm2    34.3%
 `ci_second`_               clean clone     detailed place     0.00      0.00      --     --        --       --           --
+`floorplan_flipped`_       A, 27 um        detailed route 2   -0.16     -0.83     +0.10  0         32,450   0.579 mm2    43.29%
+`floorplan_flipped`_       B, 19 um        detailed route 0   -0.42     -0.59     +0.10  0         71,466   --           --
+`floorplan_flipped`_       C, port-1 move  clock tree         +0.07     0.00      +0.10  --        --       0.577 mm2    43.12%
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -50,3 +53,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _rtl_check: rtl_check.rst
 .. _clean_signoff: clean_signoff.rst
 .. _synthesis_abc_choice: synthesis_abc_choice.rst
+.. _floorplan_flipped: floorplan_flipped.rst
