@@ -6,7 +6,11 @@ and had only the requirements and the plan. Each row gives a failing case
 that they worked through, its severity, the fix now in the specification
 and the test or run that covers it. Rows D1 to D10 come from the first
 review of the plan, rows P1 to P4 from a second review of the plan, and
-rows S1 onwards from a review of the specification itself. A cover that
+rows S1 onwards from a review of the specification itself, and rows F1 to
+F9 from a review of the floorplan with port 0 at the band, by a reader who
+had only the requirements and the floorplan note. That review ran beside
+the synthesis and placement of the floorplan's first full run, and before
+its routing. A cover that
 does not exist yet, or does not pass yet, says so.
 
 .. list-table::
@@ -288,3 +292,67 @@ does not exist yet, or does not pass yet, says so.
        past the 100 um limit. Open.
      - ``rtl`` passes on that synthesized netlist (runs/rtl_check.rst);
        signoff/pending
+   * - F1
+     - The final drop's 8% more logic, all in the band, raises the band's
+       density from about 57% to 61.7% on the same basis, against the
+       62.9% at which the previous floorplan did not route, and above the
+       placer's 0.55 target at placement.
+     - serious
+     - Open. The final revision may move macros, so its floorplan can take
+       height from the outer channels. Its own placement density check and
+       route decide.
+     - ``scripts/density.tcl`` on the final's placement; the final's route
+       (not run)
+   * - F2
+     - The gcell rule read as "north face 0.8 um above a line" would place
+       the south row's top edge so that its 1.06 um pins straddle the line,
+       the case that overflowed 428 gcells.
+     - minor
+     - The note now names the row and the edge. The script was right.
+     - placement of the base (runs/floorplan_flipped.rst, no overflow)
+   * - F3
+     - With the final's flops (about 8% more) at the east end, chains 6
+       and 7 would exceed 1,000 if chains were cut by equal width.
+     - minor
+     - No change. Chains are cut by equal flop count (about 954 each with
+       the final) and only the scan pins sit at equal-width slice
+       middles, from the outline.
+     - floorplan and scan check, scan flush on the final (not run)
+   * - F4
+     - The note gave the IR limit and macro current at 1.8 V; the slow
+       corner is 1.60 V (48 mV, 2.5 mA).
+     - minor
+     - Restated at 1.60 V.
+     - sign-off ``ir`` check
+   * - F5
+     - The LEF table gave 74 bottom pins for the 512x32 macro (72) and put
+       port 1's east-edge address pins high on the edge; seven of them sit
+       next to the band.
+     - minor
+     - Table and text corrected. The flow moves only cells on outer-face
+       pins into the channels, so those address flops stay in the band.
+     - placement of the base
+   * - F6
+     - The width table did not add up (gaps of 60.26 to 61.18).
+     - minor
+     - Every gap is 61.18 um after snapping to the met4 pitch, which gives
+       2538.74 um and a symmetric row.
+     - ``reports/floorplan.rpt`` of each run
+   * - F7
+     - An outer channel is lower than the 54.4 um between straps, so one net
+       may feed its rails through a gap, up to about 340 um of met1.
+     - minor
+     - The note says so. The channel's load is small (about 150 uA,
+       1 to 2 mV by the reviewer's estimate).
+     - sign-off ``ir`` check
+   * - F8
+     - Wrapper flop counts did not match the pins.
+     - minor
+     - Listed by kind.
+     - none needed
+   * - F9
+     - "Power grid unchanged" cannot hold for met4 if macros move, since
+       macros cut the stripes.
+     - minor
+     - The note defines it as the met5 straps and the stripe positions.
+     - the final's ``[frozen]`` table (not run)

@@ -24,23 +24,24 @@ north     R0           u_ibuf1, u_bank2, u_bank3, u_wgt1   south
 ========  ===========  ==================================  ===========
 
 We read the pin sides from the kit's LEF views. Both masters carry port 0 on
-the bottom edge of the master and port 1 on the top edge, all on met4, with
-the rest of each port's control on the west edge (port 0, low) and the east
-edge (port 1, high) on met3.
+the bottom edge of the master and port 1 on the top edge, all on met4. The
+rest of port 0's control is on the west edge and the rest of port 1's
+address on the east edge, both on met3 and within 100 um of the bottom
+edge. Only ``csb1`` sits high on the east edge.
 
 =========================  ====================================  ====================================
 edge of the master         512x32 signal pins                    256x32 signal pins
 =========================  ====================================  ====================================
-bottom (port 0)            74: din0, dout0, wmask0, 2 addr0,     74: din0, dout0, wmask0, 1 addr0,
+bottom (port 0)            72: din0, dout0, wmask0, 2 addr0,     74: din0, dout0, wmask0, 1 addr0,
                            2 addr1                               4 addr1, clk0
 top (port 1)               35: dout1, 2 addr1, clk1              34: dout1, 1 addr1, clk1
 west                       10: 7 addr0, csb0, web0, clk0         9: 7 addr0, csb0, web0
 east                       6: 5 addr1, csb1                      4: 3 addr1, csb1
 =========================  ====================================  ====================================
 
-Each wrapper registers both ports at the macro. Port 0 takes 44 input
-flops and 32 capture flops, port 1 takes 11 input flops and 32 capture
-flops. MX in the south row and R0 in the north row turn the port-0 face,
+Each wrapper registers both ports at the macro. Port 0 takes 32 write-data,
+8 or 9 address and 2 control flops and 32 capture flops. Port 1 takes 8 or
+9 address and 2 control flops and 32 capture flops. MX in the south row and R0 in the north row turn the port-0 face,
 with twice as many pins, towards the band, and the port-1 face towards an
 outer channel. Every signal from an outer face to the band passes through a
 gap or a row end, because the macros block met1 to met4, so this choice
@@ -60,9 +61,10 @@ row.
 
 Global routing works on 6.9 um gcells counted from the die origin, and the
 face pins are 1.06 um deep. Each band face is placed so that its pins lie in
-one gcell whose band-side edge is outside the macro: a north face 0.8 um
-above a gcell line and a south face 0.8 um below one. With the south face
-0.8 um above a line, as first built, the pins straddled it and the nets to
+one gcell whose band-side edge is outside the macro. The south row's face
+(the top edge of its macros) therefore lies 0.8 um below a gcell line, and
+the north row's face (their bottom edge) 0.8 um above one. With the south
+row's face 0.8 um above a line, as first built, the pins straddled it and the nets to
 them overflowed on the zero-capacity edge inside the macro (428 gcells, run
 record ``gap81_congestion``). The macro height then sets where the outer
 face falls. It is 3.56 um (512x32) or 1.90 um (256x32) inside the gcell
@@ -87,7 +89,7 @@ plus 4 x 479.78 x 397.50                    1,901,021 um2
 scan netlist after synthesis                520,836 um2
 routed cell area (estimate)                 580,000 um2
 free area at 43.5%                          1,333,333 um2
-core area                                   3,234,354 um2
+core area needed                            3,234,354 um2
 core width, from the macro rows             2538.74 um
 core height, 469 rows                       1275.68 um
 utilization of that core at 580,000 um2     43.36%
@@ -103,7 +105,10 @@ clock stage of that placement the layout stood at 43.29%. The core width
 follows from the rows and the height from the area, which gives an aspect
 of 1.99. The die adds 10.12 um on the west and east and 10.88 um on the
 south and north for pins, which is four rows and 22 sites. The 8% more
-logic of the final drop would bring the same core to about 47%.
+logic of the final drop would bring the same core to about 47% and, with
+all of it in the band, the band to about 60% at placement (review row F1).
+The final revision may move macros, so it can take height from the outer
+channels if its own placement density check calls for it.
 
 The outline is frozen with the commit that brings it in. Pins, met4 stripes
 and met5 straps are placed from the core outline alone, so the final
@@ -118,7 +123,7 @@ Each row holds 2,325.76 um of macro.
 item                          um
 ============================  =========
 west end of each row          14.72
-three gaps of 60.26 to 61.18  182.62
+three gaps of 61.18           183.54
 macros                        2325.76
 east end of each row          14.72
 core width                    2538.74
@@ -128,10 +133,10 @@ A passage carries about 45 crossings from the outer channel, half from each
 neighbouring macro (11 input and 32 capture nets a macro, a clock and scan
 links), and the middle gap of the north row adds the 86 register-port,
 clock and reset nets. On met2 (0.46 um pitch) and met4 (0.92 um pitch) a
-passage holds 3.26 tracks per micron, or 2.8 after the route stage's
-adjustments and a met4 stripe. A 60.72 um gap (66 met4 pitches) therefore
-holds about 170 vertical tracks, which is at least 1.3 times the 131 nets
-of the busiest gap. That is also the 60 um that the kit's SRAMs should keep
+passage holds 3.26 tracks per micron, or about 2.7 after the route stage's
+adjustments and two met4 stripes. A 61.18 um gap therefore holds about 165
+vertical tracks, which is at least 1.2 times the 131 nets of the busiest
+gap. That is also the 60 um that the kit's SRAMs should keep
 between them. The first gaps of 40.48 um, with port 0 outside, filled at
 the route stage's adjustments and overflowed onto the macros (15,388
 gcells, see the run record ``backend_route_overflow``).
@@ -164,8 +169,8 @@ An outer channel holds the port-1 flops of each wrapper and the horizontal
 wiring from the port-1 face to the passages. At the mouth of a passage
 about 45 nets run side by side. A 27 um channel has 80 met1 and 40 met3
 tracks, or about 90 after the adjustments, so the wiring takes half of it,
-and the 43 flops of a wrapper take about 1,400 um2 of the 18,500 um2 beside
-it. We placed and routed the same netlist with channels of 27 and 19 um
+and the 43 flops of a wrapper take about 1,400 um2 of the 12,300 to 18,500
+um2 beside its macro. We placed and routed the same netlist with channels of 27 and 19 um
 (run record ``floorplan_flipped``). Both routed globally with no overflow,
 but the first detailed-route iteration left 53,293 violations with 27 um
 and 71,466 with 19 um, so the band's 14 um of extra height does not pay for
@@ -177,7 +182,8 @@ not on a net of a macro pin is therefore unplaced and placed again by
 incremental global placement under hard blockages over the channels, with
 the port-1 cells and the port flops locked. This step comes ahead of scan
 stitching, so that no chain is stitched through cells that later leave the
-channels.
+channels. The hard blockages are removed right after that placement, so the
+clock tree and repair may place buffers in the channels.
 
 Placement density
 ~~~~~~~~~~~~~~~~~
@@ -250,14 +256,19 @@ cross it drop vias onto them, so every 397 to 417 um tall macro is fed at
 three or four points on each side. met5 straps alternate ``VPWR`` and
 ``VGND`` every 54.4 um.
 
-Static drop is dominated by the macros (4 mW each, about 2.2 mA at 1.8 V).
-The logic's current reaches a met4 stripe from at most 27 um of met1 rail,
-and a stripe carries it at most 54 um to a strap, so the drop below the
-straps is small next to the 54 mV (3%) allowed per rail. Sign-off measured
+Static drop is dominated by the macros (4 mW each, about 2.5 mA at 1.60 V).
+In the band the logic's current reaches a met4 stripe from at most 27 um of
+met1 rail, and a stripe carries it at most 54 um to a strap, so the drop
+below the straps is small next to the 48 mV (3% of 1.60 V) allowed per
+rail. An outer channel is lower than the 54.4 um between straps, so one of
+the two nets may have no strap over it there, and its rails then reach a
+strap through a gap, up to about 340 um of met1. The port-1 flops draw too
+little for that to exceed a few millivolts. Sign-off measured
 0.10% on the routed layout of the previous floorplan (run record
 ``clean_signoff``). The stripes and straps are placed from the core's
-origin at fixed pitches, so the grid follows the outline and not the
-netlist.
+origin at fixed pitches, so the met5 straps and the x positions of the met4
+stripes follow the outline and not the netlist. The stripes are cut where
+a macro stands, so a macro that moves changes only their segments.
 
 Clocking
 --------
