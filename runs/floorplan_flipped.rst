@@ -72,5 +72,11 @@ flop of ``e_q[3]`` and ``e_q[5]`` (which synthesis joined) that also takes
 densest bins at the east port, and legalization left it 97.2 um from its
 pins, against the 100 um limit.
 
+Most of the router's violations are met1 shorts, so we tried holding back
+0.5 of met1 in place of 0.3 (variant D, from C's clock-tree database).
+Global routing then overflowed on 67 gcells, 49 of them on met3, and setup
+fell to -2.64 ns at global route: met1 and met3 carry every horizontal wire,
+and met3 had no room for what met1 gave up. The route stage keeps 0.3.
+
 Not run: B and C beyond the points in the table, and no variant had its
 antennas, detailed routing to the end or sign-off.
