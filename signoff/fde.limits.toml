@@ -58,3 +58,7 @@ max = 650
 [[goal]]
 figure = "bench_max_latency_cycles"   # FIGURE latency_cycles, uncontended blocks
 max = 700
+
+[[goal]]
+figure = "die_area_um2"            # outline at 43.5% utilization from the routed base, 2,660.18 x 1,340.96 um
+max = 3567195
