@@ -84,18 +84,45 @@ image-%:
 image-gds: $(BUILD_DIR)/final.gds
 	$(PYTHON_EXE) flow/lib/gds_image.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_gds.png
 
+# Both checks run even when the first fails.
 check: $(BUILD_DIR)/place.odb
-	$(TOOL_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
+	status=0; \
+	$(TOOL_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log || status=1; \
+	$(TOOL_ENV) DENSITY_DB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/density.tcl 2>&1 | tee $(BUILD_DIR)/logs/density.log || status=1; \
+	exit $$status
 
 early: $(BUILD_DIR)/place.odb
 	signoff run signoff/fde.toml --early $(BUILD_DIR)/place.odb
 
+# CI
+# The RTL checks and the flow to placement run side by side on 6 and 8 of the
+# machine's 15 cores. A failure on either side fails ci once the other side
+# has finished.
+CI_SIGNOFF_JOBS ?= 6
+CI_THREADS ?= 8
+CI_SIGNOFF_OUT ?= build/signoff/ci
+CI_EARLY_JOBS ?= 4
+CI_EARLY_OUT ?= build/signoff/fde.early
+.PHONY: ci-rtl ci-flow ci-early ci-scan
+
 ci:
-	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) --jobs=2 --output-sync=target ci-rtl ci-flow
+
+ci-rtl:
+	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF_OUT)
 	tests/xcheck/run.sh
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check
+
+# The early run, the floorplan and density checks and the scan flush all read
+# place.odb, so they run together on the flow's cores (4, 2 and 2).
+ci-flow:
+	$(MAKE) place THREADS=$(CI_THREADS)
+	$(MAKE) --jobs=3 ci-early check ci-scan THREADS=2
+
+# The early target's own run takes every core, so CI pins it here.
+ci-early: $(BUILD_DIR)/place.odb
+	signoff run signoff/fde.toml --early $(BUILD_DIR)/place.odb -j $(CI_EARLY_JOBS) --out $(CI_EARLY_OUT)
+
+ci-scan: $(BUILD_DIR)/place.odb
 	tests/scan/run.sh $(BUILD_DIR)/place.odb
 
 clean:

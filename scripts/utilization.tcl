@@ -23,8 +23,9 @@ proc utilization {block} {
 }
 
 # VERDICT
-# With UTILIZATION_DB set, the script judges that database against the
-# flow's utilization target, or against UTILIZATION_MAX where it is given.
+# With UTILIZATION_DB set, the script judges that final layout against the
+# flow's utilization target, or UTILIZATION_TARGET where it is given, within
+# UTILIZATION_TOLERANCE points either side (1.0 unless tightened).
 if {[info exists ::env(UTILIZATION_DB)]} {
   proc utilization_fail {reason} {
     puts $reason
@@ -36,13 +37,24 @@ if {[info exists ::env(UTILIZATION_DB)]} {
     utilization_fail "could not read the flow settings: $message"
   }
   set database $::env(UTILIZATION_DB)
-  set maximum $utilization_target
-  if {[info exists ::env(UTILIZATION_MAX)]} {
-    set maximum $::env(UTILIZATION_MAX)
+  set target $utilization_target
+  if {[info exists ::env(UTILIZATION_TARGET)]} {
+    set target $::env(UTILIZATION_TARGET)
   }
-  if {![string is double -strict $maximum]} {
-    utilization_fail "maximum '$maximum' is not a number"
+  set tolerance 1.0
+  if {[info exists ::env(UTILIZATION_TOLERANCE)]} {
+    set tolerance $::env(UTILIZATION_TOLERANCE)
   }
+  foreach {name value} [list target $target tolerance $tolerance] {
+    if {![string is double -strict $value] || $value <= 0} {
+      utilization_fail "$name '$value' is not a positive number"
+    }
+  }
+  if {$tolerance > 1.0} {
+    utilization_fail "a tolerance of $tolerance points is looser than 1.0"
+  }
+  set minimum [expr {$target - $tolerance}]
+  set maximum [expr {$target + $tolerance}]
 
   if {![file isfile $database] || ![file readable $database]} {
     utilization_fail "no readable database at $database"
@@ -58,9 +70,10 @@ if {[info exists ::env(UTILIZATION_DB)]} {
     puts [format "%-16s %.2f" $key $value]
   }
   set measured [dict get $measure utilization_pct]
-  if {$measured > $maximum} {
-    utilization_fail [format "utilization %.2f%% of %s is over the maximum of %.2f%%" $measured $database $maximum]
+  set window [format "%.2f%% to %.2f%% (target %.2f%%, tolerance %.2f points)" $minimum $maximum $target $tolerance]
+  if {$measured < $minimum || $measured > $maximum} {
+    utilization_fail [format "utilization %.2f%% of %s is outside %s" $measured $database $window]
   }
-  puts [format "utilization %.2f%% of %s is within the maximum of %.2f%%" $measured $database $maximum]
+  puts [format "utilization %.2f%% of %s is within %s" $measured $database $window]
   puts "UTILIZATION PASS"
 }

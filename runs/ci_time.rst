@@ -1,0 +1,126 @@
+CI time with the RTL checks beside the flow
+============================================
+
+``make ci`` ran its steps one after another: the sign-off groups lock,
+design, bench, coverage and mutants, the four-state check, the flow to
+placement, the early run, the floorplan check and the scan flush. The
+sixth run of run record ``ci_second`` took 21 minutes 14 seconds on an
+otherwise idle machine, and the place stage alone took 15 minutes 52
+seconds. The RTL checks need no database, yet the flow waited for them.
+
+Structure
+---------
+
+``make ci`` now runs two sub-targets with ``make --jobs=2``:
+
+* ``ci-rtl`` runs the sign-off groups on 6 cores (``CI_SIGNOFF_JOBS``) and
+  then the four-state check.
+* ``ci-flow`` builds the place stage on 8 threads (``CI_THREADS``) and then
+  runs the early run, ``make check`` and the scan flush side by side.
+
+The two sides use 14 of the machine's 15 cores. After placement the early
+run takes 4 cores (``CI_EARLY_JOBS``) and the checks 2 each, within the
+flow's 8. The early run is started from ``ci-early`` rather than from the
+``early`` target, because the sign-off command takes every core by default.
+Make waits for the other side when one fails, and ``make ci`` then fails.
+Output is grouped by target, so the RTL side prints when it finishes.
+
+The flow stops at the place stage. Global placement is part of that stage,
+and the steps after it write what CI checks: the port flops, the scan
+chains, the legal placement, and the checks for unconstrained endpoints,
+unmatched constraints, macros and supplies. Every later step reads the
+placed database:
+
+==========================  ======================================================
+step                        reads
+==========================  ======================================================
+early run                   ``place.odb``, and the SRAM views under ``build/fde``
+floorplan check             ``place.odb``, the flow's settings, the limits file
+density check               ``place.odb``, the flow's ``place_density``
+scan flush                  ``place.odb`` and the chain report of the place stage
+==========================  ======================================================
+
+The sign-off configuration names the SRAM views under ``build/fde``, so
+the early run needs the default build folder.
+
+Measurements
+------------
+
+We kept to 6 cores while other runs shared the machine (load average 5 to
+18 of 15 cores). ``.ci/run`` ran on a fresh clone of commit 0eb6801 with an
+empty HOME, with 2 sign-off jobs, 4 flow threads and 2 early-run jobs. It
+passed in 16 minutes 26 seconds::
+
+   SIGNOFF PARTIAL fde (not signed off): 4 passed; not applicable: lock; ...
+   XCHECK PASS
+   floorplan check: all passed
+   band density 0.553 and 90th percentile bin 0.621 are within 0.640
+   DENSITY PASS
+   SCAN PASS
+   SIGNOFF PARTIAL fde (not signed off): 4 passed; not applicable: lock; ...
+
+Times are taken from the end of each stage's log.
+
+==================================================  ===================  ======================
+part                                                sixth run, e9de2ef   this run, 0eb6801
+==================================================  ===================  ======================
+sign-off groups and four-state check                2 min 40 s           7 min 5 s, beside the
+                                                                         flow
+synthesis and scan replacement                      1 min 21 s           54 s
+floorplan and power grid                            9 s                  7 s
+place stage                                         15 min 52 s          14 min 8 s
+early run, floorplan and density checks,            1 min 12 s, in turn  1 min 17 s, together
+scan flush
+whole run                                           21 min 14 s          16 min 26 s
+==================================================  ===================  ======================
+
+Two more runs measured each side alone:
+
+* ``make ci-rtl`` with 6 jobs on commit 6004aff took 3 minutes 54 seconds
+  (mutants 231 s).
+* ``make ci-flow`` with 6 threads and 2 early-run jobs on commit 50fd7ac
+  took 17 minutes 2 seconds beside 10 to 18 threads of other runs: the
+  place stage 14 minutes 35 seconds, the checks after it 1 minute 25
+  seconds, of which the early run took all.
+
+Part of the gain comes from commit 50fd7ac, whose mapping leaves 54,601
+cells instead of 95,699, so synthesis and placement are shorter. On commit
+6004aff the same flow side on 6 threads took 20 minutes 26 seconds, with a
+place stage of 16 minutes 49 seconds.
+
+Placement hardly scales with threads. On 6004aff the place stage took
+16 minutes 49 seconds on 6 threads beside other runs and 15 minutes 52
+seconds on 8 threads alone, and on the present netlist 14 minutes 35
+seconds on 6 threads and 14 minutes 8 seconds on 4. We therefore estimate
+the full CI run (6 jobs, 8 threads, 4 early-run jobs, a quiet machine) at
+about 16 minutes: 1 minute for synthesis, the floorplan and the power grid,
+14 minutes for placement and about 1 minute for the checks after it. The
+RTL side ends after about 4 minutes. Run in turn on the same commit, the
+steps would take about 19 minutes. This estimate is scaled from the runs
+above, and the full configuration was not run.
+
+Inside the place stage, the log lines of global placement had all appeared
+9 minutes 45 seconds after the stage started, so at least 4 minutes 23
+seconds of the 14 minutes 8 seconds follow global placement. The lines of
+the port buffers and of legalization, with scan stitching and repair
+between them, appeared 4 minutes apart. OpenROAD's output reaches the log
+in blocks, so only the first figure is a bound, and no step inside the
+stage was timed.
+
+Failures
+--------
+
+* With ``CI_SIGNOFF_JOBS=x`` the sign-off command stopped at once
+  (``argument -j: invalid int value: 'x'``). The flow side still ran to its
+  end and passed, and ``.ci/run`` exited with 2.
+* ``make ci-flow`` on commit 6004aff failed in the density check
+  (``90th percentile band bin 0.696 is over the limit``, with the limit
+  then at 0.620), after the early run and the scan flush had passed.
+* Make prints ``warning: -j3 forced in submake: resetting jobserver mode``
+  when the checks after placement start. The checks still run side by side.
+
+Not run
+-------
+
+* ``.ci/run`` with the CI's own core counts, and on an idle machine.
+* The lock group, which is not applicable outside the project's workspace.
