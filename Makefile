@@ -128,3 +128,4 @@ ci-scan: $(BUILD_DIR)/place.odb
 clean:
 	rm -rf $(BUILD_DIR)
 include flow/fde/back_end.mk
+include eco/final/final.mk

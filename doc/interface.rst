@@ -193,6 +193,43 @@ long east backpressure                      nothing is lost; ``w_ready`` falls o
 The order of two accesses is free only in the sense that the host issues
 them one at a time; the port has no outstanding accesses.
 
+LLR revision
+------------
+
+The final revision implements ``LLR_CONTROL``. ``LLR_SCALE`` stays reserved
+and reads as 0. Every other register, and the register port itself, is as
+above. The format of the LLRs is in the block specification (LLR output),
+as a proposal that the hub customer has not approved yet.
+
+========  ============  ======  ===================================================
+address   name          access  function
+========  ============  ======  ===================================================
+0x0020    LLR_CONTROL   RW      bit 0 ``enable``: send LLRs in place of soft
+                                symbols (reset 0 by ``rst_core_n``)
+========  ============  ======  ===================================================
+
+While ``enable`` is 0 the east port carries the base revision's soft
+symbols in the base revision's cycles. While it is 1, ``e_i`` and ``e_q``
+carry LLRs from -127 to 127 in units of 1/4, and the other east fields and
+the handshake keep their meaning. Software can tell the revisions apart by
+writing 1 to ``LLR_CONTROL``, which the base revision reads back as 0.
+
+==========================================  ==================================================
+case                                        outcome
+==========================================  ==================================================
+``LLR_CONTROL`` written while no data       every later block takes the new value
+  block is between its last sample and
+  its last symbol
+``LLR_CONTROL`` written while blocks are    each block goes out wholly as LLRs or wholly as
+  in flight                                 soft symbols; a block whose last sample was
+                                            accepted after the write's acknowledge takes
+                                            the new value, one whose first symbol left before
+                                            the write's request the old one, and one in
+                                            between either
+``rst_core_n``                              ``enable`` returns to 0
+``rst_reg_n``                               ``enable`` keeps its value
+==========================================  ==================================================
+
 Resets
 ------
 

@@ -298,6 +298,119 @@ first symbol of a burst's first data block and ``e_last`` the last symbol
 of its last data block. ``e_carrier`` and ``e_tag`` carry the burst's
 carrier and tag.
 
+LLR output (final revision)
+---------------------------
+
+The final revision estimates the noise of each data block from its trailing
+UW and can send log-likelihood ratios (LLRs) east in place of the soft
+symbols. ``LLR_CONTROL.enable`` selects the format (interface
+specification, LLR revision). With the bit clear, which is its reset value,
+the east port carries exactly what the base revision sends, in the same
+cycles. The LLR format below is a proposal. The hub customer has not
+approved it yet, so the unit, the clamp and the handling of a zero estimate
+may still change.
+
+Noise estimate
+~~~~~~~~~~~~~~
+
+The estimate uses the 32 UW samples ``y[224 + i]`` that the phase tracker
+correlates, rounded to the scale of the soft symbols, ``v[i] = rnd(y[224 +
+i], 5)`` (12 bits). We fit the known word to them with one complex gain,
+which turns it by the UW's angle, the phase that the tracker's
+interpolation reaches at the UW's centre, and measure what is left:
+
+* ``C = sum over i of v[i] conj(u[i])`` and ``W = sum over i of (vr[i]^2 +
+  vi[i]^2)``, exact.
+* ``R = 64 W - Cr^2 - Ci^2``, exact. This is 64 times the residual energy
+  after the fit, so it is never negative, and it is at most ``2^32``.
+* ``M`` is the ``x`` that ``VEC(sat_22(Pr), sat_22(Pi))`` holds after its
+  last step, the magnitude of the phase tracker's ``P`` times the gain of
+  the 16 steps (1.646760). It stays below ``2^23``.
+
+With ``a = P / 64`` the fitted gain and ``sigma^2 = 1024 R / (64 * 31)`` the
+noise power per complex sample, in the units of ``y``, the LLR of a bit
+carried by a component ``z`` is ``4 |a| z / sigma^2``. In units of 1/4 that
+is about ``301.2 M z / (1024 R)``.
+
+Scale
+~~~~~
+
+Each block gets a 6-bit gain mantissa ``G`` and a shift ``s``, from a
+32-entry reciprocal table and a 9-bit by 9-bit product, with no divider:
+
+1. ``R' = max(R, 64)``. ``b`` is the bit length of ``R'`` (7 to 33), and
+   ``j`` the five bits below its leading one,
+   ``j = (R' >> (b - 6)) - 32``.
+2. ``T[j] = round(2^5 * 496 / (1.646760 (32.5 + j)))``, with halves away
+   from zero:
+
+   ==========  =====================================================
+   ``j``       ``T[j]``
+   ==========  =====================================================
+   0 to 7      297, 288, 279, 272, 264, 257, 250, 244
+   8 to 15     238, 232, 227, 222, 217, 212, 207, 203
+   16 to 23    199, 195, 191, 187, 184, 180, 177, 174
+   24 to 31    171, 168, 165, 162, 159, 157, 154, 152
+   ==========  =====================================================
+
+3. ``m = max(bit length of M - 9, 0)`` and ``Q = (M >> m) T[j]``.
+4. ``q = max(bit length of Q - 6, 0)``, ``G = Q >> q`` and
+   ``s = max(b + 9 - m - q, -2)``.
+
+The lower limit on ``s`` changes no result, because it acts only when
+``G`` is at least 32, which saturates every nonzero value at ``s = -2``
+as well. Together the cuts to 9 and 6 bits and the table's 32 steps keep
+the scale within about 5 % of the formula above, which is well inside the
+spread of an estimate from 32 samples.
+
+LLRs
+~~~~
+
+Data symbol ``i`` is rotated as in the phase tracker, to ``(zr, zi)``, and
+each component becomes ``min(max(rnd(z G, s), -127), 127)``. The LLR has
+the sign of the soft symbol, and its unit is 1/4, so it spans -31.75 to
+31.75. The value -128 is never sent, which keeps the range symmetric.
+``e_first``, ``e_last``, ``e_carrier``, ``e_tag`` and the order of the
+symbols are as for soft symbols.
+
+Normal operation puts blocks between about 0 and 10 dB SNR inside the
+range. In the model, the bench case ``final_llr``, with ``NOISE`` set for
+10 dB, gives blocks whose mean LLR magnitude is 7 to 8 at 0 dB, 17 to 24 at
+6 dB and 84 to 118 at 12 dB. At the 25 dB of the sustained workload every
+LLR saturates.
+
+A residual below 64 counts as 64, so the estimate is never zero. A block
+whose residual is zero or tiny, such as one received without noise,
+saturates every nonzero LLR. A block whose UW correlates to exactly zero
+has ``M = 0``, so all its LLRs are 0, whatever its soft symbols carry.
+
+Timing and control
+~~~~~~~~~~~~~~~~~~
+
+* The estimate runs beside the UW angle. The rounded taps, their squares,
+  ``C`` and ``W`` follow the phase tracker's correlation one cycle later.
+  One squarer then takes ``Cr`` and ``Ci`` in turn, and ``R`` and the table
+  lookup follow, all before the angle is done. ``M`` is cut as the angle
+  completes, ``Q`` follows a cycle later, and ``G`` and ``s`` reach the
+  block's entry in the cycle after that, at least 11 cycles before its
+  first symbol can leave the rotator.
+* Each LLR takes two pipeline stages between the rotator and the symbol
+  FIFO: the product ``z G``, and the shift, rounding and clamp. LLR blocks
+  therefore leave two cycles later than soft-symbol blocks.
+* The FIFO has 14 entries. A soft-symbol read leaves the room that the
+  base revision's 12 entries gave, so its timing does not change. An LLR
+  read may use the two extra entries, which cover its two extra stages and
+  keep the drain, and so the blocks per cycle, as fast as the base's.
+  Because a drain is held by its room after its first few reads, its last
+  LLR read leaves 14 places taken, and a soft read of the next block waits
+  at least six cycles. The LLR and soft symbols of two blocks therefore
+  never reach the FIFO in the same cycle.
+* The enable is read once for each data block, when the phase tracker
+  starts on it, and the block goes out wholly in that format. The start
+  lies between the acceptance of the block's last sample and its first
+  symbol, so a write whose commit falls in that window may give the block
+  either format.
+
 Burst handling
 --------------
 
@@ -485,6 +598,8 @@ host reference writes in forward pass 3      4      3
 last write after the last read (L)           12     8
 trailing-UW angle (20), first symbol (24)    44     37
 total                                        687    663
+LLR stages, final revision with LLRs on      2      2
+total, final revision with LLRs on           689    665
 ===========================================  =====  ========
 
 The bound is 687 cycles against the latency target of 700. The measured

@@ -67,7 +67,8 @@ def rot(x, y, angle):
     return sat(rnd(x * ROT_GAIN, 15), 16), sat(rnd(y * ROT_GAIN, 15), 16)
 
 
-def vec(x, y):
+def vectoring(x, y):
+    # angle and the final x, which is the magnitude times the CORDIC gain
     if x < 0:
         x, y, t = -x, -y, 0x8000
     else:
@@ -80,7 +81,11 @@ def vec(x, y):
             x, y, t = x - (y >> i), y + (x >> i), (t - ATAN_TABLE[i]) % TURN
         assert fits(x, 24) and fits(y, 24)
 
-    return t
+    return t, x
+
+
+def vec(x, y):
+    return vectoring(x, y)[0]
 
 
 def mul(b, c):
@@ -353,15 +358,71 @@ def trailing_uw_angle(y):
     return vec(sat(pr, 22), sat(pi, 22))
 
 
-def phase_tracker(y, theta_prev):
+def phase_tracker(y, theta_prev, llr=False):
     theta = trailing_uw_angle(y)
     delta = signed(theta - theta_prev, 16)
+    if llr:
+        gain, shift = llr_scale(y)
     symbols = []
     for i in range(DATA_LENGTH):
         psi = (((256 * theta_prev + delta * (i + 16) + 128) % PHASE_MODULUS) >> 8) % TURN
         zr, zi = rot(y[i][0], y[i][1], (-psi) % TURN)
-        symbols.append((sat(rnd(zr, 5), 8), sat(rnd(zi, 5), 8)))
+        if llr:
+            symbols.append((llr_value(zr, gain, shift), llr_value(zi, gain, shift)))
+        else:
+            symbols.append((sat(rnd(zr, 5), 8), sat(rnd(zi, 5), 8)))
     return symbols, theta
+
+
+# NOISE ESTIMATE AND LLR
+
+# round(2^5 * 496 / (K (32.5 + j))), K the gain of the 16 VEC steps
+LLR_TABLE = [297, 288, 279, 272, 264, 257, 250, 244, 238, 232, 227, 222, 217, 212, 207, 203,
+             199, 195, 191, 187, 184, 180, 177, 174, 171, 168, 165, 162, 159, 157, 154, 152]
+RESIDUAL_FLOOR = 64
+MAGNITUDE_BITS = 9
+GAIN_BITS = 6
+SHIFT_MIN = -2
+LLR_LIMIT = 127
+
+
+def bit_length_excess(value, bits):
+    return max(value.bit_length() - bits, 0)
+
+
+def uw_residual(y):
+    # 64 times the energy left after fitting the UW's gain and phase, on the
+    # UW samples rounded to the soft-symbol scale
+    uw = [(rnd(yr, 5), rnd(yi, 5)) for yr, yi in y[DATA_LENGTH:]]
+    pr, pi = uw_correlation(uw)
+    energy = sum(yr * yr + yi * yi for yr, yi in uw)
+    residual = 64 * energy - pr * pr - pi * pi
+    assert 0 <= residual <= (1 << 32)
+    return residual
+
+
+def llr_scale(y):
+    pr, pi = uw_correlation(y[DATA_LENGTH:])
+    magnitude = vectoring(sat(pr, 22), sat(pi, 22))[1]
+    residual = max(uw_residual(y), RESIDUAL_FLOOR)
+
+    # reciprocal from the five bits below the leading one
+    length = residual.bit_length()
+    top = residual >> (length - 6)
+
+    # magnitude and product each cut to their leading bits
+    magnitude_shift = bit_length_excess(magnitude, MAGNITUDE_BITS)
+    product = (magnitude >> magnitude_shift) * LLR_TABLE[top - 32]
+    gain_shift = bit_length_excess(product, GAIN_BITS)
+
+    # Below -2 the gain is at least 32 and every nonzero value saturates at
+    # -2 as well.
+    shift = length + 9 - magnitude_shift - gain_shift
+    return product >> gain_shift, max(shift, SHIFT_MIN)
+
+
+def llr_value(z, gain, shift):
+    return min(max(rnd(z * gain, shift), -LLR_LIMIT), LLR_LIMIT)
 
 
 # BURST HANDLING
@@ -412,12 +473,13 @@ def is_data_block_end(n):
 
 
 class Demodulator:
-    def __init__(self, copies, noise):
+    def __init__(self, copies, noise, llr=False):
         self.memories = Memories()
         for copy, bins in enumerate(copies):
             for k, value in enumerate(bins):
                 self.memories.write_reference(copy, k, value)
         self.noise = noise
+        self.llr = llr                  # LLR_CONTROL.enable
         self.open = {}                  # carrier -> Burst
         self.contexts = [None, None]
         self.slot = 0
@@ -518,7 +580,7 @@ class Demodulator:
     def run_data(self, burst, block, last):
         slot = self.next_slot()
         y = data_job(self.memories, slot, burst.context, block % 2)
-        symbols, burst.theta_prev = phase_tracker(y, burst.theta_prev)
+        symbols, burst.theta_prev = phase_tracker(y, burst.theta_prev, self.llr)
         self.blocks.append((burst.line, block, symbols))
         for i, (ei, eq) in enumerate(symbols):
             first = block == 1 and i == 0
@@ -526,9 +588,9 @@ class Demodulator:
             self.east.append(EastSymbol(first, final, burst.carrier, burst.tag, ei, eq))
 
 
-def demodulate(west, copies, noise, ref_active):
+def demodulate(west, copies, noise, ref_active, llr=False):
     # ref_active(line) gives CONTROL.ref_active when west line `line` is accepted
-    demodulator = Demodulator(copies, noise)
+    demodulator = Demodulator(copies, noise, llr)
     for line, sample in enumerate(west):
         demodulator.accept(sample, ref_active(line), line)
     return demodulator

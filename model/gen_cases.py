@@ -24,6 +24,10 @@ REUSE_PAIRS = 16
 REUSE_LEAD = 104                        # strays ahead of the second burst in the first pair
 REUSE_STEP = 4                          # strays added in each later pair
 REUSE_GAP = 320                         # strays ahead of each pair, while the pair before drains
+LLR_SNR_DB = 10.0                       # NOISE of the LLR case
+LEVEL_STEPS = 12                        # bursts of the LLR case's level sweep
+ZERO_BLOCK_CARRIER = 5                  # the LLR case's burst that ends in an all-zero block
+ZERO_UW_SEED = 140                      # a noise-free block whose zero UW correlates to exactly zero
 
 UW_SYMBOLS = numpy.array([complex(i, q) for i, q in model.UW])
 QPSK = numpy.array([1 + 1j, -1 + 1j, 1 - 1j, -1 - 1j])
@@ -181,12 +185,13 @@ def back_to_back(rng, plans):
 # CASES
 
 class Case:
-    def __init__(self, name, lines, main_blocks, switch=NO_SWITCH, snr_db=SNR_DB):
+    def __init__(self, name, lines, main_blocks, switch=NO_SWITCH, snr_db=SNR_DB, words=None):
         self.name = name
         self.lines = lines
         self.main_blocks = main_blocks
         self.switch = switch
         self.noise = noise_register(snr_db)
+        self.words = words or {}        # configuration words of the case's own
 
 
 def plans(carrier, tags, blocks, training, copy_name="A"):
@@ -297,6 +302,67 @@ def case_slot_reuse(rng, training):
     return Case("slot_reuse", lines, 1)
 
 
+def zero_last_uw(stream):
+    kept = stream[:-model.UW_LENGTH]
+    for sample, plan in stream[-model.UW_LENGTH:]:
+        kept.append((model.WestSample(sample.first, sample.last, sample.carrier, sample.tag, 0, 0), plan))
+    return kept
+
+
+def zero_last_block(stream):
+    # every sample of the last data block, its trailing UW too, is zero
+    kept = stream[:-model.BLOCK_LENGTH]
+    for sample, plan in stream[-model.BLOCK_LENGTH:]:
+        kept.append((model.WestSample(sample.first, sample.last, sample.carrier, sample.tag, 0, 0), plan))
+    return kept
+
+
+def case_final_llr(rng, training):
+    # Bursts one at a time, each sent with the enable of its bit in word 15: low
+    # SNR for LLRs inside the 8-bit range, then the special blocks. The burst on
+    # carrier 4 has no noise, no channel and no offset, so its residual is tiny
+    # and every LLR saturates. The last block of the carrier 5 burst is all zero,
+    # so its residual is zero. The carrier 6 burst at +6 dB clips the soft values.
+    single = [(1, 0x15, 3, 6.0, 1.0, True), (1, 0x16, 2, 6.0, 1.0, False), (2, 0x25, 2, 0.0, 1.0, True),
+              (3, 0x35, 2, 12.0, 1.0, True), (4, 0x45, 2, None, 1.0, True), (5, 0x55, 2, 8.0, 1.0, True),
+              (6, 0x65, 2, SNR_DB, 2.0, True), (7, 0x75, 2, 3.0, 1.0, False), (3, 0x36, 2, 9.0, 1.0, True)]
+
+    # Levels falling by 3 dB a burst move the residual's leading one down by
+    # about one bit each, with LLRs that stay inside the range.
+    for step in range(1, LEVEL_STEPS + 1):
+        single.append((10 + step % 6, 0xA0 + step, 1, 8.0, 2 ** (-step / 2), True))
+    lines = []
+    mask = 0
+    for index, (carrier, tag, blocks, snr_db, level, enabled) in enumerate(single):
+        plan = BurstPlan(carrier, tag, blocks, training, "A", level)
+        if snr_db is None:
+            stream = burst_samples(rng, plan, float("inf"), numpy.array([1.0]), 0.0)
+        else:
+            stream = burst_samples(rng, plan, snr_db)
+        if carrier == ZERO_BLOCK_CARRIER:
+            stream = zero_last_block(stream)
+        lines += stream
+        mask |= int(enabled) << index
+
+    # The last single burst has no noise, channel or offset, and a zero UW
+    # after its one data block. From this seed its UW correlates to exactly
+    # zero, so its LLRs are zero although its symbols are not.
+    plan = BurstPlan(4, 0x47, 1, training, "A")
+    stream = burst_samples(numpy.random.default_rng(ZERO_UW_SEED), plan, float("inf"), numpy.array([1.0]), 0.0)
+    lines += zero_last_uw(stream)
+    mask |= 1 << len(single)
+
+    # Two carriers interleaved, while the bench turns the enable over at random.
+    streams = []
+    for carrier, snr_db in ((8, 4.0), (9, 8.0)):
+        stream = []
+        for tag in (carrier * 16 + 5, carrier * 16 + 6):
+            stream += burst_samples(rng, BurstPlan(carrier, tag, 4, training, "A"), snr_db)
+        streams.append(stream)
+    lines += interleave(streams)
+    return Case("final_llr", lines, 2, snr_db=LLR_SNR_DB, words={9: len(single) + 1, 15: mask})
+
+
 # FILES
 
 def west_word(sample):
@@ -337,13 +403,13 @@ def soft_symbol_quality(demodulator, bursts):
     return snr, errors
 
 
-def run_case(case, references):
+def run_case(case, references, llr=False):
     west = [sample for sample, plan in case.lines]
     bursts = {line: plan for line, (sample, plan) in enumerate(case.lines) if plan is not None}
 
     # copy 1 holds A and is active first, copy 0 holds B (or A again)
     copies = [references["B"] if case.switch != NO_SWITCH else references["A"], references["A"]]
-    demodulator = model.demodulate(west, copies, case.noise, lambda line: 1 if line < case.switch else 0)
+    demodulator = model.demodulate(west, copies, case.noise, lambda line: 1 if line < case.switch else 0, llr)
     return demodulator, bursts
 
 
@@ -373,12 +439,38 @@ def write_case(case, references, directory):
             east_starts.append(224 * sum(1 for block in demodulator.blocks if block[0] < line))
         config[9:12] = starts[1:4]
         config[12:15] = east_starts[:3]
+    for word, value in case.words.items():
+        config[word] = value
     write_hex(prefix + "_cfg.hex", config, 8)
 
     snr, errors = soft_symbol_quality(demodulator, bursts)
     print("%-13s west %6d  east %6d  bursts %d  blocks %3d  status %d  soft SNR %5.1f dB  bit errors %d"
           % (case.name, len(case.lines), len(demodulator.east), config[3], len(demodulator.blocks),
              demodulator.status, snr, errors))
+
+
+def llr_quality(demodulator, bursts):
+    values = []
+    errors = 0
+    for line, block, symbols in demodulator.blocks:
+        sent = bursts[line].data[block - 1]
+        for (i, q), symbol in zip(symbols, sent):
+            values += [i, q]
+            errors += int(i * symbol.real < 0) + int(q * symbol.imag < 0)
+    saturated = sum(1 for value in values if abs(value) == model.LLR_LIMIT)
+    mean = sum(abs(value) for value in values) / len(values) if values else 0.0
+    return 100.0 * saturated / len(values) if values else 0.0, mean, errors
+
+
+# The LLR stream of a case, with LLR_CONTROL.enable set from the start. Base
+# cases keep their own files and gain only this one.
+def write_llr(case, references, directory):
+    demodulator, bursts = run_case(case, references, llr=True)
+    name = case.name if case.name.startswith("final_") else "final_" + case.name
+    write_hex(os.path.join(directory, name + "_llr.hex"), [east_word(symbol) for symbol in demodulator.east], 8)
+
+    saturated, mean, errors = llr_quality(demodulator, bursts)
+    print("%-13s LLR  saturated %5.1f%%  mean |LLR| %5.1f  sign errors %d" % (case.name, saturated, mean, errors))
 
 
 def build_cases():
@@ -392,6 +484,7 @@ def build_cases():
     for seed, builder in enumerate(builders):
         cases.append(builder(numpy.random.default_rng(1000 + seed), training))
     cases.append(case_registers(numpy.random.default_rng(2000), training, training_b))
+    cases.append(case_final_llr(numpy.random.default_rng(3000), training))
     return cases, references
 
 
@@ -400,6 +493,7 @@ def main():
     cases, references = build_cases()
     for case in cases:
         write_case(case, references, CASE_DIRECTORY)
+        write_llr(case, references, CASE_DIRECTORY)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,123 @@
+include = "signoff/fde_final.limits.toml"
+design = "eco/final/design.json"
+patience = 3                       # about 100,000 cells flat: gate-level runs, equivalence and the decks need longer
+
+[files]
+synth = "build/fde_final/synth.v"
+odb = "build/fde_final/final.odb"
+gds = "build/fde_final/final.gds"
+
+# FROZEN
+# The final drop goes into the base's outline with its pins, and the chip's
+# met5 power straps over the block stay where they are. The met4 stripes and
+# the vias down to met1 are left out, because the macros may move and met4
+# also carries signal routes.
+[frozen]
+start = "build/fde/final.odb"
+keep = ["outline", "pins"]
+layers = ["met5"]
+reason = "the final LLR drop replaces the signed-off base in the same outline, with pin positions and the power grid unchanged"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fde_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fde_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fde_shift.sdc"]
+
+# PORTS
+# Drivers and loads of every port, and the budgets that the SDCs give where
+# the specification names none: the scan ports in every mode, and every port
+# in the test modes, where the same delays stand against a 40 ns clock.
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+# MACROS
+# Run-time copies made by make views: the LEF gains antenna gate areas and the
+# Liberty loses the 0.04 ns address and mask slew limit.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/fde/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+lib = { typical = "build/fde/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/fde/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib = { typical = "build/fde/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+
+[[timing.macro_pin]]
+name = ["u_ibuf*.u_macro/addr0", "u_ibuf*.u_macro/addr1", "u_ibuf*.u_macro/wmask0",
+        "u_bank*.u_macro/addr0", "u_bank*.u_macro/addr1", "u_bank*.u_macro/wmask0",
+        "u_wgt*.u_macro/addr0", "u_wgt*.u_macro/addr1", "u_wgt*.u_macro/wmask0"]
+reason = "the kit's SRAM Liberty limits address and mask slew to 0.04 ns, which no standard cell meets; these pins are held to the SDC's max transition"
+
+# CROSSINGS
+# Drafted from a crossings run on the first placed RTL.
+[[crossing]]
+scheme = "other"
+modes = ["capture", "shift"]
+from = ["rst_core_n", "rst_reg_n", "u_regs.addr_q", "u_regs.wdata_q", "u_regs.write_q"]
+reason = "in the test modes each reset synchronizer passes its pin straight through, so the tester drives both resets and holds the register access stable itself"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_core", "u_regs.req_q"]
+reason = "request and acknowledge levels of the register handshake, each through an fde_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_regs.u_core_seen.stage1_q", "u_regs.u_core_seen.stage2_q"]
+reason = "asserted asynchronously and released through an fde_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage1_q", "u_reg_reset.stage2_q", "u_regs.u_reg_seen.stage1_q", "u_regs.u_reg_seen.stage2_q"]
+reason = "asserted asynchronously and released through an fde_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.addr_q", "u_regs.wdata_q", "u_regs.write_q"]
+reason = "the access is held stable from the request until the acknowledge, and clk_core reads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_core"]
+to = ["r_rdata"]
+reason = "read data is held stable while the acknowledge is in flight, and r_rdata loads only after the synchronized acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after synthesis and are stitched into eight chains by placement, replacing the RTL's constant scan outputs"
+
+# RETIMED
+[[retimed]]
+registers = ["u_regs.ref_wr_addr[8]"]
+reason = "the reference-spectrum write address bit 8 has no reset and only ever loads 1, so synthesis ties the weight memories' port-0 address bit 8 to 1; what it feeds rests on the random runs"
+
+# POWER
+[power]
+mode = "func"
