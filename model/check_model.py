@@ -200,7 +200,7 @@ EXPECTED = {
     "workload": ({0x30: 16, 0x31: 16, 0x32: 16, 0x90: 16, 0x91: 16, 0x92: 16}, None, 0),
     "latency": ({0x20: 8, 0x21: 3, 0x22: 3}, None, 0),
     "first_block": ({0x11: 2, 0x6C: 2, 0xD5: 2, 0xF0: 2}, None, 0),
-    "short_burst": ({0x40: 11, 0x41: 11, 0x50: 11, 0x51: 11}, None, 0),
+    "short_burst": ({0x40: 15, 0x41: 15, 0x50: 15, 0x51: 15}, None, 0),
     "backpressure": ({0x70: 4, 0x71: 4, 0xE0: 4, 0xE1: 4}, None, 0),
     "third_burst": ({0x1A: 4, 0x2A: 4}, None, model.STATUS_OVERFLOW | model.STATUS_STRAY),
     "back_to_back": ({0xB0: 3, 0xB1: 3, 0xB2: 3, 0xC0: 11}, None, 0),
