@@ -707,6 +707,19 @@ chains, none mixing clock domains and each of at most 1,000 flops, run from
 ``scan_in[i]`` to ``scan_out[i]``. The RTL ties ``scan_out`` low; chains are
 stitched after placement.
 
+Size
+----
+
+The plan estimated about 37,000 cells at four samples a cycle. The RTL as
+frozen maps to 95,699 cells (569,958 um2) with a script that maps every
+cone for least delay, and to 54,601 cells (475,446 um2) with ABC's choice
+mapper, which the flow uses. The choice-mapped count is the block's planned
+size, 1.5 times the first estimate. The engine width stays at four lanes
+(``LANES = 4``) because every cycle target above is a four-sample figure
+and the RTL is frozen and verified at that width. Two lanes were not built,
+so no cell count is given for them. Neither the function nor the size is
+padded or cut to meet the first estimate.
+
 Utilization
 -----------
 
