@@ -9,7 +9,7 @@ It is built for sky130hd at 82.5 MHz, with eight SRAM macros, and is the
 base revision. The final revision (LLR scaling) exists as an RTL patch with
 its bench and model; its layout is not built yet.
 
-![routed layout of the clean make signoff run](runs/clean_signoff_gds.png)
+![routed layout of the first converged route](runs/flipped_route_gds.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan and clocking
