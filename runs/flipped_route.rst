@@ -54,3 +54,70 @@ The antenna repair on global routes uses one iteration at a ratio margin of
 minutes. On this netlist global routing takes 21 seconds, so more repair
 there, ahead of detailed routing, is the cheaper place to remove the 292
 nets that the first route left.
+
+Sign-off
+--------
+
+``make signoff`` ran the sign-off command on the finished layout straight
+after the route stage (``signoff run signoff/fde.toml`` with six jobs). The
+lines below are the command's own.
+
+::
+
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 4 nets break an antenna rule: net11543 on met3 at
+         _86672_/A1 (ratio 655.69, at most 400.00), ...
+   FAIL  slack        65 of 67 items passed
+         fail setup/func/ss_100C_1v60: -3.1361 ns (at least 0),
+         u_input.in_carrier_q[1]$_DFF_P_/Q to w_ready$_DFF_PN0_/D;
+         926 of 14565 endpoints miss, by 743.9 ns in all
+         fail pending/hold/*/ff_n40C_1v95: nothing fails under the pending
+         row fde:slack:hold/*/ff_n40C_1v95: remove the row
+   FAIL  routing      6 of 7 items passed
+         fail pending/*: nothing fails under the pending row fde:routing:*
+   FAIL  lvs          11 of 12 items passed
+         fail pending/shorts: nothing fails under the pending row fde:lvs:shorts
+   OPEN  clocks       21 of 24 items passed
+         fail slew/func/tt_025C_1v80: 304.18 ps (at most 150),
+         u_ibuf0.p0_wdata_q[8]$_DFF_P_/CLK; 26 of 6271 pins over
+   OPEN  electrical   9 of 28 items passed
+         fail slew/func/ss_100C_1v60: 11909 pins over; worst ANTENNA_10/DIODE
+         2.394 ns (at most 0.75)
+   ERROR rtl          0 of 1 items passed
+         error run: nothing behind [[retimed]] changed in the random cycles
+         (u_wgt0.p0_addr_q[8], u_wgt1.p0_addr_q[8])
+
+Routing, LVS and hold at every corner and mode are clean, so three pending
+rows were removed. Bench, gate-level simulation, equivalence, crossings,
+placement, grid, IR drop, power, coverage and mutants pass.
+
+=================================  =====================  =====================
+figure                             previous layout        this layout
+=================================  =====================  =====================
+router violations                  65,906                 0
+LVS shorts                         4,444                  0
+DRC (sign-off deck)                14,701                 2 (npc.2)
+antenna nets                       1,202                  4
+setup at ss_100C_1v60              -3.23 ns, 356 ends     -3.14 ns, 926 ends
+hold at ff_n40C_1v95               -0.009 ns              met
+clock slew at tt (150 ps)          328 ps, 11 pins        304 ps, 26 pins
+slew over 0.75 ns at ss            9,025 pins             11,909 pins
+utilization                        40.39%                 44.17%
+=================================  =====================  =====================
+
+Setup is the main miss. The route stage judged the layout on placement
+parasitics (+0.205 ns) and global-route parasitics after repair
+(-0.010 ns), while sign-off's extracted parasitics give -3.14 ns. On the
+worst path a ``nand4_1`` drives 62.6 fF in 1.77 ns and an ``a31oi_1``
+follows at 1.22 ns; the other failing paths are in the engine's complex
+multipliers (``u_engine.g_cmul[1].u_cmul``, -3.08 ns). The slew misses at
+ss point the same way: the flow's ``repair_design`` has only ever seen
+estimated wires. The fix is the ECO stage on this routed database with
+sign-off's parasitics (``flow/fde/eco.tcl``), which has not yet run on this
+layout.
+
+The ``rtl`` check no longer reports joined registers; it stops because the
+weight memories' port-0 address bit 8 is constant. The RTL register
+``u_regs.ref_wr_addr[8]`` has no reset and only loads 1, synthesis ties it,
+and the random runs that ``[[retimed]]`` relies on can never move what it
+feeds.
