@@ -36,6 +36,8 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `floorplan_flipped`_       A, 27 um        detailed route 2   -0.16     -0.83     +0.10  0         32,450   0.579 mm2    43.29%
 `floorplan_flipped`_       B, 19 um        detailed route 0   -0.42     -0.59     +0.10  0         71,466   --           --
 `floorplan_flipped`_       C, port-1 move  clock tree         +0.07     0.00      +0.10  --        --       0.577 mm2    43.12%
+`flipped_route`_           clean clone     global route       -0.01     -0.03     +0.10  0         --       --           --
+`flipped_route`_           same, routed    sign-off           -3.14     -743.9    +0.00  --        2        0.591 mm2    44.17%
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -54,3 +56,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _clean_signoff: clean_signoff.rst
 .. _synthesis_abc_choice: synthesis_abc_choice.rst
 .. _floorplan_flipped: floorplan_flipped.rst
+.. _flipped_route: flipped_route.rst

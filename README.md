@@ -21,33 +21,32 @@ plan in [doc/design_review.rst](doc/design_review.rst).
 The block is flat, so its own timing is its flat timing. Every timing figure
 rests on the SRAMs' typical-only Liberty views, so each is an estimate. The
 RTL figures come from commit c732694 (the RTL freeze) with the bench of
-commit 8d5cb8a. Layout figures come from two runs, named in the table:
-
-- the present netlist and floorplan, one `make signoff` on a clean clone of
-  commit 50fd7ac (runs/flipped_route.rst), which had reached its second
-  antenna round of detailed routing when these figures were written, so no
-  sign-off figure of that layout exists yet;
-- the previous netlist and floorplan, the last layout that went through
-  sign-off (runs/clean_signoff.rst, commits 40f7227 and 3f011b5, detailed
-  routing capped at two iterations). Its figures are kept for reference
-  and no longer describe the design.
+commit 8d5cb8a. The layout figures come from one uncapped `make signoff` on
+a clean clone of commit 50fd7ac, 3 hours 25 minutes at 12 threads
+(runs/flipped_route.rst), whose sign-off ended `SIGNOFF FAIL` with 20
+checks passed. The pending list was then renewed and runs/signoff.csv
+recorded from the same layout.
 
 | target | required | measured | where |
 |---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | 12.121 ns, slack >= 0 | present layout: -0.010 ns at global route after repair (TNS -0.03 ns), +0.07 ns after the clock tree; not yet signed off. Previous layout: -3.23 ns at sign-off | runs/flipped_route.rst, runs/clean_signoff.rst |
-| hold at ff_n40C_1v95 | slack >= 0 | present layout: +0.097 ns at global route after repair (flow's two-corner view). Previous layout: -0.009 ns at sign-off on 5 scan-data endpoints | runs/flipped_route.rst, runs/clean_signoff.rst |
-| detailed routing | no violations | present layout: 0 after 19 iterations, and again after the first antenna round; the second round was running. Previous layout: 65,906 after two capped iterations | runs/flipped_route.rst |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | 12.121 ns, slack >= 0 | -3.14 ns on 926 of 14,565 endpoints with extracted parasitics (-0.010 ns at global route after repair); no repair has run on the routed layout | sign-off, runs/flipped_route.rst |
+| hold at ff_n40C_1v95 | slack >= 0 | met in every mode (+0.001 ns the smallest figure over all corners) | sign-off |
+| detailed routing, LVS | no violations, no shorts | 0 router violations, LVS clean | sign-off |
+| DRC (sign-off deck) | clean | 2 npc.2 markers | sign-off |
+| antennas | none over the ratio | 4 nets on met3 | sign-off |
+| clock slew at tt_025C_1v80 | <= 150 ps | 304 ps on 26 of 6,271 clock pins | sign-off |
+| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | 11,909 pins over in slew, 339 in capacitance | sign-off |
 | throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | bench `test=workload` |
 | throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
 | latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 663 at most over all runs (specification bound 687) | bench, figure bench_max_latency_cycles; runs/latency_bound.rst |
 | first-block delay (specification bound) | <= 2,200 cycles | 1,933 | bench `test=first_block`, `scripts/targets.sh` |
-| size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,601 cells, 475,446 um2 after synthesis with ABC's choice mapper (95,699 cells with the earlier delay script); the planned size is restated in doc/spec.rst | runs/synthesis_abc_choice.rst, runs/flipped_route.rst |
+| size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,601 cells, 475,446 um2 after synthesis with ABC's choice mapper (95,699 cells with the earlier delay script); 590,830 um2 of cells on the routed layout | doc/spec.rst, runs/synthesis_abc_choice.rst |
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | doc/spec.rst |
-| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,271 flops; chains of 90 (clk_reg) and 7 x 883; all flush after placement | runs/flipped_route.rst |
-| utilization (specification definition) | 43.5% within one point on the routed base | 43.14% after the clock tree of the present layout; the routed figure comes with its sign-off | `scripts/utilization.tcl`, runs/flipped_route.rst |
-| placement density where logic sits | about 55% | band 0.553, 90th percentile of 50 um bins 0.621 at placement | `scripts/density.tcl`, runs/own_checks.rst |
-| outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,275.68 um, die 2,558.98 x 1,297.44 um (3,320,116 um2), derived at 43.5% from an estimated 580,000 um2 of routed cells | doc/floorplan.rst |
-| static IR drop | <= 3% per rail | previous layout: 0.10% at 131.5 mW (func, tt_025C_1v80); not measured on the present layout | runs/clean_signoff.rst |
+| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,271 flops; chains of 90 (clk_reg) and 7 x 883; all flush on the final database | `tests/scan/run.sh` |
+| utilization (specification definition) | 43.5% within one point | 44.17% on the routed layout | `scripts/utilization.tcl` |
+| placement density where logic sits | about 55% | band 0.553, 90th percentile of 50 um bins 0.621 | `scripts/density.tcl` |
+| outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,275.68 um, die 2,558.98 x 1,297.44 um (3,320,116 um2) | doc/floorplan.rst, sign-off `goals` |
+| static IR drop | <= 3% per rail | 0.107% (1.92 mV) on VPWR, 0.097% on VGND, at 123.3 mW on the workload | sign-off |
 | coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff mutants, runs/mutants.rst |
 
@@ -60,26 +59,27 @@ Closed:
 
 - Specification, interface specification and review table; bit-exact model
   and generated cases; full RTL at four lanes, frozen; testbench of twelve
-  runs, all passing bit for bit on the RTL; coverage and mutant bars met;
-  the four-state reset check passes; all 20 of the model's own checks pass
-  (the `short_burst` check expected 11 blocks a burst where the case has
-  carried 15 since the 15-block target, and was corrected).
+  runs, all passing bit for bit on the RTL and the netlist; coverage and
+  mutant bars met; the four-state reset check passes; all 20 of the model's
+  own checks pass (the `short_burst` check expected 11 blocks a burst where
+  the case has carried 15 since the 15-block target, and was corrected).
 - Synthesis with ABC's choice mapper and `memory -nowiden -nordff`
-  (54,601 cells against 95,699). The `rtl` check passed on this synthesis
-  in a study (runs/rtl_check.rst); its run on the flow's netlist is in
-  signoff/pending until the sign-off of the present layout.
+  (54,601 cells against 95,699).
 - The floorplan with port 0 at the band: crossings of the macro rows fell
   from 303 and 371 to 163 and 240, port-1 wrapper flops sit in the outer
-  channels, the outline was derived again at 43.5%, and a reader with only
-  the requirements and the floorplan note reviewed it (rows F1 to F9 of
-  doc/design_review.rst, F1 open). Global routing has no overflow, which
-  also clears the overflow over `u_wgt1` (review row S16).
-- Detailed routing converges: 0 violations after 19 iterations from a clean
-  clone (runs/flipped_route.rst).
+  channels, the outline was derived again at 43.5% and lands at 44.17%, and
+  a reader with only the requirements and the floorplan note reviewed it
+  (rows F1 to F9 of doc/design_review.rst, F1 open). Global routing has no
+  overflow, which also clears the overflow over `u_wgt1` (review row S16).
+- Detailed routing converges from a clean clone: 0 violations after 19
+  iterations and again after each antenna round; LVS clean, DRC down to 2
+  markers, hold met at every corner, IR drop 0.11%
+  (runs/flipped_route.rst).
 - East port flops within 83.6 um of their pins (limit 100), with the
   handshake pins in the middle of each edge.
 - CI (`make ci`) runs the RTL checks beside the flow to placement: 16 min
-  26 s on a clean clone of commit 0eb6801 at six cores (runs/ci_time.rst).
+  26 s on a clean clone of commit 0eb6801 at six cores (runs/ci_time.rst),
+  and 24 min 8 s on a clean clone of commit 8edba5a beside the route run.
   The floorplan check now includes a placement density check, and the
   utilization verdict on the final layout is 43.5% within one point; both
   are seen to fail on bad inputs (runs/own_checks.rst).
@@ -88,17 +88,26 @@ Closed:
   doc/interface.rst, and signoff/fde_final.toml, whose lock, design, bench,
   coverage and mutant checks pass on the patched RTL.
 
-Open:
+Open (each in signoff/pending with its figure and cause):
 
-- The first `make signoff` of the present netlist and floorplan was still
-  in its antenna rounds of detailed routing when this was written, so no
-  sign-off figure of the present layout exists. runs/signoff.csv and
-  signoff/pending still describe the previous layout.
-- Antenna repair after detailed routing reroutes the whole block each
-  round (runs/flipped_route.rst). More repair on global routes is the
-  next step.
-- No ECO stage has run on a routed layout of the present design;
-  `flow/fde/eco.tcl` is being brought up on the previous layout.
+- Setup at ss misses by 3.14 ns on extracted parasitics, where global-route
+  parasitics gave -0.010 ns: small gates drive long routed nets, and the
+  slew and capacitance misses have the same cause. No repair has run on
+  the routed layout; the ECO stage (`flow/fde/eco.tcl`) is written for it
+  and is being brought up on the previous layout, not yet on this one.
+- Clock slew at tt: 304 ps on 26 leaf pins near the outer channels.
+- 4 antenna nets after three antenna rounds, each of which rerouted the
+  whole block (almost two hours together). More repair on global routes is
+  the next step.
+- 2 npc.2 DRC markers.
+- The `rtl` check stops because the weight memories' port-0 address bit 8
+  is constant: `u_regs.ref_wr_addr[8]` has no reset and only loads 1, so
+  synthesis ties it, and the random runs cannot move what it feeds.
+- The make signoff run was on commit 50fd7ac, whose utilization verdict
+  (at most 43.5%) failed the layout at 44.17%; the verdict of later
+  commits (43.5% within one point) passes the same database. No
+  `make signoff` has run on the later commits, which change the checks,
+  CI and documents, not the flow's stages.
 - The final revision synthesizes to 59,952 cells and 537,569 um2, 13.1%
   over the base where about 8% is planned, which would put it near 49%
   utilization in this outline, against 47% within one point. ABC's second
