@@ -38,6 +38,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `floorplan_flipped`_       C, port-1 move  clock tree         +0.07     0.00      +0.10  --        --       0.577 mm2    43.12%
 `flipped_route`_           clean clone     global route       -0.01     -0.03     +0.10  0         --       --           --
 `flipped_route`_           same, routed    sign-off           -3.14     -743.9    +0.00  --        2        0.591 mm2    44.17%
+`eco_first`_               ECO, previous   sign-off (slack)   -4.86     -389.2    +0.03  --        --       --           41.90%
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -57,3 +58,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _synthesis_abc_choice: synthesis_abc_choice.rst
 .. _floorplan_flipped: floorplan_flipped.rst
 .. _flipped_route: flipped_route.rst
+.. _eco_first: eco_first.rst

@@ -2,13 +2,16 @@ BACK_END_THREADS ?= 8
 BACK_END_OPENROAD := openroad -threads $(BACK_END_THREADS) -no_init -exit
 SIGNOFF_OUT ?= build/signoff/fde
 ECO_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+ECO_SPEF := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(ECO_PARASITICS)/$(corner).spef)
+ECO_END_ITER ?=
+ECO_ANTENNA_ROUNDS ?= 3
 
 .PHONY: cts route finish eco signoff
 
 CTS_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/clock.tcl flow/fde/scan_chains.tcl scripts/utilization.tcl
 ROUTE_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/route.tcl flow/lib/detail_route.tcl scripts/utilization.tcl
 FINISH_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/finish.tcl flow/fde/stream_gds.py scripts/utilization.tcl
-ECO_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/eco.tcl flow/lib/detail_route.tcl
+ECO_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) $(foreach mode,func capture shift,constraints/fde_$(mode).sdc) flow/fde/eco.tcl $(FINISH_INPUTS)
 
 $(BUILD_DIR)/cts.hash: FORCE
 	$(call stage_hash,$(CTS_INPUTS))
@@ -33,10 +36,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(BUILD_DIR)/finish.hash
 	$(TOOL_ENV) FINISH_STAGE=route $(BACK_END_OPENROAD) flow/fde/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
 
 # The ECO reads the parasitics of a sign-off run on the finished layout and
-# writes final.odb, final.def, final.v and final.gds again.
+# writes final.odb, final.def, final.v and final.gds again. ECO_END_ITER caps
+# the detailed route of a layout that is known to be dirty.
 eco: $(BUILD_DIR)/eco.done
-$(BUILD_DIR)/eco.done: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.hash
-	$(TOOL_ENV) ECO_PARASITICS=$(ECO_PARASITICS) $(BACK_END_OPENROAD) flow/fde/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
+$(BUILD_DIR)/eco.done: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.hash $(ECO_SPEF)
+	$(TOOL_ENV) ECO_PARASITICS=$(ECO_PARASITICS) ECO_END_ITER=$(ECO_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  $(BACK_END_OPENROAD) flow/fde/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
 	$(TOOL_ENV) FINISH_STAGE=eco $(BACK_END_OPENROAD) flow/fde/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_finish.log
 	touch $@
 

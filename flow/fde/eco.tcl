@@ -1,52 +1,168 @@
 source flow/fde/setup.tcl
 source flow/lib/flow.tcl
-source flow/lib/detail_route.tcl
 
+set diode_cell sky130_fd_sc_hd__diode_2
+set modes {func capture shift}
+
+# Every mode is timed from its own SDC, so the flow's merged constraints are
+# not read here.
 set ::clock_tree_built 1
-read_stage final
+read_libraries
+read_db $build/final.odb
+set_parasitics
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set diode_cell sky130_fd_sc_hd__diode_2
+file delete $build/reports/eco_slack.rpt
+
+proc lap {step} {
+  global lap_start
+  set now [clock seconds]
+  if {[info exists lap_start]} {
+    puts [format "eco: %s took %d s" $step [expr {$now - $lap_start}]]
+  }
+  set lap_start $now
+}
+lap start
+
+# MODES
+# OpenROAD holds one SDC at a time. Each mode's SDC is sourced over the one
+# before and sets again every clock, port delay, exception and case value
+# that the modes share: write_sdc after func, shift, capture and func again
+# gave exactly the constraints of a fresh read of func.
+proc read_mode {mode} {
+  set messages [capture {
+    uplevel #0 [list source constraints/fde_$mode.sdc]
+  }]
+  puts -nonewline $messages
+  if {[regexp -line -nocase {^\[?(Warning|Error).*(not found|matches nothing|no objects)} $messages]} {
+    error "constraints/fde_$mode.sdc: names match nothing"
+  }
+}
+
+# Setup WNS and TNS at the slow corner and hold WNS at the fast one, in ns.
+proc mode_slack {} {
+  set slow [sta::find_scene ss]
+  set fast [sta::find_scene ff]
+  return [list [expr {1e9 * [sta::worst_slack_scene $slow max]}] \
+    [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}] \
+    [expr {1e9 * [sta::worst_slack_scene $fast min]}]]
+}
+
+proc report_modes {label} {
+  global build modes
+  set figures {}
+  set channel [open $build/reports/eco_slack.rpt a]
+  foreach mode $modes {
+    read_mode $mode
+    dict set figures $mode [mode_slack]
+    set line [format "%-20s %-8s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f" $label $mode {*}[dict get $figures $mode]]
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+  return $figures
+}
 
 # PARASITICS
-# The ECO times the layout with the parasitics that sign-off extracted from
-# this same database, one file a corner.
+# The layout is timed with the parasitics that sign-off extracted from this
+# same database, one file a corner. A routed net that the files leave
+# unannotated means that they come from another layout, such as the one
+# before an earlier ECO, so the stage stops.
 set parasitics $::env(ECO_PARASITICS)
 foreach {corner name} {ss ss_100C_1v60 ff ff_n40C_1v95} {
-  set spef [lindex [glob -nocomplain $parasitics/$name*.spef] 0]
-  if {$spef eq ""} {
+  set spef $parasitics/$name.spef
+  if {![file exists $spef]} {
     error "no parasitics for $name in $parasitics"
   }
   read_spef -corner $corner $spef
 }
-
-proc report_slack {label} {
-  set setup [sta::worst_slack_cmd max]
-  set tns [sta::total_negative_slack_cmd max]
-  puts [format "%-14s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f" $label $setup $tns [sta::worst_slack_cmd min]]
+set stale 0
+foreach line [split [capture {report_parasitic_annotation -report_unannotated}] \n] {
+  if {![string match " *" $line]} continue
+  set iterm [$block findITerm [string trim $line]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
+  incr stale
+  if {$stale <= 10} {
+    puts "no parasitics for routed net [[$iterm getNet] getName]"
+  }
 }
-report_slack "before the ECO"
+if {$stale} {
+  error "$stale routed nets have no parasitics in $parasitics"
+}
+lap "reading the parasitics"
 
-# CELLS BEFORE THE EDIT
+set before_figures [report_modes "before the ECO"]
+lap "timing before the ECO"
+
+# CELLS AND NETS BEFORE THE EDIT
+# A net is routed again when its pins differ afterwards, or when one of its
+# cells was resized or moved. Pin swaps and removed buffers show up that way
+# too.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend entries [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
 remove_fillers
-set before {}
+set masters {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set before_pins [net_pins $block]
+lap "recording the cells and nets"
 
 # REPAIR
+# Setup is repaired at ss and hold at ff, one mode at a time. A later mode's
+# repair can take slack from an earlier one, so every mode is timed again
+# after each pass, and a mode that lost slack below zero is repaired once
+# more.
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
+read_mode func
 repair_design
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+set pending $modes
+for {set pass 1} {$pass <= 2 && [llength $pending]} {incr pass} {
+  set repaired {}
+  foreach mode $pending {
+    read_mode $mode
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 5
+    dict set repaired $mode [mode_slack]
+  }
+  set checked [report_modes "repair pass $pass"]
+  set pending {}
+  dict for {mode figure} $repaired {
+    lassign $figure setup - hold
+    lassign [dict get $checked $mode] setup_now - hold_now
+    if {($setup_now < 0 && $setup_now < $setup - 0.001) || ($hold_now < 0 && $hold_now < $hold - 0.001)} {
+      puts "eco: $mode lost slack to a later mode's repair"
+      lappend pending $mode
+    }
+  }
+}
+lap "repair"
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }
@@ -55,35 +171,103 @@ detailed_placement
 foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+global_connect
 
-# TOUCHED NETS
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again from the incremental global route.
-set touched {}
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
   }
 }
-dict for {name net} $touched {
+set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+lap "legalization"
+
+# TOUCHED NETS
+set touched {}
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins} continue
+  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  lappend touched $net
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+puts "eco: $added cells added, $resized resized, $removed removed, [llength $touched] nets to route again"
+global_route -end_incremental -allow_congestion
+lap "incremental global route"
 
-# DETAILED ROUTE
+# The rerouted nets are timed from their global routes from here on, and
+# every other net keeps its extracted parasitics. Where the detailed route
+# is unfinished this reads setup too well, because the router detours the
+# rerouted nets round its own shorts, so only sign-off's figure counts.
+est::set_parasitics_src global_routing
+foreach net $touched {
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+
+# DETAILED ROUTE AND ANTENNAS
+# ECO_END_ITER caps the router's iterations for a layout that is known to be
+# dirty, where each iteration runs over the whole block. The antenna rounds
+# are those of the route stage, with -allow_congestion added: without it
+# repair_antennas withdraws the global router's leave to overflow, and the
+# next detailed_route stops on DRT-0352 while the global routes overflow.
 set route_args [list -verbose 1]
-detail_route_with_antennas $diode_cell eco $route_args
+if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ECO_END_ITER)
+}
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args
+lap "detailed route"
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set antenna_nets [check_antennas -report_file $build/reports/eco_antenna.rpt]
+  puts "antenna round $round: $antenna_nets nets"
+  if {!$antenna_nets} break
+  repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
+  global_connect
+  detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args
+  lap "antenna round $round"
+}
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]] && [[$inst getMaster] getName] eq $diode_cell} {
+    incr diodes
+  }
+}
 
+# CHECKS
 global_connect
 check_supplies
-estimate_parasitics -placement
-report_slack "after the ECO"
+set after_figures [report_modes "after the ECO"]
+# Entries in the router's DRC report, which are fewer than the violations
+# that the router counts in its log.
+proc violations {report} {
+  if {![file exists $report]} {
+    return "not reported"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+set channel [open $build/reports/eco_summary.rpt w]
+foreach mode $modes {
+  puts $channel [format "%-8s setup WNS %7.3f -> %7.3f  TNS %9.3f -> %9.3f  hold WNS %7.3f -> %7.3f" $mode \
+    [lindex [dict get $before_figures $mode] 0] [lindex [dict get $after_figures $mode] 0] \
+    [lindex [dict get $before_figures $mode] 1] [lindex [dict get $after_figures $mode] 1] \
+    [lindex [dict get $before_figures $mode] 2] [lindex [dict get $after_figures $mode] 2]]
+}
+puts $channel "cells_added $added"
+puts $channel "cells_resized $resized"
+puts $channel "cells_removed $removed"
+puts $channel "nets_rerouted [llength $touched]"
+puts $channel "diodes_added $diodes"
+puts $channel "drc_report_entries_route_stage [violations $build/reports/route_drc.rpt]"
+puts $channel "drc_report_entries_eco [violations $build/reports/eco_drc.rpt]"
+close $channel
+puts [read [open $build/reports/eco_summary.rpt]]
 write_stage eco
