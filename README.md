@@ -93,8 +93,10 @@ Open (each in signoff/pending with its figure and cause):
 - Setup at ss misses by 3.14 ns on extracted parasitics, where global-route
   parasitics gave -0.010 ns: small gates drive long routed nets, and the
   slew and capacitance misses have the same cause. No repair has run on
-  the routed layout; the ECO stage (`flow/fde/eco.tcl`) is written for it
-  and is being brought up on the previous layout, not yet on this one.
+  the routed layout. The ECO stage (`flow/fde/eco.tcl`, `make eco`) has run
+  end to end only on the previous, dirty layout, where it cleared hold but
+  lost setup on nets that the capped route detoured (runs/eco_first.rst);
+  it has not run on this one.
 - Clock slew at tt: 304 ps on 26 leaf pins near the outer channels.
 - 4 antenna nets after three antenna rounds, each of which rerouted the
   whole block (almost two hours together). More repair on global routes is
