@@ -121,3 +121,18 @@ weight memories' port-0 address bit 8 is constant. The RTL register
 ``u_regs.ref_wr_addr[8]`` has no reset and only loads 1, synthesis ties it,
 and the random runs that ``[[retimed]]`` relies on can never move what it
 feeds.
+
+With the pending list renewed, ``signoff run signoff/fde.toml --record`` on
+the same layout, in the same clone moved to commit 4315207, wrote
+runs/signoff.csv and ended::
+
+   SIGNOFF OPEN fde (not signed off): 22 passed; open: rtl, antenna, drc,
+   slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
+   levels, faults, record
+
+The project's own checks after that run's ``make signoff`` passed (floorplan
+and scan check, XCHECK, TARGETS, SCAN on final.odb) except the utilization
+verdict of commit 50fd7ac, which then allowed at most 43.5%. The two-sided
+verdict of later commits passes the same database at 44.17%, and the
+density check passes its placement (band 0.553, 90th percentile 0.621).
+

@@ -24,8 +24,9 @@ RTL figures come from commit c732694 (the RTL freeze) with the bench of
 commit 8d5cb8a. The layout figures come from one uncapped `make signoff` on
 a clean clone of commit 50fd7ac, 3 hours 25 minutes at 12 threads
 (runs/flipped_route.rst), whose sign-off ended `SIGNOFF FAIL` with 20
-checks passed. The pending list was then renewed and runs/signoff.csv
-recorded from the same layout.
+checks passed. The pending list was then renewed, and a `signoff run
+--record` on the same layout (commit 4315207) wrote runs/signoff.csv and
+ended `SIGNOFF OPEN` with 22 checks passed and every miss pending.
 
 | target | required | measured | where |
 |---|---|---|---|
