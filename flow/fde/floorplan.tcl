@@ -47,10 +47,11 @@ foreach {row orient wrappers} $macro_rows {
     set height [expr {[$master getHeight] / double($dbu)}]
 
     # The band face pins (1.06 um deep) must lie in one 6.9 um gcell whose
-    # band-side edge is outside the macro, so a south face is 0.8 um below a
-    # gcell line and a north face 0.8 um above one. Each macro takes the
-    # nearest such line to an outer channel of outer_channel, so the shorter
-    # 256x32 macros leave the band taller beside them.
+    # band-side edge is outside the macro, so the south row's top edge is
+    # 0.8 um below a gcell line and the north row's bottom edge 0.8 um above
+    # one. Each macro takes the nearest such line to an outer channel of
+    # outer_channel, so the shorter 256x32 macros leave the band taller
+    # beside them.
     if {$row eq "south"} {
       set face [expr {round(($core_y0 + $outer_channel + $height + 0.8) / 6.9) * 6.9 - 0.8}]
       set y [snap [expr {$face - $height}] 0.005]
