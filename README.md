@@ -80,7 +80,9 @@ Closed:
   handshake pins in the middle of each edge.
 - CI (`make ci`) runs the RTL checks beside the flow to placement: 16 min
   26 s on a clean clone of commit 0eb6801 at six cores (runs/ci_time.rst),
-  and 24 min 8 s on a clean clone of commit 8edba5a beside the route run.
+  24 min 8 s on a clean clone of commit 8edba5a beside the route run, and
+  22 min 48 s on a clean clone of commit d3d19d7 with the machine otherwise
+  idle, so the 20-minute aim is not met yet.
   The floorplan check now includes a placement density check, and the
   utilization verdict on the final layout is 43.5% within one point; both
   are seen to fail on bad inputs (runs/own_checks.rst).
@@ -148,7 +150,7 @@ from the kit into the repository.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants with the four-state reset check, beside the flow through placement; then `signoff run --early` on the placed database, the floorplan, scan and density check and the scan flush. About 16 minutes on 14 cores (runs/ci_time.rst) |
+| `make ci` | lock, design, bench, coverage and mutants with the four-state reset check, beside the flow through placement; then `signoff run --early` on the placed database, the floorplan, scan and density check and the scan flush. 22 min 48 s on a clean clone of commit d3d19d7 with an empty HOME, the machine otherwise idle (runs/ci_time.rst has the parts) |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement into build/fde/ |
 | `make signoff` | every stage to GDS and the whole sign-off with the project's own scripts (`SIGNOFF_ARGS=--record` renews runs/signoff.csv); uncapped from a clean clone in runs/flipped_route.rst |
 | `make image-route`, `make image-gds` | layout pictures of the routed database and of the GDS |
