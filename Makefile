@@ -12,7 +12,7 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 RTL = $(shell tclsh flow/lib/design_files.tcl $(DESIGN_JSON))
-FLOW_COMMON := flow/fde/setup.tcl flow/lib/flow.tcl
+FLOW_COMMON := flow/fde/setup.tcl flow/lib/flow.tcl flow/lib/layer_rc.tcl
 CONSTRAINTS := constraints/fde_clocks.sdc constraints/fde_ports.sdc
 
 .PHONY: all views synth floorplan pdn place congestion check early ci clean FORCE

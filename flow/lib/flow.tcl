@@ -52,10 +52,15 @@ proc read_constraints {} {
   }
 }
 
+# The technology LEF's wire values read about half of the capacitance and
+# resistance that sign-off extracts with the kit's calibre rules, so setup
+# met at global route missed by 3 ns after routing. The layer values are
+# fitted to sign-off's extraction of a routed layout (runs/layer_rc.rst).
 proc set_parasitics {} {
   global signal_layers clock_layers
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met3
+  source flow/lib/layer_rc.tcl
+  set_wire_rc -signal -layers {met2 met3}
+  set_wire_rc -clock -layers {met3 met4}
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
