@@ -113,11 +113,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after synthesis and are stitched into eight chains by placement, replacing the RTL's constant scan outputs"
 
-# RETIMED
-[[retimed]]
-registers = ["u_regs.ref_wr_addr[8]"]
-reason = "the reference-spectrum write address bit 8 has no reset and only ever loads 1, so synthesis ties the weight memories' port-0 address bit 8 to 1; what it feeds rests on the random runs"
-
 # POWER
 [power]
 mode = "func"

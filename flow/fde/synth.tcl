@@ -33,6 +33,13 @@ setparam -unset ADDR_WIDTH -unset DATA_WIDTH -unset DELAY -unset NUM_WMASKS -uns
 set synth_args [list -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v]
 synth {*}$synth_args -run begin:coarse
 yosys proc
+
+# The top bit of the reference write address has no reset and only ever loads
+# 1, so Yosys would fold it into a constant and the netlist would lose a
+# register of the RTL. A start value of 0 keeps it a flop. No cell of the kit
+# has a start value, and mapping drops it.
+setattr -set init 9'b0xxxxxxxx w:u_regs.ref_wr_addr
+
 check
 flatten
 opt_expr
