@@ -24,10 +24,13 @@ foreach master $sram_masters {
   lappend sram_lefs $view_dir/$master.lef
 }
 
+# and2_0 broke npc.2 at its left edge against an o21ai_0 and a buf_1 on the
+# first converged layout, so and2_1 serves instead.
 set dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
   sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__sdlclkp_1
+  sky130_fd_sc_hd__and2_0
 }
 set tie_cell sky130_fd_sc_hd__conb_1
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
