@@ -1,17 +1,19 @@
 BACK_END_THREADS ?= 8
 BACK_END_OPENROAD := openroad -threads $(BACK_END_THREADS) -no_init -exit
 SIGNOFF_OUT ?= build/signoff/fde
-ECO_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
-ECO_SPEF := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(ECO_PARASITICS)/$(corner).spef)
+ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
+ECO_PARASITICS := $(BUILD_DIR)/parasitics/route
+ECO_SPEF := $(foreach corner,$(ECO_CORNERS),$(ECO_PARASITICS)/$(corner).spef)
 ECO_END_ITER ?=
 ECO_ANTENNA_ROUNDS ?= 3
 
-.PHONY: cts route finish eco signoff
+.PHONY: cts route extract eco finish signoff
 
 CTS_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/clock.tcl flow/fde/scan_chains.tcl scripts/utilization.tcl
 ROUTE_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/route.tcl flow/lib/detail_route.tcl scripts/utilization.tcl
 FINISH_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/finish.tcl flow/fde/stream_gds.py scripts/utilization.tcl
-ECO_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) $(foreach mode,func capture shift,constraints/fde_$(mode).sdc) flow/fde/eco.tcl $(FINISH_INPUTS)
+EXTRACT_INPUTS := flow/fde/setup.tcl flow/fde/extract.tcl
+ECO_INPUTS := $(FLOW_COMMON) $(CONSTRAINTS) $(foreach mode,func capture shift,constraints/fde_$(mode).sdc) flow/fde/eco.tcl
 
 $(BUILD_DIR)/cts.hash: FORCE
 	$(call stage_hash,$(CTS_INPUTS))
@@ -19,6 +21,8 @@ $(BUILD_DIR)/route.hash: FORCE
 	$(call stage_hash,$(ROUTE_INPUTS))
 $(BUILD_DIR)/finish.hash: FORCE
 	$(call stage_hash,$(FINISH_INPUTS))
+$(BUILD_DIR)/extract.hash: FORCE
+	$(call stage_hash,$(EXTRACT_INPUTS))
 $(BUILD_DIR)/eco.hash: FORCE
 	$(call stage_hash,$(ECO_INPUTS))
 
@@ -31,19 +35,21 @@ route: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.hash
 	$(TOOL_ENV) $(BACK_END_OPENROAD) flow/fde/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/route.log
 
-finish: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(BUILD_DIR)/finish.hash
-	$(TOOL_ENV) FINISH_STAGE=route $(BACK_END_OPENROAD) flow/fde/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
+# The routed layout is extracted with sign-off's rules, one corner a session,
+# and the ECO stage repairs it on those parasitics. ECO_END_ITER caps the
+# ECO's detailed route of a layout that is known to be dirty.
+extract: $(ECO_SPEF)
+$(ECO_PARASITICS)/%.spef: $(BUILD_DIR)/route.odb $(BUILD_DIR)/extract.hash
+	$(TOOL_ENV) EXTRACT_STAGE=route EXTRACT_CORNER=$* openroad -threads 1 -no_init -exit flow/fde/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log > /dev/null
 
-# The ECO reads the parasitics of a sign-off run on the finished layout and
-# writes final.odb, final.def, final.v and final.gds again. ECO_END_ITER caps
-# the detailed route of a layout that is known to be dirty.
-eco: $(BUILD_DIR)/eco.done
-$(BUILD_DIR)/eco.done: $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.hash $(ECO_SPEF)
+eco: $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.hash $(ECO_SPEF)
 	$(TOOL_ENV) ECO_PARASITICS=$(ECO_PARASITICS) ECO_END_ITER=$(ECO_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  $(BACK_END_OPENROAD) flow/fde/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
-	$(TOOL_ENV) FINISH_STAGE=eco $(BACK_END_OPENROAD) flow/fde/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_finish.log
-	touch $@
+
+finish: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/finish.hash
+	$(TOOL_ENV) FINISH_STAGE=eco $(BACK_END_OPENROAD) flow/fde/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if

@@ -8,7 +8,7 @@ set modes {func capture shift}
 # not read here.
 set ::clock_tree_built 1
 read_libraries
-read_db $build/final.odb
+read_db $build/route.odb
 set_parasitics
 set block [ord::get_db_block]
 set_dont_use $dont_use
@@ -65,11 +65,11 @@ proc report_modes {label} {
 }
 
 # PARASITICS
-# The layout is timed with the parasitics that sign-off extracted from this
-# same database, one file a corner. A routed net that the files leave
-# unannotated means that they come from another layout, such as the one
-# before an earlier ECO, so the stage stops.
-set parasitics $::env(ECO_PARASITICS)
+# The routed layout is timed with the parasitics that the extract stage took
+# from it with sign-off's rules, one file a corner. A routed net that the
+# files leave unannotated means that they come from another layout, so the
+# stage stops.
+set parasitics [expr {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne "" ? $::env(ECO_PARASITICS) : "$build/parasitics/route"}]
 foreach {corner name} {ss ss_100C_1v60 ff ff_n40C_1v95} {
   set spef $parasitics/$name.spef
   if {![file exists $spef]} {
@@ -123,6 +123,17 @@ foreach inst [$block getInsts] {
 }
 set before_pins [net_pins $block]
 lap "recording the cells and nets"
+
+# ANTENNAS ON THE DETAILED ROUTES
+# Diodes for what the route stage left go in before the timing repair, so
+# that one detailed route serves both.
+set antenna_nets [check_antennas -report_file $build/reports/eco_antenna_before.rpt]
+puts "antenna nets on the routed layout: $antenna_nets"
+if {$antenna_nets} {
+  repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
+  global_connect
+}
+lap "antenna repair"
 
 # REPAIR
 # Setup is repaired at ss and hold at ff, one mode at a time. A later mode's

@@ -2,8 +2,8 @@ source flow/fde/setup.tcl
 source flow/lib/flow.tcl
 source scripts/utilization.tcl
 
-# A plain run finishes route.odb, and the ECO stage its own eco.odb.
-set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "route"}]
+# The flow finishes the ECO stage's eco.odb.
+set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "eco"}]
 set ::clock_tree_built 1
 read_stage $stage
 set block [ord::get_db_block]

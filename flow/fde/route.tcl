@@ -64,8 +64,10 @@ if {!$resume} {
   # in 15 minutes. The block is then routed again from scratch, because an
   # incremental route after legalization detoured the repaired nets and left
   # setup at -1.00 ns where a full route of the same database gave +0.25 ns.
-  repair_design
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  # Margins on slew, capacitance and setup leave room for what detailed
+  # routing adds to the global routes.
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
   detailed_placement
   global_route -allow_congestion -congestion_report_file $build/reports/route_congestion_repair.rpt -verbose
@@ -87,15 +89,15 @@ if {!$resume} {
 }
 
 # ANTENNAS ON THE GLOBAL ROUTES
-# One round only. Five rounds at a ratio margin of 30 inserted 7,946 diodes
-# and then ran in one thread for over 20 minutes without finishing, here
-# and in the first route run. The round is skipped while global routing
-# overflows, because its reroute of the diode nets then stops on GRT-0232
-# (5,243 diodes, 20,349 nets rerouted for 26 minutes, 13 overflows).
-# Whatever is left is repaired after detailed routing.
+# Each diode that detailed routing still needs costs another route of the
+# block, so the global routes are repaired with a wide margin: three rounds
+# at 30% left one violation and added 5,970 diodes on the first converged
+# layout, in 70 s (runs/layer_rc.rst). The round is skipped while global
+# routing overflows, because its reroute of the diode nets then stops on
+# GRT-0232.
 set overflow [overflow $build/reports/route_congestion_repair.rpt]
 if {$overflow == 0} {
-  repair_antennas $diode_cell -iterations 1 -ratio_margin 10
+  repair_antennas $diode_cell -iterations 3 -ratio_margin 30
 } else {
   puts "antenna repair on global routes skipped: overflow $overflow"
 }
@@ -106,14 +108,14 @@ global_connect
 # The layers come from set_routing_layers, since this OpenROAD stops on the
 # router's own layer options (DRT-0509). ROUTE_END_ITER caps the router's
 # iterations for a run that is known to be dirty, where the last iterations
-# cannot clear what global routing left. ROUTE_ANTENNA_ROUNDS=0 leaves the
-# antennas to sign-off in such a run, where each round would cost another
-# full detailed route.
+# cannot clear what global routing left. The antennas that remain are left
+# to the ECO stage by default, whose detailed route then serves its timing
+# repair and the diodes together.
 set route_args [list -verbose 1]
 if {[info exists ::env(ROUTE_END_ITER)]} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
-set antenna_rounds [expr {[info exists ::env(ROUTE_ANTENNA_ROUNDS)] ? $::env(ROUTE_ANTENNA_ROUNDS) : 3}]
+set antenna_rounds [expr {[info exists ::env(ROUTE_ANTENNA_ROUNDS)] ? $::env(ROUTE_ANTENNA_ROUNDS) : 0}]
 detail_route_with_antennas $diode_cell route $route_args $antenna_rounds
 
 # CHECKS
