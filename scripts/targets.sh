@@ -2,7 +2,8 @@
 # Usage: scripts/targets.sh
 set -u
 cd "$(dirname "$0")/.."
-out=build/checks/targets
+design_json=${DESIGN_JSON:-design.json}
+out=${BUILD_DIR:-build/fde}/checks/targets
 jobs=4
 
 # BOUNDS
@@ -25,7 +26,7 @@ at_most() {
 }
 
 design() {
-  python3 -c "import json; design = json.load(open('design.json')); print($1)" 2>/dev/null
+  python3 -c "import json, sys; design = json.load(open(sys.argv[1])); print($1)" "$design_json" 2>/dev/null
 }
 
 # INPUTS
@@ -40,13 +41,13 @@ done
 at_most "$first_block_max" "$first_block_bound" && at_most "$block_cycles_max" "$block_cycles_bound" \
   || fail "a bound may be tightened, never relaxed"
 
-top=$(design 'design["bench"]["top"]') || fail "design.json names no bench top"
-sources=$(design '" ".join(design["files"] + design["bench"]["files"])') || fail "design.json lists no files"
-includes=$(design '" ".join("-I" + path for path in design["inc"] + design["bench"]["inc"])') || fail "design.json has no include list"
-macros=$(design '" ".join(design["macros"])') || fail "design.json lists no macros"
-period=$(design 'design["clocks"][0]["period_ns"]') || fail "design.json gives no clk_core period"
+top=$(design 'design["bench"]["top"]') || fail "$design_json names no bench top"
+sources=$(design '" ".join(design["files"] + design["bench"]["files"])') || fail "$design_json lists no files"
+includes=$(design '" ".join("-I" + path for path in design["inc"] + design["bench"]["inc"])') || fail "$design_json has no include list"
+macros=$(design '" ".join(design["macros"])') || fail "$design_json lists no macros"
+period=$(design 'design["clocks"][0]["period_ns"]') || fail "$design_json gives no clk_core period"
 for file in $sources; do
-  [ -f "$file" ] || fail "$file is listed in design.json but does not exist"
+  [ -f "$file" ] || fail "$file is listed in $design_json but does not exist"
 done
 
 # KIT MODELS

@@ -54,16 +54,37 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/finish.hash
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if
 # any of them did. The recipe calls $(MAKE), so make -n runs all of it
-# instead of printing it.
+# instead of printing it. signoff builds and judges both revisions, the
+# final after the base, whose final.odb holds the outline, pins and straps
+# that the final keeps.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # main figures.
 SIGNOFF_ARGS ?=
-signoff: $(BUILD_DIR)/final.gds
+SIGNOFF_CONFIG ?= signoff/fde.toml
+FINAL_VARS := BUILD_DIR=build/fde_final DESIGN_JSON=eco/final/design.json SIGNOFF_CONFIG=signoff/fde_final.toml \
+  SIGNOFF_OUT=build/signoff/fde_final UTILIZATION_TARGET=47
+.PHONY: signoff-revision signoff-final final
+
+signoff:
 	status=0; \
-	signoff run signoff/fde.toml --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) signoff-revision || status=1; \
+	$(MAKE) signoff-final || status=1; \
+	exit $$status
+
+signoff-final: build/fde/final.gds
+	$(MAKE) final-src
+	$(MAKE) signoff-revision $(FINAL_VARS)
+
+final: build/fde/final.gds
+	$(MAKE) final-src
+	$(MAKE) finish $(FINAL_VARS)
+
+signoff-revision: $(BUILD_DIR)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check || status=1; \
-	bash tests/xcheck/run.sh || status=1; \
-	bash scripts/targets.sh || status=1; \
+	$(TOOL_ENV) bash tests/xcheck/run.sh || status=1; \
+	$(TOOL_ENV) bash scripts/targets.sh || status=1; \
 	bash tests/scan/run.sh $(BUILD_DIR)/final.odb || status=1; \
 	UTILIZATION_DB=$(BUILD_DIR)/final.odb $(TOOL_ENV) $(BACK_END_OPENROAD) scripts/utilization.tcl || status=1; \
 	exit $$status

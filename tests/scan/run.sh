@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 database=${1:-build/fde/place.odb}
 report=${2:-$(dirname "$database")/reports/scan_chains.rpt}
 name=$(basename "$database" .odb)
-out=build/scan/$name
+out=build/scan/$(basename "$(dirname "$database")")_$name
 threads=2
 
 # The shift netlist drops the logic that only feeds D and DE, which the scan

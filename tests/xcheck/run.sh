@@ -2,7 +2,8 @@
 # Usage: tests/xcheck/run.sh [plusargs for the simulation, e.g. +no_reset]
 set -u
 cd "$(dirname "$0")/../.."
-out=build/xcheck
+design=${DESIGN_JSON:-design.json}
+out=${BUILD_DIR:-build/fde}/xcheck
 mkdir -p "$out"
 rm -f "$out/fde_rtl.v" "$out/xcheck.vvp" "$out/sim.log"
 
@@ -16,11 +17,11 @@ for tool in yosys iverilog vvp; do
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 kit="$PDK_ROOT/sky130A/libs.ref"
-[ -f design.json ] || fail "design.json does not exist"
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "design.json has no file list"
+[ -f "$design" ] || fail "$design does not exist"
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "$design has no file list"
 for file in $sources; do
-  [ -f "$file" ] || fail "$file is listed in design.json but does not exist"
+  [ -f "$file" ] || fail "$file is listed in $design but does not exist"
 done
 
 # ELABORATE
