@@ -56,7 +56,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/finish.hash
 # any of them did. The recipe calls $(MAKE), so make -n runs all of it
 # instead of printing it. signoff builds and judges both revisions, the
 # final after the base, whose final.odb holds the outline, pins and straps
-# that the final keeps.
+# that the final keeps, and writes the hand-off views of each.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # main figures.
 SIGNOFF_ARGS ?=
@@ -82,6 +82,7 @@ final: build/fde/final.gds
 signoff-revision: $(BUILD_DIR)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) check || status=1; \
 	$(TOOL_ENV) bash tests/xcheck/run.sh || status=1; \
 	$(TOOL_ENV) bash scripts/targets.sh || status=1; \

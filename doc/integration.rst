@@ -1,0 +1,402 @@
+SC-FDE burst demodulator: integration
+=====================================
+
+``fde`` is a flat hard block on sky130hd, 2558.98 um wide and 1297.44 um
+tall, that the hub's return-link demodulator chip places four times, one per
+carrier group. Samples come from the channelizer on the west edge, soft
+symbols leave for the LDPC decoders on the east edge, and the register port,
+clocks and resets are on the north edge. The test ports are on the south
+edge. The block routes signals on met1 to met4 only. Its supply straps on
+met5 are also the chip's straps over the block.
+
+What is seen at the ports and registers is specified in *SC-FDE burst
+demodulator: interface*, and the floorplan is derived in *Floorplan and
+clocking*. This note gives what the chip team needs to place, connect and
+time the block.
+
+Every layout figure below comes from one database, the ``final.odb`` of an
+uncapped ``make signoff`` on a clean clone of commit 50fd7ac (run record
+*First converged detailed route*). Pin positions were read from that
+database by the pin table of ``make handoff``, and the timing-model figures
+come from the models that ``make handoff`` wrote from it with that run's
+sign-off parasitics. The SRAMs have a typical Liberty view only, so every
+timing figure is an estimate. The block is not signed off (see Known
+misses).
+
+Revisions
+---------
+
+======================  ==========================================  ======================
+revision                what it is                                  layout
+======================  ==========================================  ======================
+base (``fde``)          the frozen RTL of commit c732694, with      routed, commit 50fd7ac
+                        8-bit soft symbols on the east port
+final (``fde_final``)   the base with LLR scaling from a per-block  not built yet
+                        noise estimate
+======================  ==========================================  ======================
+
+Both revisions have the same outline, pins, met5 straps and cell name
+(``fde``), so a chip built around the base takes the final without
+changes outside the block. The final revision adds ``LLR_CONTROL`` at
+address 0x0020. Its bit 0 (``enable``) selects LLRs in place of soft
+symbols. It resets to 0 with ``rst_core_n`` and keeps its value through
+``rst_reg_n``. With ``enable`` at 0 the final revision sends exactly what
+the base sends, in the same cycles. The base reads ``LLR_CONTROL`` as 0, so
+software tells the revisions apart by writing 1 there and reading it back.
+The LLR format is a proposal that the hub customer has not approved yet
+(*SC-FDE burst demodulator: block specification*, LLR output).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of one revision into
+``BUILD_DIR/handoff`` from the finished layout and the parasitics of a
+sign-off run on it::
+
+   make handoff
+   make handoff BUILD_DIR=build/fde_final DESIGN_JSON=eco/final/design.json \
+     SIGNOFF_OUT=build/signoff/fde_final
+
+The target reads only ``final.odb``, ``final.gds`` and the sign-off SPEF
+files, and it stops if one of them is missing. It never starts a flow
+stage.
+
+========================  ==================================================
+file                      content
+========================  ==================================================
+``fde.gds``               the streamed layout, top cell ``fde``
+``fde.lef``               abstract: pins, obstructions on every layer up to
+                          met4 over the whole outline, supply pins on met5
+``fde_CORNER.lib``        timing model at ss_100C_1v60, tt_025C_1v80 and
+                          ff_n40C_1v95 (see Timing models)
+``fde.v``                 netlist without supplies, fill and tap cells
+``fde_power.v``           netlist with ``VPWR`` and ``VGND`` and every cell
+                          of the layout, for LVS
+``fde_CORNER.spef``       the sign-off parasitics at each corner
+``fde_MODE.sdc``          the constraints of the modes ``func``, ``capture``
+                          and ``shift``, written out with every name and
+                          reference resolved
+``fde_pins.rpt``          pin and supply-shape positions from the database
+========================  ==================================================
+
+After writing, the target reads every view back and fails if one is
+missing, empty or unreadable. Each Liberty model must hold the cell
+``fde`` with exactly the abstract's signal pins and directions, and some
+timing arcs. The abstract must have its supply pins on met5 only and
+obstructions on met1 to met4. Both netlists must link with ports equal to
+the abstract's pins, each SDC must be read on the logical netlist without a
+warning, and the GDS must have the single top cell ``fde``. On the base
+database every view passed. The SDCs refer to registers inside the block
+(see Port budgets), so the logical netlist is the one to read them with.
+
+Pins
+----
+
+All signal pins are 0.3 um wide and reach 1.2 um into the die from its
+edge. West and east pins are on met3 at a pitch of 2.72 um, north and south
+pins on met2 at a pitch of 1.84 um. Positions are the centres of the pin
+shapes, in um from the lower left corner of the die, listed from the first
+to the last bit named. The first table gives the y positions of the west
+and east edges (x = 0.60 and x = 2558.38).
+
+==============  =====  ====  ==================  ==================
+bus             edge   dir   first bit           last bit
+==============  =====  ====  ==================  ==================
+``w_i``         west   in    [11] at 596.02      [0] at 625.94
+``w_carrier``   west   in    [3] at 628.66       [0] at 636.82
+``w_valid``     west   in    639.54
+``w_first``     west   in    642.26
+``w_last``      west   in    644.98
+``w_ready``     west   out   647.70
+``w_tag``       west   in    [7] at 650.42       [0] at 669.46
+``w_q``         west   in    [11] at 672.18      [0] at 702.10
+``e_carrier``   east   out   [3] at 606.90       [0] at 615.06
+``e_i``         east   out   [7] at 617.78       [0] at 636.82
+``e_valid``     east   out   639.54
+``e_first``     east   out   642.26
+``e_last``      east   out   644.98
+``e_ready``     east   in    647.70
+``e_tag``       east   out   [7] at 650.42       [0] at 669.46
+``e_q``         east   out   [7] at 672.18       [0] at 691.22
+==============  =====  ====  ==================  ==================
+
+The second table gives the x positions of the north and south edges
+(y = 1296.84 and y = 0.60).
+
+==============  =====  ====  ==================  ==================
+pin or bus      edge   dir   first bit           last bit
+==============  =====  ====  ==================  ==================
+``r_wdata``     north  in    [31] at 1183.81     [0] at 1240.85
+``r_addr``      north  in    [15] at 1242.69     [0] at 1270.29
+``r_write``     north  in    1272.13
+``r_req``       north  in    1273.97
+``rst_reg_n``   north  in    1275.81
+``clk_reg``     north  in    1277.65
+``clk_core``    north  in    1279.49
+``rst_core_n``  north  in    1281.33
+``r_ack``       north  out   1283.17
+``r_rdata``     north  out   [31] at 1285.01     [0] at 1342.05
+``scan_in``     south  in    see Scan
+``scan_out``    south  out   see Scan
+``test_mode``   south  in    1267.53
+``scan_en``     south  in    1269.37
+==============  =====  ====  ==================  ==================
+
+The handshake pins ``w_ready`` and ``e_ready`` sit at the middle of their
+edges. The west and east buses are not mirror images, because the east
+symbols are 8 bits wide against 12 in the west. Note that ``clk_core`` has
+``clk_reg`` and ``rst_core_n`` as its neighbours at 1.84 um, so the chip's
+clock route to the pin should be spaced or shielded on its last stretch.
+
+Supply and power grid
+---------------------
+
+The supply pins are ``VPWR`` and ``VGND``. The SRAMs' ``vccd1`` and
+``vssd1`` are joined to them inside the block and are not pins. The pins
+are the block's met5 straps, 3.2 um wide, which run east to west across
+the whole die and alternate between the nets every 54.4 um. Each
+full-width strap also has a 1.6 um square shape at each end, at the die
+edge.
+
+=======  =====================================  ==========================
+net      y of the strap (lower edge, um)        x extent (um)
+=======  =====================================  ==========================
+VGND     36.48 + 108.8 k, k = 0 to 11           0 to 2558.98
+         (36.48 to 1233.28)
+VPWR     90.88 + 108.8 k, k = 0 to 10           0 to 2558.98
+         (90.88 to 1178.88)
+VPWR     20.50 and 1268.30                      10.12 to 2548.86
+VGND     27.30 and 1275.10                      10.12 to 2548.86
+=======  =====================================  ==========================
+
+The four straps of the last table rows lie near the south and north edges
+and run over the core only. The two northern ones are in two pieces each,
+with a gap from x = 757.27 to 758.87 um. Below met5 the block has met4
+stripes of 1.6 um at a pitch of 54.28 um and met1 rails on every row, none
+of which are pins.
+
+The abstract obstructs every layer up to met4 over the whole outline and
+leaves met5 free apart from the supply pins, so the chip can meet the
+straps with its own and route met5 between them. The block has no other
+met5 shapes.
+
+The sign-off run on commit 50fd7ac measured these figures on the sustained
+workload (``test=workload``, mode ``func``, corner tt_025C_1v80):
+
+==========================================  ==========================
+figure                                      value
+==========================================  ==========================
+total power                                 123.3 mW
+of which the eight SRAMs                    63.1 mW
+of which the clock network                  15.2 mW
+leakage                                     0.11 mW
+static IR drop, VPWR                        0.107% (1.92 mV at
+                                            ``u_ibuf0.u_macro``)
+static IR drop, VGND                        0.097% (1.74 mV at
+                                            ``u_ibuf1.u_macro``)
+==========================================  ==========================
+
+The drop was computed with every met5 supply shape of the block held at
+the rail, and the percentages are of 1.80 V. The chip's drop down to the
+straps adds to it. Of the limit of 3% of 1.60 V (48 mV) per rail, the
+block takes 1.92 mV, which leaves 46 mV on each rail for the chip's own
+grid and package.
+
+Clocks and resets
+-----------------
+
+==============  ============  ==============  ==========================================
+pin             operation     test modes      minimum pulse or length
+==============  ============  ==============  ==========================================
+``clk_core``    82.5 MHz      25 MHz          timed at 50% duty, with 4.27 ns of
+                (12.121 ns)                   pulse-width slack at ss
+``clk_reg``     25 MHz        25 MHz          timed at 50% duty
+                (40 ns)
+``rst_core_n``  active low    passed through  4 ``clk_core`` cycles
+``rst_reg_n``   active low    passed through  4 ``clk_reg`` cycles
+==============  ============  ==============  ==========================================
+
+The two clocks are asynchronous to each other. The pulse-width slack is
+the sign-off figure of the 50fd7ac run in mode ``func`` (4.80 ns at tt and
+4.93 ns at ff). The specification gives no duty-cycle tolerance, so the
+chip should deliver both clocks at 50% within its own uncertainty. The
+SDCs carry a setup uncertainty of 3% of each period (0.364 ns and 1.2 ns)
+and a hold uncertainty of 0.05 ns.
+
+Both resets assert asynchronously and are released through a two-stage
+synchronizer on their own clock. Either may be asserted alone or both
+together, in any order. In the test modes each synchronizer passes its
+reset pin straight through, so the tester drives the resets directly in
+capture.
+The raw reset pins are bounded by a ``set_max_delay`` of one ``clk_core``
+period (12.121 ns) to the synchronizers, with no hold check.
+
+The clock trees start at the pins. The models give these insertion delays
+from each pin to the registers (rising edge, without a port driver):
+
+==============  ===============  ===============  ===============
+clock           ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+==============  ===============  ===============  ===============
+``clk_core``    2.72 to 3.53 ns  1.56 to 2.03 ns  1.03 to 1.34 ns
+``clk_reg``     0.80 to 0.88 ns  0.46 to 0.51 ns  0.31 to 0.34 ns
+==============  ===============  ===============  ===============
+
+The chip's tree must allow for this latency on the paths between the block
+and its neighbours (see Port budgets).
+
+Port budgets
+------------
+
+Each port budget is the time outside the block, counted from the mean
+clock arrival at the block's registers and not from the clock pin. In the
+written SDCs this appears as ``-reference_pin`` on a register near that
+mean, chosen across all three corners. The chip therefore meets the
+budgets when the neighbours' registers are clocked at the same mean
+arrival as the block's, which is the pin time plus the insertion delay
+above.
+
+=================================================  =========  ==================  ==================
+ports                                              clock      input delay         output delay
+                                                              (min, max)          (min, max)
+=================================================  =========  ==================  ==================
+``w_*`` data, ``w_valid``, ``w_ready``             clk_core   0, 4.5 ns           0, 4.5 ns
+``e_*`` data, ``e_valid``, ``e_ready``             clk_core   0, 5.8 ns           0, 5.8 ns
+``r_req``, ``r_write``, ``r_addr``, ``r_wdata``    clk_reg    0, 20 ns
+``r_ack``, ``r_rdata``                             clk_reg                        0, 20 ns
+``test_mode``, ``scan_en``, ``scan_in[1..7]``,     clk_core   0, 40% of the       0, 40% of the
+``scan_out[1..7]``                                            period              period
+``scan_in[0]``, ``scan_out[0]``                    clk_reg    0, 16 ns            0, 16 ns
+=================================================  =========  ==================  ==================
+
+The 40% of the ``clk_core`` period is 4.85 ns in mode ``func`` and 16 ns in
+the test modes, where ``clk_core`` runs at 40 ns. The west and east budgets
+stay at 4.5 and 5.8 ns in the test modes. Every input is driven by a
+``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF in the
+SDCs, and the maximum transition is 0.75 ns.
+
+The data, handshake, register and reset inputs present 2.8 to 5.9 fF in
+the ss model. The clocks and a few test inputs present far more, so the
+chip's drivers must be sized for them:
+
+==================  ==========================================
+pin                 capacitance at the pin, ss model
+==================  ==========================================
+``scan_in[0]``      213 fF (chain 0 starts beside the register
+                    block)
+``test_mode``       146 fF
+``scan_en``         89 fF
+``scan_in[3]``      54 fF
+``clk_core``        154 fF
+``clk_reg``         141 fF
+==================  ==========================================
+
+``scan_out[0]`` likewise drives 198 fF of its own wire to the south edge.
+
+The register handshake crosses between the clocks inside the block. The
+SDCs bound both directions with a ``set_max_delay`` of 12.121 ns and no
+hold check. The chip needs no constraint of its own across the block.
+
+Timing models
+-------------
+
+Each ``fde_CORNER.lib`` was written by ``write_timing_model`` in an
+OpenROAD session of its own, with only that corner's cell Liberty, the
+SRAMs' typical view and that corner's sign-off SPEF loaded. With several
+corners in one session the fast view would take the slow corner's
+clock-to-output, which hides hold at the chip. The models come from the
+``func`` constraints with propagated clocks and without port drivers,
+because a driving cell would be counted into every arc. The chip adds its
+own drivers.
+
+From the models at 10 fF of load (worst over the bits of each group):
+
+===================================  ==============  ==============  ==============
+figure                               ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+===================================  ==============  ==============  ==============
+``w_*`` inputs, setup at the pin     -1.24 ns        -0.89 ns        -0.62 ns
+``w_*`` inputs, hold at the pin      1.87 ns         1.16 ns         0.76 ns
+``e_ready``, setup                   0.77 ns         0.26 ns         0.00 ns
+``e_ready``, hold                    1.91 ns         1.18 ns         0.82 ns
+``e_*`` outputs, clock to output     4.06 to 4.91    2.27 to 2.69    1.49 to 1.74
+                                     ns              ns              ns
+``w_ready``, clock to output         5.01 to 5.13    2.74 to 2.82    1.79 to 1.84
+                                     ns              ns              ns
+register inputs, setup               1.82 ns         0.84 ns         0.49 ns
+register inputs, hold                -0.14 ns        0.00 ns         0.04 ns
+``r_ack``, ``r_rdata``, clock to     2.70 to 3.65    1.42 to 1.93    0.91 to 1.21
+output                               ns              ns              ns
+===================================  ==============  ==============  ==============
+
+The hold figures at the ``clk_core`` inputs are large because the block's
+tree adds 1 to 3.5 ns after the pin. A neighbour clocked straight from the
+same root as the block's pin, without that latency, will miss hold at the
+block.
+
+Note the following when using the models:
+
+* They cover mode ``func`` only. The test modes are timed with the
+  netlist, the SPEF and ``fde_capture.sdc`` or ``fde_shift.sdc``.
+* They carry the block's boundary arcs only. The setup miss inside the
+  block (see Known misses) is not visible in them.
+* ``VPWR`` and ``VGND`` appear as plain input pins with no capacitance,
+  not as supply pins.
+* The cell's ``area`` (2,491,532 um2) is not the outline. The abstract's
+  size, 2558.98 x 1297.44 um (3,320,123 um2), is.
+
+Scan
+----
+
+``test_mode`` and ``scan_en`` select the mode: ``func`` (0, 0), ``capture``
+(1, 0) and ``shift`` (1, 1). Both must be held at 0 in operation. Both
+clocks run at 25 MHz in the test modes. Every flop is a scan flop, and
+clock gates take ``test_mode`` on their test enable. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clock domains.
+
+=======  ========  ======  =====================  =====================
+chain    clock     flops   ``scan_in`` x (um)     ``scan_out`` x (um)
+=======  ========  ======  =====================  =====================
+0        clk_reg   90      1271.21                1273.05
+1        clk_core  883     190.67                 192.51
+2        clk_core  883     553.15                 554.99
+3        clk_core  883     916.09                 917.93
+4        clk_core  883     1287.77                1289.61
+5        clk_core  883     1641.05                1642.89
+6        clk_core  883     2003.99                2005.83
+7        clk_core  883     2366.47                2368.31
+=======  ========  ======  =====================  =====================
+
+The chain lengths are those of the 50fd7ac database, and every chain
+flushed on it in the scan shift simulation of that ``make signoff``. A
+shift therefore takes 883 cycles of the 40 ns test clock. ``scan_out`` is
+driven from each chain's last flop through a buffer.
+
+Known misses
+------------
+
+The base layout is not signed off. These items stand open, each with the
+figure of the sign-off run on commit 50fd7ac unless another run is named:
+
+* Setup at ss_100C_1v60 in mode ``func`` misses by 3.14 ns on 926 of
+  14,565 endpoints with extracted parasitics. The worst path runs from
+  ``u_input.in_carrier_q[1]`` to the ``w_ready`` register, and others are
+  in the engine's complex multipliers. The block does not yet run at
+  82.5 MHz at the slow corner. Hold is met at every corner and mode
+  (+0.001 ns the least).
+* Clock slew at tt_025C_1v80 is 304 ps against 150 ps on 26 of 6,271
+  clock pins, on leaf nets near the outer channels.
+* Slew over 0.75 ns on 11,909 pins and capacitance over the limit on 339
+  at ss_100C_1v60.
+* Four nets on met3 break the antenna rule (the worst at a ratio of 655.69
+  against 400). They are in the handed-off GDS.
+* Two npc.2 DRC markers, at (846.94, 627.22) and (1091.66, 773.97) um.
+* The sign-off ``rtl`` check stops, because the weight memories' port-0
+  address bit 8 is constant after synthesis
+  (``u_regs.ref_wr_addr[8]``).
+* The final revision has no layout yet. Its RTL synthesizes to 59,952
+  cells and 537,569 um2 (figure of commit 15fdbee), 13.1% over the base
+  where about 8% is planned. That would put it near 49% utilization in
+  this outline, against 47% within one point.
+
+Views of the final revision will come from the same target once its
+layout and sign-off run exist. Until then the chip should plan with the
+base views, whose outline, pins and straps the final keeps.
