@@ -128,4 +128,5 @@ ci-scan: $(BUILD_DIR)/place.odb
 clean:
 	rm -rf $(BUILD_DIR)
 include flow/fde/back_end.mk
+include flow/fde/handoff.mk
 include eco/final/final.mk
