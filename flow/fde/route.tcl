@@ -79,11 +79,13 @@ if {!$resume} {
   # JUDGEMENT
   # Stop here when global routing overflows or setup or hold is far from met,
   # rather than spend the detailed route on a database that needs a new
-  # placement or floorplan. ROUTE_OVERFLOW_LIMIT lets a run that is known to
+  # placement or floorplan. Setup may miss by up to 1.5 ns, which the ECO
+  # stage repairs on extracted parasitics: on the first converged layout it
+  # took -3.14 ns to -0.19 ns in four minutes (runs/eco_converged.rst). ROUTE_OVERFLOW_LIMIT lets a run that is known to
   # be dirty go on to sign-off, resumed from the saved database.
   write_db $build/global_route.odb
   set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
-  if {$overflow > $overflow_limit || $setup < -0.3 || $hold < -0.1} {
+  if {$overflow > $overflow_limit || $setup < -1.5 || $hold < -0.1} {
     error [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $setup $hold]
   }
 }

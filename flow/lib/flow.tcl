@@ -46,6 +46,12 @@ proc read_constraints {} {
   # so their paths are timed over three clk_core periods (36.4 ns).
   set_multicycle_path -setup 3 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 2 -from [get_ports {scan_en test_mode}]
+  # Into clk_reg the clock-crossing limit of one clk_core period takes
+  # precedence over the multicycle, so the same three periods are given as
+  # a maximum delay. Repair at global route had chased test_mode into the
+  # register file at -0.7 ns, a path that only the test modes time.
+  global core_period
+  set_max_delay [expr {3 * $core_period}] -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
   set misses [regexp -all -line -nocase {^\[?(Warning|Error).*(not found|matches nothing|no objects)} $messages]
   if {$misses} {
     error "constraints: $misses names match nothing"
