@@ -85,25 +85,31 @@ image-gds: $(BUILD_DIR)/final.gds
 	$(PYTHON_EXE) flow/lib/gds_image.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_gds.png
 
 # Both checks run even when the first fails.
+PLACE_DB ?= $(BUILD_DIR)/place.odb
+.PHONY: check-database
 check: $(BUILD_DIR)/place.odb
+	$(MAKE) check-database
+
+check-database:
 	status=0; \
-	$(TOOL_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log || status=1; \
-	$(TOOL_ENV) DENSITY_DB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/density.tcl 2>&1 | tee $(BUILD_DIR)/logs/density.log || status=1; \
+	$(TOOL_ENV) PLACE_DB=$(PLACE_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log || status=1; \
+	$(TOOL_ENV) DENSITY_DB=$(PLACE_DB) $(OPENROAD) scripts/density.tcl 2>&1 | tee $(BUILD_DIR)/logs/density.log || status=1; \
 	exit $$status
 
 early: $(BUILD_DIR)/place.odb
 	signoff run signoff/fde.toml --early $(BUILD_DIR)/place.odb
 
 # CI
-# The RTL checks and the flow to placement run side by side on 6 and 8 of the
-# machine's 15 cores. A failure on either side fails ci once the other side
-# has finished.
+# The RTL checks and the flow through global placement run side by side on 6
+# and 8 of the machine's 15 cores. A failure on either side fails ci once the
+# other side has finished.
 CI_SIGNOFF_JOBS ?= 6
 CI_THREADS ?= 8
 CI_SIGNOFF_OUT ?= build/signoff/ci
 CI_EARLY_JOBS ?= 4
 CI_EARLY_OUT ?= build/signoff/fde.early
-.PHONY: ci-rtl ci-flow ci-early ci-scan
+CI_PLACE := $(BUILD_DIR)/place_global.odb
+.PHONY: place-global ci-rtl ci-flow ci-early ci-check ci-scan
 
 ci:
 	$(MAKE) --jobs=2 --output-sync=target ci-rtl ci-flow
@@ -112,18 +118,27 @@ ci-rtl:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF_OUT)
 	tests/xcheck/run.sh
 
-# The early run, the floorplan and density checks and the scan flush all read
-# place.odb, so they run together on the flow's cores (4, 2 and 2).
+# The place stage stops after global placement and the scan chains, with
+# its checks for supplies, macros and constraints, and writes
+# place_global.odb. The early run, the floorplan and density checks and the
+# scan flush then read it side by side on the flow's cores (4, 2 and 2).
+place-global: $(CI_PLACE)
+$(CI_PLACE): $(BUILD_DIR)/pdn.odb $(BUILD_DIR)/place.hash
+	$(TOOL_ENV) PLACE_STOP=global $(OPENROAD) flow/fde/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/place_global.log
+
 ci-flow:
-	$(MAKE) place THREADS=$(CI_THREADS)
-	$(MAKE) --jobs=3 ci-early check ci-scan THREADS=2
+	$(MAKE) place-global THREADS=$(CI_THREADS)
+	$(MAKE) --jobs=3 ci-early ci-check ci-scan THREADS=2
 
 # The early target's own run takes every core, so CI pins it here.
-ci-early: $(BUILD_DIR)/place.odb
-	signoff run signoff/fde.toml --early $(BUILD_DIR)/place.odb -j $(CI_EARLY_JOBS) --out $(CI_EARLY_OUT)
+ci-early: $(CI_PLACE)
+	signoff run signoff/fde.toml --early $(CI_PLACE) -j $(CI_EARLY_JOBS) --out $(CI_EARLY_OUT)
 
-ci-scan: $(BUILD_DIR)/place.odb
-	tests/scan/run.sh $(BUILD_DIR)/place.odb
+ci-check: $(CI_PLACE)
+	$(MAKE) check-database PLACE_DB=$(CI_PLACE)
+
+ci-scan: $(CI_PLACE)
+	tests/scan/run.sh $(CI_PLACE) $(BUILD_DIR)/reports/scan_chains.rpt
 
 clean:
 	rm -rf $(BUILD_DIR)

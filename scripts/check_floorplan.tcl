@@ -4,7 +4,7 @@ source flow/fde/scan_chains.tcl
 source scripts/utilization.tcl
 
 read_libraries
-read_db $build/place.odb
+read_db [expr {[info exists ::env(PLACE_DB)] ? $::env(PLACE_DB) : "$build/place.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0

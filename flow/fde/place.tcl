@@ -203,6 +203,22 @@ foreach chain $chains {
 }
 close $channel
 
+# CI STOP
+# CI takes the flow through global placement and the scan chains, with the
+# checks that must fail it, into a database of its own. The cells are
+# legalized first, because the global placer leaves some in the macro halos.
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  check_supplies
+  check_macros
+  estimate_parasitics -placement
+  check_unconstrained
+  write_db $build/place_global.odb
+  exit
+}
+
 # REPAIR
 global_connect
 estimate_parasitics -placement
