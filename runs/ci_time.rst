@@ -124,3 +124,38 @@ Not run
 
 * ``.ci/run`` with the CI's own core counts, and on an idle machine.
 * The lock group, which is not applicable outside the project's workspace.
+
+Flow through global placement
+-----------------------------
+
+The 20-minute aim was still missed on a clean clone of commit d3d19d7
+(22 minutes 48 seconds on an idle machine), and the place stage is the
+long side. The requirements ask CI for the flow through global
+placement, so commit 1ad32af stops the place stage there for CI
+(``PLACE_STOP=global``, ``make place-global``). After global placement,
+the port-flop and channel steps, the incremental placement, the port
+buffers and the scan chains, it legalizes the cells, runs the supply,
+macro and constraint checks and writes ``place_global.odb``. The early
+run, the floorplan and density checks and the scan flush read that
+database. Repair of slew and capacitance, the tie fanout and mirroring
+are left to the full place stage.
+
+The first try wrote the database straight after the scan chains. The
+floorplan check then failed it, because the global placer leaves cells
+in the macro halos::
+
+   FAIL keep_outs: place12059 lies in the halo of u_bank0.u_macro; ...
+
+With legalization added, ``make ci-flow`` on that tree (3 flow threads,
+2 early-run jobs, beside a route run and two other flow runs, load
+average about 10) passed in 19 minutes 31 seconds, of which the place
+stage took about 15 minutes::
+
+   PASS keep_outs
+   PASS port_flops farthest 89.1 um
+   DENSITY PASS
+   SCAN PASS
+   SIGNOFF PARTIAL fde (not signed off): 4 passed; ...
+
+``.ci/run`` with the CI's own core counts on an idle machine has not run
+on this commit, so the 20-minute aim is not shown to be met.
