@@ -387,13 +387,16 @@ has ``M = 0``, so all its LLRs are 0, whatever its soft symbols carry.
 Timing and control
 ~~~~~~~~~~~~~~~~~~
 
-* The estimate runs beside the UW angle. The rounded taps, their squares,
-  ``C`` and ``W`` follow the phase tracker's correlation one cycle later.
-  One squarer then takes ``Cr`` and ``Ci`` in turn, and ``R`` and the table
-  lookup follow, all before the angle is done. ``M`` is cut as the angle
-  completes, ``Q`` follows a cycle later, and ``G`` and ``s`` reach the
-  block's entry in the cycle after that, at least 11 cycles before its
-  first symbol can leave the rotator.
+* The estimate runs beside the UW angle. The rounded taps and ``C``
+  follow the phase tracker's correlation one cycle later, and ``W`` a
+  cycle after that. The 9-bit by 9-bit multiplier of the scale then forms
+  ``Cr^2`` and ``Ci^2`` from the low 9 bits and the high 8 bits of
+  ``|Cr|`` and ``|Ci|``, one partial product a cycle, and each product is
+  subtracted from ``64 W`` in the cycle after. ``R`` and the table lookup
+  are done 10 cycles after the angle starts, well before it is done.
+  ``M`` is cut as the angle completes, ``Q`` follows a cycle later, and
+  ``G`` and ``s`` reach the block's entry in the cycle after that, at
+  least 11 cycles before its first symbol can leave the rotator.
 * Each LLR takes two pipeline stages between the rotator and the symbol
   FIFO: the product ``z G``, and the shift, rounding and clamp. LLR blocks
   therefore leave two cycles later than soft-symbol blocks.

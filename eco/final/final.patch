@@ -51,7 +51,7 @@
  endmodule
 --- a/rtl/fde_noise.sv
 +++ b/rtl/fde_noise.sv
-@@ -0,0 +1,266 @@
+@@ -0,0 +1,293 @@
 +// Noise estimate of a data block from its trailing UW, and the LLR scale that follows.
 +module fde_noise (
 +  input  logic               clk,
@@ -71,66 +71,64 @@
 +  localparam logic [32:0] RESIDUAL_FLOOR = 33'd64;
 +  localparam int MAGNITUDE_BITS = 9;
 +  localparam int GAIN_BITS = 6;
++  localparam logic [31:0] UW_I_BITS = 32'h6A1F3C95;
++  localparam logic [31:0] UW_Q_BITS = 32'h33D258E7;
 +
 +  // ROUNDED TAPS
 +  // The estimate works on the taps at the soft-symbol scale, rnd(y, 5),
 +  // which fit in 12 bits.
-+  localparam logic [31:0] UW_I_BITS = 32'h6A1F3C95;
-+  localparam logic [31:0] UW_Q_BITS = 32'h33D258E7;
-+
 +  logic signed [16:0] tap_re_wide;
 +  logic signed [16:0] tap_im_wide;
 +  logic               soft_valid_q;
 +  logic [4:0]         soft_index_q;
 +  logic signed [11:0] soft_re_q;
 +  logic signed [11:0] soft_im_q;
++  logic signed [17:0] soft_re_wide;
++  logic signed [17:0] soft_im_wide;
++  logic               uw_i_negative;
++  logic               uw_q_negative;
 +
 +  assign tap_re_wide = 17'(tap_re) + 17'sd16;
 +  assign tap_im_wide = 17'(tap_im) + 17'sd16;
 +
 +  always_ff @(posedge clk) begin
-+    if (tap_valid) begin
-+      soft_index_q <= tap_index;
-+      soft_re_q <= 12'(tap_re_wide >>> 5);
-+      soft_im_q <= 12'(tap_im_wide >>> 5);
-+    end
++    soft_index_q <= tap_index;
++    soft_re_q <= 12'(tap_re_wide >>> 5);
++    soft_im_q <= 12'(tap_im_wide >>> 5);
 +  end
++
++  assign soft_re_wide = 18'(soft_re_q);
++  assign soft_im_wide = 18'(soft_im_q);
++  assign uw_i_negative = UW_I_BITS[soft_index_q];
++  assign uw_q_negative = UW_Q_BITS[soft_index_q];
 +
 +  // ENERGY AND CORRELATION
 +  // The correlation repeats the phase tracker's on the rounded taps, so that
-+  // the residual below is exact and never negative.
++  // the residual below is exact and never negative. The squares are taken
++  // in every cycle and added only for a tap.
 +  logic               term_valid_q;
 +  logic [20:0]        term_re_q;
 +  logic [20:0]        term_im_q;
 +  logic [26:0]        energy_q;
 +  logic signed [17:0] corr_re_q;
 +  logic signed [17:0] corr_im_q;
-+  logic signed [17:0] soft_re_wide;
-+  logic signed [17:0] soft_im_wide;
-+  logic               uw_i_negative;
-+  logic               uw_q_negative;
-+
-+  assign uw_i_negative = UW_I_BITS[soft_index_q];
-+  assign uw_q_negative = UW_Q_BITS[soft_index_q];
-+  assign soft_re_wide = 18'(soft_re_q);
-+  assign soft_im_wide = 18'(soft_im_q);
 +
 +  always_ff @(posedge clk) begin
-+    if (soft_valid_q) begin
-+      term_re_q <= 21'(soft_re_q * soft_re_q);
-+      term_im_q <= 21'(soft_im_q * soft_im_q);
-+    end
++    term_re_q <= 21'(soft_re_q * soft_re_q);
++    term_im_q <= 21'(soft_im_q * soft_im_q);
 +  end
 +
-+  // POWER
++  // RESIDUAL STEPS
 +  // The rounded taps run a cycle behind the phase tracker's, so the steps
-+  // below count from the cycle after corr_load. One squarer takes the real
-+  // part of the correlation and then the imaginary part.
-+  logic [6:0]         step_q;              // one-hot, from the cycle after corr_load
-+  logic signed [17:0] corr_im_hold_q;
-+  logic signed [17:0] operand_q;
-+  logic [32:0]        square_q;
-+  logic [32:0]        power_q;
++  // count from the cycle after corr_load, when C is complete. W is complete
++  // a cycle later. The gain multiplier takes |Cr|^2 and then |Ci|^2 from
++  // 9-bit digits, lo lo, hi lo and hi hi, and each partial product is taken
++  // off 64 W in place a cycle later.
++  logic [8:0]         step_q;              // one-hot, from the cycle after corr_load
++  logic signed [17:0] corr_pick;
++  logic [16:0]        operand_q;           // |Cr|, then |Ci|
++  logic [8:0]         digit_low;
++  logic [8:0]         digit_high;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -139,18 +137,18 @@
 +      energy_q <= 27'd0;
 +      corr_re_q <= 18'sd0;
 +      corr_im_q <= 18'sd0;
-+      step_q <= 7'd0;
++      step_q <= 9'd0;
 +    end else begin
 +      soft_valid_q <= tap_valid;
 +      term_valid_q <= soft_valid_q;
-+      step_q <= {step_q[5:0], corr_load};
++      step_q <= {step_q[7:0], corr_load};
 +
 +      if (step_q[4])
 +        energy_q <= 27'd0;
 +      else if (term_valid_q)
 +        energy_q <= energy_q + 27'(term_re_q) + 27'(term_im_q);
 +
-+      if (step_q[0]) begin
++      if (step_q[4]) begin
 +        corr_re_q <= 18'sd0;
 +        corr_im_q <= 18'sd0;
 +      end else if (soft_valid_q) begin
@@ -160,29 +158,65 @@
 +    end
 +  end
 +
++  assign corr_pick = step_q[0] ? corr_re_q : corr_im_q;
++  assign digit_low = operand_q[8:0];
++  assign digit_high = {1'b0, operand_q[16:9]};
++
 +  always_ff @(posedge clk) begin
-+    if (step_q[0]) begin
-+      operand_q <= corr_re_q;
-+      corr_im_hold_q <= corr_im_q;
-+    end else if (step_q[1]) begin
-+      operand_q <= corr_im_hold_q;
++    if (step_q[0] || step_q[3])
++      operand_q <= 17'(corr_pick[17] ? -corr_pick : corr_pick);
++  end
++
++  // GAIN MULTIPLIER
++  // The gain product comes at least 11 cycles after the last digit product.
++  logic        top_valid_q;
++  logic [8:0]  magnitude_top_q;
++  logic [8:0]  table_q;
++  logic [8:0]  factor_a;
++  logic [8:0]  factor_b;
++  logic [17:0] multiple;
++  logic [17:0] product_q;
++
++  always_comb begin
++    if (top_valid_q) begin
++      factor_a = magnitude_top_q;
++      factor_b = table_q;
++    end else begin
++      factor_a = (step_q[1] || step_q[4]) ? digit_low : digit_high;
++      factor_b = (step_q[3] || step_q[6]) ? digit_high : digit_low;
 +    end
-+    if (step_q[1] || step_q[2])
-+      square_q <= 33'(operand_q * operand_q);
-+    if (step_q[2])
-+      power_q <= square_q;
-+    else if (step_q[3])
-+      power_q <= power_q + square_q;
++  end
++
++  assign multiple = factor_a * factor_b;
++
++  // The product register loads in every cycle, and each product is read
++  // only in the cycle after its factors.
++  always_ff @(posedge clk) begin
++    product_q <= multiple;
 +  end
 +
 +  // RESIDUAL
-+  // 64 times the energy less |P|^2 is 64 times the energy that is left after
-+  // fitting the word's gain and phase.
++  // 64 times the energy less |C|^2 is 64 times the energy that is left after
++  // fitting the word's gain and phase. Every partial sum lies between the
++  // residual and 64 W, so none wraps.
 +  logic [32:0] residual_q;
++  logic [32:0] residual_base;
++  logic [32:0] partial;
++
++  assign residual_base = step_q[2] ? {energy_q, 6'd0} : residual_q;
++
++  always_comb begin
++    if (step_q[2] || step_q[5])
++      partial = 33'(product_q);
++    else if (step_q[3] || step_q[6])
++      partial = 33'(product_q) << 10;
++    else
++      partial = 33'(product_q) << 18;
++  end
 +
 +  always_ff @(posedge clk) begin
-+    if (step_q[4])
-+      residual_q <= {energy_q, 6'd0} - power_q;
++    if (step_q[2] || step_q[3] || step_q[4] || step_q[5] || step_q[6] || step_q[7])
++      residual_q <= residual_base - partial;
 +  end
 +
 +  // RECIPROCAL
@@ -191,9 +225,7 @@
 +  logic [32:0] floored;
 +  logic [32:0] normalised;
 +  logic [5:0]  length;
-+  logic [4:0]  index_q;
 +  logic [8:0]  reciprocal;
-+  logic [8:0]  table_q;
 +  logic [5:0]  length_q;
 +
 +  always_comb begin
@@ -206,7 +238,7 @@
 +  end
 +
 +  always_comb begin
-+    case (index_q)
++    case (normalised[31:27])
 +      5'd0:    reciprocal = 9'd297;
 +      5'd1:    reciprocal = 9'd288;
 +      5'd2:    reciprocal = 9'd279;
@@ -243,12 +275,10 @@
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (step_q[5]) begin
-+      index_q <= normalised[31:27];
++    if (step_q[8]) begin
++      table_q <= reciprocal;
 +      length_q <= length;
 +    end
-+    if (step_q[6])
-+      table_q <= reciprocal;
 +  end
 +
 +  // GAIN
@@ -257,11 +287,8 @@
 +  // so bit 23 is always clear.
 +  logic [4:0]  magnitude_length;
 +  logic [3:0]  magnitude_shift;
-+  logic        top_valid_q;
 +  logic        gain_valid_q;
-+  logic [8:0]  magnitude_top_q;
 +  logic [3:0]  magnitude_shift_q;
-+  logic [17:0] product_q;
 +
 +  always_comb begin
 +    magnitude_length = 5'd0;
@@ -282,13 +309,12 @@
 +    end
 +  end
 +
++  // The top bits load in every cycle and are read only in the cycle after
++  // magnitude_valid.
 +  always_ff @(posedge clk) begin
-+    if (magnitude_valid) begin
-+      magnitude_top_q <= 9'(magnitude[22:0] >> magnitude_shift);
++    magnitude_top_q <= 9'(magnitude[22:0] >> magnitude_shift);
++    if (magnitude_valid)
 +      magnitude_shift_q <= magnitude_shift;
-+    end
-+    if (top_valid_q)
-+      product_q <= magnitude_top_q * table_q;
 +  end
 +
 +  // MANTISSA AND SHIFT
@@ -315,6 +341,7 @@
 +  // CHECKS
 +  always @(posedge clk) begin
 +    assert (!(magnitude_valid && magnitude[23]));
++    assert (!(top_valid_q && step_q[6:1] != 6'd0));
 +  end
 +
 +endmodule
