@@ -232,7 +232,42 @@ if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(ECO_END_ITER)
 }
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
-detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args
+
+# The router can stop on DRT-1231 at a pin of an untouched cell beside the
+# changed ones, whose access its pin search no longer finds. That cell's nets
+# lose their wires and are routed again, as the changed nets are.
+proc eco_detailed_route {route_args} {
+  global build block
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {- pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        error "no instance for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        puts "eco: routing [$net getName] again for pin access at $pin"
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+  }
+  error "detailed route still stops on pin access after $attempt attempts"
+}
+
+eco_detailed_route $route_args
 lap "detailed route"
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $build/reports/eco_antenna.rpt]
@@ -240,7 +275,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {!$antenna_nets} break
   repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
   global_connect
-  detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args
+  eco_detailed_route $route_args
   lap "antenna round $round"
 }
 set diodes 0
