@@ -3,8 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is at
 ss_100C_1v60 with 5% OCV and 3% setup uncertainty, ideal clocks and LEF wire
-RC after placement (global-route RC after global routing), so every figure
-here is an estimate and rests on the typical-only SRAM views. Hold and DRC
+RC after placement (global-route RC after global routing; from run
+``layer_rc`` on, layer values fitted to sign-off's extraction, and
+"extracted" means sign-off's rules), so every figure here is an estimate and rests on the typical-only SRAM views. Hold and DRC
 are not measured before the clock tree and detailed routing.
 
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
@@ -39,6 +40,11 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `flipped_route`_           clean clone     global route       -0.01     -0.03     +0.10  0         --       --           --
 `flipped_route`_           same, routed    sign-off           -3.14     -743.9    +0.00  --        2        0.591 mm2    44.17%
 `eco_first`_               ECO, previous   sign-off (slack)   -4.86     -389.2    +0.03  --        --       --           41.90%
+`layer_rc`_                A, GR vs SPEF   sign-off SPEF      -3.13     --        --     --        --       --           --
+`eco_converged`_           ECO on A        repair (estimate)  -0.19     -0.27     +0.05  --        --       --           --
+`fitted_route`_            B, clean clone  global route       -1.34     -434.2    +0.08  0         --       0.671 mm2    50.16%
+`fitted_route`_            B, routed       extracted          -0.91     -28.9     +0.04  --        --       0.680 mm2    50.85%
+`fitted_route`_            B, ECO repair   repair (estimate)  -0.11     -0.17     +0.06  --        --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -59,3 +65,6 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _floorplan_flipped: floorplan_flipped.rst
 .. _flipped_route: flipped_route.rst
 .. _eco_first: eco_first.rst
+.. _layer_rc: layer_rc.rst
+.. _eco_converged: eco_converged.rst
+.. _fitted_route: fitted_route.rst

@@ -1,0 +1,102 @@
+First route with fitted wire parasitics
+=======================================
+
+``make signoff`` ran on a clean clone of commit 9d476e5 at 6 flow threads
+and 8 back-end threads, beside other runs. It is the first run with the
+wire values of run record ``layer_rc``, the kept reference-address flop,
+and2_0 out of use, the antenna repair on global routes at a 30% margin,
+and the ECO stage in the chain.
+
+Front end and placement
+-----------------------
+
+Synthesis gave 54,458 cells and 482,789 um2. The place stage took 19
+minutes and the clock stage 1 minute.
+
+===========================  ===========  =================================
+stage                        utilization  setup WNS at ss (its parasitics)
+===========================  ===========  =================================
+place                        42.01%       -0.29 ns (placement estimate)
+clock tree                   43.62%       -0.00 ns (placement estimate)
+global route                              -4.290 ns, TNS -1,892 ns
+after repair, routed again   50.16%       -1.338 ns, TNS -434 ns
+detailed route               50.85%
+===========================  ===========  =================================
+
+The placement estimate and the global routes use the same layer values,
+yet they differ by 4 ns. The global router puts long nets on met1 and
+met2, whose resistance is seven times that of met3 and met4, while the
+placement estimate averages met2 and met3.
+
+Repair on the global routes
+---------------------------
+
+``repair_design`` with its 20% margins found 7,553 slew and 217
+capacitance violations, resized 7,176 cells and inserted 2,731 buffers.
+``repair_timing`` then took setup from -3.048 to -0.706 ns with 3,362
+upsized cells and 798 buffers, and stopped on a path that sign-off never
+times::
+
+   RSZ-0062 Unable to repair all setup violations.
+   final | 56 | 3362 | 798 | 39 | 774 | +0.7% | -0.706 | -291.7 | -286.6 | 808 | u_regs.wdata_q\[23\]$_DFFE_PP_/DE
+
+That path runs from ``test_mode`` into the register file. The flow's
+constraints held it to the clock-crossing limit of one clk_core period,
+which overrode the multicycle that they give ``test_mode``. In every
+sign-off mode ``test_mode`` is a constant or the test clock is 40 ns, so
+commit dc611cf gives the two test ports three periods into clk_reg.
+
+After legalization and a second global route the block stood at
+-1.338 ns, and the route stage's judgement (then -0.3 ns) stopped it. In
+the functional mode alone the misses spread over the units:
+
+=========  ======================  ==========
+unit       violating endpoints     worst
+=========  ======================  ==========
+u_weight   156                     -1.338 ns
+cmul       229                     -1.109 ns
+u_input    144                     -1.035 ns
+u_phase    137                     -1.026 ns
+top        24                      -0.976 ns
+u_engine   35                      -0.960 ns
+u_regs     7                       -0.790 ns
+u_seq      2                       -0.050 ns
+=========  ======================  ==========
+
+The worst paths are logic: a complex multiplier's partial-product tree
+(``u_engine.g_cmul[1]``, 23 gates from ``b_sum[3]`` to ``shared_q[32]``),
+the weight unit's divider (``u_weight.den_q[6]``) and the CORDIC stages of
+the offset estimator and the phase tracker. Before repair, small gates on
+those paths drove up to 74 fF with slews of 0.9 to 1.4 ns.
+
+We resumed the route stage from its saved database
+(``ROUTE_FROM=global_route``) to see what detailed routing and the ECO make
+of it. Commit dc611cf then set the judgement at -1.5 ns.
+
+Detailed route
+--------------
+
+The three antenna rounds on the global routes found 849, 683 and 56
+violations, and their reroutes 29, 10 and 8. Detailed routing reached 0
+violations in 20 iterations (75,843 at iteration 0, 4,100 at iteration 4,
+162 at iteration 11), about an hour at 8 threads. 106 nets broke the
+antenna rule after it, against 292 on the first converged layout.
+
+Extraction and ECO
+------------------
+
+The extract stage took each corner in under 20 s. On those parasitics the
+layout stood better than on the global routes::
+
+   before the ECO       func     setup WNS  -0.907 TNS   -28.892  hold WNS   0.036
+   antenna nets on the routed layout: 106
+   repair pass 1        func     setup WNS  -0.107 TNS    -0.169  hold WNS   0.056
+   eco: repair took 110 s
+   eco: 308 cells added, 267 resized, 0 removed, 1227 nets to route again
+
+The ECO's detailed route stopped at once::
+
+   [ERROR DRT-1231] Pin _58014_/B does not have access point
+
+Commit eceab0d routes the nets of such a cell again and retries. With it
+the route went on (the run's stage was repeated with that script only).
