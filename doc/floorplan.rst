@@ -114,6 +114,19 @@ The outline is frozen with the commit that brings it in. Pins, met4 stripes
 and met5 straps are placed from the core outline alone, so the final
 revision keeps them however its netlist and macros differ.
 
+The routed area above came from a layout timed with the technology LEF's
+wire values, which read about half of the capacitance that sign-off
+extracts. With wire values fitted to sign-off's extraction, the first
+layout needed 87,500 um2 more repair between the clock tree and the
+repaired global routes, and it routed at 50.85% in this core (run record
+``fitted_route``) with setup still missed. An outline for 43.5% must
+therefore be derived again from the cell area of a layout that meets
+timing. At 680,000 um2 it would take a free area of 1,563,000 um2, a core
+of about 3,464,000 um2 and a die of about 3,550,000 um2, just within the
+goal of 3,567,195 um2. Part of that repair comes from the 20% slew and
+capacitance margins of the route stage, so the area must be measured
+again before the outline moves.
+
 Width and gaps
 --------------
 
