@@ -100,3 +100,22 @@ The ECO's detailed route stopped at once::
 
 Commit eceab0d routes the nets of such a cell again and retries. With it
 the route went on (the run's stage was repeated with that script only).
+
+Repair margins and area
+-----------------------
+
+To see how much of the repair area the margins cost, ``repair_design``
+ran alone on the clock-stage database of this run after a fresh global
+route, once with no margin and once with the route stage's 20%:
+
+==============  ===========  ==========  ===========
+margin          utilization  setup WNS   setup TNS
+==============  ===========  ==========  ===========
+before repair   43.62%       -4.153 ns   --
+0%              46.29%       -3.562 ns   -1,302 ns
+20%             48.68%       -2.956 ns   -965 ns
+==============  ===========  ==========  ===========
+
+The margins cost 2.4 points of utilization (32,000 um2) and gave 0.6 ns
+before ``repair_timing``. Whether ``repair_timing`` gets the same slack
+back more cheaply by sizing was not run.
