@@ -119,3 +119,40 @@ before repair   43.62%       -4.153 ns   --
 The margins cost 2.4 points of utilization (32,000 um2) and gave 0.6 ns
 before ``repair_timing``. Whether ``repair_timing`` gets the same slack
 back more cheaply by sizing was not run.
+
+Sign-off of the routed layout before the ECO
+--------------------------------------------
+
+The route stage's database was finished (fill, GDS) by itself in another
+folder and judged by ``signoff run`` at 4 jobs (23 minutes)::
+
+   FAIL  drc          fail pending/rule/npc.2: nothing fails under the pending row fde:drc:rule/npc.2: remove the row
+   FAIL  rtl          fail pending/run: nothing fails under the pending row fde:rtl:run: remove the row
+   OPEN  slack        fail setup/func/ss_100C_1v60: -0.90716 ns (at least 0), u_weight.noise_q[2]$_DFFE_PP_/Q to u_weight.den_q[30]$_SDFF_PP1_/D; 122 of 14567 endpoints miss, by 28.89 ns in all
+   OPEN  clocks       fail slew/func/tt_025C_1v80: 377.22 ps (at most 150), ibuf_p1_rdata[63]$_DFFE_PP_/CLK; 44 of 6272 pins over
+   OPEN  electrical   fail slew/func/ss_100C_1v60: 64 pins over; worst ANTENNA_18/DIODE 1.18 ns (at most 0.75)
+   OPEN  antenna      fail nets: 106 nets break an antenna rule
+   SIGNOFF FAIL fde (not signed off): 22 passed; failed: rtl, drc, record; open: antenna, slack, clocks, electrical
+
+=========================  ========================  =========================
+check                      layout A                  layout B, before the ECO
+=========================  ========================  =========================
+setup at ss                -3.136 ns, 926 endpoints  -0.907 ns, 122 endpoints
+hold                       +0.001 ns                 +0.036 ns
+DRC                        2 npc.2                   clean
+rtl                        stopped on [[retimed]]    passes
+antenna nets               4                         106
+clock slew at tt           304 ps, 26 pins           377 ps, 44 pins
+slew at ss                 11,909 pins               64 pins
+capacitance at ss          339 pins                  passes
+LVS, routing, IR           pass                      pass (IR 0.107%)
+power                      123.3 mW                  129.4 mW
+utilization                44.17%                    50.85%
+=========================  ========================  =========================
+
+The flow's own extraction gave the same setup figure to the picosecond.
+The two rows that nothing fails under leave signoff/pending, and
+``record`` fails because the layout's figures moved from those of
+runs/signoff.csv, which is not renewed from a layout that is still to be
+repaired. The worst clock pins are port-1 flops in the outer channels,
+whose leaf nets also take the SRAM clock pins after the tree is built.
