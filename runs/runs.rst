@@ -45,6 +45,9 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `fitted_route`_            B, clean clone  global route       -1.34     -434.2    +0.08  0         --       0.671 mm2    50.16%
 `fitted_route`_            B, routed       extracted          -0.91     -28.9     +0.04  --        --       0.680 mm2    50.85%
 `fitted_route`_            B, ECO repair   repair (estimate)  -0.11     -0.17     +0.06  --        --       --           --
+`fitted_route`_            B, routed       sign-off           -0.91     -28.9     +0.04  --        0        0.680 mm2    50.85%
+`final_layout`_            final, 1st unit global route       -2.37     -1146.6   -0.02  --        --       0.743 mm2    55.54%
+`final_layout`_            final, shared   clock tree         --        --        --     --        --       0.638 mm2    47.70%
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -68,3 +71,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _layer_rc: layer_rc.rst
 .. _eco_converged: eco_converged.rst
 .. _fitted_route: fitted_route.rst
+.. _final_layout: final_layout.rst
