@@ -33,18 +33,21 @@ commit 8d5cb8a. Two layouts give the layout figures:
   with wire parasitics fitted to sign-off's extraction (runs/layer_rc.rst,
   runs/fitted_route.rst). It was resumed past the route stage's setup
   judgement, and its ECO stage was repeated with the script of commit
-  eceab0d. Its figures below are the flow's own, on parasitics extracted
-  with sign-off's rules. Its sign-off run has not finished.
+  eceab0d. Its routed database before the ECO was finished and judged by
+  `signoff run` on its own (`SIGNOFF FAIL`, 22 checks passed, every other
+  miss pending once the two rows that nothing failed under are removed).
+  The ECO's own figures are the flow's, on parasitics extracted with
+  sign-off's rules; its detailed route had not finished.
 
 | target | required | measured | where |
 |---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | 12.121 ns, slack >= 0 | A: -3.14 ns at sign-off, with no repair on the routed layout. B: -0.907 ns on the extracted route, -0.107 ns after the ECO's repair, before its reroute | sign-off; runs/fitted_route.rst |
-| hold at ff_n40C_1v95 | slack >= 0 | A: met in every mode (+0.001 ns). B: +0.056 ns after the ECO's repair | sign-off; runs/fitted_route.rst |
-| detailed routing, LVS | no violations, no shorts | A: 0 router violations, LVS clean. B: 0 router violations after 20 iterations | sign-off; runs/fitted_route.rst |
-| DRC (sign-off deck) | clean | A: 2 npc.2 markers, both at an and2_0's left edge, which B does not use | sign-off |
-| antennas | none over the ratio | A: 4 nets. B: 106 nets after detailed routing (292 on A), repaired in the ECO | sign-off; runs/fitted_route.rst |
-| clock slew at tt_025C_1v80 | <= 150 ps | A: 304 ps on 26 of 6,271 clock pins | sign-off |
-| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | A: 11,909 pins over in slew, 339 in capacitance | sign-off |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | 12.121 ns, slack >= 0 | A: -3.14 ns on 926 endpoints. B: -0.907 ns on 122 endpoints at sign-off before the ECO; -0.107 ns after the ECO's repair, before its reroute | sign-off; runs/fitted_route.rst |
+| hold at ff_n40C_1v95 | slack >= 0 | A: +0.001 ns. B: +0.036 ns at sign-off, +0.056 ns after the ECO's repair | sign-off; runs/fitted_route.rst |
+| detailed routing, LVS | no violations, no shorts | A and B: 0 router violations, LVS clean | sign-off; runs/fitted_route.rst |
+| DRC (sign-off deck) | clean | A: 2 npc.2 markers, both at an and2_0's left edge. B, without and2_0: clean | sign-off |
+| antennas | none over the ratio | A: 4 nets. B: 106 nets after detailed routing (292 on A), for the ECO to repair | sign-off; runs/fitted_route.rst |
+| clock slew at tt_025C_1v80 | <= 150 ps | A: 304 ps on 26 clock pins. B: 377 ps on 44 of 6,272, port-1 flops in the outer channels | sign-off |
+| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | A: 11,909 pins over in slew, 339 in capacitance. B: 64 in slew (antenna diodes of long nets), capacitance met | sign-off |
 | throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 (base and final) | bench `test=workload` |
 | throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 (base and final) | bench `test=short_burst`, `scripts/targets.sh` |
 | latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 663 at most over all runs (specification bound 687); final with LLRs 626 | bench, figure bench_max_latency_cycles; runs/latency_bound.rst |
@@ -55,7 +58,7 @@ commit 8d5cb8a. Two layouts give the layout figures:
 | utilization (specification definition) | 43.5% within one point | A: 44.17%. B: 50.85% after detailed routing, so the outline, derived from A, is too small for a layout that meets timing | `scripts/utilization.tcl`; runs/fitted_route.rst |
 | placement density where logic sits | about 55% | band 0.553, 90th percentile of 50 um bins 0.621 (A) | `scripts/density.tcl` |
 | outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,275.68 um, die 2,558.98 x 1,297.44 um (3,320,116 um2) | doc/floorplan.rst, sign-off `goals` |
-| static IR drop | <= 3% per rail | A: 0.107% (1.92 mV) on VPWR, 0.097% on VGND, at 123.3 mW on the workload | sign-off |
+| static IR drop | <= 3% per rail | A: 0.107% (1.92 mV) on VPWR at 123.3 mW. B: 0.107% at 129.4 mW on the workload | sign-off |
 | coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff mutants, runs/mutants.rst |
 
@@ -104,24 +107,25 @@ Closed:
 
 Open:
 
-- Setup at ss. On layout B the route left -0.907 ns on extracted
-  parasitics, in complex multipliers, the weight unit's divider and the
-  CORDIC stages, and global-route repair met only -1.338 ns. The ECO's
-  repair reached -0.107 ns before its reroute. No sign-off figure of
-  layout B exists yet.
+- Setup at ss. On layout B the route left -0.907 ns at sign-off, in the
+  weight unit's divider, complex multipliers and CORDIC stages, and
+  global-route repair met only -1.338 ns. The ECO's repair reached
+  -0.107 ns before its reroute, whose detailed route converges slowly
+  (3,823 violations after 9 iterations) and has not reached sign-off.
 - Utilization. Layout B routed at 50.85% in the outline that layout A
   gave at 44.17%, because the fitted parasitics call for far more repair
   (87,500 um2 from the clock stage to the repaired global routes, most of
   it from `repair_design` at a 20% slew margin). The outline must be
   derived again from a layout that meets timing. At 43.5% such an area
   needs a die of about 3.55 mm2, just within the goal of 3,567,195 um2.
-- Clock slew at tt, slew and capacitance at ss, the npc.2 markers and the
-  `rtl` check are cleared on layout A's causes but not shown cleared by a
-  sign-off run.
-- The final revision's layout has not finished. A first run with the
-  earlier noise unit placed at 47.78%, clocked at 49.53% and reached 55.54%
-  after repair on the global routes, against 47% within one point; it was
-  stopped for the smaller unit, whose run is in progress.
+- Clock slew at tt (377 ps on 44 pins of layout B), whose leaf nets in the
+  outer channels also carry the SRAM clock pins hung on them after the
+  tree, and slew at ss on 64 pins. The npc.2 markers and the `rtl` check
+  are cleared on layout B (runs/fitted_route.rst), and capacitance passes.
+- The final revision's layout has not finished (runs/final_layout.rst).
+  With the smaller noise unit it clocks at 47.70%, 1.09 times the base's
+  43.62% (1.08 planned), so it carries the base's utilization miss. No
+  view of the final is built.
 - CI with the flow through global placement passed its flow side in 19 min
   31 s on a loaded machine at 3 threads; `.ci/run` on an idle machine has
   not been timed on this commit, so the 20-minute aim is not shown met.
