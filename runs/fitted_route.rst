@@ -99,7 +99,35 @@ The ECO's detailed route stopped at once::
    [ERROR DRT-1231] Pin _58014_/B does not have access point
 
 Commit eceab0d routes the nets of such a cell again and retries. With it
-the route went on (the run's stage was repeated with that script only).
+the route went on (the run's stage was repeated with that script only),
+but it did not converge:
+
+=========  ==========
+iteration  violations
+=========  ==========
+0          78,931
+3          15,800
+6          4,738
+10         3,823
+18 to 64   3,642
+=========  ==========
+
+The router ran all 64 iterations in 67 minutes at 8 threads and left
+3,168 shorts, 469 metal spacing and 5 cut faults, most on met1 and met3
+in the middle of the band (x 1,100 to 1,600 um, y 400 to 800 um), where
+the layout is densest. Many are shorts between an untouched net's wire and
+a cell that moved, or between two untouched nets. The first antenna round
+then found 70 nets, and we stopped the stage there, so no ECO database
+was written and the layout after the ECO has no sign-off.
+
+Iteration 0 started with as many violations as the block's first route,
+though only 1,227 nets had lost their wires. The ECO's antenna repair
+runs before the timing repair and legalizes the diodes with every cell
+free to move, so neighbours shift under wires that are kept. We take that
+as the likely cause, with the density of the band's middle at 50.85%,
+but did not test it. Locking the unchanged cells before the diodes are
+legalized, and routing again every net whose wires a moved cell now
+crosses, are the next steps, together with the outline.
 
 Repair margins and area
 -----------------------
