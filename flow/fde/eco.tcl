@@ -13,7 +13,7 @@ set_parasitics
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
-file delete $build/reports/eco_slack.rpt
+file delete $build/reports/eco_slack.rpt $build/reports/eco_drc.rpt
 
 proc lap {step} {
   global lap_start
@@ -267,8 +267,27 @@ proc eco_detailed_route {route_args} {
   error "detailed route still stops on pin access after $attempt attempts"
 }
 
+# Entries in the router's DRC report, which are fewer than the violations
+# that the router counts in its log.
+proc violations {report} {
+  if {![file exists $report]} {
+    return "not reported"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# A route that the router could not clear stops the stage, rather than
+# spend an antenna round on it: on the first layout with fitted parasitics
+# 3,642 violations stood through all 64 iterations.
 eco_detailed_route $route_args
 lap "detailed route"
+set left [violations $build/reports/eco_drc.rpt]
+if {$left ne "0"} {
+  error "eco: detailed route left $left violations (reports/eco_drc.rpt)"
+}
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $build/reports/eco_antenna.rpt]
   puts "antenna round $round: $antenna_nets nets"
@@ -289,17 +308,6 @@ foreach inst [$block getInsts] {
 global_connect
 check_supplies
 set after_figures [report_modes "after the ECO"]
-# Entries in the router's DRC report, which are fewer than the violations
-# that the router counts in its log.
-proc violations {report} {
-  if {![file exists $report]} {
-    return "not reported"
-  }
-  set channel [open $report]
-  set count [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $count
-}
 set channel [open $build/reports/eco_summary.rpt w]
 foreach mode $modes {
   puts $channel [format "%-8s setup WNS %7.3f -> %7.3f  TNS %9.3f -> %9.3f  hold WNS %7.3f -> %7.3f" $mode \
