@@ -184,3 +184,37 @@ The two rows that nothing fails under leave signoff/pending, and
 runs/signoff.csv, which is not renewed from a layout that is still to be
 repaired. The worst clock pins are port-1 flops in the outer channels,
 whose leaf nets also take the SRAM clock pins after the tree is built.
+
+Clock slew
+----------
+
+The worst clock pin of the sign-off run, ``ibuf_p1_rdata[63]`` at 377 ps,
+sits on ``clknet_5_14_0_clk_core_regs``, a branch net whose buffer at
+(513, 806) drives twelve leaf buffers. The tree builder left that port-1
+flop on the branch at (549, 1269), and the clock stage then hung
+``u_ibuf1.u_macro/clk1`` (679, 1259) on the same net, because it takes the
+net of the nearest ungated flop. The net carries 227 fF of wire.
+
+The clock stage now hangs a macro only on a leaf net. We repeated the
+clock stage on this run's placed database, globally routed the result and
+read every clock pin's slew at ss on the global routes:
+
+==============================  ===========  ===========================
+clock stage                     pins over    worst pins
+                                0.25 ns
+==============================  ===========  ===========================
+as run (nearest flop)           71           u_ibuf1 clk1 0.857 ns,
+                                             ibuf_p1_rdata[63] 0.645 ns,
+                                             u_wgt1 clk1 0.543 ns
+leaf nets only                  70           ibuf_p1_rdata[63] 0.609 ns,
+                                             u_phase.corr_im_q[16] 0.494 ns
+leaf nets and repair_clock_nets 87           datapath gate 0.445 ns
+at 200 um
+==============================  ===========  ===========================
+
+No SRAM clock pin is among the worst with leaf nets only, and hold repair
+and utilization did not change (332 hold buffers, 43.61%). Adding
+``repair_clock_nets`` cut the worst pin but put 199 buffers into 77 clock
+nets, raised the hold misses after the tree from 338 to 1,466 endpoints and
+left some unrepaired, so it was not kept. Port flops left on branch nets
+remain, and sign-off has not judged either tree.

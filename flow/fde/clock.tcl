@@ -63,11 +63,21 @@ clock_tree_synthesis \
 
 # MACRO CLOCK PINS ON THE TREE
 set hung 0
+# Only leaf nets take a macro: a port flop that the tree builder left on a
+# branch net had carried an SRAM's clock pin 460 um from the branch buffer,
+# at 377 ps of slew at tt.
+set leaf_flops {}
+foreach flop $ungated_flops {
+  set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match *leaf* [[$driver getInst] getName]]} {
+    lappend leaf_flops $flop
+  }
+}
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
   set best 1e18
-  foreach flop $ungated_flops {
+  foreach flop $leaf_flops {
     lassign [center $flop] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} {
@@ -84,6 +94,7 @@ foreach iterm $macro_clock_pins {
 if {$hung != [llength $macro_clock_pins]} {
   error "only $hung of [llength $macro_clock_pins] macro clock pins were hung on the tree"
 }
+
 detailed_placement
 estimate_parasitics -placement
 
