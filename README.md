@@ -110,17 +110,24 @@ Open:
 - Setup at ss. On layout B the route left -0.907 ns at sign-off, in the
   weight unit's divider, complex multipliers and CORDIC stages, and
   global-route repair met only -1.338 ns. The ECO's repair reached
-  -0.107 ns before its reroute, whose detailed route converges slowly
-  (3,823 violations after 9 iterations) and has not reached sign-off.
+  -0.107 ns before its reroute, but that detailed route stalled at 3,642
+  violations through all 64 iterations, in the densest middle of the
+  band, so the ECO wrote no database and the stage now stops on such a
+  route. Its antenna repair ahead of the timing repair moved unlocked
+  neighbours under kept wires, which we take as the likely cause
+  (untested).
 - Utilization. Layout B routed at 50.85% in the outline that layout A
   gave at 44.17%, because the fitted parasitics call for far more repair
   (87,500 um2 from the clock stage to the repaired global routes, most of
   it from `repair_design` at a 20% slew margin). The outline must be
   derived again from a layout that meets timing. At 43.5% such an area
   needs a die of about 3.55 mm2, just within the goal of 3,567,195 um2.
-- Clock slew at tt (377 ps on 44 pins of layout B), whose leaf nets in the
-  outer channels also carry the SRAM clock pins hung on them after the
-  tree, and slew at ss on 64 pins. The npc.2 markers and the `rtl` check
+- Clock slew at tt (377 ps on 44 pins of layout B): port-1 flops that the
+  tree builder left on branch nets, one of which also took an SRAM clock
+  pin. The clock stage now hangs SRAM pins on leaf nets only, which takes
+  them off the worst list on the global routes; the flops on branch nets
+  remain and no sign-off has judged the new tree. Slew at ss misses on 64
+  pins. The npc.2 markers and the `rtl` check
   are cleared on layout B (runs/fitted_route.rst), and capacitance passes.
 - The final revision's layout has not finished (runs/final_layout.rst).
   With the smaller noise unit it clocks at 47.70%, 1.09 times the base's
