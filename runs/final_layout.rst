@@ -21,7 +21,7 @@ synthesized area              482,789 um2          532,994 um2          507,344 
 utilization after placement   42.01%               47.78%               45.83%
 utilization after the tree    43.62%               49.53%               47.70%
 setup at global route         -4.290 ns            -5.706 ns            -4.524 ns
-after repair, routed again    -1.338 ns, 50.16%    -2.372 ns, 55.54%
+after repair, routed again    -1.338 ns, 50.16%    -2.372 ns, 55.54%    -3.819 ns, 53.84%
 ============================  ===================  ===================  ==================
 
 With the shared multiplier the final stands at 1.09 times the base's
@@ -35,9 +35,32 @@ parasitics adds about 15% of cell area after the tree. The final's first
 run also missed setup by 2.372 ns after that repair, 1 ns more than the
 base.
 
+The second run's route stage stopped at its judgement (-1.5 ns) after
+repair on the global routes, at -3.819 ns. In the functional mode the
+misses lie mostly in logic that the patch does not touch:
+
+=========  ======================  ==========
+unit       violating endpoints     worst
+=========  ======================  ==========
+cmul       301                     -3.819 ns
+u_phase    304                     -2.942 ns
+u_input    199                     -2.535 ns
+u_engine   63                      -2.429 ns
+u_weight   170                     -2.338 ns
+top        32                      -1.669 ns
+u_seq      13                      -0.764 ns
+=========  ======================  ==========
+
+The complex multipliers are the same RTL as in the base, where they missed
+by 1.1 ns. ABC sizes each netlist against its own critical delay, and in
+ABC's delay model the final's worst path is 1 to 1.5 ns longer than the
+base's, so the final's unchanged logic was mapped and sized slower. A
+delay target at the clock period for ABC's sizing, the same for both
+revisions, is the next step. The smaller synthesized area of the final
+partly comes from the same cause.
+
 Not run
 -------
 
-The second run had not finished its route stage when this record was
-written, and neither final layout has reached sign-off, so no views of the
-final were built.
+Neither final layout reached detailed routing's end or sign-off, so no
+views of the final were built.

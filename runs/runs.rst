@@ -48,6 +48,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `fitted_route`_            B, routed       sign-off           -0.91     -28.9     +0.04  --        0        0.680 mm2    50.85%
 `final_layout`_            final, 1st unit global route       -2.37     -1146.6   -0.02  --        --       0.743 mm2    55.54%
 `final_layout`_            final, shared   clock tree         --        --        --     --        --       0.638 mm2    47.70%
+`final_layout`_            final, shared   global route       -3.82     -1312.3   +0.06  --        --       0.720 mm2    53.84%
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
