@@ -54,7 +54,8 @@ u_seq      13                      -0.764 ns
 The complex multipliers are the same RTL as in the base, where they missed
 by 1.1 ns. ABC sizes each netlist against its own critical delay, and in
 ABC's delay model the final's worst path is 1 to 1.5 ns longer than the
-base's, so the final's unchanged logic was mapped and sized slower. A
+base's (measured on the synthesized netlists), so we take it that the
+final's unchanged logic was sized slower; this was not tested. A
 delay target at the clock period for ABC's sizing, the same for both
 revisions, is the next step. The smaller synthesized area of the final
 partly comes from the same cause.

@@ -133,8 +133,9 @@ Open:
   With the smaller noise unit it clocks at 47.70%, 1.09 times the base's
   43.62% (1.08 planned), so it carries the base's utilization miss. After
   repair on the global routes it missed setup by 3.819 ns, mostly in logic
-  that the patch leaves alone, because ABC sizes each netlist against its
-  own critical delay; its route stage stopped there. No view of the final
+  that the patch leaves alone. ABC sizes each netlist against its own
+  critical delay, which is longer in the final; we take that as the
+  cause, untested. Its route stage stopped there. No view of the final
   is built.
 - CI with the flow through global placement passed its flow side in 19 min
   31 s on a loaded machine at 3 threads; `.ci/run` on an idle machine has
