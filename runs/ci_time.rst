@@ -159,3 +159,22 @@ stage took about 15 minutes::
 
 ``.ci/run`` with the CI's own core counts on an idle machine has not run
 on this commit, so the 20-minute aim is not shown to be met.
+
+Both sides on a clean clone, separately
+---------------------------------------
+
+* ``make ci-rtl`` with 2 sign-off jobs and an empty HOME on a clean clone
+  of commit 30b5f37 passed in 7 minutes 55 seconds (mutants 473 s), beside
+  two back-end runs.
+* ``make ci-flow`` with 5 flow threads and 2 early-run jobs on a clean
+  clone of commit e51de15 passed in 14 minutes 18 seconds, beside an
+  8-thread detailed route::
+
+     floorplan check: all passed
+     band density 0.549 and 90th percentile bin 0.615 are within 0.640
+     SCAN PASS
+     SIGNOFF PARTIAL fde (not signed off): 4 passed; ...
+
+Side by side with CI's own counts (6 jobs, 8 threads) the run is set by
+the flow side, so we expect ``make ci`` to take about 15 minutes on an
+idle machine. That configuration was not run as one.
