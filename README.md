@@ -137,9 +137,11 @@ Open:
   critical delay, which is longer in the final; we take that as the
   cause, untested. Its route stage stopped there. No view of the final
   is built.
-- CI with the flow through global placement passed its flow side in 19 min
-  31 s on a loaded machine at 3 threads; `.ci/run` on an idle machine has
-  not been timed on this commit, so the 20-minute aim is not shown met.
+- CI with the flow through global placement: on clean clones beside
+  back-end runs, the flow side passed in 14 min 18 s at 5 threads and the
+  RTL side in 7 min 55 s at 2 jobs (runs/ci_time.rst). `.ci/run` as one,
+  on an idle machine, has not been timed on these commits, so the
+  20-minute aim is expected but not shown.
 - Five mutants survive in the base (the bars pass), each shown unreachable
   from the ports (runs/mutants.rst).
 
