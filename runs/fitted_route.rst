@@ -121,13 +121,15 @@ then found 70 nets, and we stopped the stage there, so no ECO database
 was written and the layout after the ECO has no sign-off.
 
 Iteration 0 started with as many violations as the block's first route,
-though only 1,227 nets had lost their wires. The ECO's antenna repair
-runs before the timing repair and legalizes the diodes with every cell
-free to move, so neighbours shift under wires that are kept. We take that
-as the likely cause, with the density of the band's middle at 50.85%,
-but did not test it. Locking the unchanged cells before the diodes are
-legalized, and routing again every net whose wires a moved cell now
-crosses, are the next steps, together with the outline.
+though only 1,227 nets had lost their wires. We suspected the ECO's
+antenna repair, which runs before the timing repair and legalizes the
+diodes with every cell free to move. A second ECO on the same database,
+from a copy of the script without that repair (20 cells added, 267
+resized, 1,095 nets to route again), started at 77,365 violations all the
+same (53,947 and 50,139 in the next two iterations), so that is not the
+cause. What makes the router treat kept wiring as faulty is not found yet;
+the violation map of the first ECO puts the stuck faults in the densest
+part of the band.
 
 Repair margins and area
 -----------------------

@@ -113,9 +113,8 @@ Open:
   -0.107 ns before its reroute, but that detailed route stalled at 3,642
   violations through all 64 iterations, in the densest middle of the
   band, so the ECO wrote no database and the stage now stops on such a
-  route. Its antenna repair ahead of the timing repair moved unlocked
-  neighbours under kept wires, which we take as the likely cause
-  (untested).
+  route. Its route starts with as many violations as the block's first
+  route, with or without its antenna repair; the cause is not found yet.
 - Utilization. Layout B routed at 50.85% in the outline that layout A
   gave at 44.17%, because the fitted parasitics call for far more repair
   (87,500 um2 from the clock stage to the repaired global routes, most of
