@@ -286,12 +286,10 @@ does not exist yet, or does not pass yet, says so.
      - Cause found. Yosys's memory pass joined neighbouring words of
        register arrays under one name and moved a table's address register
        behind the table. With ``-nowiden -nordff`` and the register that
-       synthesis ties to a constant (``u_regs.ref_wr_addr[8]``) listed
-       under ``[[retimed]]``, no register differs. The synthesis change is
-       not in the flow yet, because its placement moved an east port flop
-       past the 100 um limit. Open.
-     - ``rtl`` passes on that synthesized netlist (runs/rtl_check.rst);
-       signoff/pending
+       synthesis tied to a constant (``u_regs.ref_wr_addr[8]``) kept as a
+       flop by a start value, no register differs. Both are in the flow.
+     - ``rtl`` passes at sign-off on the routed layout of run record
+       ``fitted_route``
    * - F1
      - The final drop's 8% more logic, all in the band, raises the band's
        density from about 57% to 61.7% on the same basis, against the

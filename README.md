@@ -76,8 +76,8 @@ Closed:
   own checks pass.
 - Synthesis with ABC's choice mapper and `memory -nowiden -nordff`. The
   reference write address's top bit is now kept as a flop, so the
-  `[[retimed]]` entry that stopped the `rtl` check is gone (not yet shown
-  by a sign-off run).
+  `[[retimed]]` entry that stopped the `rtl` check is gone, and the check
+  passes on layout B.
 - The floorplan with port 0 at the band (runs/floorplan_flipped.rst,
   review rows F1 to F9).
 - Wire parasitics: the flow's layer values are fitted to sign-off's
