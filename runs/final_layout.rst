@@ -52,13 +52,15 @@ u_seq      13                      -0.764 ns
 =========  ======================  ==========
 
 The complex multipliers are the same RTL as in the base, where they missed
-by 1.1 ns. ABC sizes each netlist against its own critical delay, and in
-ABC's delay model the final's worst path is 1 to 1.5 ns longer than the
-base's (measured on the synthesized netlists), so we take it that the
-final's unchanged logic was sized slower; this was not tested. A
-delay target at the clock period for ABC's sizing, the same for both
-revisions, is the next step. The smaller synthesized area of the final
-partly comes from the same cause.
+by 1.1 ns. ABC's sizing steps (``upsize``, ``dnsize``) work against each
+netlist's own critical delay, so a longer worst path in the final would
+let them size its unchanged logic slower. We tried a fixed target of
+11 ns on both revisions in a scratch copy of the script. ABC then reported
+a critical delay before sizing of 10.87 ns for the base and 10.98 ns for
+the final, both under the target, so it skipped upsizing altogether
+(base 472,554 um2 against 482,789). A target at the period is therefore
+not the fix, and the two delays before sizing differ by only 0.11 ns. Why
+the final's unchanged logic ends slower after repair is not found.
 
 Not run
 -------

@@ -132,9 +132,8 @@ Open:
   With the smaller noise unit it clocks at 47.70%, 1.09 times the base's
   43.62% (1.08 planned), so it carries the base's utilization miss. After
   repair on the global routes it missed setup by 3.819 ns, mostly in logic
-  that the patch leaves alone. ABC sizes each netlist against its own
-  critical delay, which is longer in the final; we take that as the
-  cause, untested. Its route stage stopped there. No view of the final
+  that the patch leaves alone (the base missed by 1.338 ns); the cause is
+  not found. Its route stage stopped there. No view of the final
   is built.
 - CI with the flow through global placement: on clean clones beside
   back-end runs, the flow side passed in 14 min 18 s at 5 threads and the
