@@ -153,8 +153,8 @@ Open:
 | tests/cases/ | generated bench vectors (`python3 model/gen_cases.py`) |
 | tests/xcheck/ | four-state reset check in Icarus |
 | constraints/ | SDC for the modes `func`, `capture` and `shift` |
-| flow/ | Tcl flow: synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO |
-| scripts/ | the project's own checks (floorplan and scan targets, placement density, utilization, cycle targets) |
+| flow/ | Tcl flow: synthesis, scan, floorplan, power grid, placement, clock tree, routing, extraction, ECO, fill and GDS, hand-off views |
+| scripts/ | the project's own checks (floorplan and scan targets, placement density, utilization, cycle targets) and the fit of the flow's wire parasitics |
 | eco/final/ | the final revision's RTL and bench patch, its design file and make fragment |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | table of runs and a record of each run that decided something |
