@@ -153,6 +153,10 @@ back more cheaply by sizing was not run.
 Sign-off of the routed layout before the ECO
 --------------------------------------------
 
+.. image:: fitted_route_gds.png
+
+The picture is of the GDS that was judged (``flow/lib/gds_image.py``).
+
 The route stage's database was finished (fill, GDS) by itself in another
 folder and judged by ``signoff run`` at 4 jobs (23 minutes)::
 

@@ -9,7 +9,7 @@ It is built for sky130hd at 82.5 MHz, with eight SRAM macros, and is the
 base revision. The final revision (LLR scaling) is built from an RTL patch
 with its bench and model, in the same outline, pins and power grid.
 
-![routed layout of the first converged route](runs/flipped_route_gds.png)
+![routed layout B, before its ECO](runs/fitted_route_gds.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan and clocking
