@@ -127,7 +127,8 @@ diodes with every cell free to move. A second ECO on the same database,
 from a copy of the script without that repair (20 cells added, 267
 resized, 1,095 nets to route again), started at 77,365 violations all the
 same (53,947 and 50,139 in the next two iterations), so that is not the
-cause. What makes the router treat kept wiring as faulty is not found yet;
+cause of the start. It fell further (2,471 at iteration 11) but stood at
+2,347 from iteration 20 on, so it does not converge either. What makes the router treat kept wiring as faulty is not found yet;
 the violation map of the first ECO puts the stuck faults in the densest
 part of the band.
 

@@ -114,7 +114,8 @@ Open:
   violations through all 64 iterations, in the densest middle of the
   band, so the ECO wrote no database and the stage now stops on such a
   route. Its route starts with as many violations as the block's first
-  route, with or without its antenna repair; the cause is not found yet.
+  route, with or without its antenna repair, and stalls (at 2,347 without
+  it); the cause is not found yet.
 - Utilization. Layout B routed at 50.85% in the outline that layout A
   gave at 44.17%, because the fitted parasitics call for far more repair
   (87,500 um2 from the clock stage to the repaired global routes, most of
