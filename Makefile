@@ -138,7 +138,7 @@ ci-check: $(CI_PLACE)
 	$(MAKE) check-database PLACE_DB=$(CI_PLACE)
 
 ci-scan: $(CI_PLACE)
-	tests/scan/run.sh $(CI_PLACE) $(BUILD_DIR)/reports/scan_chains.rpt
+	tests/scan/run.sh $(CI_PLACE)
 
 clean:
 	rm -rf $(BUILD_DIR)

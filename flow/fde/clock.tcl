@@ -94,7 +94,6 @@ foreach iterm $macro_clock_pins {
 if {$hung != [llength $macro_clock_pins]} {
   error "only $hung of [llength $macro_clock_pins] macro clock pins were hung on the tree"
 }
-
 detailed_placement
 estimate_parasitics -placement
 

@@ -238,7 +238,8 @@ set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_A
 # lose their wires and are routed again, as the changed nets are.
 proc eco_detailed_route {route_args} {
   global build block
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  set attempts 4
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args} message]
     set log [utl::teeStringEnd]
@@ -264,7 +265,7 @@ proc eco_detailed_route {route_args} {
     }
     global_route -end_incremental -allow_congestion
   }
-  error "detailed route still stops on pin access after $attempt attempts"
+  error "detailed route still stops on pin access after $attempts attempts"
 }
 
 # Entries in the router's DRC report, which are fewer than the violations

@@ -203,32 +203,25 @@ foreach chain $chains {
 }
 close $channel
 
-# CI STOP
-# CI takes the flow through global placement and the scan chains, with the
-# checks that must fail it, into a database of its own. The cells are
-# legalized first, because the global placer leaves some in the macro halos.
-if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  check_supplies
-  check_macros
-  estimate_parasitics -placement
-  check_unconstrained
-  write_db $build/place_global.odb
-  exit
-}
+# CI takes the flow through global placement and the scan chains, without
+# repair, into a database of its own. The cells are still legalized, because
+# the global placer leaves some in the macro halos.
+set ci_stop [expr {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"}]
 
 # REPAIR
-global_connect
-estimate_parasitics -placement
-repair_design
-repair_tie_fanout -separation 5 $tie_cell/LO
-repair_tie_fanout -separation 5 $tie_cell/HI
+if {!$ci_stop} {
+  global_connect
+  estimate_parasitics -placement
+  repair_design
+  repair_tie_fanout -separation 5 $tie_cell/LO
+  repair_tie_fanout -separation 5 $tie_cell/HI
+}
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+if {!$ci_stop} {
+  optimize_mirroring
+}
 check_placement -verbose
 
 # CHECKS
@@ -238,5 +231,9 @@ check_supplies
 check_macros
 estimate_parasitics -placement
 check_unconstrained
+if {$ci_stop} {
+  write_db $build/place_global.odb
+  exit
+}
 report_stage place
 write_stage place
