@@ -97,7 +97,9 @@ Closed:
   corners (one corner a session), netlists with and without supplies,
   SPEF and the SDC of each mode, and reads each back (tested on layout A).
 - CI (`make ci`) runs the RTL checks beside the flow through global
-  placement, legalization and the scan chains (runs/ci_time.rst).
+  placement, legalization and the scan chains. `.ci/run` passed in 13 min
+  42 s on a clean clone of commit aa7fa11 with an empty HOME on an idle
+  machine, within the 20-minute aim (runs/ci_time.rst).
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format in doc/spec.rst and
   doc/interface.rst, and signoff/fde_final.toml, whose lock, design, bench,
@@ -136,11 +138,6 @@ Open:
   that the patch leaves alone (the base missed by 1.338 ns); the cause is
   not found. Its route stage stopped there. No view of the final
   is built.
-- CI with the flow through global placement: on clean clones beside
-  back-end runs, the flow side passed in 14 min 18 s at 5 threads and the
-  RTL side in 7 min 55 s at 2 jobs (runs/ci_time.rst). `.ci/run` as one,
-  on an idle machine, has not been timed on these commits, so the
-  20-minute aim is expected but not shown.
 - Five mutants survive in the base (the bars pass), each shown unreachable
   from the ports (runs/mutants.rst).
 
