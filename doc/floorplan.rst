@@ -86,46 +86,38 @@ item                                        value
 ==========================================  ==================
 macro footprints, 4 x 683.10 x 416.54
 plus 4 x 479.78 x 397.50                    1,901,021 um2
-scan netlist after synthesis                520,836 um2
-routed cell area (estimate)                 580,000 um2
-free area at 43.5%                          1,333,333 um2
-core area needed                            3,234,354 um2
+routed cell area of the last layout         680,210 um2
+routed cell area aimed at                   675,000 um2
+free area at 43.5%                          1,551,724 um2
+core area needed                            3,452,745 um2
 core width, from the macro rows             2538.74 um
-core height, 469 rows                       1275.68 um
-utilization of that core at 580,000 um2     43.36%
-die (core plus the pin margins)             2558.98 x 1297.44 um
-die area                                    3,320,116 um2
+core height, 500 rows                       1360.00 um
+utilization of that core at 675,000 um2     43.50%
+utilization at 680,210 um2                  43.84%
+die (core plus the pin margins)             2558.98 x 1381.76 um
+die area                                    3,535,897 um2
 ==========================================  ==================
 
-The routed area is an estimate from the first placement of this netlist
-(579,600 um2 with taps, 557,000 um2 without) and the 3.5% that the clock
-tree, repair and diodes added from placement to routing on the previous
-netlist (646,232 to 668,416 um2, run record ``clean_signoff``). At the
-clock stage of that placement the layout stood at 43.29%. The core width
-follows from the rows and the height from the area, which gives an aspect
-of 1.99. The die adds 10.12 um on the west and east and 10.88 um on the
-south and north for pins, which is four rows and 22 sites. The 8% more
-logic of the final drop would bring the same core to about 47% and, with
-all of it in the band, the band to about 60% at placement (review row F1).
-The final revision may move macros, so it can take height from the outer
-channels if its own placement density check calls for it.
+The routed cell area comes from the last layout of this netlist (run record
+``fitted_route``), which was timed with wire values fitted to sign-off's
+extraction and routed at 50.85% in the previous core of 469 rows
+(1275.68 um). Its repair after the clock tree added about 15% of cell area,
+much of it on wires across a band that stood at 57% density. The taller
+band should need less of that repair, so we aim 5,000 um2 below that
+layout. The one-point band of the utilization target then accepts a routed
+cell area from 659,500 to 690,500 um2. The die stays within the
+specification's goal of 3,567,195 um2, which would allow 504 rows.
+
+The core width follows from the macro rows and the height from the area,
+which gives an aspect of 1.84. The die adds 10.12 um on the west and east
+and 10.88 um on the south and north for pins, which is four rows and 22
+sites. The 8% more logic of the final drop brings the same core to about
+47%. The final revision may move macros, so it can take height from the
+outer channels if its own placement density check calls for it.
 
 The outline is frozen with the commit that brings it in. Pins, met4 stripes
 and met5 straps are placed from the core outline alone, so the final
 revision keeps them however its netlist and macros differ.
-
-The routed area above came from a layout timed with the technology LEF's
-wire values, which read about half of the capacitance that sign-off
-extracts. With wire values fitted to sign-off's extraction, the first
-layout needed 87,500 um2 more repair between the clock tree and the
-repaired global routes, and it routed at 50.85% in this core (run record
-``fitted_route``) with setup still missed. An outline for 43.5% must
-therefore be derived again from the cell area of a layout that meets
-timing. At 680,000 um2 it would take a free area of 1,563,000 um2, a core
-of about 3,464,000 um2 and a die of about 3,550,000 um2, just within the
-goal of 3,567,195 um2. Part of that repair comes from the 20% slew and
-capacitance margins of the route stage, so the area must be measured
-again before the outline moves.
 
 Width and gaps
 --------------
@@ -167,10 +159,10 @@ item                                     beside 512x32 (um)  beside 256x32 (um)
 =======================================  ==================  ==================
 south outer channel                      27.18               25.52
 south row                                416.54              397.50
-central band                             388.00              429.40
+central band                             470.80              512.20
 north row                                416.54              397.50
-north outer channel                      27.42               25.76
-core height (469 rows)                   1275.68             1275.68
+north outer channel                      28.94               27.28
+core height (500 rows)                   1360.00             1360.00
 =======================================  ==================  ==================
 
 Each macro's band face is the allowed gcell line nearest to an outer
@@ -202,8 +194,9 @@ Placement density
 ~~~~~~~~~~~~~~~~~
 
 The band holds nearly all of the logic, so its density sets whether
-detailed routing converges. With 580,000 um2 of cells the band (about
-0.97 mm2 of rows) comes to about 57% at the end of the flow. Placement
+detailed routing converges. With 675,000 um2 of cells the band (about
+1.18 mm2 of rows in the 500-row core) comes to about 56% at the end of the
+flow. Placement
 spreads cells to a target density of 0.55, and ``scripts/density.tcl``
 measures the placed density by region (band, outer channels, gaps, row
 ends) and in 50 um bins inside the band. The previous floorplan put the

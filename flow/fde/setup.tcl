@@ -49,7 +49,7 @@ set site_width 0.46
 set core_margin_x 10.12
 set core_margin_y 10.88
 set core_width 2538.74
-set core_height 1275.68
+set core_height 1360.00
 set macro_gap 60.72
 set row_end 14.72
 set outer_channel 27.20
