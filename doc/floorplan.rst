@@ -183,12 +183,15 @@ the narrower channels.
 
 Global placement also fills the channels with band logic, whose nets then
 cross the macros. Right after global placement, every channel cell that is
-not on a net of a macro pin is therefore unplaced and placed again by
-incremental global placement under hard blockages over the channels, with
-the port-1 cells and the port flops locked. This step comes ahead of scan
-stitching, so that no chain is stitched through cells that later leave the
-channels. The hard blockages are removed right after that placement, so the
-clock tree and repair may place buffers in the channels.
+not on a net of a macro pin is therefore moved to the mean position of the
+cells and pins that it connects to outside the channels (or to the band's
+edge, where that mean falls in a channel), and legalization gives it a
+site. The port-1 cells and the port flops stay where they are. This step
+comes ahead of scan stitching, so that no chain is stitched through cells
+that later leave the channels. The clock tree and repair may place buffers
+in the channels. In the 469-row core, incremental global placement under
+hard blockages over the channels did this step, but in the 500-row core it
+set its own target density below the band's and diverged.
 
 Placement density
 ~~~~~~~~~~~~~~~~~

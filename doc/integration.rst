@@ -1,7 +1,7 @@
 SC-FDE burst demodulator: integration
 =====================================
 
-``fde`` is a flat hard block on sky130hd, 2558.98 um wide and 1297.44 um
+``fde`` is a flat hard block on sky130hd, 2558.98 um wide and 1381.76 um
 tall, that the hub's return-link demodulator chip places four times, one per
 carrier group. Samples come from the channelizer on the west edge, soft
 symbols leave for the LDPC decoders on the east edge, and the register port,
@@ -102,26 +102,26 @@ and east edges (x = 0.60 and x = 2558.38).
 ==============  =====  ====  ==================  ==================
 bus             edge   dir   first bit           last bit
 ==============  =====  ====  ==================  ==================
-``w_i``         west   in    [11] at 596.02      [0] at 625.94
-``w_carrier``   west   in    [3] at 628.66       [0] at 636.82
-``w_valid``     west   in    639.54
-``w_first``     west   in    642.26
-``w_last``      west   in    644.98
-``w_ready``     west   out   647.70
-``w_tag``       west   in    [7] at 650.42       [0] at 669.46
-``w_q``         west   in    [11] at 672.18      [0] at 702.10
-``e_carrier``   east   out   [3] at 606.90       [0] at 615.06
-``e_i``         east   out   [7] at 617.78       [0] at 636.82
-``e_valid``     east   out   639.54
-``e_first``     east   out   642.26
-``e_last``      east   out   644.98
-``e_ready``     east   in    647.70
-``e_tag``       east   out   [7] at 650.42       [0] at 669.46
-``e_q``         east   out   [7] at 672.18       [0] at 691.22
+``w_i``         west   in    [11] at 638.18      [0] at 668.10
+``w_carrier``   west   in    [3] at 670.82       [0] at 678.98
+``w_valid``     west   in    681.70
+``w_first``     west   in    684.42
+``w_last``      west   in    687.14
+``w_ready``     west   out   689.86
+``w_tag``       west   in    [7] at 692.58       [0] at 711.62
+``w_q``         west   in    [11] at 714.34      [0] at 744.26
+``e_carrier``   east   out   [3] at 649.06       [0] at 657.22
+``e_i``         east   out   [7] at 659.94       [0] at 678.98
+``e_valid``     east   out   681.70
+``e_first``     east   out   684.42
+``e_last``      east   out   687.14
+``e_ready``     east   in    689.86
+``e_tag``       east   out   [7] at 692.58       [0] at 711.62
+``e_q``         east   out   [7] at 714.34       [0] at 733.38
 ==============  =====  ====  ==================  ==================
 
 The second table gives the x positions of the north and south edges
-(y = 1296.84 and y = 0.60).
+(y = 1381.16 and y = 0.60).
 
 ==============  =====  ====  ==================  ==================
 pin or bus      edge   dir   first bit           last bit
@@ -161,18 +161,21 @@ edge.
 =======  =====================================  ==========================
 net      y of the strap (lower edge, um)        x extent (um)
 =======  =====================================  ==========================
-VGND     36.48 + 108.8 k, k = 0 to 11           0 to 2558.98
-         (36.48 to 1233.28)
-VPWR     90.88 + 108.8 k, k = 0 to 10           0 to 2558.98
-         (90.88 to 1178.88)
-VPWR     20.50 and 1268.30                      10.12 to 2548.86
-VGND     27.30 and 1275.10                      10.12 to 2548.86
+VGND     36.48 + 108.8 k, k = 0 to 12           0 to 2558.98
+         (36.48 to 1342.08)
+VPWR     90.88 + 108.8 k, k = 0 to 11           0 to 2558.98
+         (90.88 to 1287.68)
+VPWR     20.50                                  10.12 to 2548.86
+VGND     27.30                                  10.12 to 2548.86
+VPWR     1356.70                                10.12 to 757.27
+VPWR     1353.30                                758.87 to 2548.51
+VGND     1360.10                                758.87 to 2548.51
 =======  =====================================  ==========================
 
-The four straps of the last table rows lie near the south and north edges
-and run over the core only. The two northern ones are in two pieces each,
-with a gap from x = 757.27 to 758.87 um. Below met5 the block has met4
-stripes of 1.6 um at a pitch of 54.28 um and met1 rails on every row, none
+The last five rows are straps near the south and north edges that run
+over the core only. pdngen leaves the northern ones in pieces at
+different heights, with a break from x = 757.27 to 758.87 um. Below met5
+the block has met4 stripes of 1.6 um at a pitch of 54.28 um and met1 rails on every row, none
 of which are pins.
 
 The abstract obstructs every layer up to met4 over the whole outline and
@@ -340,8 +343,8 @@ Note the following when using the models:
   block (see Known misses) is not visible in them.
 * ``VPWR`` and ``VGND`` appear as plain input pins with no capacitance,
   not as supply pins.
-* The cell's ``area`` (2,491,532 um2) is not the outline. The abstract's
-  size, 2558.98 x 1297.44 um (3,320,123 um2), is.
+* The cell's ``area`` in the Liberty is not the outline. The abstract's
+  size, 2558.98 x 1381.76 um (3,535,897 um2), is.
 
 Scan
 ----

@@ -16,9 +16,8 @@ global_placement -timing_driven -density $place_density
 # 10,000 band cells, whose nets then cross the macros and overflowed global
 # routing there (17,389 overflows, nearly all over the macros). The channels
 # are kept for the port-1 cells: every channel cell that is not on a net of a
-# macro pin is unplaced, and incremental global placement places it again
-# outside hard blockages over the channels, with the port-1 cells and the
-# west and east port flops locked. This runs ahead of scan stitching: done
+# macro pin is moved out of them, and the port-1 cells and the west and east
+# port flops stay where they are. This runs ahead of scan stitching: done
 # after it (in the clock stage, as first built), it left the chains stitched
 # through the channels, and about 60 scan links crossed the north row.
 set core [$block getCoreArea]
@@ -86,11 +85,9 @@ proc on_macro_net {inst} {
 # flop can serve several pins (an east output register also takes e_ready on
 # its load enable), so each is judged against every pin it serves, and one
 # that the placer left further than half the limit from any of them is
-# moved to port_flop_inset inside the centre of those pins. The move comes
-# ahead of the incremental placement below, in which the port flops are
-# locked, so that the other cells spread around them. Moved after it, into
-# the densest bins of the band, flops were pushed up to 97 um from a pin by
-# legalization.
+# moved to port_flop_inset inside the centre of those pins. In the densest
+# bins of the 469-row core's band, legalization pushed such flops up to 97 um
+# from a pin, so the clock stage checks the limit again.
 set flop_pins [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -132,8 +129,8 @@ puts "port flops moved: $moved"
 # The placer pulls about 40% of the port-1 flops through the gaps into the
 # band, up to 950 um from their macro pin, because their other nets are
 # there. Each cell on a short net of an outer-face pin is moved into the
-# channel, 8 um outside the face at the pin's x, and stays locked with the
-# other port-1 cells while the rest of the channel is placed again.
+# channel, 8 um outside the face at the pin's x, and stays there with the
+# other port-1 cells while the rest of the channel leaves.
 set moved_out {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
@@ -174,22 +171,56 @@ foreach bterm [$block getBTerms] {
     lappend locked {*}[port_flops $bterm]
   }
 }
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
-foreach inst $leaving {
-  $inst setPlacementStatus NONE
-}
-set blockages [lmap box $channels {odb::dbBlockage_create $block {*}$box}]
 puts "outer channels: [llength $leaving] cells leave, [llength $locked] port-1 and port cells stay"
-global_placement -incremental -density $place_density -pad_left 0 -pad_right 0
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
+# Each cell that leaves goes to the mean position of the cells and pins that
+# it meets outside the leaving set, or beside the channel where that mean
+# falls inside one, and legalization gives it a site. Incremental global
+# placement did this in the 469-row core, but in the 500-row core it set its
+# own target density of 0.48 (the utilization plus one point), below the
+# band's, and diverged (GPL-0307).
+set leaving_names [dict create]
+foreach inst $leaving {
+  dict set leaving_names [$inst getName] 1
+}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $leaving {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[dict exists $leaving_names [$neighbour getName]] || [[$neighbour getMaster] isBlock]} continue
+      lassign [center $neighbour] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      set pin [$bterm getBBox]
+      incr sum_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      incr sum_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      incr count
+    }
+  }
+  set box [$inst getBBox]
+  if {$count} {
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+  } else {
+    lassign [center $inst] x y
+  }
+  set x [expr {max([$core xMin], min([$core xMax] - [$box getDX], $x - [$box getDX] / 2))}]
+  set y [expr {$y - [$box getDY] / 2}]
+  $inst setLocation $x $y
+  if {[in_channel $inst]} {
+    set y [expr {$y < $middle_y ? $south_face + $halo : $north_face - $halo - [$box getDY]}]
+    $inst setLocation $x $y
+  }
+}
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
