@@ -43,9 +43,19 @@ $(ECO_PARASITICS)/%.spef: $(BUILD_DIR)/route.odb $(BUILD_DIR)/extract.hash
 	$(TOOL_ENV) EXTRACT_STAGE=route EXTRACT_CORNER=$* openroad -threads 1 -no_init -exit flow/fde/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log > /dev/null
 
 eco: $(BUILD_DIR)/eco.odb
+# Status 3 from the stage means that the router stopped on a pin without an
+# access point, which the next attempt routes again (see flow/fde/eco.tcl).
+ECO_ATTEMPTS ?= 6
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.hash $(ECO_SPEF)
-	$(TOOL_ENV) ECO_PARASITICS=$(ECO_PARASITICS) ECO_END_ITER=$(ECO_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	  $(BACK_END_OPENROAD) flow/fde/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
+	rm -f $(BUILD_DIR)/reports/eco_access_pins.txt $(BUILD_DIR)/logs/eco.log
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  status=0; \
+	  $(TOOL_ENV) ECO_PARASITICS=$(ECO_PARASITICS) ECO_END_ITER=$(ECO_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	    $(BACK_END_OPENROAD) flow/fde/eco.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/eco.log || status=$$?; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	  echo "eco: attempt $$attempt stopped on pin access"; \
+	done; \
+	exit 1
 
 finish: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/finish.hash

@@ -199,12 +199,38 @@ set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
 lap "legalization"
 
 # TOUCHED NETS
+# Pins that stopped an earlier attempt's route on DRT-1231 are listed in
+# access_file, and their cells' nets are routed again as well.
+set access_file $build/reports/eco_access_pins.txt
+set access_pins {}
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  set access_pins [split [string trim [read $channel]] \n]
+  close $channel
+}
+set access_nets {}
+foreach pin $access_pins {
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} {
+    error "no instance for pin $pin"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set access_nets [$net getName] $pin
+    }
+  }
+}
 set touched {}
 dict for {name pins} [net_pins $block] {
-  if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins} continue
+  set unchanged [expr {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins}]
+  if {$unchanged && ![dict exists $access_nets $name]} continue
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  if {$unchanged} {
+    puts "eco: routing $name again for pin access at [dict get $access_nets $name]"
   }
   lappend touched $net
 }
@@ -233,39 +259,32 @@ if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
 }
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 
-# The router can stop on DRT-1231 at a pin of an untouched cell beside the
-# changed ones, whose access its pin search no longer finds. That cell's nets
-# lose their wires and are routed again, as the changed nets are.
+# The router can stop on DRT-1231 at a pin of an untouched cell, on this
+# layout even with nothing changed (_58014_/B of the first layout with
+# fitted wire values). A second detailed_route in the same session then
+# routed the whole block from the start (77,365 violations in its first
+# iteration, against 11 in a new session with that cell's nets unrouted), so
+# the pin is added to access_file and the stage exits with status 3, which
+# make takes as a call for another attempt.
 proc eco_detailed_route {route_args} {
-  global build block
-  set attempts 4
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![llength $pins]} {
-      error $message
-    }
-    global_route -start_incremental
-    foreach {- pin} $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        error "no instance for pin $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        puts "eco: routing [$net getName] again for pin access at $pin"
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental -allow_congestion
+  global build access_file
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
-  error "detailed route still stops on pin access after $attempts attempts"
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![llength $pins]} {
+    error $message
+  }
+  set channel [open $access_file a]
+  foreach {- pin} $pins {
+    puts "eco: $pin has no access point, the next attempt routes its nets again"
+    puts $channel $pin
+  }
+  close $channel
+  exit 3
 }
 
 # Entries in the router's DRC report, which are fewer than the violations
