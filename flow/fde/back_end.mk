@@ -36,30 +36,40 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.hash
 	$(TOOL_ENV) $(BACK_END_OPENROAD) flow/fde/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/route.log
 
 # The routed layout is extracted with sign-off's rules, one corner a session,
-# and the ECO stage repairs it on those parasitics. ECO_END_ITER caps the
-# ECO's detailed route of a layout that is known to be dirty.
+# and the ECO stage repairs it on those parasitics, in two rounds: the
+# second repairs what the first round's reroute gave back, on its own
+# extraction. ECO_END_ITER caps the ECO's detailed route of a layout that is
+# known to be dirty.
 extract: $(ECO_SPEF)
-$(ECO_PARASITICS)/%.spef: $(BUILD_DIR)/route.odb $(BUILD_DIR)/extract.hash
+$(BUILD_DIR)/parasitics/route/%.spef: $(BUILD_DIR)/route.odb $(BUILD_DIR)/extract.hash
 	$(TOOL_ENV) EXTRACT_STAGE=route EXTRACT_CORNER=$* openroad -threads 1 -no_init -exit flow/fde/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log > /dev/null
+$(BUILD_DIR)/parasitics/eco/%.spef: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/extract.hash
+	$(TOOL_ENV) EXTRACT_STAGE=eco EXTRACT_CORNER=$* openroad -threads 1 -no_init -exit flow/fde/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_eco_$*.log > /dev/null
 
-eco: $(BUILD_DIR)/eco.odb
-# Status 3 from the stage means that the router stopped on a pin without an
+# Status 3 from a round means that the router stopped on a pin without an
 # access point, which the next attempt routes again (see flow/fde/eco.tcl).
 ECO_ATTEMPTS ?= 6
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.hash $(ECO_SPEF)
-	rm -f $(BUILD_DIR)/reports/eco_access_pins.txt $(BUILD_DIR)/logs/eco.log
+define eco_round
+	rm -f $(BUILD_DIR)/reports/$(2)_access_pins.txt $(BUILD_DIR)/logs/$(2).log
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  status=0; \
-	  $(TOOL_ENV) ECO_PARASITICS=$(ECO_PARASITICS) ECO_END_ITER=$(ECO_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	    $(BACK_END_OPENROAD) flow/fde/eco.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/eco.log || status=$$?; \
+	  $(TOOL_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_PARASITICS=$(BUILD_DIR)/parasitics/$(1) ECO_END_ITER=$(ECO_END_ITER) \
+	    ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(BACK_END_OPENROAD) flow/fde/eco.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/$(2).log || status=$$?; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
-	  echo "eco: attempt $$attempt stopped on pin access"; \
+	  echo "$(2): attempt $$attempt stopped on pin access"; \
 	done; \
 	exit 1
+endef
+
+eco: $(BUILD_DIR)/eco2.odb
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.hash $(ECO_SPEF)
+	$(call eco_round,route,eco)
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(foreach corner,$(ECO_CORNERS),$(BUILD_DIR)/parasitics/eco/$(corner).spef)
+	$(call eco_round,eco,eco2)
 
 finish: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/finish.hash
-	$(TOOL_ENV) FINISH_STAGE=eco $(BACK_END_OPENROAD) flow/fde/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco2.odb $(BUILD_DIR)/finish.hash
+	$(TOOL_ENV) FINISH_STAGE=eco2 $(BACK_END_OPENROAD) flow/fde/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if

@@ -4,16 +4,22 @@ source flow/lib/flow.tcl
 set diode_cell sky130_fd_sc_hd__diode_2
 set modes {func capture shift}
 
+# The first round repairs the routed layout and the second repairs the
+# first round's result on its own extraction, since the reroute of the
+# repaired nets gave back about 0.3 ns on layout B (runs/eco_access.rst).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+
 # Every mode is timed from its own SDC, so the flow's merged constraints are
 # not read here.
 set ::clock_tree_built 1
 read_libraries
-read_db $build/route.odb
+read_db $build/$eco_input.odb
 set_parasitics
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
-file delete $build/reports/eco_slack.rpt $build/reports/eco_drc.rpt
+file delete $build/reports/${eco_output}_slack.rpt $build/reports/${eco_output}_drc.rpt
 
 proc lap {step} {
   global lap_start
@@ -50,9 +56,9 @@ proc mode_slack {} {
 }
 
 proc report_modes {label} {
-  global build modes
+  global build modes eco_output
   set figures {}
-  set channel [open $build/reports/eco_slack.rpt a]
+  set channel [open $build/reports/${eco_output}_slack.rpt a]
   foreach mode $modes {
     read_mode $mode
     dict set figures $mode [mode_slack]
@@ -69,7 +75,7 @@ proc report_modes {label} {
 # from it with sign-off's rules, one file a corner. A routed net that the
 # files leave unannotated means that they come from another layout, so the
 # stage stops.
-set parasitics [expr {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne "" ? $::env(ECO_PARASITICS) : "$build/parasitics/route"}]
+set parasitics [expr {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne "" ? $::env(ECO_PARASITICS) : "$build/parasitics/$eco_input"}]
 foreach {corner name} {ss ss_100C_1v60 ff ff_n40C_1v95} {
   set spef $parasitics/$name.spef
   if {![file exists $spef]} {
@@ -127,7 +133,7 @@ lap "recording the cells and nets"
 # ANTENNAS ON THE DETAILED ROUTES
 # Diodes for what the route stage left go in before the timing repair, so
 # that one detailed route serves both.
-set antenna_nets [check_antennas -report_file $build/reports/eco_antenna_before.rpt]
+set antenna_nets [check_antennas -report_file $build/reports/${eco_output}_antenna_before.rpt]
 puts "antenna nets on the routed layout: $antenna_nets"
 if {$antenna_nets} {
   repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
@@ -136,6 +142,12 @@ if {$antenna_nets} {
 lap "antenna repair"
 
 # REPAIR
+# Setup is repaired by sizing only. The stage reads extracted parasitics
+# and no estimate, so a net that a repair creates counts as free of wire.
+# With every move allowed, the repair of layout B cloned a gate 220 um away
+# on what became a 0.068 pF wire, and it left -1.943 ns after the reroute
+# where it had claimed -0.107. Sizing keeps every net's extracted wire, and
+# took the same layout from -0.907 to -0.066 ns (runs/eco_access.rst).
 # Setup is repaired at ss and hold at ff, one mode at a time. A later mode's
 # repair can take slack from an earlier one, so every mode is timed again
 # after each pass, and a mode that lost slack below zero is repaired once
@@ -151,7 +163,7 @@ for {set pass 1} {$pass <= 2 && [llength $pending]} {incr pass} {
   set repaired {}
   foreach mode $pending {
     read_mode $mode
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     repair_timing -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 5
     dict set repaired $mode [mode_slack]
   }
@@ -201,7 +213,7 @@ lap "legalization"
 # TOUCHED NETS
 # Pins that stopped an earlier attempt's route on DRT-1231 are listed in
 # access_file, and their cells' nets are routed again as well.
-set access_file $build/reports/eco_access_pins.txt
+set access_file $build/reports/${eco_output}_access_pins.txt
 set access_pins {}
 if {[file exists $access_file]} {
   set channel [open $access_file]
@@ -267,9 +279,9 @@ set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_A
 # the pin is added to access_file and the stage exits with status 3, which
 # make takes as a call for another attempt.
 proc eco_detailed_route {route_args} {
-  global build access_file
+  global build access_file eco_output
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args} message]
+  set failed [catch {detailed_route -output_drc $build/reports/${eco_output}_drc.rpt {*}$route_args} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     return
@@ -304,12 +316,12 @@ proc violations {report} {
 # 3,642 violations stood through all 64 iterations.
 eco_detailed_route $route_args
 lap "detailed route"
-set left [violations $build/reports/eco_drc.rpt]
+set left [violations $build/reports/${eco_output}_drc.rpt]
 if {$left ne "0"} {
-  error "eco: detailed route left $left violations (reports/eco_drc.rpt)"
+  error "eco: detailed route left $left violations (reports/${eco_output}_drc.rpt)"
 }
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set antenna_nets [check_antennas -report_file $build/reports/eco_antenna.rpt]
+  set antenna_nets [check_antennas -report_file $build/reports/${eco_output}_antenna.rpt]
   puts "antenna round $round: $antenna_nets nets"
   if {!$antenna_nets} break
   repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
@@ -328,7 +340,7 @@ foreach inst [$block getInsts] {
 global_connect
 check_supplies
 set after_figures [report_modes "after the ECO"]
-set channel [open $build/reports/eco_summary.rpt w]
+set channel [open $build/reports/${eco_output}_summary.rpt w]
 foreach mode $modes {
   puts $channel [format "%-8s setup WNS %7.3f -> %7.3f  TNS %9.3f -> %9.3f  hold WNS %7.3f -> %7.3f" $mode \
     [lindex [dict get $before_figures $mode] 0] [lindex [dict get $after_figures $mode] 0] \
@@ -340,8 +352,8 @@ puts $channel "cells_resized $resized"
 puts $channel "cells_removed $removed"
 puts $channel "nets_rerouted [llength $touched]"
 puts $channel "diodes_added $diodes"
-puts $channel "drc_report_entries_route_stage [violations $build/reports/route_drc.rpt]"
-puts $channel "drc_report_entries_eco [violations $build/reports/eco_drc.rpt]"
+puts $channel "drc_report_entries_input [violations $build/reports/${eco_input}_drc.rpt]"
+puts $channel "drc_report_entries_output [violations $build/reports/${eco_output}_drc.rpt]"
 close $channel
-puts [read [open $build/reports/eco_summary.rpt]]
-write_stage eco
+puts [read [open $build/reports/${eco_output}_summary.rpt]]
+write_stage $eco_output

@@ -2,8 +2,8 @@ source flow/fde/setup.tcl
 source flow/lib/flow.tcl
 source scripts/utilization.tcl
 
-# The flow finishes the ECO stage's eco.odb.
-set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "eco"}]
+# The flow finishes the second ECO round's eco2.odb.
+set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "eco2"}]
 set ::clock_tree_built 1
 read_stage $stage
 set block [ord::get_db_block]
