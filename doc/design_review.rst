@@ -10,7 +10,9 @@ rows S1 onwards from a review of the specification itself, and rows F1 to
 F9 from a review of the floorplan with port 0 at the band, by a reader who
 had only the requirements and the floorplan note. That review ran beside
 the synthesis and placement of the floorplan's first full run, and before
-its routing. A cover that
+its routing. Rows O1 to O6 come from a review of the outline derived again
+at 500 rows, by a reader with the same two documents, which ran beside the
+first run in that outline (run record ``outline_c``). A cover that
 does not exist yet, or does not pass yet, says so.
 
 .. list-table::
@@ -354,3 +356,56 @@ does not exist yet, or does not pass yet, says so.
      - minor
      - The note defines it as the met5 straps and the stripe positions.
      - the final's ``[frozen]`` table (not run)
+   * - O1
+     - The gcell rule is applied to band faces only. The west pins of
+       ``u_bank1`` and ``u_bank3`` (met3, 1.06 um deep) span x = 1310.08 to
+       1311.14 um across the gcell line at 1311.00, and the east face of
+       ``u_bank0`` and ``u_bank2`` ends on the line at 1248.90.
+     - minor
+     - No change. These x positions are those of layouts A, B and C, whose
+       global routes had no overflow and whose detailed routes converged.
+     - run records ``flipped_route``, ``fitted_route``, ``outline_c``
+   * - O2
+     - A channel cell's mean position can fall over a macro, the middle gap
+       or the north row (a north pin with a mid-band load gives y = 1036 um),
+       where only the channel case is handled, and a cell with no
+       connection outside the channels keeps its place.
+     - minor
+     - No change yet. Legalization places such cells, and the placement's
+       density report counts what stays in the channels and gaps (10,988
+       um2 in the north channel of layout C, mostly port-1 cells).
+     - ``scripts/density.tcl`` on the placed base
+   * - O3
+     - The final's band density is not derived: 729,000 um2 at 97% over
+       1.18 mm2 gives about 60%, over the 0.55 aim and near the 62.9% at
+       which no route converged.
+     - serious
+     - Measured instead. The final's band stood at 0.491 after placement
+       and 0.569 after global-route repair (90th percentile bin 0.710),
+       against 0.459 and 0.531 for the base.
+     - ``scripts/density.tcl`` on both revisions; the final's detailed
+       route (run record ``outline_c``)
+   * - O4
+     - The note gives no utilization for the placed design, which CI
+       checks, and at placement the base stands about 5 points under 43.5%.
+     - minor
+     - The floorplan check holds the placed design between the target and
+       the target over the largest expected growth, and the 43.5% band
+       applies to the final layout only. The growth allowed was 1.2, which
+       layout C's placement (36.00%) broke, so it is now 1.25 (34.8 to
+       43.5%), from the measured 1.21 of layout B.
+     - CI floorplan check
+   * - O5
+     - The busiest gap also carries ``u_bank3``'s nine west-face port-0
+       nets and about seven port-1 address crossings, 147 nets against 165
+       tracks, a margin of 1.12 against the 1.2 claimed.
+     - minor
+     - No change. Layout C's global routes had no overflow (usage 33.6%).
+     - run record ``outline_c``
+   * - O6
+     - Figures: macro footprints 1,901,004 um2 (not 1,901,021), die
+       3,535,896 um2, aspect 1.87 (core) and 1.85 (die), the strap
+       sentence for the outer channels, and no position for chain 0's pins.
+     - minor
+     - Corrected in the note.
+     - none needed

@@ -85,17 +85,17 @@ is measured by ``scripts/utilization.tcl``, and the base is sized for
 item                                        value
 ==========================================  ==================
 macro footprints, 4 x 683.10 x 416.54
-plus 4 x 479.78 x 397.50                    1,901,021 um2
+plus 4 x 479.78 x 397.50                    1,901,004 um2
 routed cell area of the last layout         680,210 um2
 routed cell area aimed at                   675,000 um2
 free area at 43.5%                          1,551,724 um2
-core area needed                            3,452,745 um2
+core area needed                            3,452,728 um2
 core width, from the macro rows             2538.74 um
 core height, 500 rows                       1360.00 um
 utilization of that core at 675,000 um2     43.50%
 utilization at 680,210 um2                  43.84%
 die (core plus the pin margins)             2558.98 x 1381.76 um
-die area                                    3,535,897 um2
+die area                                    3,535,896 um2
 ==========================================  ==================
 
 The routed cell area comes from the last layout of this netlist (run record
@@ -105,11 +105,11 @@ extraction and routed at 50.85% in the previous core of 469 rows
 much of it on wires across a band that stood at 57% density. The taller
 band should need less of that repair, so we aim 5,000 um2 below that
 layout. The one-point band of the utilization target then accepts a routed
-cell area from 659,500 to 690,500 um2. The die stays within the
+cell area from 659,465 to 690,499 um2. The die stays within the
 specification's goal of 3,567,195 um2, which would allow 504 rows.
 
 The core width follows from the macro rows and the height from the area,
-which gives an aspect of 1.84. The die adds 10.12 um on the west and east
+which gives an aspect of 1.87 for the core and 1.85 for the die. The die adds 10.12 um on the west and east
 and 10.88 um on the south and north for pins, which is four rows and 22
 sites. The 8% more logic of the final drop brings the same core to about
 47%. The final revision may move macros, so it can take height from the
@@ -231,7 +231,9 @@ pins                               edge    layer  position
 ``r_*``, clocks, resets            north   met2   centred on the core, 1.84 um pitch,
                                                   ``clk_core`` at the middle
 ``scan_in[i]``, ``scan_out[i]``    south   met2   below the middle of chain i's slice
-``test_mode``, ``scan_en``         south   met2   west of the middle
+                                                  (chains 1 to 7)
+``test_mode``, ``scan_en``         south   met2   west of chain 4's pair, with chain 0's
+                                                  ``scan_in[0]`` and ``scan_out[0]``
 =================================  ======  =====  ============================================
 
 The core's middle falls on the middle gap of the north row, between
@@ -269,9 +271,10 @@ Static drop is dominated by the macros (4 mW each, about 2.5 mA at 1.60 V).
 In the band the logic's current reaches a met4 stripe from at most 27 um of
 met1 rail, and a stripe carries it at most 54 um to a strap, so the drop
 below the straps is small next to the 48 mV (3% of 1.60 V) allowed per
-rail. An outer channel is lower than the 54.4 um between straps, so one of
-the two nets may have no strap over it there, and its rails then reach a
-strap through a gap, up to about 340 um of met1. The port-1 flops draw too
+rail. An outer channel is lower than the 54.4 um between straps, so at most
+one strap crosses it and at least one of the two nets has none over it
+there. That net's rails reach a strap through a gap, over up to about
+340 um of met1. The port-1 flops draw too
 little for that to exceed a few millivolts. Sign-off measured
 0.10% on the routed layout of the previous floorplan (run record
 ``clean_signoff``). The stripes and straps are placed from the core's

@@ -344,7 +344,7 @@ Note the following when using the models:
 * ``VPWR`` and ``VGND`` appear as plain input pins with no capacitance,
   not as supply pins.
 * The cell's ``area`` in the Liberty is not the outline. The abstract's
-  size, 2558.98 x 1381.76 um (3,535,897 um2), is.
+  size, 2558.98 x 1381.76 um (3,535,896 um2), is.
 
 Scan
 ----

@@ -36,6 +36,10 @@ foreach inst [$block getInsts] {
 # UTILIZATION
 # Placement leaves the clock tree and timing repair to come, so the placed
 # design must sit between the routed target less that growth and the target.
+# The growth was 1.21 from placement to the routed layout B with fitted wire
+# values and 1.18 to the repaired global routes of layout C, whose placement
+# (36.00%) was under the 1.2 allowed before.
+set routing_growth_max 1.25
 set measure [utilization $block]
 set placed [dict get $measure utilization_pct]
 set faults {}

@@ -85,9 +85,7 @@ set port_flop_limit 100.0
 set port_flop_inset 20.0
 
 # FLOORPLAN TARGETS
-# Utilization is measured by scripts/utilization.tcl. The placed design must
-# lie between the target and the target less the largest expected growth.
-# The final revision fills the same outline to 47%.
+# Utilization is measured by scripts/utilization.tcl. The final revision
+# fills the same outline to 47%.
 set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 43.5}]
-set routing_growth_max 1.2
 set macro_edge_min 14.0

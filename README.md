@@ -57,7 +57,7 @@ commit 8d5cb8a. Two layouts give the layout figures:
 | flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90 (clk_reg), 6 x 884 and 878; all flush on the placed database | `tests/scan/run.sh` |
 | utilization (specification definition) | 43.5% within one point | A: 44.17%. B: 50.85% after detailed routing, so the outline, derived from A, is too small for a layout that meets timing | `scripts/utilization.tcl`; runs/fitted_route.rst |
 | placement density where logic sits | about 55% | band 0.553, 90th percentile of 50 um bins 0.621 (A) | `scripts/density.tcl` |
-| outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,897 um2), derived again at commit a0f56e4 from layout B's routed cell area (layouts A and B: core 1,275.68 um tall, die 3,320,116 um2) | doc/floorplan.rst, sign-off `goals` |
+| outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 from layout B's routed cell area (layouts A and B: core 1,275.68 um tall, die 3,320,116 um2) | doc/floorplan.rst, sign-off `goals` |
 | static IR drop | <= 3% per rail | A: 0.107% (1.92 mV) on VPWR at 123.3 mW. B: 0.107% at 129.4 mW on the workload | sign-off |
 | coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff mutants, runs/mutants.rst |
