@@ -93,6 +93,45 @@ untouched nets and global routes for rerouted ones. The repair had reached
 about 0.3 ns. Every attempt repeats the repair, which takes about two
 minutes, and a pin access pass, about two and a half.
 
+Sign-off of that ECO
+--------------------
+
+The finished layout of that ECO was judged by ``signoff run`` on its own
+(commit 9d476e5's configuration). Antennas, DRC, LVS and the ``rtl``
+check passed, but setup read -1.9426 ns on 171 endpoints against -0.907
+before the ECO:
+
+::
+
+   fail setup/func/ss_100C_1v60: -1.9426 ns (at least 0),
+     u_engine.coefficient_sum_q[2][9]$_DFF_P_/Q to
+     u_engine.g_cmul[2].u_cmul.im_term_q[33]$_DFF_P_/D; 171 of 14567 endpoints miss
+   fail slew/func/ss_100C_1v60: 125 pins over; worst ANTENNA_3992/DIODE 2.13 ns,
+     clone17286/A 2.13 ns
+
+The worst path runs through ``_60644_`` (``xor2_1``), whose net the repair
+had given a clone (``clone17286``, ``clkbuf_4``) 220 um away. The stage
+times the layout with extracted parasitics only, so a net that the repair
+creates has no wire at all in its view. The routed net came to 67.75 fF
+and a slew of 2.13 ns.
+
+Sizing only
+-----------
+
+Setup repair in the ECO now sizes cells and swaps pins only
+(``-skip_buffering -skip_gate_cloning -skip_buffer_removal``), so every
+net keeps its extracted wire. On layout B's routed database, in a session
+of its own, that took setup from -0.907 to -0.066 ns with 390 cells
+upsized. Hold repair still inserts buffers, next to their loads.
+
+On layout C (run record ``outline_c``) the first round took setup from
+-0.210 ns to +0.011 ns before its reroute and to -0.063 ns on the
+extraction of its result. On the final's layout FC it took -1.623 ns to
+-0.898 ns before the reroute, but the reroute of 8,703 nets left
+-7.341 ns on extraction: one rerouted net, between two cells 45 um apart
+that had not moved, came to 0.271 pF. A sizing change that moves many pins
+in a crowded band therefore needs its reroute checked as well.
+
 Not run or not known
 --------------------
 
@@ -101,4 +140,10 @@ Not run or not known
 * The first ECO record (``eco_converged``) also started from about 69,000
   violations, with a script that had no retry. That run was not examined
   again.
-* Sign-off of layout B after this ECO is in run record ``outline_c``.
+* A session that mixes extracted nets with placement estimates for the
+  new ones was tried for the repair. Without an incremental global route
+  it crashed at its first move (a sizing-only run without one crashed in
+  the global router's callback), and with one its first pass had not
+  finished after 17 minutes, so it was stopped.
+* The second ECO round was run on layouts B and C only up to its repair
+  (-0.063 to -0.051 ns on C), and its reroute was not finished on either.

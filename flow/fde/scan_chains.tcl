@@ -107,7 +107,10 @@ proc compare_keys {a b} {
 }
 
 # A synchronizer's first stage takes a flop of the other clock or a constant
-# (a reset synchronizer), and must not end a chain.
+# (a reset synchronizer), and must not end a chain. Timing-driven global
+# placement leaves buffers in its nets (place11373 between u_regs.ack_core
+# and u_regs.u_ack_sync.stage1_q on layout C), so the driver is traced
+# through them.
 proc synchronizer_first_stages {block} {
   set found {}
   foreach inst [$block getInsts] {
@@ -118,6 +121,10 @@ proc synchronizer_first_stages {block} {
     set root [clock_root [$clock getNet]]
     set data [[$inst findITerm D] getNet]
     set driver [expr {$data eq "NULL" ? "" : [net_driver $data]}]
+    while {$driver ne "" && [regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} {
+      set input [[[$driver getInst] findITerm A] getNet]
+      set driver [expr {$input eq "NULL" ? "" : [net_driver $input]}]
+    }
     if {$driver eq ""} continue
     set source [$driver getInst]
     set source_master [$source getMaster]
