@@ -9,7 +9,7 @@ It is built for sky130hd at 82.5 MHz, with eight SRAM macros, and is the
 base revision. The final revision (LLR scaling) is built from an RTL patch
 with its bench and model, in the same outline, pins and power grid.
 
-![routed layout B, before its ECO](runs/fitted_route_gds.png)
+![layout C, the base in the 500-row outline after its ECO](runs/outline_c_gds.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan and clocking
@@ -22,48 +22,49 @@ chip team in [doc/integration.rst](doc/integration.rst).
 The block is flat, so its own timing is its flat timing. Every timing figure
 rests on the SRAMs' typical-only Liberty views, so each is an estimate. The
 RTL figures come from commit c732694 (the RTL freeze) with the bench of
-commit 8d5cb8a. Two layouts give the layout figures:
+commit 8d5cb8a. The layout figures come from two layouts in the outline
+derived again at 500 rows (runs/outline_c.rst):
 
-* **A**: one uncapped `make signoff` on a clean clone of commit 50fd7ac
-  (runs/flipped_route.rst), whose wire parasitics came from the technology
-  LEF. Its sign-off ended `SIGNOFF FAIL` with 20 checks passed, and a
-  `signoff run --record` on it (commit 4315207) wrote runs/signoff.csv
-  with `SIGNOFF OPEN` and 22 checks passed.
-* **B**: `make signoff` on a clean clone of commit 9d476e5, the first run
-  with wire parasitics fitted to sign-off's extraction (runs/layer_rc.rst,
-  runs/fitted_route.rst). It was resumed past the route stage's setup
-  judgement, and its ECO stage was repeated with the script of commit
-  eceab0d. Its routed database before the ECO was finished and judged by
-  `signoff run` on its own (`SIGNOFF FAIL`, 22 checks passed, every other
-  miss pending once the two rows that nothing failed under are removed).
-  The ECO's own figures are the flow's, on parasitics extracted with
-  sign-off's rules; its detailed route had not finished.
+* **C**, the base: a clean clone of commit a0f56e4 taken through the flow
+  of commits 3b7d614 (placement), 6bcc670 (route judgement) and 6c92aa7
+  (ECO). It was resumed past the route stage's judgement, and finished
+  after the first ECO round, since the second round's sizing gained only
+  12 ps. `signoff run signoff/fde.toml` on it: `SIGNOFF FAIL`, 23 checks
+  passed; failed: crossings, antenna (nothing fails under its pending row,
+  so that row is removed); open: slack, clocks, electrical, record.
+* **FC**, the final revision beside it, from the same commits. It was
+  resumed past the judgement and finished from its route stage, because
+  its ECO left setup worse (runs/eco_access.rst). `signoff run
+  signoff/fde_final.toml` on it: see the table.
 
-| target | required | measured | where |
-|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | 12.121 ns, slack >= 0 | A: -3.14 ns on 926 endpoints. B: -0.907 ns on 122 endpoints at sign-off before the ECO; -0.107 ns after the ECO's repair, before its reroute | sign-off; runs/fitted_route.rst |
-| hold at ff_n40C_1v95 | slack >= 0 | A: +0.001 ns. B: +0.036 ns at sign-off, +0.056 ns after the ECO's repair | sign-off; runs/fitted_route.rst |
-| detailed routing, LVS | no violations, no shorts | A and B: 0 router violations, LVS clean | sign-off; runs/fitted_route.rst |
-| DRC (sign-off deck) | clean | A: 2 npc.2 markers, both at an and2_0's left edge. B, without and2_0: clean | sign-off |
-| antennas | none over the ratio | A: 4 nets. B: 106 nets after detailed routing (292 on A), for the ECO to repair | sign-off; runs/fitted_route.rst |
-| clock slew at tt_025C_1v80 | <= 150 ps | A: 304 ps on 26 clock pins. B: 377 ps on 44 of 6,272, port-1 flops in the outer channels | sign-off |
-| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | A: 11,909 pins over in slew, 339 in capacitance. B: 64 in slew (antenna diodes of long nets), capacitance met | sign-off |
-| throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 (base and final) | bench `test=workload` |
-| throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 (base and final) | bench `test=short_burst`, `scripts/targets.sh` |
-| latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 663 at most over all runs (specification bound 687); final with LLRs 626 | bench, figure bench_max_latency_cycles; runs/latency_bound.rst |
-| first-block delay (specification bound) | <= 2,200 cycles | 1,933 (base), 1,934 (final) | bench `test=first_block`, `scripts/targets.sh` |
-| size | about 37,000 cells (first plan); at most 111,000 by the locked limit | base 54,458 cells, 482,789 um2 after synthesis; final 58,748 cells, 507,344 um2 (+5.1% area, +7.9% cells; about 8% planned) | doc/spec.rst, runs/synthesis_abc_choice.rst |
-| engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | doc/spec.rst |
-| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90 (clk_reg), 6 x 884 and 878; all flush on the placed database | `tests/scan/run.sh` |
-| utilization (specification definition) | 43.5% within one point | A: 44.17%. B: 50.85% after detailed routing, so the outline, derived from A, is too small for a layout that meets timing | `scripts/utilization.tcl`; runs/fitted_route.rst |
-| placement density where logic sits | about 55% | band 0.553, 90th percentile of 50 um bins 0.621 (A) | `scripts/density.tcl` |
-| outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 from layout B's routed cell area (layouts A and B: core 1,275.68 um tall, die 3,320,116 um2) | doc/floorplan.rst, sign-off `goals` |
-| static IR drop | <= 3% per rail | A: 0.107% (1.92 mV) on VPWR at 123.3 mW. B: 0.107% at 129.4 mW on the workload | sign-off |
-| coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff mutants, runs/mutants.rst |
+Neither is one clean `make signoff`, and neither revision is signed off.
 
-Neither revision is signed off. RTL freeze is declared at commit c732694,
-the last change to rtl/. The back end has called for no RTL change.
+| target | required | base (layout C) | final (layout FC) | where |
+|---|---|---|---|---|
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.063 ns on 5 of 14,568 endpoints (TNS -0.184 ns) | -1.624 ns on 679 endpoints | sign-off |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | met | sign-off |
+| detailed routing, LVS | no violations, no shorts | 0 router violations, LVS clean | 0 router violations, LVS clean | sign-off |
+| DRC (sign-off deck) | clean | clean | FC_DRC | sign-off |
+| antennas | none over the ratio | none | 99 nets (route stage, before the ECO) | sign-off |
+| clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 323 ps on 31 of 6,705 | sign-off |
+| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins (worst an SRAM address pin, 0.918 ns); capacitance met | slew over on 19 pins; capacitance met | sign-off |
+| clock-domain crossings | every synchronizer first stage feeds one flop | scan chain 0 ends on `u_ack_sync`'s first stage (stitcher fixed in 6db9f23, not yet built) | passes | sign-off |
+| throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | 642.8 | bench `test=workload` |
+| throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
+| latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 663 at most over all runs (specification bound 687) | 626 with LLRs | bench, figure bench_max_latency_cycles; runs/latency_bound.rst |
+| first-block delay (specification bound) | <= 2,200 cycles | 1,933 | 1,934 | bench `test=first_block`, `scripts/targets.sh` |
+| size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,458 cells, 482,789 um2 after synthesis | 58,748 cells, 507,344 um2 (+5.1% area, +7.9% cells; about 8% planned) | doc/spec.rst, runs/synthesis_abc_choice.rst |
+| engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | doc/spec.rst |
+| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90 (clk_reg), 6 x 884 and 878; all flush on the finished database | not run on FC | `tests/scan/run.sh` |
+| utilization (specification definition) | base 43.5% and final 47%, each within one point | 43.17% | 46.57% | `scripts/utilization.tcl` |
+| placement density where logic sits | about 55% | band 0.459, 90th percentile of 50 um bins 0.584 | band 0.491, 0.596 | `scripts/density.tcl` |
+| outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same outline, pins and met5 straps (sign-off `frozen` passes) | doc/floorplan.rst, sign-off `goals` |
+| static IR drop | <= 3% per rail | 0.108% (1.94 mV) at 128.2 mW on the workload | FC_IR | sign-off |
+| coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | FC_COV | signoff coverage |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | FC_MUT | signoff mutants, runs/mutants.rst |
+
+RTL freeze is declared at commit c732694, the last change to rtl/. The back
+end has called for no RTL change.
 
 ## Closed and open
 
@@ -74,70 +75,51 @@ Closed:
   runs, all passing bit for bit on the RTL and the netlist; coverage and
   mutant bars met; the four-state reset check passes; all 20 of the model's
   own checks pass.
-- Synthesis with ABC's choice mapper and `memory -nowiden -nordff`. The
-  reference write address's top bit is now kept as a flop, so the
-  `[[retimed]]` entry that stopped the `rtl` check is gone, and the check
-  passes on layout B.
-- The floorplan with port 0 at the band (runs/floorplan_flipped.rst,
-  review rows F1 to F9).
-- Wire parasitics: the flow's layer values are fitted to sign-off's
-  extraction (runs/layer_rc.rst). The technology LEF's values had read half
-  the wire capacitance, which is why layout A met setup at global route
-  and missed it by 3.14 ns at sign-off.
-- Detailed routing converges from a clean clone on both layouts. Antenna
-  repair on the global routes at a 30% margin left 106 nets for after
-  detailed routing, where 292 had been left before.
-- The flow's chain runs route, extraction with sign-off's rules, the ECO
-  stage, fill and GDS. The ECO repairs setup, hold, slew and capacitance in
-  each mode on the extracted parasitics and the antennas that routing left,
-  and routes what it changed. On layout B its repair took setup from
-  -0.907 to -0.107 ns in under two minutes.
+- Synthesis with ABC's choice mapper and `memory -nowiden -nordff`; the
+  `rtl` check passes on layout C.
+- The outline, derived again for 43.5% from the routed area of layout B
+  (doc/floorplan.rst, review rows O1 to O6). Layout C routed at 43.17% and
+  the final at 46.57% in it, both within their one-point bands.
+- Wire parasitics fitted to sign-off's extraction (runs/layer_rc.rst).
+- Detailed routing converges on both revisions in the new outline (22 and
+  12 iterations), and DRC, LVS, routing and antennas are clean on layout C.
+- The ECO stage. Its stalled route came from a retry inside the session
+  that had failed on DRT-1231; a retry now starts a new session. Its setup
+  repair sizes cells only, since a net that repair creates has no
+  parasitics in its view (runs/eco_access.rst). On layout C it took setup
+  from -0.210 to -0.063 ns with antennas cleared.
 - `make signoff` builds, judges and writes the hand-off views of both
-  revisions. `make handoff` writes GDS, an abstract LEF, Liberty at three
-  corners (one corner a session), netlists with and without supplies,
-  SPEF and the SDC of each mode, and reads each back (tested on layout A).
+  revisions; `make handoff` ran on layout C (doc/integration.rst).
 - CI (`make ci`) runs the RTL checks beside the flow through global
-  placement, legalization and the scan chains. `.ci/run` passed in 13 min
-  42 s on a clean clone of commit aa7fa11 with an empty HOME on an idle
-  machine, within the 20-minute aim (runs/ci_time.rst).
+  placement, legalization and the scan chains; its flow half passed on a
+  clean clone of commit bf60b98 at 3 threads, and `.ci/run` passed in
+  13 min 42 s on a clean clone of commit aa7fa11 (runs/ci_time.rst).
 - The final revision's front end: the LLR patch in eco/final/, the model's
-  arithmetic, vectors, the proposed format in doc/spec.rst and
-  doc/interface.rst, and signoff/fde_final.toml, whose lock, design, bench,
-  coverage and mutant checks pass on the patched RTL. Its noise unit now
-  shares the scale's multiplier, which brought the final from +10.4% to
-  +5.1% of the base's synthesized area.
+  arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
+  whose RTL-level checks pass.
 
 Open:
 
-- Setup at ss. On layout B the route left -0.907 ns at sign-off, in the
-  weight unit's divider, complex multipliers and CORDIC stages, and
-  global-route repair met only -1.338 ns. The ECO's repair reached
-  -0.107 ns before its reroute, but that detailed route stalled at 3,642
-  violations through all 64 iterations, in the densest middle of the
-  band, so the ECO wrote no database and the stage now stops on such a
-  route. Its route starts with as many violations as the block's first
-  route, with or without its antenna repair, and stalls (at 2,347 without
-  it); the cause is not found yet.
-- Utilization. Layout B routed at 50.85% in the outline that layout A
-  gave at 44.17%, because the fitted parasitics call for far more repair
-  (87,500 um2 from the clock stage to the repaired global routes, most of
-  it from `repair_design` at a 20% slew margin). The outline must be
-  derived again from a layout that meets timing. At 43.5% such an area
-  needs a die of about 3.55 mm2, just within the goal of 3,567,195 um2.
-- Clock slew at tt (377 ps on 44 pins of layout B): port-1 flops that the
-  tree builder left on branch nets, one of which also took an SRAM clock
-  pin. The clock stage now hangs SRAM pins on leaf nets only, which takes
-  them off the worst list on the global routes; the flops on branch nets
-  remain and no sign-off has judged the new tree. Slew at ss misses on 64
-  pins. The npc.2 markers and the `rtl` check
-  are cleared on layout B (runs/fitted_route.rst), and capacitance passes.
-- The final revision's layout has not finished (runs/final_layout.rst).
-  With the smaller noise unit it clocks at 47.70%, 1.09 times the base's
-  43.62% (1.08 planned), so it carries the base's utilization miss. After
-  repair on the global routes it missed setup by 3.819 ns, mostly in logic
-  that the patch leaves alone (the base missed by 1.338 ns); the cause is
-  not found. Its route stage stopped there. No view of the final
-  is built.
+- Setup. Layout C misses by 63 ps on five complex-multiplier endpoints.
+  The second ECO round's sizing reached -0.051 ns; a repair that may add
+  buffers needs parasitics for the nets it creates.
+- The final revision misses setup by 1.624 ns, mostly in logic that the
+  patch leaves unchanged. Its synthesized netlist is already slower than
+  the base's: ABC's mapping delay is set by unbuffered high-fanout nodes,
+  so its datapath is mapped for area and ends where sizing leaves it
+  (runs/final_synthesis.rst). A mapping that sees buffered fanout is the
+  next step, for both revisions.
+- Clock slew at tt: 305 ps on 23 pins of layout C (377 ps on 44 of layout
+  B). The worst are flops that the tree builder left on level-5 branch
+  nets, up to 537 um from the branch buffer.
+- Slew at ss on 24 pins of layout C (an SRAM address pin of `u_ibuf1` and
+  the clock root buffer's input the worst).
+- Crossings: layout C's scan chain 0 ends on a synchronizer's first stage;
+  the stitcher is fixed in commit 6db9f23, which no layout has been built
+  with yet.
+- The second ECO round has not finished on any layout, and the whole
+  chain has not run as one clean `make signoff`.
+- Release 1.0 is not made, because neither revision is signed off.
 - Five mutants survive in the base (the bars pass), each shown unreachable
   from the ports (runs/mutants.rst).
 
