@@ -14,12 +14,11 @@ demodulator: interface*, and the floorplan is derived in *Floorplan and
 clocking*. This note gives what the chip team needs to place, connect and
 time the block.
 
-Every layout figure below comes from one database, the ``final.odb`` of an
-uncapped ``make signoff`` on a clean clone of commit 50fd7ac (run record
-*First converged detailed route*). Pin positions were read from that
-database by the pin table of ``make handoff``, and the timing-model figures
-come from the models that ``make handoff`` wrote from it with that run's
-sign-off parasitics. The SRAMs have a typical Liberty view only, so every
+Every layout figure below comes from the ``final.odb`` of layout C, the base
+in the 500-row outline (run record *Layout C: the 500-row outline*), unless
+another layout is named. Pin positions were read from that database by the
+pin table of ``make handoff``, and the timing-model figures come from the
+models that ``make handoff`` wrote from it with its sign-off parasitics. The SRAMs have a typical Liberty view only, so every
 timing figure is an estimate. The block is not signed off (see Known
 misses).
 
@@ -29,9 +28,9 @@ Revisions
 ======================  ==========================================  ======================
 revision                what it is                                  layout
 ======================  ==========================================  ======================
-base (``fde``)          the frozen RTL of commit c732694, with      routed, commit 50fd7ac
+base (``fde``)          the frozen RTL of commit c732694, with      layout C
                         8-bit soft symbols on the east port
-final (``fde_final``)   the base with LLR scaling from a per-block  not built yet
+final (``fde_final``)   the base with LLR scaling from a per-block  layout FC
                         noise estimate
 ======================  ==========================================  ======================
 
@@ -183,26 +182,24 @@ leaves met5 free apart from the supply pins, so the chip can meet the
 straps with its own and route met5 between them. The block has no other
 met5 shapes.
 
-The sign-off run on commit 50fd7ac measured these figures on the sustained
+The sign-off run on layout C measured these figures on the sustained
 workload (``test=workload``, mode ``func``, corner tt_025C_1v80):
 
 ==========================================  ==========================
 figure                                      value
 ==========================================  ==========================
-total power                                 123.3 mW
+total power                                 128.2 mW (131.7 mW on
+                                            layout FC)
 of which the eight SRAMs                    63.1 mW
-of which the clock network                  15.2 mW
+of which the clock network                  15.6 mW
 leakage                                     0.11 mW
-static IR drop, VPWR                        0.107% (1.92 mV at
-                                            ``u_ibuf0.u_macro``)
-static IR drop, VGND                        0.097% (1.74 mV at
-                                            ``u_ibuf1.u_macro``)
+static IR drop, worst rail                  0.108% (1.94 mV)
 ==========================================  ==========================
 
 The drop was computed with every met5 supply shape of the block held at
 the rail, and the percentages are of 1.80 V. The chip's drop down to the
 straps adds to it. Of the limit of 3% of 1.60 V (48 mV) per rail, the
-block takes 1.92 mV, which leaves 46 mV on each rail for the chip's own
+block takes 1.94 mV, which leaves 46 mV on each rail for the chip's own
 grid and package.
 
 Clocks and resets
@@ -211,7 +208,7 @@ Clocks and resets
 ==============  ============  ==============  ==========================================
 pin             operation     test modes      minimum pulse or length
 ==============  ============  ==============  ==========================================
-``clk_core``    82.5 MHz      25 MHz          timed at 50% duty, with 4.27 ns of
+``clk_core``    82.5 MHz      25 MHz          timed at 50% duty, with 4.06 ns of
                 (12.121 ns)                   pulse-width slack at ss
 ``clk_reg``     25 MHz        25 MHz          timed at 50% duty
                 (40 ns)
@@ -220,8 +217,8 @@ pin             operation     test modes      minimum pulse or length
 ==============  ============  ==============  ==========================================
 
 The two clocks are asynchronous to each other. The pulse-width slack is
-the sign-off figure of the 50fd7ac run in mode ``func`` (4.80 ns at tt and
-4.93 ns at ff). The specification gives no duty-cycle tolerance, so the
+the sign-off figure of layout C in mode ``func`` (4.79 ns at tt and
+4.92 ns at ff). The specification gives no duty-cycle tolerance, so the
 chip should deliver both clocks at 50% within its own uncertainty. The
 SDCs carry a setup uncertainty of 3% of each period (0.364 ns and 1.2 ns)
 and a hold uncertainty of 0.05 ns.
@@ -240,8 +237,8 @@ from each pin to the registers (rising edge, without a port driver):
 ==============  ===============  ===============  ===============
 clock           ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 ==============  ===============  ===============  ===============
-``clk_core``    2.72 to 3.53 ns  1.56 to 2.03 ns  1.03 to 1.34 ns
-``clk_reg``     0.80 to 0.88 ns  0.46 to 0.51 ns  0.31 to 0.34 ns
+``clk_core``    2.57 to 3.44 ns  1.46 to 1.97 ns  0.97 to 1.31 ns
+``clk_reg``     0.69 to 0.87 ns  0.40 to 0.51 ns  0.27 to 0.35 ns
 ==============  ===============  ===============  ===============
 
 The chip's tree must allow for this latency on the paths between the block
@@ -359,47 +356,38 @@ clock gates take ``test_mode`` on their test enable. Chain ``i`` runs from
 chain    clock     flops   ``scan_in`` x (um)     ``scan_out`` x (um)
 =======  ========  ======  =====================  =====================
 0        clk_reg   90      1271.21                1273.05
-1        clk_core  883     190.67                 192.51
-2        clk_core  883     553.15                 554.99
-3        clk_core  883     916.09                 917.93
-4        clk_core  883     1287.77                1289.61
-5        clk_core  883     1641.05                1642.89
-6        clk_core  883     2003.99                2005.83
-7        clk_core  883     2366.47                2368.31
+1        clk_core  884     190.67                 192.51
+2        clk_core  884     553.15                 554.99
+3        clk_core  884     916.09                 917.93
+4        clk_core  884     1287.77                1289.61
+5        clk_core  884     1641.05                1642.89
+6        clk_core  884     2003.99                2005.83
+7        clk_core  878     2366.47                2368.31
 =======  ========  ======  =====================  =====================
 
-The chain lengths are those of the 50fd7ac database, and every chain
-flushed on it in the scan shift simulation of that ``make signoff``. A
-shift therefore takes 883 cycles of the 40 ns test clock. ``scan_out`` is
+The chain lengths are those of layout C, and every chain flushed on it in
+the project's scan shift simulation. A shift therefore takes 884 cycles of
+the 40 ns test clock. On layout FC the clk_core chains hold 945 flops
+each. ``scan_out`` is
 driven from each chain's last flop through a buffer.
 
 Known misses
 ------------
 
-The base layout is not signed off. These items stand open, each with the
-figure of the sign-off run on commit 50fd7ac unless another run is named:
+Neither revision is signed off. These items stand open, each with the
+figure of the sign-off run on layout C or FC:
 
-* Setup at ss_100C_1v60 in mode ``func`` misses by 3.14 ns on 926 of
-  14,565 endpoints with extracted parasitics. The worst path runs from
-  ``u_input.in_carrier_q[1]`` to the ``w_ready`` register, and others are
-  in the engine's complex multipliers. The block does not yet run at
-  82.5 MHz at the slow corner. Hold is met at every corner and mode
-  (+0.001 ns the least).
-* Clock slew at tt_025C_1v80 is 304 ps against 150 ps on 26 of 6,271
-  clock pins, on leaf nets near the outer channels.
-* Slew over 0.75 ns on 11,909 pins and capacitance over the limit on 339
-  at ss_100C_1v60.
-* Four nets on met3 break the antenna rule (the worst at a ratio of 655.69
-  against 400). They are in the handed-off GDS.
-* Two npc.2 DRC markers, at (846.94, 627.22) and (1091.66, 773.97) um.
-* The sign-off ``rtl`` check stops, because the weight memories' port-0
-  address bit 8 is constant after synthesis
-  (``u_regs.ref_wr_addr[8]``).
-* The final revision has no layout yet. Its RTL synthesizes to 59,952
-  cells and 537,569 um2 (figure of commit 15fdbee), 13.1% over the base
-  where about 8% is planned. That would put it near 49% utilization in
-  this outline, against 47% within one point.
-
-Views of the final revision will come from the same target once its
-layout and sign-off run exist. Until then the chip should plan with the
-base views, whose outline, pins and straps the final keeps.
+* Setup at ss_100C_1v60 in mode ``func`` misses by 0.063 ns on 5 of
+  14,568 endpoints of the base, all in one complex multiplier
+  (``u_engine.g_cmul[3]``), and by 1.624 ns on 679 endpoints of the final.
+  Hold is met at every corner and mode (+0.058 ns and +0.048 ns the least).
+* Clock slew at tt_025C_1v80 is 305 ps against 150 ps on 23 of 6,272
+  clock pins of the base (323 ps on 31 pins of the final), on flops that
+  sit directly on long branch nets of the tree.
+* Slew over 0.75 ns on 24 pins of the base at ss_100C_1v60, an SRAM
+  address pin of ``u_ibuf1`` (0.918 ns) and the clock root buffer's input
+  from ``clk_core`` (0.779 ns) the worst, and on 19 pins of the final.
+* The base's scan chain 0 ends on the first stage of the
+  ``u_regs.u_ack_sync`` synchronizer, so ``scan_out[0]`` is driven from it.
+* The final's views come from its route stage, whose 99 nets break the
+  antenna rule. They are in its handed-off GDS.

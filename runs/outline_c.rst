@@ -77,3 +77,111 @@ utilization after routing              43.12%          46.57%
 
 Layout B, in the 469-row core, had 4,100 violations after iteration 4 and
 needed 20 iterations.
+
+ECO
+---
+
+Layout C's ECO ran its first round with sizing-only setup repair (run
+record ``eco_access``). One attempt stopped on DRT-1231 at
+``u_seq.weight_wr_addr[0]``'s reset pin, and the next routed that cell's
+nets again, its clock net among them.
+
+::
+
+   before the ECO       func     setup WNS  -0.210 TNS    -1.127  hold WNS   0.058
+   repair pass 1        func     setup WNS   0.011 TNS     0.000  hold WNS   0.058
+   eco: 252 cells added, 24 resized, 0 removed, 243 nets to route again
+   eco: detailed route took 1932 s
+   antenna round 1: 5 nets
+   antenna round 2: 1 nets
+   antenna round 3: 0 nets
+
+The 252 added cells are antenna diodes for the 82 nets that the route
+stage had left, and the antenna rounds added 18 more. On the extraction
+of its result the second round read -0.063 ns and its sizing reached
+-0.051 ns, so we stopped it before its route and finished the first
+round's database.
+
+The final's first round sized 2,515 cells for -1.623 to -0.898 ns, and its
+reroute of 8,703 nets read -7.341 ns on extraction. One rerouted net, between
+two cells 45 um apart that had not moved, came to 0.271 pF. We finished the
+final's route-stage database instead.
+
+Sign-off
+--------
+
+``signoff run`` on each finished database, in a folder of its own:
+
+=====================================  ==============  ==============
+check                                  base (C)        final (FC)
+=====================================  ==============  ==============
+setup at ss_100C_1v60 (func)           -0.0626 ns      -1.6235 ns
+endpoints missing setup                5               679
+hold at ff_n40C_1v95                   +0.058 ns       +0.048 ns
+DRC                                    clean           clean
+LVS, routing                           clean           clean
+antenna nets                           0               99
+clock slew at tt_025C_1v80             305 ps, 23      323 ps, 31
+slew over 0.75 ns at ss                24 pins         19 pins
+crossings                              chain 0 ends    pass
+                                       on a first
+                                       stage
+IR drop                                0.108%          0.108%
+power on the workload                  128.2 mW        131.7 mW
+cell area                              669,856 um2     722,577 um2
+utilization (project's check)          43.17%          46.57%
+=====================================  ==============  ==============
+
+Base verdict: ``SIGNOFF FAIL fde (not signed off): 23 passed; failed:
+crossings, antenna; open: slack, clocks, electrical, record``. The antenna
+check fails only because nothing fails under its pending row any more.
+
+::
+
+   fail setup/func/ss_100C_1v60: -0.062606 ns (at least 0),
+     u_engine.coefficient_sum_q[3][1]$_DFF_P_/Q to
+     u_engine.g_cmul[3].u_cmul.im_term_q[33]$_DFF_P_/D; 5 of 14568 endpoints miss
+   fail slew/func/tt_025C_1v80: 305.06 ps (at most 150),
+     u_engine.wgt_rdata[29]$_DFFE_PP_/CLK; 23 of 6272 pins over
+   fail synchroniser/u_regs.ack_core: u_regs.ack_core to u_regs.u_ack_sync.stage1_q:
+     stage 1 of 2 (u_regs.u_ack_sync.stage1_q) must feed one flip-flop of its
+     own clock and nothing else, and feeds scan_out[0], u_regs.ack_seen
+
+Causes
+------
+
+* Clock slew. The worst clock pins are on flops that the tree builder put
+  straight on level-5 branch nets (``clknet_5_*``, a ``clkbuf_16`` with
+  7 to 14 sinks), up to 537 um from the branch buffer. Not fixed.
+* Crossings. Timing-driven global placement had left a buffer
+  (``place11373``) between ``u_regs.ack_core`` and the synchronizer, so the
+  stitcher did not see the crossing and ended chain 0 on its first stage.
+  The stitcher now traces through buffers (commit 6db9f23). On layout C's
+  placed database it then finds ``u_ack_sync`` among the first stages.
+* Setup. Five endpoints of one complex multiplier. Sizing alone gives no
+  more, and repair that adds buffers has no parasitics for its new nets in
+  the ECO.
+
+Project checks
+--------------
+
+=================================  ======================  ======================
+check                              base (C)                final (FC)
+=================================  ======================  ======================
+utilization (final.odb)            43.17%, band 42.5-44.5  46.57%, band 46-48
+floorplan check (place.odb)        pass, 36.00% placed     pass, 38.62% placed
+port flops, farthest from a pin    93.2 um                 98.3 um
+density (place.odb)                pass                    pass
+scan flush (final.odb)             pass, 2,716 cycles      pass, 2,899 cycles
+=================================  ======================  ======================
+
+The final's port flops come within 1.7 um of the 100 um limit. The
+hand-off views of both layouts were built with ``make handoff`` from their
+finished databases.
+
+Not run: one clean ``make signoff`` of either revision and the second ECO
+round's route.
+
+.. image:: outline_c_gds.png
+
+The picture is of layout C's GDS (``flow/lib/gds_image.py``).

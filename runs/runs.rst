@@ -46,9 +46,19 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `fitted_route`_            B, routed       extracted          -0.91     -28.9     +0.04  --        --       0.680 mm2    50.85%
 `fitted_route`_            B, ECO repair   repair (estimate)  -0.11     -0.17     +0.06  --        --       --           --
 `fitted_route`_            B, routed       sign-off           -0.91     -28.9     +0.04  --        0        0.680 mm2    50.85%
-`final_layout`_            final, 1st unit global route       -2.37     -1146.6   -0.02  --        --       0.743 mm2    55.54%
+`final_layout`_            final, unit 1   global route       -2.37     -1146.6   -0.02  --        --       0.743 mm2    55.54%
 `final_layout`_            final, shared   clock tree         --        --        --     --        --       0.638 mm2    47.70%
 `final_layout`_            final, shared   global route       -3.82     -1312.3   +0.06  --        --       0.720 mm2    53.84%
+`eco_access`_              B, ECO (all)    sign-off           -1.94     -82.2     +0.06  --        0        0.683 mm2    --
+`eco_access`_              B, sizing       repair, extracted  -0.07     -0.07     --     --        --       --           --
+`outline_c`_               C, 500 rows     clock tree         +0.10     0.00      +0.10  --        --       0.581 mm2    37.47%
+`outline_c`_               C               global route       -0.84     -204.2    -0.22  0         --       0.659 mm2    42.50%
+`outline_c`_               C               routed, extracted  -0.21     -1.13     +0.06  --        --       --           43.12%
+`outline_c`_               C               sign-off, ECO 1    -0.06     -0.18     +0.06  --        0        0.670 mm2    43.17%
+`outline_c`_               FC, final       clock tree         -0.58     -3.11     +0.10  --        --       0.626 mm2    40.34%
+`outline_c`_               FC              global route       -2.41     -1292.7   +0.07  0         --       0.706 mm2    45.48%
+`outline_c`_               FC              ECO 1, extracted   -7.34     -436.1    +0.06  --        --       --           --
+`outline_c`_               FC              sign-off, route    -1.62     -444.6    +0.05  --        0        0.723 mm2    46.57%
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -73,3 +83,5 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _eco_converged: eco_converged.rst
 .. _fitted_route: fitted_route.rst
 .. _final_layout: final_layout.rst
+.. _eco_access: eco_access.rst
+.. _outline_c: outline_c.rst

@@ -35,16 +35,18 @@ derived again at 500 rows (runs/outline_c.rst):
 * **FC**, the final revision beside it, from the same commits. It was
   resumed past the judgement and finished from its route stage, because
   its ECO left setup worse (runs/eco_access.rst). `signoff run
-  signoff/fde_final.toml` on it: see the table.
+  signoff/fde_final.toml` on it: `SIGNOFF FAIL`, 25 checks passed;
+  failed: antenna, slack, clocks, electrical, and record (runs/signoff.csv
+  has no row for the final yet).
 
 Neither is one clean `make signoff`, and neither revision is signed off.
 
 | target | required | base (layout C) | final (layout FC) | where |
 |---|---|---|---|---|
 | clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.063 ns on 5 of 14,568 endpoints (TNS -0.184 ns) | -1.624 ns on 679 endpoints | sign-off |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | met | sign-off |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | +0.048 ns | sign-off |
 | detailed routing, LVS | no violations, no shorts | 0 router violations, LVS clean | 0 router violations, LVS clean | sign-off |
-| DRC (sign-off deck) | clean | clean | FC_DRC | sign-off |
+| DRC (sign-off deck) | clean | clean | clean | sign-off |
 | antennas | none over the ratio | none | 99 nets (route stage, before the ECO) | sign-off |
 | clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 323 ps on 31 of 6,705 | sign-off |
 | slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins (worst an SRAM address pin, 0.918 ns); capacitance met | slew over on 19 pins; capacitance met | sign-off |
@@ -55,13 +57,13 @@ Neither is one clean `make signoff`, and neither revision is signed off.
 | first-block delay (specification bound) | <= 2,200 cycles | 1,933 | 1,934 | bench `test=first_block`, `scripts/targets.sh` |
 | size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,458 cells, 482,789 um2 after synthesis | 58,748 cells, 507,344 um2 (+5.1% area, +7.9% cells; about 8% planned) | doc/spec.rst, runs/synthesis_abc_choice.rst |
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | doc/spec.rst |
-| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90 (clk_reg), 6 x 884 and 878; all flush on the finished database | not run on FC | `tests/scan/run.sh` |
+| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90 (clk_reg), 6 x 884 and 878; all flush on the finished database | 6,705 flops; chains of 90 and 7 x 945; all flush | `tests/scan/run.sh` |
 | utilization (specification definition) | base 43.5% and final 47%, each within one point | 43.17% | 46.57% | `scripts/utilization.tcl` |
 | placement density where logic sits | about 55% | band 0.459, 90th percentile of 50 um bins 0.584 | band 0.491, 0.596 | `scripts/density.tcl` |
 | outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same outline, pins and met5 straps (sign-off `frozen` passes) | doc/floorplan.rst, sign-off `goals` |
-| static IR drop | <= 3% per rail | 0.108% (1.94 mV) at 128.2 mW on the workload | FC_IR | sign-off |
-| coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | FC_COV | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | FC_MUT | signoff mutants, runs/mutants.rst |
+| static IR drop | <= 3% per rail | 0.108% (1.94 mV) at 128.2 mW on the workload | 0.108% (1.94 mV) at 131.7 mW | sign-off |
+| coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | 98.1% lines, 96.3% branches | signoff coverage |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 | signoff mutants, runs/mutants.rst |
 
 RTL freeze is declared at commit c732694, the last change to rtl/. The back
 end has called for no RTL change.
