@@ -196,3 +196,24 @@ jobs, 8 flow threads, 4 early-run jobs)::
    SIGNOFF PARTIAL fde (not signed off): 4 passed; ...
 
 The 20-minute aim is met on that commit.
+
+The 500-row outline
+-------------------
+
+The flow half of CI (``make ci-flow CI_THREADS=3``) on clean clones, beside
+other runs, after the outline grew to 500 rows:
+
+=========  ===================================  ========  ======================
+commit     change                               time      result
+=========  ===================================  ========  ======================
+bf60b98    outline, channel-cell move, 1.25     20 min    pass, 35.36% placed
+           growth in the floorplan check
+0bf0f51    stitcher traces through buffers      13 min    pass, chain 0 starts
+                                                          at ``u_ack_sync``
+=========  ===================================  ========  ======================
+
+With the 1.2 growth allowed before, the 35.36% of CI's placement would
+have failed the floorplan check (36.25% at least). The RTL half (``make ci-rtl``,
+6 sign-off jobs) passed on the clone of 0bf0f51 in 3 min 34 s with an empty
+HOME (lock not applicable, design, bench, coverage, mutants and the
+four-state check). A whole ``.ci/run`` was not repeated on these commits.

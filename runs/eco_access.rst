@@ -145,5 +145,9 @@ Not run or not known
   it crashed at its first move (a sizing-only run without one crashed in
   the global router's callback), and with one its first pass had not
   finished after 17 minutes, so it was stopped.
+* Setup repair with buffering allowed (cloning still off) on layout C's
+  ECO database stopped at its first buffer move with RSZ-0074 ("Failed to
+  build tree from global routes ... found route to 1 pins, expected 4"),
+  since the routed nets have no global routes in the incremental session.
 * The second ECO round was run on layouts B and C only up to its repair
   (-0.063 to -0.051 ns on C), and its reroute was not finished on either.

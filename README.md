@@ -93,9 +93,10 @@ Closed:
 - `make signoff` builds, judges and writes the hand-off views of both
   revisions; `make handoff` ran on layout C (doc/integration.rst).
 - CI (`make ci`) runs the RTL checks beside the flow through global
-  placement, legalization and the scan chains; its flow half passed on a
-  clean clone of commit bf60b98 at 3 threads, and `.ci/run` passed in
-  13 min 42 s on a clean clone of commit aa7fa11 (runs/ci_time.rst).
+  placement, legalization and the scan chains. Its flow half passed on a
+  clean clone of commit 0bf0f51 at 3 threads in 13 minutes (placed at
+  35.36%, chain 0 now starting at the synchronizer), and `.ci/run` passed
+  in 13 min 42 s on a clean clone of commit aa7fa11 (runs/ci_time.rst).
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
