@@ -91,7 +91,8 @@ Closed:
   parasitics in its view (runs/eco_access.rst). On layout C it took setup
   from -0.210 to -0.063 ns with antennas cleared.
 - `make signoff` builds, judges and writes the hand-off views of both
-  revisions; `make handoff` ran on layout C (doc/integration.rst).
+  revisions; `make handoff` built every view of layouts C and FC
+  (doc/integration.rst).
 - CI (`make ci`) runs the RTL checks beside the flow through global
   placement, legalization and the scan chains. Its flow half passed on a
   clean clone of commit 0bf0f51 at 3 threads in 13 minutes (placed at
@@ -112,6 +113,9 @@ Open:
   so its datapath is mapped for area and ends where sizing leaves it
   (runs/final_synthesis.rst). A mapping that sees buffered fanout is the
   next step, for both revisions.
+- The final's ECO sized 2,515 cells and rerouted 8,703 nets, and one
+  detoured net (0.271 pF between cells 45 um apart) left -7.341 ns, so
+  layout FC is finished from its route stage with 99 antenna nets.
 - Clock slew at tt: 305 ps on 23 pins of layout C (377 ps on 44 of layout
   B). The worst are flops that the tree builder left on level-5 branch
   nets, up to 537 um from the branch buffer.
