@@ -216,4 +216,6 @@ With the 1.2 growth allowed before, the 35.36% of CI's placement would
 have failed the floorplan check (36.25% at least). The RTL half (``make ci-rtl``,
 6 sign-off jobs) passed on the clone of 0bf0f51 in 3 min 34 s with an empty
 HOME (lock not applicable, design, bench, coverage, mutants and the
-four-state check). A whole ``.ci/run`` was not repeated on these commits.
+four-state check). A whole ``.ci/run`` on a clean clone of commit 85e3138,
+with an empty HOME and a bare environment and nothing else running, passed
+in 14 minutes 46 seconds.

@@ -97,7 +97,8 @@ Closed:
   placement, legalization and the scan chains. Its flow half passed on a
   clean clone of commit 0bf0f51 at 3 threads in 13 minutes (placed at
   35.36%, chain 0 now starting at the synchronizer), and `.ci/run` passed
-  in 13 min 42 s on a clean clone of commit aa7fa11 (runs/ci_time.rst).
+  in 14 min 46 s on a clean clone of commit 85e3138 with an empty HOME
+  (runs/ci_time.rst).
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
