@@ -73,8 +73,10 @@ does not exist yet, or does not pass yet, says so.
        routing.
      - serious
      - The outline is estimated from the scan-inserted area times the
-       growth to routing and frozen from the first routed run.
-     - utilization script on the first routed run (not yet run)
+       growth to routing and derived again from a routed run. The first
+       estimate came out at 50.85% on layout B with fitted wire values; the
+       500-row outline derived from it routed at 43.17%.
+     - ``scripts/utilization.tcl`` on layout C (run record ``outline_c``)
    * - D7
      - Short bursts cannot hold one block per 650 cycles, since the
        per-burst work is 832 cycles.
