@@ -53,7 +53,7 @@ Neither is one clean `make signoff`, and neither revision is signed off.
 | clock-domain crossings | every synchronizer first stage feeds one flop | scan chain 0 ends on `u_ack_sync`'s first stage (stitcher fixed in 6db9f23, not yet built) | passes | sign-off |
 | throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | 642.8 | bench `test=workload` |
 | throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
-| latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 663 at most over all runs (specification bound 687) | 626 with LLRs | bench, figure bench_max_latency_cycles; runs/latency_bound.rst |
+| latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 663 at most over all runs (specification bound 687) | 626 with LLRs (latency run), 665 at most over all runs | bench, figure bench_max_latency_cycles; runs/latency_bound.rst |
 | first-block delay (specification bound) | <= 2,200 cycles | 1,933 | 1,934 | bench `test=first_block`, `scripts/targets.sh` |
 | size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,458 cells, 482,789 um2 after synthesis | 58,748 cells, 507,344 um2 (+5.1% area, +7.9% cells; about 8% planned) | doc/spec.rst, runs/synthesis_abc_choice.rst |
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | doc/spec.rst |
