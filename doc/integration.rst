@@ -377,8 +377,8 @@ Known misses
 Neither revision is signed off. These items stand open, each with the
 figure of the sign-off run on layout C or FC:
 
-* Setup at ss_100C_1v60 in mode ``func`` misses by 0.063 ns on 5 of
-  14,568 endpoints of the base, all in one complex multiplier
+* Setup at ss_100C_1v60 in mode ``func`` misses by 0.026 ns on 2 of
+  14,568 endpoints of the base, in the complex multipliers
   (``u_engine.g_cmul[3]``), and by 1.624 ns on 679 endpoints of the final.
   Hold is met at every corner and mode (+0.058 ns and +0.048 ns the least).
 * Clock slew at tt_025C_1v80 is 305 ps against 150 ps on 23 of 6,272

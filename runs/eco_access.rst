@@ -149,5 +149,6 @@ Not run or not known
   ECO database stopped at its first buffer move with RSZ-0074 ("Failed to
   build tree from global routes ... found route to 1 pins, expected 4"),
   since the routed nets have no global routes in the incremental session.
-* The second ECO round was run on layouts B and C only up to its repair
-  (-0.063 to -0.051 ns on C), and its reroute was not finished on either.
+* The second ECO round was run on layout B only up to its repair. On
+  layout C it ran to the end (7 cells resized, 49 nets rerouted, 285 s of
+  detailed route) and took setup from -0.063 to -0.026 ns at sign-off.

@@ -97,10 +97,21 @@ nets again, its clock net among them.
    antenna round 3: 0 nets
 
 The 252 added cells are antenna diodes for the 82 nets that the route
-stage had left, and the antenna rounds added 18 more. On the extraction
-of its result the second round read -0.063 ns and its sizing reached
--0.051 ns, so we stopped it before its route and finished the first
-round's database.
+stage had left, and the antenna rounds added 18 more. The first round's layout was
+finished and judged by sign-off at -0.063 ns on 5 endpoints. The second
+round, on the extraction of that result, was then run by hand with the
+flow's script, as make runs it:
+
+::
+
+   func     setup WNS  -0.063 ->  -0.051  TNS    -0.184 ->    -0.051  hold WNS   0.058 ->   0.058
+   cells_resized 7
+   nets_rerouted 49
+   eco: detailed route took 285 s
+   antenna round 1: 0 nets
+
+Its finished layout read -0.026 ns at sign-off, better than the flow's
+figure, and is the layout C of the table below.
 
 The final's first round sized 2,515 cells for -1.623 to -0.898 ns, and its
 reroute of 8,703 nets read -7.341 ns on extraction. One rerouted net, between
@@ -115,8 +126,8 @@ Sign-off
 =====================================  ==============  ==============
 check                                  base (C)        final (FC)
 =====================================  ==============  ==============
-setup at ss_100C_1v60 (func)           -0.0626 ns      -1.6235 ns
-endpoints missing setup                5               679
+setup at ss_100C_1v60 (func)           -0.0259 ns      -1.6235 ns
+endpoints missing setup                2               679
 hold at ff_n40C_1v95                   +0.058 ns       +0.048 ns
 DRC                                    clean           clean
 LVS, routing                           clean           clean
@@ -132,15 +143,16 @@ cell area                              669,856 um2     722,577 um2
 utilization (project's check)          43.17%          46.57%
 =====================================  ==============  ==============
 
-Base verdict: ``SIGNOFF FAIL fde (not signed off): 23 passed; failed:
+Base verdict, after the second round (the first round's was the same):
+``SIGNOFF FAIL fde (not signed off): 23 passed; failed:
 crossings, antenna; open: slack, clocks, electrical, record``. The antenna
 check fails only because nothing fails under its pending row any more.
 
 ::
 
-   fail setup/func/ss_100C_1v60: -0.062606 ns (at least 0),
-     u_engine.coefficient_sum_q[3][1]$_DFF_P_/Q to
-     u_engine.g_cmul[3].u_cmul.im_term_q[33]$_DFF_P_/D; 5 of 14568 endpoints miss
+   fail setup/func/ss_100C_1v60: -0.025855 ns (at least 0),
+     u_engine.coefficient_sum_q[3][0]$_DFF_P_/Q to
+     u_engine.g_cmul[3].u_cmul.im_term_q[33]$_DFF_P_/D; 2 of 14568 endpoints miss
    fail slew/func/tt_025C_1v80: 305.06 ps (at most 150),
      u_engine.wgt_rdata[29]$_DFFE_PP_/CLK; 23 of 6272 pins over
    fail synchroniser/u_regs.ack_core: u_regs.ack_core to u_regs.u_ack_sync.stage1_q:
@@ -158,9 +170,8 @@ Causes
   stitcher did not see the crossing and ended chain 0 on its first stage.
   The stitcher now traces through buffers (commit 6db9f23). On layout C's
   placed database it then finds ``u_ack_sync`` among the first stages.
-* Setup. Five endpoints of one complex multiplier. Sizing alone gives no
-  more, and repair that adds buffers has no parasitics for its new nets in
-  the ECO.
+* Setup. Two complex-multiplier endpoints. Sizing alone gives little
+  more, and repair that adds buffers stops with RSZ-0074 in the ECO.
 
 Project checks
 --------------
@@ -179,8 +190,9 @@ The final's port flops come within 1.7 um of the 100 um limit. The
 hand-off views of both layouts were built with ``make handoff`` from their
 finished databases.
 
-Not run: one clean ``make signoff`` of either revision and the second ECO
-round's route.
+Not run: one clean ``make signoff`` of either revision. The utilization and
+the scan flush were run on both of the base's finished databases, with the
+same results, and the floorplan and density checks on its placed database.
 
 .. image:: outline_c_gds.png
 

@@ -55,6 +55,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `outline_c`_               C               global route       -0.84     -204.2    -0.22  0         --       0.659 mm2    42.50%
 `outline_c`_               C               routed, extracted  -0.21     -1.13     +0.06  --        --       --           43.12%
 `outline_c`_               C               sign-off, ECO 1    -0.06     -0.18     +0.06  --        0        0.670 mm2    43.17%
+`outline_c`_               C               sign-off, ECO 2    -0.03     -0.03     +0.06  --        0        0.670 mm2    43.17%
 `outline_c`_               FC, final       clock tree         -0.58     -3.11     +0.10  --        --       0.626 mm2    40.34%
 `outline_c`_               FC              global route       -2.41     -1292.7   +0.07  0         --       0.706 mm2    45.48%
 `outline_c`_               FC              ECO 1, extracted   -7.34     -436.1    +0.06  --        --       --           --

@@ -27,9 +27,10 @@ derived again at 500 rows (runs/outline_c.rst):
 
 * **C**, the base: a clean clone of commit a0f56e4 taken through the flow
   of commits 3b7d614 (placement), 6bcc670 (route judgement) and 6c92aa7
-  (ECO). It was resumed past the route stage's judgement, and finished
-  after the first ECO round, since the second round's sizing gained only
-  12 ps. `signoff run signoff/fde.toml` on it: `SIGNOFF FAIL`, 23 checks
+  (ECO). It was resumed past the route stage's judgement. Its second ECO
+  round was run by hand with the flow's script, as the make recipe runs
+  it, after the first round's layout had been judged. `signoff run
+  signoff/fde.toml` on the finished second round: `SIGNOFF FAIL`, 23 checks
   passed; failed: crossings, antenna (nothing fails under its pending row,
   so that row is removed); open: slack, clocks, electrical, record.
 * **FC**, the final revision beside it, from the same commits. It was
@@ -43,7 +44,7 @@ Neither is one clean `make signoff`, and neither revision is signed off.
 
 | target | required | base (layout C) | final (layout FC) | where |
 |---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.063 ns on 5 of 14,568 endpoints (TNS -0.184 ns) | -1.624 ns on 679 endpoints | sign-off |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints (TNS -0.029 ns); -0.063 ns on 5 after the first ECO round | -1.624 ns on 679 endpoints | sign-off |
 | hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | +0.048 ns | sign-off |
 | detailed routing, LVS | no violations, no shorts | 0 router violations, LVS clean | 0 router violations, LVS clean | sign-off |
 | DRC (sign-off deck) | clean | clean | clean | sign-off |
@@ -88,8 +89,8 @@ Closed:
 - The ECO stage. Its stalled route came from a retry inside the session
   that had failed on DRT-1231; a retry now starts a new session. Its setup
   repair sizes cells only, since a net that repair creates has no
-  parasitics in its view (runs/eco_access.rst). On layout C it took setup
-  from -0.210 to -0.063 ns with antennas cleared.
+  parasitics in its view (runs/eco_access.rst). On layout C its two
+  rounds took setup from -0.210 to -0.026 ns with antennas cleared.
 - `make signoff` builds, judges and writes the hand-off views of both
   revisions; `make handoff` built every view of layouts C and FC
   (doc/integration.rst).
@@ -105,9 +106,9 @@ Closed:
 
 Open:
 
-- Setup. Layout C misses by 63 ps on five complex-multiplier endpoints.
-  The second ECO round's sizing reached -0.051 ns; a repair that may add
-  buffers needs parasitics for the nets it creates.
+- Setup. Layout C misses by 26 ps on two complex-multiplier endpoints
+  after two sizing rounds. Buffering in the ECO stops with RSZ-0074, so a
+  repair that may add buffers needs parasitics for the nets it creates.
 - The final revision misses setup by 1.624 ns, mostly in logic that the
   patch leaves unchanged. Its synthesized netlist is already slower than
   the base's: ABC's mapping delay is set by unbuffered high-fanout nodes,
@@ -125,8 +126,7 @@ Open:
 - Crossings: layout C's scan chain 0 ends on a synchronizer's first stage;
   the stitcher is fixed in commit 6db9f23, which no layout has been built
   with yet.
-- The second ECO round has not finished on any layout, and the whole
-  chain has not run as one clean `make signoff`.
+- The whole chain has not run as one clean `make signoff`.
 - Release 1.0 is not made, because neither revision is signed off.
 - Five mutants survive in the base (the bars pass), each shown unreachable
   from the ports (runs/mutants.rst).
