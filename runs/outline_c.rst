@@ -196,4 +196,5 @@ same results, and the floorplan and density checks on its placed database.
 
 .. image:: outline_c_gds.png
 
-The picture is of layout C's GDS (``flow/lib/gds_image.py``).
+The picture is of layout C's GDS after its second ECO round
+(``flow/lib/gds_image.py``).
