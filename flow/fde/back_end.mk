@@ -2,8 +2,7 @@ BACK_END_THREADS ?= 8
 BACK_END_OPENROAD := openroad -threads $(BACK_END_THREADS) -no_init -exit
 SIGNOFF_OUT ?= build/signoff/fde
 ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
-ECO_PARASITICS := $(BUILD_DIR)/parasitics/route
-ECO_SPEF := $(foreach corner,$(ECO_CORNERS),$(ECO_PARASITICS)/$(corner).spef)
+eco_spef = $(foreach corner,$(ECO_CORNERS),$(BUILD_DIR)/parasitics/$(1)/$(corner).spef)
 ECO_END_ITER ?=
 ECO_ANTENNA_ROUNDS ?= 3
 
@@ -40,7 +39,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.hash
 # second repairs what the first round's reroute gave back, on its own
 # extraction. ECO_END_ITER caps the ECO's detailed route of a layout that is
 # known to be dirty.
-extract: $(ECO_SPEF)
+extract: $(call eco_spef,route)
 $(BUILD_DIR)/parasitics/route/%.spef: $(BUILD_DIR)/route.odb $(BUILD_DIR)/extract.hash
 	$(TOOL_ENV) EXTRACT_STAGE=route EXTRACT_CORNER=$* openroad -threads 1 -no_init -exit flow/fde/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log > /dev/null
 $(BUILD_DIR)/parasitics/eco/%.spef: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/extract.hash
@@ -53,8 +52,8 @@ define eco_round
 	rm -f $(BUILD_DIR)/reports/$(2)_access_pins.txt $(BUILD_DIR)/logs/$(2).log
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  status=0; \
-	  $(TOOL_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_PARASITICS=$(BUILD_DIR)/parasitics/$(1) ECO_END_ITER=$(ECO_END_ITER) \
-	    ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(BACK_END_OPENROAD) flow/fde/eco.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/$(2).log || status=$$?; \
+	  $(TOOL_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_END_ITER=$(ECO_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	    $(BACK_END_OPENROAD) flow/fde/eco.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/$(2).log || status=$$?; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
 	  echo "$(2): attempt $$attempt stopped on pin access"; \
 	done; \
@@ -62,9 +61,9 @@ define eco_round
 endef
 
 eco: $(BUILD_DIR)/eco2.odb
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.hash $(ECO_SPEF)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.hash $(call eco_spef,route)
 	$(call eco_round,route,eco)
-$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(foreach corner,$(ECO_CORNERS),$(BUILD_DIR)/parasitics/eco/$(corner).spef)
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(call eco_spef,eco)
 	$(call eco_round,eco,eco2)
 
 finish: $(BUILD_DIR)/final.gds

@@ -6,7 +6,8 @@ set modes {func capture shift}
 
 # The first round repairs the routed layout and the second repairs the
 # first round's result on its own extraction, since the reroute of the
-# repaired nets gave back about 0.3 ns on layout B (runs/eco_access.rst).
+# repaired nets moves setup again (-0.063 to -0.026 ns on layout C,
+# runs/eco_access.rst).
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 
@@ -148,6 +149,7 @@ lap "antenna repair"
 # on what became a 0.068 pF wire, and it left -1.943 ns after the reroute
 # where it had claimed -0.107. Sizing keeps every net's extracted wire, and
 # took the same layout from -0.907 to -0.066 ns (runs/eco_access.rst).
+#
 # Setup is repaired at ss and hold at ff, one mode at a time. A later mode's
 # repair can take slack from an earlier one, so every mode is timed again
 # after each pass, and a mode that lost slack below zero is repaired once
