@@ -77,7 +77,37 @@ set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_1"
 puts $constraints "set_load 5"
 close $constraints
-abc -script flow/fde/abc.script -liberty [dict get $cell_libs ss] {*}$dont_use_args -constr $build/abc.constr
+# The mapping library's slew, gain and delay relaxation: the figures of both
+# revisions for each setting are in the run record abc_delay_model.
+set abc_slew 100
+set abc_gain 250
+set abc_relax 40
+set abc_exclude {}
+set liberty_file [open [dict get $cell_libs ss]]
+set liberty_text [read $liberty_file]
+close $liberty_file
+foreach {- cell} [regexp -all -inline {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $liberty_text] {
+  foreach pattern $dont_use {
+    if {[string match $pattern $cell]} {
+      lappend abc_exclude -X $cell
+      break
+    }
+  }
+}
+if {[llength $abc_exclude] == 0} {
+  error "no cell of [dict get $cell_libs ss] matched the dont_use list"
+}
+set template_file [open flow/fde/abc.script]
+set abc_script [string map [list @BUILD@ [file normalize $build] @SLEW@ $abc_slew @GAIN@ $abc_gain \
+  @RELAX@ $abc_relax @DONT_USE@ $abc_exclude @LIBERTY@ [dict get $cell_libs ss]] [read $template_file]]
+close $template_file
+if {[string first @ $abc_script] >= 0} {
+  error "abc.script has a field that synth.tcl does not fill"
+}
+set script_file [open $build/abc.script w]
+puts $script_file $abc_script
+close $script_file
+abc -script $build/abc.script -liberty [dict get $cell_libs ss] {*}$dont_use_args -constr $build/abc.constr
 
 setundef -zero
 splitnets
