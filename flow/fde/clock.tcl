@@ -94,6 +94,80 @@ foreach iterm $macro_clock_pins {
 if {$hung != [llength $macro_clock_pins]} {
   error "only $hung of [llength $macro_clock_pins] macro clock pins were hung on the tree"
 }
+
+# CLOCK PORT BUFFERS
+# On layout C the clk_core port drove 1 mm of wire from the north edge to the
+# root buffer at the middle of the die, at 0.78 ns of slew at ss_100C_1v60
+# against the 0.75 ns limit. Each clock port now drives one clkbuf_16 beside
+# its pin, which drives the wire to the tree. It sits ahead of every sink, so
+# it moves all latencies of its clock alike.
+foreach clock {clk_core clk_reg} {
+  set pin [[$block findBTerm $clock] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2.0 / $dbu, $core_margin_y + $outer_channel + 2 * $row_height), \
+    $core_margin_y + $core_height - $outer_channel - 2 * $row_height)}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $clock -location [list $x $y] \
+    -buffer_name ${clock}_port_buffer -net_name ${clock}_port
+}
+
+# CLOCK SINK BUFFERS
+# The tree builder hangs some flops and clock gates on branch nets that also
+# drive the next level of the tree, some hundreds of um from the branch
+# buffer, and a few leaf nets (clk_reg's among them) reach far. On layout C
+# such sinks made the 23 clock pins over 150 ps at tt_025C_1v80, and they
+# were the 23 worst of the flow's estimate at ss_100C_1v60 after the tree,
+# from 0.17 to 0.28 ns (the next worst 0.16 and 0.14 ns). Each such sink gets
+# a clkbuf_2 beside it: every sink on a net that also drives a tree buffer,
+# and every sink over 0.15 ns in the estimate. The tree builder's dummy loads
+# (clkload*) drive nothing and do not count as tree buffers.
+proc is_clock_buffer {inst} {
+  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+}
+proc is_tree_buffer {inst} {
+  if {![is_clock_buffer $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+set sink_slew_limit 0.15
+estimate_parasitics -placement
+set picked {}
+set on_branches 0
+set slow_sinks 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+  set tree_loads 0
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [is_tree_buffer [$load getInst]]} {
+      incr tree_loads
+    }
+  }
+  if {$tree_loads > 0} {
+    incr on_branches
+    lappend picked $pin
+  } elseif {[get_property $pin slew_max] > $sink_slew_limit} {
+    incr slow_sinks
+    lappend picked $pin
+  }
+}
+set index 0
+foreach pin $picked {
+  lassign [center [[sta::sta_to_db_pin $pin] getInst]] x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clksink_buf_$index -net_name clksink_net_$index
+  incr index
+}
+puts "clock sink buffers: $index ($on_branches on nets that also drive the tree, $slow_sinks over $sink_slew_limit ns)"
+
 detailed_placement
 estimate_parasitics -placement
 
