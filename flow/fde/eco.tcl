@@ -159,7 +159,10 @@ dict for {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 read_mode func
-repair_design
+# Layout C's second round left 22 pins between 0.750 and 0.756 ns of slew at
+# ss in sign-off, on nets that the round's own diodes and reroutes had
+# loaded, so slew and capacitance are repaired with a 10% margin.
+repair_design -slew_margin 10 -cap_margin 10
 set pending $modes
 for {set pass 1} {$pass <= 2 && [llength $pending]} {incr pass} {
   set repaired {}

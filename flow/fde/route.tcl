@@ -65,8 +65,11 @@ if {!$resume} {
   # incremental route after legalization detoured the repaired nets and left
   # setup at -1.00 ns where a full route of the same database gave +0.25 ns.
   # Margins on slew, capacitance and setup leave room for what detailed
-  # routing adds to the global routes.
-  repair_design -slew_margin 20 -cap_margin 20
+  # routing adds to the global routes. On layout C two nets of over 1.1 mm,
+  # each from one buf_12 that repair had placed at its end, reached 0.76 and
+  # 0.92 ns of slew at ss in sign-off's extraction with their antenna diodes,
+  # so no wire runs longer than 600 um without a buffer.
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
   detailed_placement
