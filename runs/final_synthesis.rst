@@ -80,3 +80,7 @@ Next
 A mapping step that works on a netlist whose high-fanout nets are already
 buffered, so that ``&nf``'s delay comes from the datapath, for both
 revisions. It changes the base's netlist, so it waits for a new base run.
+
+The cause turned out to be another: the genlib that ``&nf`` maps on gives
+every cell a delay of 1.00. Run record ``abc_delay_model`` finds it and
+gives the fix that the flow took.

@@ -60,6 +60,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `outline_c`_               FC              global route       -2.41     -1292.7   +0.07  0         --       0.706 mm2    45.48%
 `outline_c`_               FC              ECO 1, extracted   -7.34     -436.1    +0.06  --        --       --           --
 `outline_c`_               FC              sign-off, route    -1.62     -444.6    +0.05  --        0        0.723 mm2    46.57%
+`abc_delay_model`_         cell-delay map  synthesis          +0.32     0.00      --     --        --       0.499 mm2    --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -86,3 +87,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _final_layout: final_layout.rst
 .. _eco_access: eco_access.rst
 .. _outline_c: outline_c.rst
+.. _abc_delay_model: abc_delay_model.rst
