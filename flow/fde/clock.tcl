@@ -198,6 +198,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 
 detailed_placement
+pull_port_flops
 optimize_mirroring
 check_placement -verbose
 

@@ -7,9 +7,43 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use
 
+# PORT FLOP STRIPS
+# Legalization in the dense east end pushed an east output flop 103.8 um
+# from e_ready's pin on the first layout of the cell-delay netlist, and a
+# legalization of the far port flops alone, every other cell locked, still
+# moved them up to 60 um: the placed band leaves no gap of a flop's width
+# between the tap cells near the pins. A strip along each of the west and
+# east pin groups, from the core edge port_flop_strip inwards and 40 um
+# beyond the group's end pins, is closed to global placement and opened
+# again before the port flops move to their targets, which lie inside it.
+set core [$block getCoreArea]
+set strips {}
+foreach side {w e} {
+  set ys {}
+  foreach bterm [$block getBTerms] {
+    if {[string match ${side}_* [$bterm getName]]} {
+      set pin [$bterm getBBox]
+      lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+  }
+  set y0 [expr {max([$core yMin], [tcl::mathfunc::min {*}$ys] - round(40 * $dbu))}]
+  set y1 [expr {min([$core yMax], [tcl::mathfunc::max {*}$ys] + round(40 * $dbu))}]
+  if {$side eq "w"} {
+    set x0 [$core xMin]
+    set x1 [expr {[$core xMin] + round($port_flop_strip * $dbu)}]
+  } else {
+    set x0 [expr {[$core xMax] - round($port_flop_strip * $dbu)}]
+    set x1 [$core xMax]
+  }
+  lappend strips [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+}
+
 # GLOBAL PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $place_density
+foreach strip $strips {
+  odb::dbBlockage_destroy $strip
+}
 
 # OUTER CHANNELS
 # Global placement fills the channels outside the macro rows with about
@@ -20,7 +54,6 @@ global_placement -timing_driven -density $place_density
 # port flops stay where they are. This runs ahead of scan stitching: done
 # after it (in the clock stage, as first built), it left the chains stitched
 # through the channels, and about 60 scan links crossed the north row.
-set core [$block getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set south_bottom [$core yMax]
 set north_top [$core yMin]
@@ -81,47 +114,14 @@ proc on_macro_net {inst} {
 }
 
 # PORT FLOPS
-# West and east port flops must stay within port_flop_limit of their pin. A
-# flop can serve several pins (an east output register also takes e_ready on
-# its load enable), so each is judged against every pin it serves, and one
-# that the placer left further than half the limit from any of them is
-# moved to port_flop_inset inside the centre of those pins. In the densest
-# bins of the 469-row core's band, legalization pushed such flops up to 97 um
-# from a pin, so the clock stage checks the limit again.
-set flop_pins [dict create]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![string match {[we]_*} $name]} continue
-  set pin [$bterm getBBox]
-  set flops [port_flops $bterm]
-  if {![llength $flops]} {
-    puts "port $name reaches no flop"
-  }
-  foreach flop $flops {
-    dict lappend flop_pins $flop [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] [string match w_* $name]]
-  }
-}
+# Each port flop that the placer left further than half the limit from a
+# pin it serves is moved to its target (port_flop_targets, flow.tcl). In
+# the densest bins of the 469-row core's band, legalization pushed such
+# flops up to 97 um from a pin, so they are pulled back after legalization
+# here and again at the clock stage, which checks the limit.
 set moved 0
-dict for {flop pins} $flop_pins {
-  set box [$flop getBBox]
-  set flop_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set flop_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set far 0
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign $pin pin_x pin_y west
-    if {abs($flop_x - $pin_x) + abs($flop_y - $pin_y) > 0.5 * $port_flop_limit * $dbu} {
-      set far 1
-    }
-    incr sum_x $pin_x
-    incr sum_y $pin_y
-  }
-  if {!$far} continue
-  set centre_x [expr {$sum_x / [llength $pins]}]
-  set centre_y [expr {$sum_y / [llength $pins]}]
-  set inward [expr {$west ? 1 : -1}]
-  $flop setLocation [expr {round($centre_x + $inward * ($port_flop_inset * $dbu) - ($inward < 0 ? [$box getDX] : 0))}] [expr {$centre_y - [$box getDY] / 2}]
+dict for {flop target} [port_flop_targets 0.5] {
+  $flop setLocation {*}$target
   incr moved
 }
 puts "port flops moved: $moved"
@@ -250,6 +250,7 @@ if {!$ci_stop} {
 
 # DETAILED PLACEMENT
 detailed_placement
+pull_port_flops
 if {!$ci_stop} {
   optimize_mirroring
 }

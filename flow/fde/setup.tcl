@@ -83,6 +83,7 @@ set scan_chain_limit 1000
 # PORT FLOPS
 set port_flop_limit 100.0
 set port_flop_inset 20.0
+set port_flop_strip 45.0
 
 # FLOORPLAN TARGETS
 # Utilization is measured by scripts/utilization.tcl. The final revision

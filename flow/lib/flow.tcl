@@ -137,6 +137,86 @@ proc port_flops_through {bterm kind} {
   return [lsort -unique $found]
 }
 
+# West and east port flops must stay within port_flop_limit of their pin. A
+# flop can serve several pins (an east output register also takes e_ready on
+# its load enable), so each is judged against every pin it serves. One that
+# lies further than the given fraction of the limit from any of them gets a
+# target port_flop_inset inside the centre of those pins. Returns a dict of
+# flop to target corner.
+proc port_flop_targets {fraction} {
+  global port_flop_limit port_flop_inset
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set flop_pins [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {[we]_*} $name]} continue
+    set pin [$bterm getBBox]
+    set flops [port_flops $bterm]
+    if {![llength $flops]} {
+      puts "port $name reaches no flop"
+    }
+    foreach flop $flops {
+      dict lappend flop_pins $flop [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] [string match w_* $name]]
+    }
+  }
+  set targets [dict create]
+  dict for {flop pins} $flop_pins {
+    set box [$flop getBBox]
+    set flop_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set flop_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign $pin pin_x pin_y west
+      if {abs($flop_x - $pin_x) + abs($flop_y - $pin_y) > $fraction * $port_flop_limit * $dbu} {
+        set far 1
+      }
+      incr sum_x $pin_x
+      incr sum_y $pin_y
+    }
+    if {!$far} continue
+    set centre_x [expr {$sum_x / [llength $pins]}]
+    set centre_y [expr {$sum_y / [llength $pins]}]
+    set inward [expr {$west ? 1 : -1}]
+    dict set targets $flop [list [expr {round($centre_x + $inward * ($port_flop_inset * $dbu) - ($inward < 0 ? [$box getDX] : 0))}] \
+      [expr {$centre_y - [$box getDY] / 2}]]
+  }
+  return $targets
+}
+
+# Legalization in a dense east or west end can push a port flop far from
+# its target: on the first layout of the cell-delay netlist an east output
+# flop ended 103.8 um from e_ready's pin. Each port flop over 90% of the
+# limit goes back to its target and is legalized alone, with every other
+# cell locked, so that it takes the nearest free sites. Returns the count.
+proc pull_port_flops {} {
+  set block [ord::get_db_block]
+  set targets [port_flop_targets 0.9]
+  if {![dict size $targets]} {
+    return 0
+  }
+  set pulled [dict create]
+  dict for {flop target} $targets {
+    $flop setLocation {*}$target
+    dict set pulled [$flop getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $pulled [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "port flops pulled back to their pins: [dict size $targets]"
+  return [dict size $targets]
+}
+
 # CHECKS
 proc check_unconstrained {} {
   set report [capture {
