@@ -716,8 +716,12 @@ Size
 The plan estimated about 37,000 cells at four samples a cycle. The RTL as
 frozen maps to 95,699 cells (569,958 um2) with a script that maps every
 cone for least delay, and to 54,601 cells (475,446 um2) with ABC's choice
-mapper, which the flow uses. The choice-mapped count is the block's planned
-size, 1.5 times the first estimate. The engine width stays at four lanes
+mapper on unit gate delays. The flow's mapper works on the cells' own
+delays and gives 63,479 cells (499,326 um2) at commit 5f226b2. That count
+is the block's planned size, 1.7 times the first estimate. The final
+revision maps to 62,296 cells (506,930 um2) at the same commit; its generic
+netlist before mapping is 9.7% larger than the base's (92,068 gates
+against 83,950). The engine width stays at four lanes
 (``LANES = 4``) because every cycle target above is a four-sample figure
 and the RTL is frozen and verified at that width. Two lanes were not built,
 so no cell count is given for them. Neither the function nor the size is
