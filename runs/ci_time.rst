@@ -219,3 +219,23 @@ HOME (lock not applicable, design, bench, coverage, mutants and the
 four-state check). A whole ``.ci/run`` on a clean clone of commit 85e3138,
 with an empty HOME and a bare environment and nothing else running, passed
 in 14 minutes 46 seconds.
+
+The cell-delay netlist
+----------------------
+
+Two whole ``.ci/run`` passes on clean clones with an empty HOME and a bare
+environment, each while two layout runs of other stages shared the machine
+(not measured on an idle machine):
+
+=========  ===========================================  ==============  ==============================
+commit     change                                       time            result
+=========  ===========================================  ==============  ==============================
+f92ef66    ABC maps with the cells' delays              17 min 15 s     fail: port flop 103.8 um from
+                                                                        ``e_ready``'s pin
+e31d47e    port flop strips and pull-back               20 min 49 s     pass, 36.40% placed, farthest
+                                                                        port flop 87.8 um
+=========  ===========================================  ==============  ==============================
+
+The second run shared the machine with the global routes and repair of
+two layouts (8 and 6 threads), so its time is no measure of the 20-minute
+aim; the last idle figure is the 14 minutes 46 seconds above.
