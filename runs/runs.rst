@@ -61,6 +61,13 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `outline_c`_               FC              ECO 1, extracted   -7.34     -436.1    +0.06  --        --       --           --
 `outline_c`_               FC              sign-off, route    -1.62     -444.6    +0.05  --        0        0.723 mm2    46.57%
 `abc_delay_model`_         cell-delay map  synthesis          +0.32     0.00      --     --        --       0.499 mm2    --
+`layout_d`_                D, cell delays  clock tree         +0.43     0.00      +0.10  --        --       --           38.42%
+`layout_d`_                D               global route       -1.42     -213.7    +0.03  0         --       --           --
+`layout_d`_                D               routed, extracted  -0.79     -8.73     -0.06  --        --       --           44.86%
+`layout_d`_                D               sign-off, ECO 2    -1.53     -9.91     +0.05  --        0        0.701 mm2    45.19%
+`layout_d`_                FD, final       clock tree         -0.02     -0.02     +0.10  --        --       --           39.78%
+`layout_d`_                FD              global route       -2.55     -1281.4   +0.05  0         --       --           --
+`layout_d`_                FD              routed, extracted  -1.54     -341.3    +0.03  --        --       --           45.77%
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -88,3 +95,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _eco_access: eco_access.rst
 .. _outline_c: outline_c.rst
 .. _abc_delay_model: abc_delay_model.rst
+.. _layout_d: layout_d.rst
