@@ -216,6 +216,9 @@ set chained {}
 set lengths {}
 set first_stages [synchronizer_first_stages $block]
 # What a scan net reaches through buffers: scan data pins and the scan port.
+# Only cells with an X output count as buffers: the final's netlist puts a
+# bufinv (output Y, inverting) on a scan net, and reading its X pin had
+# stopped this check with an error on layout FD.
 proc scan_successors {net port} {
   set found {}
   set nets [list $net]
@@ -232,7 +235,7 @@ proc scan_successors {net port} {
         set inst [$iterm getInst]
         if {$pin eq "SCD"} {
           lappend found $inst
-        } elseif {$pin eq "A" && [string match *buf* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+        } elseif {$pin eq "A" && [string match *buf* [[$inst getMaster] getName]] && [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
           lappend next [[$inst findITerm X] getNet]
         }
       }
