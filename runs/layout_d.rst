@@ -142,3 +142,31 @@ hand):
 
 Layout C stays the best base layout (-0.026 ns). D is the first in which
 every stage ran from make on a clean clone. Picture: ``layout_d_gds.png``.
+
+Sign-off of FD
+--------------
+
+FD was finished from its route stage (``FINISH_STAGE=route``, by hand with
+the flow's script) and judged with ``make signoff-revision`` and the
+final's variables, ``SIGNOFF_ARGS=--record``:
+
+::
+
+   SIGNOFF FAIL fde_final (not signed off): 25 passed; failed: clocks,
+   record; open: antenna, slack, electrical; not applicable: lock, rebuilt,
+   levels, faults
+
+* clocks and record fail only on their pending rows: clock slew at tt
+  passes on the final (the rows are removed), and ``--record`` wrote the
+  final's first rows into runs/signoff.csv.
+* slack: -1.5403 ns on 626 of 15,588 endpoints (FC: -1.624 ns on 679),
+  worst ``u_engine.stage_pass[3][3]`` to the butterfly's
+  ``even_sum_re_q[16]``. Hold +0.031 ns.
+* antenna: 124 nets at the route stage, which only the ECO repairs.
+* electrical: slew over 0.75 ns on 11 pins at ss (FC: 19).
+* The frozen check passes against D's outline, pins and grid; DRC, LVS,
+  IR drop and power (131.86 mW) pass. Cell area 710,192 um2.
+* The project's checks: utilization 45.77%, outside 47% within one point;
+  the floorplan check stopped with an error on a ``bufinv_8`` in a scan
+  net, fixed at commit ade381f and passing on FD's placement when run
+  again; four-state check, cycle targets and scan flush pass.
