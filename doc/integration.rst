@@ -375,19 +375,27 @@ Known misses
 ------------
 
 Neither revision is signed off. These items stand open, each with the
-figure of the sign-off run on layout C or FC:
+figure of the sign-off run on layout C, D or FD (run records
+``outline_c`` and ``layout_d``). The views of this note's figures are
+those of layout C; layouts D and FD were handed off too (``make
+handoff`` in their sign-off runs).
 
 * Setup at ss_100C_1v60 in mode ``func`` misses by 0.026 ns on 2 of
-  14,568 endpoints of the base, in the complex multipliers
-  (``u_engine.g_cmul[3]``), and by 1.624 ns on 679 endpoints of the final.
-  Hold is met at every corner and mode (+0.058 ns and +0.048 ns the least).
-* Clock slew at tt_025C_1v80 is 305 ps against 150 ps on 23 of 6,272
-  clock pins of the base (323 ps on 31 pins of the final), on flops that
-  sit directly on long branch nets of the tree.
-* Slew over 0.75 ns on 24 pins of the base at ss_100C_1v60, an SRAM
-  address pin of ``u_ibuf1`` (0.918 ns) and the clock root buffer's input
-  from ``clk_core`` (0.779 ns) the worst, and on 19 pins of the final.
-* The base's scan chain 0 ends on the first stage of the
-  ``u_regs.u_ack_sync`` synchronizer, so ``scan_out[0]`` is driven from it.
-* The final's views come from its route stage, whose 99 nets break the
+  14,568 endpoints of the base on layout C, in the complex multipliers
+  (``u_engine.g_cmul[3]``), and by 1.534 ns on 21 endpoints on layout D,
+  behind a net that the ECO's route detoured. The final misses by 1.540
+  ns on 626 endpoints on layout FD. Hold is met at every corner and mode
+  (+0.031 ns the least, on FD).
+* Clock slew at tt_025C_1v80 is 305 ps against 150 ps on 23 clock pins of
+  layout C and 201 ps on 12 of layout D (clk_reg's leaf net); it passes
+  on FD.
+* Slew over 0.75 ns at ss_100C_1v60 on 24 pins of layout C (an SRAM
+  address pin of ``u_ibuf1`` the worst, 0.918 ns), on 158 pins of layout
+  D (its detoured nets) and on 11 of layout FD.
+* Layout C's scan chain 0 ends on the first stage of the
+  ``u_regs.u_ack_sync`` synchronizer, so ``scan_out[0]`` is driven from
+  it; D's and FD's chains do not.
+* Layout FD's views come from its route stage, whose 124 nets break the
   antenna rule. They are in its handed-off GDS.
+* Utilization is 45.19% on layout D and 45.77% on FD, outside the
+  specification's 43.5% and 47% within one point.

@@ -9,7 +9,7 @@ It is built for sky130hd at 82.5 MHz, with eight SRAM macros, and is the
 base revision. The final revision (LLR scaling) is built from an RTL patch
 with its bench and model, in the same outline, pins and power grid.
 
-![layout C, the base in the 500-row outline after its ECO](runs/outline_c_gds.png)
+![layout D, the base in the 500-row outline after its second ECO round](runs/layout_d_gds.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan and clocking
@@ -22,49 +22,50 @@ chip team in [doc/integration.rst](doc/integration.rst).
 The block is flat, so its own timing is its flat timing. Every timing figure
 rests on the SRAMs' typical-only Liberty views, so each is an estimate. The
 RTL figures come from commit c732694 (the RTL freeze) with the bench of
-commit 8d5cb8a. The layout figures come from two layouts in the outline
-derived again at 500 rows (runs/outline_c.rst):
+commit 8d5cb8a. The layout figures come from three layouts in the outline
+derived again at 500 rows:
 
-* **C**, the base: a clean clone of commit a0f56e4 taken through the flow
-  of commits 3b7d614 (placement), 6bcc670 (route judgement) and 6c92aa7
-  (ECO). It was resumed past the route stage's judgement. Its second ECO
-  round was run by hand with the flow's script, as the make recipe runs
-  it, after the first round's layout had been judged. `signoff run
-  signoff/fde.toml` on the finished second round: `SIGNOFF FAIL`, 23 checks
-  passed; failed: crossings, antenna (nothing fails under its pending row,
-  so that row is removed); open: slack, clocks, electrical, record.
-* **FC**, the final revision beside it, from the same commits. It was
-  resumed past the judgement and finished from its route stage, because
-  its ECO left setup worse (runs/eco_access.rst). `signoff run
-  signoff/fde_final.toml` on it: `SIGNOFF FAIL`, 25 checks passed;
-  failed: antenna, slack, clocks, electrical, and record (runs/signoff.csv
-  has no row for the final yet).
+* **C**, the base, the best layout so far (runs/outline_c.rst): a clean
+  clone of commit a0f56e4 through the flow of commits 3b7d614, 6bcc670 and
+  6c92aa7, resumed by hand past the route judgement and through its second
+  ECO round. `signoff run signoff/fde.toml`: `SIGNOFF FAIL`, 23 passed.
+* **D**, the base with the cell-delay netlist (runs/layout_d.rst): a clean
+  clone built by make at commit b2fa455 from synthesis through both ECO
+  rounds and `make signoff-revision SIGNOFF_ARGS=--record`, no stage
+  resumed by hand: `SIGNOFF FAIL`, 24 passed; failed: crossings and record,
+  only on pending rows under which nothing fails (both removed since);
+  open: slack, clocks, electrical.
+* **FD**, the final revision beside D at the same commit, resumed past the
+  route judgement (setup -2.55 ns against the 1.5 ns allowed) and finished
+  from its route stage, because its ECO's reroute gave -7.83 ns:
+  `SIGNOFF FAIL`, 25 passed; failed: clocks and record, only on pending
+  rows (both removed since); open: antenna, slack, electrical.
 
-Neither is one clean `make signoff`, and neither revision is signed off.
+Neither revision is signed off.
 
-| target | required | base (layout C) | final (layout FC) | where |
-|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints (TNS -0.029 ns); -0.063 ns on 5 after the first ECO round | -1.624 ns on 679 endpoints | sign-off |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | +0.048 ns | sign-off |
-| detailed routing, LVS | no violations, no shorts | 0 router violations, LVS clean | 0 router violations, LVS clean | sign-off |
-| DRC (sign-off deck) | clean | clean | clean | sign-off |
-| antennas | none over the ratio | none | 99 nets (route stage, before the ECO) | sign-off |
-| clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 323 ps on 31 of 6,705 | sign-off |
-| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins (worst an SRAM address pin, 0.918 ns); capacitance met | slew over on 19 pins; capacitance met | sign-off |
-| clock-domain crossings | every synchronizer first stage feeds one flop | scan chain 0 ends on `u_ack_sync`'s first stage (stitcher fixed in 6db9f23, not yet built) | passes | sign-off |
-| throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | 642.8 | bench `test=workload` |
-| throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
-| latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 663 at most over all runs (specification bound 687) | 626 with LLRs (latency run), 665 at most over all runs | bench, figure bench_max_latency_cycles; runs/latency_bound.rst |
-| first-block delay (specification bound) | <= 2,200 cycles | 1,933 | 1,934 | bench `test=first_block`, `scripts/targets.sh` |
-| size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,458 cells, 482,789 um2 after synthesis | 58,748 cells, 507,344 um2 (+5.1% area, +7.9% cells; about 8% planned) | doc/spec.rst, runs/synthesis_abc_choice.rst |
-| engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | doc/spec.rst |
-| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90 (clk_reg), 6 x 884 and 878; all flush on the finished database | 6,705 flops; chains of 90 and 7 x 945; all flush | `tests/scan/run.sh` |
-| utilization (specification definition) | base 43.5% and final 47%, each within one point | 43.17% | 46.57% | `scripts/utilization.tcl` |
-| placement density where logic sits | about 55% | band 0.459, 90th percentile of 50 um bins 0.584 | band 0.491, 0.596 | `scripts/density.tcl` |
-| outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same outline, pins and met5 straps (sign-off `frozen` passes) | doc/floorplan.rst, sign-off `goals` |
-| static IR drop | <= 3% per rail | 0.108% (1.94 mV) at 128.2 mW on the workload | 0.108% (1.94 mV) at 131.7 mW | sign-off |
-| coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | 98.1% lines, 96.3% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 | signoff mutants, runs/mutants.rst |
+| target | required | base, layout C | base, layout D | final, layout FD | where |
+|---|---|---|---|---|---|
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints | -1.534 ns on 21 of 14,567 (a net detoured by the ECO's route) | -1.540 ns on 626 of 15,588 (route stage) | sign-off |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | +0.049 ns | +0.031 ns | sign-off |
+| detailed routing, LVS | no violations, no shorts | clean | clean | clean | sign-off |
+| DRC (sign-off deck) | clean | clean | clean | clean | sign-off |
+| antennas | none over the ratio | none | none | 124 nets (route stage, before the ECO) | sign-off |
+| clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 201 ps on 12 of 6,272 | 134 ps, passes | sign-off |
+| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins | slew over on 158 pins, capacitance on 4 (the detoured nets) | slew over on 11 pins | sign-off |
+| clock-domain crossings | every synchronizer first stage feeds one flop | scan chain 0 ended on `u_ack_sync` | passes | passes | sign-off |
+| throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | 642.8 | 642.8 | bench `test=workload` |
+| throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | 647.5 | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
+| latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 663 at most over all runs (specification bound 687) | same | 626 with LLRs, 665 at most over all runs | bench, bench_max_latency_cycles; runs/latency_bound.rst |
+| first-block delay (specification bound) | <= 2,200 cycles | 1,933 | 1,933 | 1,934 | bench `test=first_block`, `scripts/targets.sh` |
+| size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,458 cells, 482,789 um2 (unit-delay mapping) | 63,479 cells, 499,326 um2 (cell-delay mapping) | 62,296 cells, 506,930 um2; generic netlist 9.7% larger than the base's | doc/spec.rst, runs/abc_delay_model.rst |
+| engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | 4 | doc/spec.rst |
+| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90, 6 x 884 and 878; all flush | same; all flush | 6,705 flops; 90 and 7 x 945; all flush | `tests/scan/run.sh` |
+| utilization (specification definition) | base 43.5% and final 47%, each within one point | 43.17% | 45.19%, fails | 45.77%, fails | `scripts/utilization.tcl` |
+| placement density where logic sits | about 55% | band 0.459, 90th percentile of 50 um bins 0.584 | 0.472, 0.582 | 0.489, 0.590 | `scripts/density.tcl` |
+| outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same | same outline, pins and met5 straps (sign-off `frozen` passes) | doc/floorplan.rst, sign-off `goals` |
+| static IR drop | <= 3% per rail | 0.108% at 128.2 mW on the workload | 0.108% at 133.6 mW | 0.108% at 131.9 mW | sign-off |
+| coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | same | 98.1% lines, 96.3% branches | signoff coverage |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | same | 27 of 30, 19 of 20 | signoff mutants, runs/mutants.rst |
 
 RTL freeze is declared at commit c732694, the last change to rtl/. The back
 end has called for no RTL change.
@@ -79,7 +80,19 @@ Closed:
   mutant bars met; the four-state reset check passes; all 20 of the model's
   own checks pass.
 - Synthesis with ABC's choice mapper and `memory -nowiden -nordff`; the
-  `rtl` check passes on layout C.
+  `rtl` check passes on layouts C, D and FD. The mapper now works on the
+  cells' own delays instead of the unit delays of the scl genlib
+  (runs/abc_delay_model.rst).
+- The clock stage buffers each clock port at its pin and each clock sink
+  on a branch net; clock slew passes on FD, the clk_core port's slew is
+  gone from the misses, and the crossings check passes on D and FD.
+- Port flops stay within 100 um on the larger netlist: strips along the
+  west and east pin groups are kept free through global placement
+  (farthest 87.8 um on D, 92.8 um on FD).
+- Every stage of layout D ran from make on a clean clone (`make place`,
+  `cts`, `route`, `finish` and `signoff-revision` in turn, none resumed by
+  hand), and runs/signoff.csv holds the figures of D and FD from
+  `--record`.
 - The outline, derived again for 43.5% from the routed area of layout B
   (doc/floorplan.rst, review rows O1 to O6). Layout C routed at 43.17% and
   the final at 46.57% in it, both within their one-point bands.
@@ -107,27 +120,28 @@ Closed:
 Open:
 
 - Setup. Layout C misses by 26 ps on two complex-multiplier endpoints
-  after two sizing rounds. Buffering in the ECO stops with RSZ-0074, so a
-  repair that may add buffers needs parasitics for the nets it creates.
-- The final revision misses setup by 1.624 ns, mostly in logic that the
-  patch leaves unchanged. Its synthesized netlist is already slower than
-  the base's: ABC's mapping delay is set by unbuffered high-fanout nodes,
-  so its datapath is mapped for area and ends where sizing leaves it
-  (runs/final_synthesis.rst). A mapping that sees buffered fanout is the
-  next step, for both revisions.
-- The final's ECO sized 2,515 cells and rerouted 8,703 nets, and one
-  detoured net (0.271 pF between cells 45 um apart) left -7.341 ns, so
-  layout FC is finished from its route stage with 99 antenna nets.
-- Clock slew at tt: 305 ps on 23 pins of layout C (377 ps on 44 of layout
-  B). The worst are flops that the tree builder left on level-5 branch
-  nets, up to 537 um from the branch buffer.
-- Slew at ss on 24 pins of layout C (an SRAM address pin of `u_ibuf1` and
-  the clock root buffer's input the worst).
-- Crossings: layout C's scan chain 0 ends on a synchronizer's first stage;
-  the stitcher is fixed in commit 6db9f23, which no layout has been built
-  with yet.
-- The whole chain has not run as one clean `make signoff`.
-- Release 1.0 is not made, because neither revision is signed off.
+  after two sizing rounds. On layout D the ECO's incremental detailed
+  route detoured one net to 0.709 pF between two loads and left -1.534 ns
+  after the second round; the final's layout FC met the same detour. No
+  check of routed length against half-perimeter exists in the ECO yet.
+- The final misses setup by 1.540 ns on layout FD, at its route stage. The
+  cell-delay netlists are clear of the period with ideal clocks (+0.32 ns,
+  runs/abc_delay_model.rst), but on FD's global routes over a thousand
+  endpoints miss where the placement estimate finds three; neither
+  resistance-aware global routing nor other layer adjustments changed
+  that, and the cause is not found (runs/layout_d.rst).
+- Utilization: D routes at 45.19% and FD at 45.77%, outside 43.5% and 47%
+  within one point. The cell-delay mapping made the base 3.4% larger and
+  left the final as it was, and the 600 um wire limit of the route
+  stage's repair added buffers to both.
+- Antennas on FD (124 nets), which only the ECO that was not kept repairs.
+- Clock slew at tt: 201 ps on 12 pins of layout D (clk_reg's leaf net the
+  worst), down from 305 ps on 23 on C; it passes on FD.
+- Slew at ss on D's detoured nets (158 pins) and on 11 pins of FD.
+- Release 1.0 is not made, because neither revision is signed off, and
+  `signoff run --release` was not run this time.
+- CI's last whole pass (20 min 49 s, commit e31d47e) shared the machine
+  with two layout runs; no idle time was taken for the cell-delay netlist.
 - Five mutants survive in the base (the bars pass), each shown unreachable
   from the ports (runs/mutants.rst).
 
