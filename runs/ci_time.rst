@@ -223,9 +223,9 @@ in 14 minutes 46 seconds.
 The cell-delay netlist
 ----------------------
 
-Two whole ``.ci/run`` passes on clean clones with an empty HOME and a bare
-environment, each while two layout runs of other stages shared the machine
-(not measured on an idle machine):
+Three whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
+environment; the first two shared the machine with two layout runs, the
+third had it to itself:
 
 =========  ===========================================  ==============  ==============================
 commit     change                                       time            result
@@ -234,8 +234,10 @@ f92ef66    ABC maps with the cells' delays              17 min 15 s     fail: po
                                                                         ``e_ready``'s pin
 e31d47e    port flop strips and pull-back               20 min 49 s     pass, 36.40% placed, farthest
                                                                         port flop 87.8 um
+531865f    records and documents only since e31d47e     14 min 54 s     pass, same figures; nothing
+                                                                        else ran on the machine
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
 two layouts (8 and 6 threads), so its time is no measure of the 20-minute
-aim; the last idle figure is the 14 minutes 46 seconds above.
+aim. The third, on an idle machine, meets it.

@@ -105,14 +105,15 @@ Closed:
   parasitics in its view (runs/eco_access.rst). On layout C its two
   rounds took setup from -0.210 to -0.026 ns with antennas cleared.
 - `make signoff` builds, judges and writes the hand-off views of both
-  revisions; `make handoff` built every view of layouts C and FC
+  revisions; `make handoff` built every view of layouts C, FC, D and FD
   (doc/integration.rst).
 - CI (`make ci`) runs the RTL checks beside the flow through global
   placement, legalization and the scan chains. Its flow half passed on a
   clean clone of commit 0bf0f51 at 3 threads in 13 minutes (placed at
   35.36%, chain 0 now starting at the synchronizer), and `.ci/run` passed
-  in 14 min 46 s on a clean clone of commit 85e3138 with an empty HOME
-  (runs/ci_time.rst).
+  in 14 min 54 s on a clean clone of commit 531865f with an empty HOME on
+  an idle machine (placed at 36.40%, farthest port flop 87.8 um;
+  runs/ci_time.rst).
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
@@ -140,8 +141,6 @@ Open:
 - Slew at ss on D's detoured nets (158 pins) and on 11 pins of FD.
 - Release 1.0 is not made, because neither revision is signed off, and
   `signoff run --release` was not run this time.
-- CI's last whole pass (20 min 49 s, commit e31d47e) shared the machine
-  with two layout runs; no idle time was taken for the cell-delay netlist.
 - Five mutants survive in the base (the bars pass), each shown unreachable
   from the ports (runs/mutants.rst).
 
