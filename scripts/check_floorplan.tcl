@@ -235,8 +235,11 @@ proc scan_successors {net port} {
         set inst [$iterm getInst]
         if {$pin eq "SCD"} {
           lappend found $inst
-        } elseif {$pin eq "A" && [string match *buf* [[$inst getMaster] getName]] && [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
-          lappend next [[$inst findITerm X] getNet]
+        } elseif {$pin eq "A" && [string match *buf* [[$inst getMaster] getName]]} {
+          set output [$inst findITerm X]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
         }
       }
     }

@@ -139,6 +139,9 @@ Open:
 - Clock slew at tt: 201 ps on 12 pins of layout D (clk_reg's leaf net the
   worst), down from 305 ps on 23 on C; it passes on FD.
 - Slew at ss on D's detoured nets (158 pins) and on 11 pins of FD.
+- No run has been one `make signoff` of both revisions: D ran its stages
+  by make in turn, and FD was resumed past its route judgement and
+  finished from its route stage by hand.
 - Release 1.0 is not made, because neither revision is signed off, and
   `signoff run --release` was not run this time.
 - Five mutants survive in the base (the bars pass), each shown unreachable
