@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 ss_100C_1v60 with 5% OCV and 3% setup uncertainty, ideal clocks and LEF wire
 RC after placement (global-route RC after global routing; from run
-``layer_rc`` on, layer values fitted to sign-off's extraction, and
+``layer_rc`` on, layer values fitted to sign-off's extraction, which the
+estimates before global routing use only from run ``wire_rc`` on, and
 "extracted" means sign-off's rules), so every figure here is an estimate and rests on the typical-only SRAM views. Hold and DRC
 are not measured before the clock tree and detailed routing.
 
@@ -68,6 +69,9 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d`_                FD, final       clock tree         -0.02     -0.02     +0.10  --        --       --           39.78%
 `layout_d`_                FD              global route       -2.55     -1281.4   +0.05  0         --       --           --
 `layout_d`_                FD              routed, extracted  -1.54     -341.3    +0.03  --        --       --           45.77%
+`wire_rc`_                 D, LEF wire RC  clock tree         +0.43     0.00      --     --        --       --           --
+`wire_rc`_                 D, fitted RC    clock tree         -3.02     -485.9    --     --        --       --           --
+`wire_rc`_                 D               global route       -3.94     -1511.7   --     0         --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -96,3 +100,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _outline_c: outline_c.rst
 .. _abc_delay_model: abc_delay_model.rst
 .. _layout_d: layout_d.rst
+.. _wire_rc: wire_rc.rst

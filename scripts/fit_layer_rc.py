@@ -8,6 +8,11 @@ import numpy as np
 LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 CUTS = {"L1M1": "mcon", "M1M2": "via", "M2M3": "via2", "M3M4": "via3", "M4M5": "via4"}
 MIN_LENGTH = 20.0
+# Layers across (horizontal) and up (vertical) whose fitted values time the
+# wires of each kind before global routing. set_wire_rc -layers takes the
+# technology LEF's values and not those of set_layer_rc -corner, so the
+# values are written out for each corner.
+WIRE_LAYERS = {"signal": ("met3", "met2"), "clock": ("met3", "met4")}
 MIN_NETS = 1000
 
 
@@ -120,6 +125,12 @@ def main():
                   f"-resistance {res[index] / 1000:.4e}")
         for index, cut in enumerate(cuts):
             print(f"set_layer_rc -corner {corner} -via {cut} -resistance {res[len(layers) + index] / 1000:.4e}")
+        for kind, (across, up) in WIRE_LAYERS.items():
+            if across not in layers or up not in layers:
+                sys.exit(f"no fitted value for {across} or {up}, which {kind} wires use before global routing")
+            h, v = layers.index(across), layers.index(up)
+            print(f"set_wire_rc -{kind} -corner {corner} -h_resistance {res[h] / 1000:.4e} -h_capacitance {cap[h]:.4e} "
+                  f"-v_resistance {res[v] / 1000:.4e} -v_capacitance {cap[v]:.4e}")
 
 
 if __name__ == "__main__":

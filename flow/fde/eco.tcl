@@ -102,6 +102,58 @@ lap "reading the parasitics"
 set before_figures [report_modes "before the ECO"]
 lap "timing before the ECO"
 
+# DETOURS
+# Where global routing saw a region full, the router took a net out of the
+# band through a gap and along the outer channel: on layout D the first
+# round's reroute led u_engine.coefficient_diff_q[1][1], three pins within
+# 173 um, over 3,980 um (0.70 pF), and setup went from -0.08 ns in the
+# stage's estimate to -3.21 ns in sign-off's extraction (runs/wire_rc.rst).
+# A signal net on a failing setup path whose extracted wire capacitance is
+# over what 1.5 times its half-perimeter plus 100 um carries at 0.25 fF/um
+# (above every fitted layer value) is routed again with the repaired nets.
+proc detoured_nets {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set scene [sta::find_scene ss]
+  set found {}
+  foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$end path] pins] {
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq ""} continue
+      set wire_pf [expr {1e12 * [$net wire_capacitance $scene max]}]
+      if {$wire_pf < 0.05} continue
+      set dbnet [sta::sta_to_db_net $net]
+      if {$dbnet eq "NULL" || $dbnet eq "" || [$dbnet getSigType] ne "SIGNAL"} continue
+      if {[dict exists $found [$dbnet getName]]} continue
+      set xs {}
+      set ys {}
+      foreach iterm [$dbnet getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      foreach bterm [$dbnet getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+      set hpwl [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+      if {$wire_pf > 0.25e-3 * (1.5 * $hpwl + 100)} {
+        dict set found [$dbnet getName] [list $wire_pf $hpwl]
+      }
+    }
+  }
+  return $found
+}
+read_mode func
+set detours [detoured_nets $block]
+set channel [open $build/reports/${eco_output}_detours.rpt w]
+dict for {name figures} $detours {
+  puts $channel [format "%-50s wire %.3f pF  half-perimeter %.0f um" $name {*}$figures]
+}
+close $channel
+puts "eco: [dict size $detours] detoured nets on failing paths (reports/${eco_output}_detours.rpt)"
+lap "detours"
+
 # CELLS AND NETS BEFORE THE EDIT
 # A net is routed again when its pins differ afterwards, or when one of its
 # cells was resized or moved. Pin swaps and removed buffers show up that way
@@ -154,8 +206,13 @@ lap "antenna repair"
 # repair can take slack from an earlier one, so every mode is timed again
 # after each pass, and a mode that lost slack below zero is repaired once
 # more.
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# The incremental route gets every track that the detailed routes leave
+# free. With the route stage's reserve held back as well, the first round on
+# layout D gave 132 of its 1,000 rerouted nets a guide over three times
+# their half-perimeter plus 100 um, and 118 without the reserve; the
+# detour of coefficient_diff_q[1][1] was one of those that went.
+foreach layer [dict keys $layer_adjustments] {
+  set_global_routing_layer_adjustment $layer 0
 }
 global_route -start_incremental
 read_mode func
@@ -241,12 +298,12 @@ foreach pin $access_pins {
 set touched {}
 dict for {name pins} [net_pins $block] {
   set unchanged [expr {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins}]
-  if {$unchanged && ![dict exists $access_nets $name]} continue
+  if {$unchanged && ![dict exists $access_nets $name] && ![dict exists $detours $name]} continue
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {$unchanged} {
+  if {$unchanged && [dict exists $access_nets $name]} {
     puts "eco: routing $name again for pin access at [dict get $access_nets $name]"
   }
   lappend touched $net
@@ -356,6 +413,7 @@ puts $channel "cells_added $added"
 puts $channel "cells_resized $resized"
 puts $channel "cells_removed $removed"
 puts $channel "nets_rerouted [llength $touched]"
+puts $channel "detoured_nets_rerouted [dict size $detours]"
 puts $channel "diodes_added $diodes"
 puts $channel "drc_report_entries_input [violations $build/reports/${eco_input}_drc.rpt]"
 puts $channel "drc_report_entries_output [violations $build/reports/${eco_output}_drc.rpt]"

@@ -62,11 +62,13 @@ proc read_constraints {} {
 # resistance that sign-off extracts with the kit's calibre rules, so setup
 # met at global route missed by 3 ns after routing. The layer values are
 # fitted to sign-off's extraction of a routed layout (runs/layer_rc.rst).
+# The wire values for placement and the clock tree are set in the same file
+# for each corner: set_wire_rc -layers reads the LEF's values, not the
+# fitted ones, and had timed every stage before global routing with about a
+# quarter of the fitted RC product (runs/wire_rc.rst).
 proc set_parasitics {} {
   global signal_layers clock_layers
   source flow/lib/layer_rc.tcl
-  set_wire_rc -signal -layers {met2 met3}
-  set_wire_rc -clock -layers {met3 met4}
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 

@@ -2,22 +2,26 @@
 # that sign-off extracted from it. Capacitance in pF/um, resistance in kohm/um
 # and kohm per cut.
 
-# ss: 20161 nets, median error 6.2% on capacitance and 0.3% on resistance
-set_layer_rc -corner ss -layer met1 -capacitance 2.0273e-04 -resistance 1.6723e-03
-set_layer_rc -corner ss -layer met2 -capacitance 1.6867e-04 -resistance 1.6652e-03
-set_layer_rc -corner ss -layer met3 -capacitance 2.3141e-04 -resistance 2.3186e-04
-set_layer_rc -corner ss -layer met4 -capacitance 1.8081e-04 -resistance 2.3162e-04
-set_layer_rc -corner ss -via mcon -resistance 9.5086e-03
-set_layer_rc -corner ss -via via -resistance 4.8043e-03
-set_layer_rc -corner ss -via via2 -resistance 3.6085e-03
-set_layer_rc -corner ss -via via3 -resistance 3.3835e-03
+# ss: 24833 nets, median error 6.5% on capacitance and 0.3% on resistance
+set_layer_rc -corner ss -layer met1 -capacitance 1.9677e-04 -resistance 1.6705e-03
+set_layer_rc -corner ss -layer met2 -capacitance 1.7426e-04 -resistance 1.6654e-03
+set_layer_rc -corner ss -layer met3 -capacitance 2.3280e-04 -resistance 2.3114e-04
+set_layer_rc -corner ss -layer met4 -capacitance 1.7510e-04 -resistance 2.3028e-04
+set_layer_rc -corner ss -via mcon -resistance 9.5068e-03
+set_layer_rc -corner ss -via via -resistance 4.8071e-03
+set_layer_rc -corner ss -via via2 -resistance 3.6256e-03
+set_layer_rc -corner ss -via via3 -resistance 3.3949e-03
+set_wire_rc -signal -corner ss -h_resistance 2.3114e-04 -h_capacitance 2.3280e-04 -v_resistance 1.6654e-03 -v_capacitance 1.7426e-04
+set_wire_rc -clock -corner ss -h_resistance 2.3114e-04 -h_capacitance 2.3280e-04 -v_resistance 2.3028e-04 -v_capacitance 1.7510e-04
 
-# ff: 20161 nets, median error 5.3% on capacitance and 0.3% on resistance
-set_layer_rc -corner ff -layer met1 -capacitance 1.6677e-04 -resistance 9.4102e-04
-set_layer_rc -corner ff -layer met2 -capacitance 1.3795e-04 -resistance 9.3702e-04
-set_layer_rc -corner ff -layer met3 -capacitance 1.9248e-04 -resistance 1.2676e-04
-set_layer_rc -corner ff -layer met4 -capacitance 1.5956e-04 -resistance 1.2664e-04
-set_layer_rc -corner ff -via mcon -resistance 9.4174e-03
-set_layer_rc -corner ff -via via -resistance 4.6712e-03
-set_layer_rc -corner ff -via via2 -resistance 3.5210e-03
-set_layer_rc -corner ff -via via3 -resistance 3.3938e-03
+# ff: 24833 nets, median error 5.5% on capacitance and 0.3% on resistance
+set_layer_rc -corner ff -layer met1 -capacitance 1.6276e-04 -resistance 9.4000e-04
+set_layer_rc -corner ff -layer met2 -capacitance 1.4119e-04 -resistance 9.3710e-04
+set_layer_rc -corner ff -layer met3 -capacitance 1.9251e-04 -resistance 1.2636e-04
+set_layer_rc -corner ff -layer met4 -capacitance 1.5295e-04 -resistance 1.2589e-04
+set_layer_rc -corner ff -via mcon -resistance 9.4164e-03
+set_layer_rc -corner ff -via via -resistance 4.6728e-03
+set_layer_rc -corner ff -via via2 -resistance 3.5307e-03
+set_layer_rc -corner ff -via via3 -resistance 3.4002e-03
+set_wire_rc -signal -corner ff -h_resistance 1.2636e-04 -h_capacitance 1.9251e-04 -v_resistance 9.3710e-04 -v_capacitance 1.4119e-04
+set_wire_rc -clock -corner ff -h_resistance 1.2636e-04 -h_capacitance 1.9251e-04 -v_resistance 1.2589e-04 -v_capacitance 1.5295e-04
