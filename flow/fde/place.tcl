@@ -40,7 +40,11 @@ foreach side {w e} {
 
 # GLOBAL PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1
-global_placement -timing_driven -density $place_density
+set place_args [list -timing_driven -density $place_density]
+if {$place_routability} {
+  lappend place_args -routability_driven
+}
+global_placement {*}$place_args
 foreach strip $strips {
   odb::dbBlockage_destroy $strip
 }

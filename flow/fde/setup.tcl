@@ -68,6 +68,12 @@ set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
 
 # PLACEMENT
 set place_density 0.55
+# The final revision fills the same outline to 47%. Its first layout with the
+# fitted wire values (FD2, runs/wire_rc.rst) reached a 50 um bin at 0.98
+# density below the port-0 face of u_bank2 after the clock tree, and 1,948
+# global-route overflows there, so it is placed routability-driven
+# (PLACE_ROUTABILITY=1 among its make variables). The base is not.
+set place_routability [expr {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY) eq "1"}]
 
 # POWER GRID
 set rail_width 0.48
