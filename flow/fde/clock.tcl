@@ -118,8 +118,14 @@ foreach clock {clk_core clk_reg} {
 # were the 23 worst of the flow's estimate at ss_100C_1v60 after the tree,
 # from 0.17 to 0.28 ns (the next worst 0.16 and 0.14 ns). Each such sink gets
 # a clkbuf_2 beside it: every sink on a net that also drives a tree buffer,
-# and every sink over 0.15 ns in the estimate. The tree builder's dummy loads
-# (clkload*) drive nothing and do not count as tree buffers.
+# and every sink over 0.20 ns in the estimate. The tree builder's dummy loads
+# (clkload*) drive nothing and do not count as tree buffers. The limit was
+# 0.15 ns while the estimate took the LEF's wire values; with the fitted ones
+# it picked 1,454 of 6,277 sinks of the base (layout D2, runs/wire_rc.rst),
+# each 0.2 to 0.3 ns later than its neighbours on the same leaf. A clkbuf_16
+# in the kit's Liberty gives 0.65 times its ss_100C_1v60 transition at
+# tt_025C_1v80 (0.181 and 0.118 ns into 0.1 pF), so 0.20 ns at ss is about
+# 130 ps at tt, under the 150 ps that sign-off allows.
 proc is_clock_buffer {inst} {
   return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
 }
@@ -134,7 +140,7 @@ proc is_tree_buffer {inst} {
   }
   return 0
 }
-set sink_slew_limit 0.15
+set sink_slew_limit 0.20
 estimate_parasitics -placement
 set picked {}
 set on_branches 0
