@@ -107,3 +107,47 @@ Fixes in ``flow/fde/eco.tcl``:
 
 Whether the reroute of a listed net comes out shorter is not yet measured;
 the next layout's ECO records give the counts.
+
+First layouts on the fitted values
+----------------------------------
+
+Both revisions were started from clean clones of commit 6e2fcc0: D2 (base,
+eight threads) and FD2 (final, six threads). Utilization after the clock
+tree, by ``scripts/utilization.tcl``'s definition, and the stage's own
+figures:
+
+=====================  ==========  ==========  ==========  ==========
+figure                 D           D2          FD          FD2
+=====================  ==========  ==========  ==========  ==========
+placement, worst slack --          -0.88 ns    --          -2.66 ns
+clock tree, WNS        +0.43 ns    0.00 ns     -0.02 ns    -6.52 ns
+clock tree, hold       +0.10 ns    +0.09 ns    +0.10 ns    +0.08 ns
+utilization            38.42%      44.09%      39.78%      47.71%
+buffers of placement   5,608       12,218      6,739       18,957
+clock sink buffers     29          1,483       20          1,989
+=====================  ==========  ==========  ==========  ==========
+
+(D and FD are the LEF-valued runs of runs/layout_d.rst.) With realistic
+wires the placement's ``repair_design`` found 4,819 slew violations in the
+final's first timing-driven round, against a few hundred before, and the
+global placer raised its target density from 0.55 to 0.61 (D2) and 0.63
+(FD2) to hold what repair had added. ``scripts/density.tcl`` on the placed
+databases: 90th percentile of the band's 50 um bins 0.640 on D2 and 0.681
+on FD2 (limit 0.64), against 0.582 on D; the densest bin of FD2 after the
+clock tree is 0.98 at (1031, 899) um, just below the port-0 face of
+``u_bank2``.
+
+FD2's first global route overflowed on 1,948 edges and read -17.17 ns: in
+that corner a ``nor2_1`` 66 um from its one load drove 0.365 pF of global
+route, and the clock-tree stage's setup repair had left a chain of 25
+``buf_1`` rebuffers on one ``u_weight`` path (-6.52 ns after the tree).
+FD2 was stopped there. D2's first global route read -1.99 ns (TNS
+-392.6 ns, 26 overflows), against -3.86 ns on D.
+
+The clock stage gave 1,454 of D2's sinks their own ``clkbuf_2``, because
+its 0.15 ns limit on a sink's estimated slew was set while the estimate
+used the LEF's values. From commit 10eb657 the limit is 0.20 ns at ss: the
+kit's ``clkbuf_16`` tables give 0.65 times the ss transition at tt (0.181
+and 0.118 ns into 0.1 pF), so 0.20 ns at ss is about 130 ps at tt, under
+sign-off's 150 ps. From commit 8aca040 the final revision is placed
+routability-driven; the base is not.
