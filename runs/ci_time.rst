@@ -223,9 +223,9 @@ in 14 minutes 46 seconds.
 The cell-delay netlist
 ----------------------
 
-Three whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
-environment; the first two shared the machine with two layout runs, the
-third had it to itself:
+Four whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
+environment; the first two and the fourth shared the machine with two
+layout runs, the third had it to itself:
 
 =========  ===========================================  ==============  ==============================
 commit     change                                       time            result
@@ -236,8 +236,19 @@ e31d47e    port flop strips and pull-back               20 min 49 s     pass, 36
                                                                         port flop 87.8 um
 531865f    records and documents only since e31d47e     14 min 54 s     pass, same figures; nothing
                                                                         else ran on the machine
+e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40.45% placed, farthest
+                                                                        port flop 87.7 um, band 90th
+                                                                        percentile bin 0.624
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
 two layouts (8 and 6 threads), so its time is no measure of the 20-minute
 aim. The third, on an idle machine, meets it.
+
+The fourth shared the machine with layout D2's global-route repair (eight
+threads, mostly one busy) and FD3's placement (six threads). Its
+placement is larger than before (40.45% against 36.40%), because the
+global placer's timing-driven rounds keep the resizer's buffers and these
+now see the fitted wire values (runs/wire_rc.rst); the density check
+passes at 0.624 against its limit of 0.640.
+
