@@ -246,7 +246,7 @@ two layouts (8 and 6 threads), so its time is no measure of the 20-minute
 aim. The third, on an idle machine, meets it.
 
 The fourth shared the machine with layout D2's global-route repair (eight
-threads, mostly one busy) and FD3's placement (six threads). Its
+threads) and FD3's placement (six threads). Its
 placement is larger than before (40.45% against 36.40%), because the
 global placer's timing-driven rounds keep the resizer's buffers and these
 now see the fitted wire values (runs/wire_rc.rst); the density check
