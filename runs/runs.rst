@@ -72,6 +72,11 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `wire_rc`_                 D, LEF wire RC  clock tree         +0.43     0.00      --     --        --       --           --
 `wire_rc`_                 D, fitted RC    clock tree         -3.02     -485.9    --     --        --       --           --
 `wire_rc`_                 D               global route       -3.94     -1511.7   --     0         --       --           --
+`layout_d2`_               D2, fitted RC   clock tree         0.00      0.00      +0.09  --        --       --           44.09%
+`layout_d2`_               D2              global route       -1.99     -392.6    -0.10  26        --       --           --
+`layout_d2`_               D2              after repair       -0.62     -72.5     +0.06  18        --       --           --
+`layout_d2`_               FD3, final      clock tree         -2.84     --        +0.09  --        --       --           48.00%
+`layout_d2`_               FD3             after repair       -2.47     -1078.9   +0.03  0         --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -101,3 +106,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _abc_delay_model: abc_delay_model.rst
 .. _layout_d: layout_d.rst
 .. _wire_rc: wire_rc.rst
+.. _layout_d2: layout_d2.rst

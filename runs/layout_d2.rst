@@ -1,0 +1,121 @@
+Layouts D2, FD3 and FD4: the flow on the fitted wire values
+===========================================================
+
+Run record ``wire_rc`` found that every stage before global routing had
+timed wires with the technology LEF's values, and the flow took the fitted
+ones at commit 6e2fcc0. These are the first layouts built on them. Each is
+a clean clone built by make; the thread counts are pinned (eight for the
+base, six for the final), and the two shared the machine.
+
+D2, the base
+------------
+
+Clean clone of commit 6e2fcc0, ``make signoff-revision``.
+
+=====================  ===========  ===========  ===========  =============
+stage                  WNS (ns)     TNS (ns)     hold (ns)    utilization
+=====================  ===========  ===========  ===========  =============
+placement              -0.88        --           --           --
+clock tree, repaired   0.00         0.00         +0.09        44.09%
+global route           -1.99        -392.6       -0.10        --
+after repair           -0.62        -72.5        +0.06        --
+=====================  ===========  ===========  ===========  =============
+
+Layout D, on the LEF's values, had read +0.43 ns after the clock tree and
+-3.86 ns at global route (-1.42 ns after repair). The clock stage gave
+1,483 sinks their own ``clkbuf_2`` under its old 0.15 ns limit (run record
+``wire_rc``).
+
+The route stage stopped at its judgement: setup and hold were within their
+allowance, but 18 global-route edges overflowed by one track each (the
+limit is none). ``reports/route_congestion_repair.rpt`` places 12 of them
+on global-route cells of no capacity at macro corners, where four nets
+(the repair-buffer nets ``net30305``, seven cells, ``net31106``, three,
+and ``net23649``, and ``u_regs.wdata_q[30]``) cut the corners of
+``u_bank2`` and ``u_bank3`` at the top of the north gap between them
+(y 1,318 to 1,346 um) and one at the foot of ``u_bank2`` (y 945 um). The
+other six, one track over on cells of 1 to 19 tracks, lie at the top and
+the foot of that gap.
+The run was resumed from its saved global routes with
+``ROUTE_FROM=global_route``, by hand, because one track of overflow on 18
+edges is what detailed routing clears (layout D's router went from 59,384
+violations to none).
+
+FD3, the final
+--------------
+
+Clean clone of commit 10eb657 (routability-driven placement for the final,
+clock-sink limit 0.20 ns), ``make final-src`` and ``make finish`` with the
+final's variables.
+
+=====================  ===========  ===========  ===========  =============
+stage                  WNS (ns)     TNS (ns)     hold (ns)    utilization
+=====================  ===========  ===========  ===========  =============
+placement              -2.93        --           --           --
+clock tree, repaired   -2.84        --           +0.09        48.00%
+global route           -4.49        -1,430.3     +0.04        --
+after repair           -2.47        -1,078.9     +0.03        --
+=====================  ===========  ===========  ===========  =============
+
+107 sinks got their own ``clkbuf_2`` (22 on branch nets, 85 over
+0.20 ns), against 1,989 on FD2. Global routing after repair had no
+overflow, and the judgement stopped the run on setup (-2.47 ns against the
+1.5 ns allowed).
+
+The worst path after repair, read from the saved database routed again
+(565 endpoints below -1 ns; u_engine 189, u_weight 136, u_phase 122,
+u_input 88):
+
+::
+
+  u_engine.coefficient_sum_q[2][2]$_DFF_P_/CLK   4.359
+  ... eight cells ...
+  _058785_/X (xnor3_1)                            8.734
+  rebuffer49019 ... rebuffer48969 (5 x buf_1)     9.823
+  ... three cells ...
+  _059823_/Y (nor2b_4)                           10.843
+  rebuffer49262 ... rebuffer49226 (29 cells)     17.498
+  place30781/X, _059973_/Y, _059974_/Y           18.063
+  u_engine.g_cmul[2].u_cmul.im_term_q[7]$_DFF_P_/D   slack -2.468
+
+The 29 cells after ``_059823_`` are single-fanout ``buf_1`` (two
+``clkbuf_2`` and a ``buf_6`` among them) that the clock stage's setup
+repair had inserted as one chain of 37 with its rebuffering move; the
+route stage's repair removed eight. Chains of single-fanout rebuffer cells,
+counted with a script on the databases:
+
+==========================  =============  =======================
+database                    rebuffer cells longest chains
+==========================  =============  =======================
+D, clock tree (LEF values)  0              --
+D2, clock tree              120            8, 3, 2
+D2, after global repair     722            9, 3, 2
+FD2, clock tree             281            41, 38, 28, 24, 16
+FD3, clock tree             357            37, 5, 5
+FD3, after global repair    637            29, 5, 5
+==========================  =============  =======================
+
+The same ``repair_timing -setup`` on FD3's placed database (ideal clocks,
+two threads each):
+
+=================================  ===========  ==========  ================
+wire values, moves                 WNS after    TNS after   longest chains
+=================================  ===========  ==========  ================
+fitted, per direction, all moves   -1.14        -242.4      36, 32, 30
+fitted, averaged, corners alike    -1.01        -121.6      34, 31, 27
+fitted, averaged, per corner       -0.97        -61.6       34, 31, 28
+LEF values, all moves              -0.18        -0.34       2
+fitted, per direction, no rebuffer -1.37        -223.9      none
+=================================  ===========  ==========  ================
+
+The chains come with the heavier wire values and not with the way they
+are given. From commit 283a644 the setup repair of the clock and route
+stages runs the moves ``unbuffer, sizeup, swap, clone, split``, without
+rebuffering.
+
+FD4, the final without rebuffering
+----------------------------------
+
+FD3's clone, moved to commit 283a644 and continued by make from the clock
+stage (its placement is FD3's; the placement stage's inputs did not
+change).
