@@ -119,3 +119,51 @@ FD4, the final without rebuffering
 FD3's clone, moved to commit 283a644 and continued by make from the clock
 stage (its placement is FD3's; the placement stage's inputs did not
 change).
+
+=====================  ===========  ===========  ===========  =============
+stage                  WNS (ns)     TNS (ns)     hold (ns)    utilization
+=====================  ===========  ===========  ===========  =============
+clock tree, unrepaired -3.14        --           -0.26        --
+clock tree, repaired   -1.24        --           +0.09        48.54%
+global route           -2.58        -1,103.3     +0.05        --
+after repair           -2.12        -947.2       +0.03        --
+=====================  ===========  ===========  ===========  =============
+
+No rebuffer cell is left in its database. Global routing after repair had
+no overflow, and the judgement stopped the run on setup again. Read from
+the saved database routed again, 479 endpoints are below -1 ns (u_engine
+165, u_phase 109, u_weight 108, u_input 82, and 15 ``tap_data`` flops).
+The worst path is one divider step of ``u_weight``, from
+``div_m_q[0][1]`` to ``div_q_q[1][12]``: 35 cells, nearly all of drive 1
+and loads under 0.02 pF, 12.3 ns of data delay against 12.1 ns of period,
+with the clock 0.39 ns later at the launch than at the capture. Nothing in
+it is a wire: the netlist is slow there.
+
+The synthesized netlists say the same. Timed by OpenSTA at ss_100C_1v60
+with ideal clocks and no wires (``clk_core`` endpoints):
+
+========================  ============  ============  ============
+figure                    base, R 40    final, R 40   final, R 20
+========================  ============  ============  ============
+worst slack               +0.320 ns     +0.319 ns     +0.319 ns
+endpoints under 0.5 ns    31            32            31
+endpoints under 1 ns      31            147           32
+units under 1 ns          u_phase 31    u_phase 55,   u_phase 32
+                                        u_input 22,
+                                        u_engine 38,
+                                        u_weight 32
+area                      --            506,930 um2   534,114 um2
+========================  ============  ============  ============
+
+``&nf -R`` relaxes each netlist's own best delay, so at 40 the final's
+cones outside u_phase were mapped slower than the base's. From commit
+09ec100 the final is mapped at ``ABC_RELAX=20``, one of its make
+variables; the base stays at 40. The 5.4% of area goes against the
+final's utilization, which FD4 already had at 48.54% after the clock tree
+(47% within one point is the target).
+
+FD5, the final mapped at 20
+---------------------------
+
+Clean clone of commit 09ec100, ``make final-src`` and ``make finish`` with
+the final's variables, six threads.

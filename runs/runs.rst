@@ -77,6 +77,8 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d2`_               D2              after repair       -0.62     -72.5     +0.06  18        --       --           --
 `layout_d2`_               FD3, final      clock tree         -2.84     --        +0.09  --        --       --           48.00%
 `layout_d2`_               FD3             after repair       -2.47     -1078.9   +0.03  0         --       --           --
+`layout_d2`_               FD4, no rebuf.  clock tree         -1.24     --        +0.09  --        --       --           48.54%
+`layout_d2`_               FD4             after repair       -2.12     -947.2    +0.03  0         --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
