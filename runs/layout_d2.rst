@@ -152,7 +152,7 @@ units under 1 ns          u_phase 31    u_phase 55,   u_phase 32
                                         u_input 22,
                                         u_engine 38,
                                         u_weight 32
-area                      --            506,930 um2   534,114 um2
+area                      499,326 um2   506,930 um2   534,114 um2
 ========================  ============  ============  ============
 
 ``&nf -R`` relaxes each netlist's own best delay, so at 40 the final's
