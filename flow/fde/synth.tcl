@@ -79,20 +79,9 @@ puts $constraints "set_load 5"
 close $constraints
 # The mapping library's slew, gain and delay relaxation: the figures of both
 # revisions for each setting are in the run record abc_delay_model.
-# The relaxation is a percentage of each netlist's own best delay, so the
-# same figure leaves the two revisions different margins. At 40 the base
-# kept 31 clk_core endpoints within 1 ns of the period with ideal clocks and
-# the final 147, across u_phase, u_input, u_engine and u_weight; the final's
-# layouts then missed setup at global route on its u_weight divider steps
-# (-2.12 ns on FD4, runs/layout_d2.rst). At 20 the final keeps 32, all in
-# u_phase as the base's, for 5.4% more area (534,114 against 506,930 um2),
-# so the final is mapped at ABC_RELAX=20, among its make variables.
 set abc_slew 100
 set abc_gain 250
-set abc_relax [expr {[info exists ::env(ABC_RELAX)] ? $::env(ABC_RELAX) : 40}]
-if {![string is integer -strict $abc_relax] || $abc_relax < 0} {
-  error "ABC_RELAX '$abc_relax' is not a percentage"
-}
+set abc_relax 40
 set abc_exclude {}
 set liberty_file [open [dict get $cell_libs ss]]
 set liberty_text [read $liberty_file]
