@@ -156,14 +156,32 @@ area                      499,326 um2   506,930 um2   534,114 um2
 ========================  ============  ============  ============
 
 ``&nf -R`` relaxes each netlist's own best delay, so at 40 the final's
-cones outside u_phase were mapped slower than the base's. From commit
-09ec100 the final is mapped at ``ABC_RELAX=20``, one of its make
-variables; the base stays at 40. The 5.4% of area goes against the
-final's utilization, which FD4 already had at 48.54% after the clock tree
-(47% within one point is the target).
+cones outside u_phase were mapped slower than the base's. Commit 09ec100
+mapped the final at ``ABC_RELAX=20``, one of its make variables, with the
+base at 40. The 5.4% of area goes against the final's utilization, which
+FD4 already had at 48.54% after the clock tree (47% within one point is
+the target).
 
 FD5, the final mapped at 20
 ---------------------------
 
 Clean clone of commit 09ec100, ``make final-src`` and ``make finish`` with
 the final's variables, six threads.
+
+=====================  ===========  ===========  ===========  =============
+stage                  WNS (ns)     TNS (ns)     hold (ns)    utilization
+=====================  ===========  ===========  ===========  =============
+placement              -7.33        --           --           --
+clock tree, unrepaired -7.76        --           --           --
+clock tree, repaired   -4.19        --           +0.09        52.08%
+=====================  ===========  ===========  ===========  =============
+
+The placed database's worst path runs through a ``g_cmul`` stage of
+``u_engine``, from ``coefficient_diff_q[2][2]`` to ``re_term_q[33]``: 53
+cells, 23 of them buffers of the placement's repair (``place*``,
+``wire*``), 18.6 ns of arrival with ideal clocks, where the synthesized
+netlist's worst was within the period. The run was stopped in its global
+route, since setup after the clock tree was beyond the 1.5 ns that the
+route judgement allows, and commit 0bbf387 maps the final at 40 again.
+Why the faster netlist placed so much worse is not found; its larger area
+in the same band is the likeliest cause and is not shown.

@@ -79,6 +79,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d2`_               FD3             after repair       -2.47     -1078.9   +0.03  0         --       --           --
 `layout_d2`_               FD4, no rebuf.  clock tree         -1.24     --        +0.09  --        --       --           48.54%
 `layout_d2`_               FD4             after repair       -2.12     -947.2    +0.03  0         --       --           --
+`layout_d2`_               FD5, -R 20      clock tree         -4.19     --        +0.09  --        --       --           52.08%
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
