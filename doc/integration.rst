@@ -375,27 +375,28 @@ Known misses
 ------------
 
 Neither revision is signed off. These items stand open, each with the
-figure of the sign-off run on layout C, D or FD (run records
-``outline_c`` and ``layout_d``). The views of this note's figures are
-those of layout C; layouts D and FD were handed off too (``make
-handoff`` in their sign-off runs).
+figure of the sign-off run on layout C, D2 or FD (run records
+``outline_c``, ``layout_d2`` and ``layout_d``). The views of this note's
+figures are those of layout C; layouts D, D2 and FD were handed off too
+(``make handoff`` in their sign-off runs).
 
 * Setup at ss_100C_1v60 in mode ``func`` misses by 0.026 ns on 2 of
   14,568 endpoints of the base on layout C, in the complex multipliers
-  (``u_engine.g_cmul[3]``), and by 1.534 ns on 21 endpoints on layout D,
-  behind a net that the ECO's route detoured. The final misses by 1.540
-  ns on 626 endpoints on layout FD. Hold is met at every corner and mode
-  (+0.031 ns the least, on FD).
+  (``u_engine.g_cmul[3]``), and by 0.103 ns on 7 endpoints on layout D2,
+  whose views come from its route stage, before any ECO round. The final
+  misses by 1.540 ns on 626 endpoints on layout FD. Hold is met at every
+  corner and mode (+0.031 ns the least, on FD).
 * Clock slew at tt_025C_1v80 is 305 ps against 150 ps on 23 clock pins of
-  layout C and 201 ps on 12 of layout D (clk_reg's leaf net); it passes
-  on FD.
+  layout C; it passes on D2 (103 ps) and FD.
 * Slew over 0.75 ns at ss_100C_1v60 on 24 pins of layout C (an SRAM
-  address pin of ``u_ibuf1`` the worst, 0.918 ns), on 158 pins of layout
-  D (its detoured nets) and on 11 of layout FD.
+  address pin of ``u_ibuf1`` the worst, 0.918 ns), on 91 pins of layout
+  D2 with capacitance over on 14 (the worst on ``u_regs.wdata_q[12]``,
+  which the router led round the north macro corners, 5.558 ns) and on 11
+  of layout FD.
 * Layout C's scan chain 0 ends on the first stage of the
   ``u_regs.u_ack_sync`` synchronizer, so ``scan_out[0]`` is driven from
-  it; D's and FD's chains do not.
-* Layout FD's views come from its route stage, whose 124 nets break the
-  antenna rule. They are in its handed-off GDS.
-* Utilization is 45.19% on layout D and 45.77% on FD, outside the
+  it; the chains of D2 and FD do not.
+* Layouts D2 and FD hand off views of their route stages, whose 584 and
+  124 nets break the antenna rule. They are in their handed-off GDS.
+* Utilization is 46.89% on layout D2 and 45.77% on FD, outside the
   specification's 43.5% and 47% within one point.

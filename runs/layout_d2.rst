@@ -41,6 +41,60 @@ The run was resumed from its saved global routes with
 edges is what detailed routing clears (layout D's router went from 59,384
 violations to none).
 
+Detailed routing converged to no violations (64,172 in its first
+iteration, as layout D's 59,384). The route stage then read -0.034 ns in
+the placement estimate and 46.89% utilization.
+
+The first ECO round read, on sign-off's extraction of the route stage:
+setup -0.103 ns (TNS -0.378 ns) and hold +0.050 ns in mode ``func``. It
+listed one detoured net on a failing path, inserted 2,275 antenna diodes
+on 584 nets (the route stage had skipped its antenna repair on global
+routes while they overflowed), and its sizing estimated +0.051 ns; 874
+nets were routed again. Its detailed route fell from 2,315 violations to
+48 by iteration 20 and to 3 shorts (one on met1, two on met2) by
+iteration 27, and still had them at iteration 41, at about 35 s an
+iteration and then 8 minutes for the 41st. It was left running.
+
+Sign-off of the route stage
+---------------------------
+
+So that the layout has a sign-off figure in this session, a copy of the
+clone was finished from its route stage by hand (``FINISH_STAGE=route``
+with ``flow/fde/finish.tcl``, four threads) and judged by ``make -o
+build/fde/final.gds signoff-revision``. ``signoff run signoff/fde.toml``:
+
+::
+
+  SIGNOFF FAIL fde (not signed off): 24 passed; failed: antenna, clocks,
+  record; open: slack, electrical; not applicable: lock, frozen, rebuilt,
+  levels, faults
+  FAIL  antenna  fail nets: 584 nets break an antenna rule
+  OPEN  slack    fail setup/func/ss_100C_1v60: -0.10271 ns (at least 0),
+                 u_engine.coefficient_diff_q[2][9]$_DFF_P_/Q to
+                 u_engine.g_cmul[2].u_cmul.re_term_q[32]$_DFF_P_/D; 7 of
+                 14566 endpoints miss, by 0.3777 ns in all
+  OPEN  electrical  slew/func/ss_100C_1v60: 91 pins over; worst
+                 wire33766/A 5.558 ns; capacitance/func/ss_100C_1v60: 14
+                 pins over; worst u_regs.wdata_q[12]$_DFFE_PP_/Q 645.9 fF
+  FAIL  clocks   pending/slew/*/tt_025C_1v80: nothing fails under the
+                 pending row: remove the row
+  PASS  drc, lvs, routing, ir, crossings, gatesim, rtl, mutants
+
+Clock slew at tt_025C_1v80 is 103.47 ps at its worst (0 of 6,272 pins
+over 150 ps), so the pending row is removed. Hold at ff_n40C_1v95 is
++0.050 ns, static IR drop 0.108% at 140.3 mW on the workload, cell area
+727,509 um2. The record check failed only because runs/signoff.csv holds
+layout D's figures; this run was not recorded.
+
+The worst slew and capacitance sit on ``u_regs.wdata_q[12]``: three pins
+within 252 um of half-perimeter, from a repair buffer in the north gap
+between ``u_bank2`` and ``u_bank3`` to two flops in the north channel,
+routed over 3,687 um. ``u_regs.wdata_q[30]``, one of the nets on the
+overflowed edges, routed 301 um for 294 um.
+
+Picture: ``layout_d2_gds.png`` (the GDS of the route stage, filled).
+
+
 FD3, the final
 --------------
 

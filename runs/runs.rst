@@ -75,6 +75,8 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d2`_               D2, fitted RC   clock tree         0.00      0.00      +0.09  --        --       --           44.09%
 `layout_d2`_               D2              global route       -1.99     -392.6    -0.10  26        --       --           --
 `layout_d2`_               D2              after repair       -0.62     -72.5     +0.06  18        --       --           --
+`layout_d2`_               D2              routed, extracted  -0.10     -0.38     +0.05  --        --       --           46.89%
+`layout_d2`_               D2              sign-off, route    -0.10     -0.38     +0.05  --        0        0.728 mm2    46.89%
 `layout_d2`_               FD3, final      clock tree         -2.84     --        +0.09  --        --       --           48.00%
 `layout_d2`_               FD3             after repair       -2.47     -1078.9   +0.03  0         --       --           --
 `layout_d2`_               FD4, no rebuf.  clock tree         -1.24     --        +0.09  --        --       --           48.54%

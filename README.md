@@ -9,7 +9,7 @@ It is built for sky130hd at 82.5 MHz, with eight SRAM macros, and is the
 base revision. The final revision (LLR scaling) is built from an RTL patch
 with its bench and model, in the same outline, pins and power grid.
 
-![layout D, the base in the 500-row outline after its second ECO round](runs/layout_d_gds.png)
+![layout D2, the base on the fitted wire values, finished from its route stage](runs/layout_d2_gds.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan and clocking
@@ -25,33 +25,39 @@ RTL figures come from commit c732694 (the RTL freeze) with the bench of
 commit 8d5cb8a. The layout figures come from three layouts in the outline
 derived again at 500 rows:
 
-* **C**, the base, the best layout so far (runs/outline_c.rst): a clean
-  clone of commit a0f56e4 through the flow of commits 3b7d614, 6bcc670 and
-  6c92aa7, resumed by hand past the route judgement and through its second
-  ECO round. `signoff run signoff/fde.toml`: `SIGNOFF FAIL`, 23 passed.
-* **D**, the base with the cell-delay netlist (runs/layout_d.rst): a clean
-  clone built by make at commit b2fa455 from synthesis through both ECO
-  rounds and `make signoff-revision SIGNOFF_ARGS=--record`, no stage
-  resumed by hand: `SIGNOFF FAIL`, 24 passed; failed: crossings and record,
-  only on pending rows under which nothing fails (both removed since);
-  open: slack, clocks, electrical.
-* **FD**, the final revision beside D at the same commit, resumed past the
-  route judgement (setup -2.55 ns against the 1.5 ns allowed) and finished
-  from its route stage, because its ECO's reroute gave -7.83 ns:
-  `SIGNOFF FAIL`, 25 passed; failed: clocks and record, only on pending
-  rows (both removed since); open: antenna, slack, electrical.
+* **C**, the base, the best setup figure after ECO rounds
+  (runs/outline_c.rst): a clean clone of commit a0f56e4 through the flow of
+  commits 3b7d614, 6bcc670 and 6c92aa7, resumed by hand past the route
+  judgement and through its second ECO round. `signoff run
+  signoff/fde.toml`: `SIGNOFF FAIL`, 23 passed.
+* **D2**, the base on the fitted wire values (runs/wire_rc.rst,
+  runs/layout_d2.rst): a clean clone of commit 6e2fcc0 built by make
+  through global routing, resumed by hand past the route judgement (18
+  edges over by one track), and finished from its route stage, because its
+  first ECO round's detailed route had not cleared three shorts by the
+  time of this record. `make signoff-revision` on that database:
+  `SIGNOFF FAIL`, 24 passed; failed: antenna (no ECO ran), clocks (only a
+  pending row under which nothing fails, removed since) and record
+  (runs/signoff.csv holds layout D's figures); open: slack, electrical.
+* **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
+  LEF's wire values, resumed past the route judgement and finished from
+  its route stage: `SIGNOFF FAIL`, 25 passed; open: antenna, slack,
+  electrical. The final's four layouts on the fitted values (FD2 to FD5,
+  runs/wire_rc.rst and runs/layout_d2.rst) were each stopped at or before
+  the route judgement, the best at -2.12 ns after global-route repair.
 
-Neither revision is signed off.
+Neither revision is signed off. Layout D (runs/layout_d.rst), the base on
+the LEF's wire values, is superseded by D2.
 
-| target | required | base, layout C | base, layout D | final, layout FD | where |
+| target | required | base, layout C | base, layout D2 | final, layout FD | where |
 |---|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints | -1.534 ns on 21 of 14,567 (a net detoured by the ECO's route) | -1.540 ns on 626 of 15,588 (route stage) | sign-off |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | +0.049 ns | +0.031 ns | sign-off |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints | -0.103 ns on 7 of 14,566 (route stage, no ECO round) | -1.540 ns on 626 of 15,588 (route stage) | sign-off |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | +0.050 ns | +0.031 ns | sign-off |
 | detailed routing, LVS | no violations, no shorts | clean | clean | clean | sign-off |
 | DRC (sign-off deck) | clean | clean | clean | clean | sign-off |
-| antennas | none over the ratio | none | none | 124 nets (route stage, before the ECO) | sign-off |
-| clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 201 ps on 12 of 6,272 | 134 ps, passes | sign-off |
-| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins | slew over on 158 pins, capacitance on 4 (the detoured nets) | slew over on 11 pins | sign-off |
+| antennas | none over the ratio | none | 584 nets (route stage, before the ECO) | 124 nets (route stage, before the ECO) | sign-off |
+| clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 103 ps, passes | 134 ps, passes | sign-off |
+| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins | slew over on 91 pins, capacitance on 14 (worst a u_regs write-data net routed 3,687 um for 252 um of half-perimeter, 5.558 ns) | slew over on 11 pins | sign-off |
 | clock-domain crossings | every synchronizer first stage feeds one flop | scan chain 0 ended on `u_ack_sync` | passes | passes | sign-off |
 | throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | 642.8 | 642.8 | bench `test=workload` |
 | throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | 647.5 | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
@@ -60,10 +66,10 @@ Neither revision is signed off.
 | size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,458 cells, 482,789 um2 (unit-delay mapping) | 63,479 cells, 499,326 um2 (cell-delay mapping) | 62,296 cells, 506,930 um2; generic netlist 9.7% larger than the base's | doc/spec.rst, runs/abc_delay_model.rst |
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | 4 | doc/spec.rst |
 | flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90, 6 x 884 and 878; all flush | same; all flush | 6,705 flops; 90 and 7 x 945; all flush | `tests/scan/run.sh` |
-| utilization (specification definition) | base 43.5% and final 47%, each within one point | 43.17% | 45.19%, fails | 45.77%, fails | `scripts/utilization.tcl` |
-| placement density where logic sits | about 55% | band 0.459, 90th percentile of 50 um bins 0.584 | 0.472, 0.582 | 0.489, 0.590 | `scripts/density.tcl` |
+| utilization (specification definition) | base 43.5% and final 47%, each within one point | 43.17% | 46.89%, fails | 45.77%, fails | `scripts/utilization.tcl` |
+| placement density where logic sits | about 55% | band 0.459, 90th percentile of 50 um bins 0.584 | 0.529, 0.640 (at the limit; placed database) | 0.489, 0.590 | `scripts/density.tcl` |
 | outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same | same outline, pins and met5 straps (sign-off `frozen` passes) | doc/floorplan.rst, sign-off `goals` |
-| static IR drop | <= 3% per rail | 0.108% at 128.2 mW on the workload | 0.108% at 133.6 mW | 0.108% at 131.9 mW | sign-off |
+| static IR drop | <= 3% per rail | 0.108% at 128.2 mW on the workload | 0.108% at 140.3 mW | 0.108% at 131.9 mW | sign-off |
 | coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | same | 98.1% lines, 96.3% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | same | 27 of 30, 19 of 20 | signoff mutants, runs/mutants.rst |
 
@@ -84,8 +90,9 @@ Closed:
   cells' own delays instead of the unit delays of the scl genlib
   (runs/abc_delay_model.rst).
 - The clock stage buffers each clock port at its pin and each clock sink
-  on a branch net; clock slew passes on FD, the clk_core port's slew is
-  gone from the misses, and the crossings check passes on D and FD.
+  on a branch net; clock slew passes on D2 (103 ps) and FD, the clk_core
+  port's slew is gone from the misses, and the crossings check passes on
+  D, D2 and FD.
 - Port flops stay within 100 um on the larger netlist: strips along the
   west and east pin groups are kept free through global placement
   (farthest 87.8 um on D, 92.8 um on FD).
@@ -96,7 +103,16 @@ Closed:
 - The outline, derived again for 43.5% from the routed area of layout B
   (doc/floorplan.rst, review rows O1 to O6). Layout C routed at 43.17% and
   the final at 46.57% in it, both within their one-point bands.
-- Wire parasitics fitted to sign-off's extraction (runs/layer_rc.rst).
+- Wire parasitics fitted to sign-off's extraction (runs/layer_rc.rst), and
+  from commit 6e2fcc0 used before global routing too: placement, the clock
+  tree and their repairs had timed wires with the LEF's values, a quarter
+  of the fitted RC product (runs/wire_rc.rst). On layout D2 setup reads
+  -1.99 ns at the first global route (-3.86 ns on D), -0.62 ns after its
+  repair (-1.42 ns on D) and -0.103 ns extracted after detailed routing
+  (-0.79 ns on D), with clock slew at tt down to 103 ps.
+- The ECO routes again every net on a failing path whose extracted
+  capacitance is far above its half-perimeter, and its incremental global
+  route has every free track (runs/wire_rc.rst).
 - Detailed routing converges on both revisions in the new outline (22 and
   12 iterations), and DRC, LVS, routing and antennas are clean on layout C.
 - The ECO stage. Its stalled route came from a retry inside the session
@@ -121,27 +137,39 @@ Closed:
 Open:
 
 - Setup. Layout C misses by 26 ps on two complex-multiplier endpoints
-  after two sizing rounds. On layout D the ECO's incremental detailed
-  route detoured one net to 0.709 pF between two loads and left -1.534 ns
-  after the second round; the final's layout FC met the same detour. No
-  check of routed length against half-perimeter exists in the ECO yet.
-- The final misses setup by 1.540 ns on layout FD, at its route stage. The
-  cell-delay netlists are clear of the period with ideal clocks (+0.32 ns,
-  runs/abc_delay_model.rst), but on FD's global routes over a thousand
-  endpoints miss where the placement estimate finds three; neither
-  resistance-aware global routing nor other layer adjustments changed
-  that, and the cause is not found (runs/layout_d.rst).
-- Utilization: D routes at 45.19% and FD at 45.77%, outside 43.5% and 47%
-  within one point. The cell-delay mapping made the base 3.4% larger and
-  left the final as it was, and the 600 um wire limit of the route
-  stage's repair added buffers to both.
-- Antennas on FD (124 nets), which only the ECO that was not kept repairs.
-- Clock slew at tt: 201 ps on 12 pins of layout D (clk_reg's leaf net the
-  worst), down from 305 ps on 23 on C; it passes on FD.
-- Slew at ss on D's detoured nets (158 pins) and on 11 pins of FD.
-- No run has been one `make signoff` of both revisions: D ran its stages
-  by make in turn, and FD was resumed past its route judgement and
-  finished from its route stage by hand.
+  after two sizing rounds. Layout D2 misses by 0.103 ns on 7 endpoints at
+  its route stage; its first ECO round estimated +0.051 ns, and its
+  detailed route stood at three shorts (met1 and met2) after 41 iterations
+  when this record was written (runs/layout_d2.rst).
+- The final misses setup. Layout FD (LEF wire values) misses by 1.540 ns
+  at its route stage. On the fitted values its layouts were stopped at the
+  route judgement: FD2 by 1,948 overflows below `u_bank2`, FD3 at
+  -2.47 ns behind a chain of rebuffers, FD4 at -2.12 ns on a `u_weight`
+  divider step, and FD5, mapped at `-R 20`, at -4.19 ns after the clock
+  tree with 52.08% utilization. The final's netlist keeps 147 endpoints
+  within 1 ns of the period with ideal clocks, the base's 31; why the
+  faster mapping placed worse is not found (runs/layout_d2.rst).
+- Utilization: D2 routes at 46.89%, outside 43.5% within one point; the
+  final's layouts reached 48.00% (FD3) and 48.54% (FD4) after the clock
+  tree, against 47% within one point. With realistic wires the placement's
+  repair buffers (12,218 on D2 against 5,608 on D) and the sizing of the
+  route stage's repair take the room; the 600 um wire limit of that repair
+  is not yet measured on the fitted values.
+- Antennas on D2 (584 nets) and FD (124 nets), which only the ECO
+  repairs: D2's route stage skipped its antenna repair on global routes
+  while global routing overflowed.
+- Slew and capacitance at ss: 91 and 14 pins on D2's route stage, the
+  worst on `u_regs` write-data nets between the north gap and the north
+  channel that the router led round the macro corners; 11 pins on FD.
+- The placement density check: D2's placed database reaches 0.640 at the
+  90th percentile of the band's bins, at its limit.
+- The base at the current commit: the clock-sink limit of 0.20 ns and the
+  setup repair without rebuffering (commits 10eb657 and 283a644) came
+  after D2's clock stage. A clean clone of commit 19398c7 placed at 43.61%
+  utilization with -0.07 ns after the clock tree, and read -4.85 ns at its
+  first global route; its repair had not reached the route judgement when
+  this record was written.
+- No run has been one `make signoff` of both revisions.
 - Release 1.0 is not made, because neither revision is signed off, and
   `signoff run --release` was not run this time.
 - Five mutants survive in the base (the bars pass), each shown unreachable
