@@ -223,9 +223,9 @@ in 14 minutes 46 seconds.
 The cell-delay netlist
 ----------------------
 
-Four whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
-environment; the first two and the fourth shared the machine with two
-layout runs, the third had it to itself:
+Five whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
+environment; the third had the machine to itself, and the others shared
+it with layout runs:
 
 =========  ===========================================  ==============  ==============================
 commit     change                                       time            result
@@ -239,6 +239,8 @@ e31d47e    port flop strips and pull-back               20 min 49 s     pass, 36
 e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40.45% placed, farthest
                                                                         port flop 87.7 um, band 90th
                                                                         percentile bin 0.624
+19398c7    routability for the final, clock-sink and    22 min 51 s     pass
+           repair changes (base placement unchanged)
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
@@ -251,4 +253,10 @@ placement is larger than before (40.45% against 36.40%), because the
 global placer's timing-driven rounds keep the resizer's buffers and these
 now see the fitted wire values (runs/wire_rc.rst); the density check
 passes at 0.624 against its limit of 0.640.
+
+The fifth shared the machine with layout D2's ECO round (eight threads),
+the sign-off of D2's route stage (``signoff run -j 6``) and the global
+route and repair of another base clone (six threads); its 22 min 51 s
+say nothing of the 20-minute aim on an idle machine, which was last
+measured on commit 531865f.
 

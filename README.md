@@ -129,7 +129,10 @@ Closed:
   35.36%, chain 0 now starting at the synchronizer), and `.ci/run` passed
   in 14 min 54 s on a clean clone of commit 531865f with an empty HOME on
   an idle machine (placed at 36.40%, farthest port flop 87.8 um;
-  runs/ci_time.rst).
+  runs/ci_time.rst). With the fitted wire values it passed on commit
+  e71b13a (40.45% placed, band density 0.624 against 0.640) and on commit
+  19398c7, in 15 min 54 s and 22 min 51 s on a machine shared with layout
+  runs.
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
