@@ -170,9 +170,10 @@ Open:
   setup repair without rebuffering (commits 10eb657 and 283a644) came
   after D2's clock stage. A clean clone of commit 19398c7 placed at 43.61%
   utilization with -0.07 ns after the clock tree, and read -4.85 ns at its
-  first global route (D2: -1.99 ns), its worst path ending on one
+  first global route (D2: -1.99 ns). Routed again from its clock-tree
+  database at four threads it read -4.68 ns, its worst path ending on one
   `xor2_4` that drives 0.386 pF into a `g_cmul[1]` flop, with 65
-  endpoints below -1 ns; its repair had not reached the route judgement
+  endpoints below -1 ns. Its repair had not reached the route judgement
   when this record was written.
 - No run has been one `make signoff` of both revisions.
 - Release 1.0 is not made, because neither revision is signed off, and
