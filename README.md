@@ -41,8 +41,9 @@ derived again at 500 rows:
   (runs/signoff.csv holds layout D's figures); open: slack, electrical.
 * **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
   LEF's wire values, resumed past the route judgement and finished from
-  its route stage: `SIGNOFF FAIL`, 25 passed; open: antenna, slack,
-  electrical. The final's four layouts on the fitted values (FD2 to FD5,
+  its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
+  only on pending rows under which nothing failed (removed since); open:
+  antenna, slack, electrical. The final's four layouts on the fitted values (FD2 to FD5,
   runs/wire_rc.rst and runs/layout_d2.rst) were each stopped at or before
   the route judgement, the best at -2.12 ns after global-route repair.
 
@@ -67,7 +68,7 @@ the LEF's wire values, is superseded by D2.
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | 4 | doc/spec.rst |
 | flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90, 6 x 884 and 878; all flush | same; all flush | 6,705 flops; 90 and 7 x 945; all flush | `tests/scan/run.sh` |
 | utilization (specification definition) | base 43.5% and final 47%, each within one point | 43.17% | 46.89%, fails | 45.77%, fails | `scripts/utilization.tcl` |
-| placement density where logic sits | about 55% | band 0.459, 90th percentile of 50 um bins 0.584 | 0.529, 0.640 (at the limit; placed database) | 0.489, 0.590 | `scripts/density.tcl` |
+| placement density where logic sits | about 55% | band 0.459, 90th percentile of 50 um bins 0.584 | 0.529, 0.640, fails (limit 0.640, on the placed database) | 0.489, 0.590 | `scripts/density.tcl` |
 | outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same | same outline, pins and met5 straps (sign-off `frozen` passes) | doc/floorplan.rst, sign-off `goals` |
 | static IR drop | <= 3% per rail | 0.108% at 128.2 mW on the workload | 0.108% at 140.3 mW | 0.108% at 131.9 mW | sign-off |
 | coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | same | 98.1% lines, 96.3% branches | signoff coverage |
