@@ -223,7 +223,7 @@ in 14 minutes 46 seconds.
 The cell-delay netlist
 ----------------------
 
-Five whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
+Six whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
 environment; the third had the machine to itself, and the others shared
 it with layout runs:
 
@@ -241,6 +241,8 @@ e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40
                                                                         percentile bin 0.624
 19398c7    routability for the final, clock-sink and    22 min 51 s     pass
            repair changes (base placement unchanged)
+1dcc5d1    records, README and pending rows only        19 min 15 s     pass
+           since 19398c7
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
@@ -259,4 +261,7 @@ the sign-off of D2's route stage (``signoff run -j 6``) and the global
 route and repair of another base clone (six threads); its 22 min 51 s
 say nothing of the 20-minute aim on an idle machine, which was last
 measured on commit 531865f.
+
+The sixth ran on a machine shared with D2's ECO round and the global-route
+repair of the base clone of commit 19398c7.
 

@@ -132,8 +132,9 @@ Closed:
   an idle machine (placed at 36.40%, farthest port flop 87.8 um;
   runs/ci_time.rst). With the fitted wire values it passed on commit
   e71b13a (40.45% placed, band density 0.624 against 0.640) and on commit
-  19398c7, in 15 min 54 s and 22 min 51 s on a machine shared with layout
-  runs.
+  19398c7 and on commit 1dcc5d1 (records and pending rows since), in
+  15 min 54 s, 22 min 51 s and 19 min 15 s on a machine shared with
+  layout runs.
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
