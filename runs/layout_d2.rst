@@ -239,3 +239,29 @@ route, since setup after the clock tree was beyond the 1.5 ns that the
 route judgement allows, and commit 0bbf387 maps the final at 40 again.
 Why the faster netlist placed so much worse is not found; its larger area
 in the same band is the likeliest cause and is not shown.
+
+D3, the base at commit 19398c7
+------------------------------
+
+A clean clone of commit 19398c7, the base's flow with the clock-sink
+limit of 0.20 ns and setup repair without rebuffering, ``make route`` at
+six threads:
+
+=====================  ===========  ===========  ===========  =============
+stage                  WNS (ns)     TNS (ns)     hold (ns)    utilization
+=====================  ===========  ===========  ===========  =============
+clock tree, unrepaired -1.29        --           --           --
+clock tree, repaired   -0.07        --           +0.09        43.61%
+global route           -4.85        -405.5       -0.01        --
+after repair           -1.13        -34.2        +0.07        --
+=====================  ===========  ===========  ===========  =============
+
+Routed again from its clock-tree database at four threads, the first
+global route read -4.68 ns with 65 endpoints below -1 ns, the worst path
+ending on one ``xor2_4`` that drives 0.386 pF into
+``u_engine.g_cmul[1].u_cmul.re_term_q[32]``. After repair 8 edges
+overflowed and the route judgement stopped the run. Against D2 it ends
+the repair with a worse worst path and a smaller total (-1.13 and -34.2
+ns against -0.62 and -72.5 ns) and 2.4 points less area after the clock
+tree; the cause of the worst path is not read yet.
+

@@ -82,6 +82,8 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d2`_               FD4, no rebuf.  clock tree         -1.24     --        +0.09  --        --       --           48.54%
 `layout_d2`_               FD4             after repair       -2.12     -947.2    +0.03  0         --       --           --
 `layout_d2`_               FD5, -R 20      clock tree         -4.19     --        +0.09  --        --       --           52.08%
+`layout_d2`_               D3, 19398c7     clock tree         -0.07     --        +0.09  --        --       --           43.61%
+`layout_d2`_               D3              after repair       -1.13     -34.2     +0.07  8         --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst

@@ -175,8 +175,10 @@ Open:
   first global route (D2: -1.99 ns). Routed again from its clock-tree
   database at four threads it read -4.68 ns, its worst path ending on one
   `xor2_4` that drives 0.386 pF into a `g_cmul[1]` flop, with 65
-  endpoints below -1 ns. Its repair had not reached the route judgement
-  when this record was written.
+  endpoints below -1 ns. After its repair it read -1.133 ns (TNS
+  -34.2 ns, D2: -0.622 and -72.5 ns), hold +0.069 ns, and 8 edges
+  overflowed, on which the route judgement stopped it (six threads;
+  runs/layout_d2.rst).
 - No run has been one `make signoff` of both revisions.
 - Release 1.0 is not made, because neither revision is signed off, and
   `signoff run --release` was not run this time.
