@@ -199,16 +199,9 @@ report_tns
 # Setup is repaired at the slow corner and hold at the fast one. The hold
 # margin covers the minimum-RC extraction of sign-off against the flow's
 # nominal wire model.
-#
-# Setup repair leaves out the resizer's rebuffering move. With the fitted
-# wire values it built chains of single-fanout buf_1 cells: 41 deep on the
-# final's layout FD2 and 37 on FD3, about 0.2 ns a cell, which held the
-# final's worst path at global route (-2.47 ns, runs/layout_d2.rst). The
-# same repair of FD3's placed database left chains of 36 with the move and
-# none without it (-1.14 and -1.37 ns); with the LEF's wire values it had
-# made none longer than two. The route stage's repair leaves it out too.
+# The setup repair's moves are set in flow/fde/setup.tcl.
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence $setup_repair_moves
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 
 detailed_placement

@@ -70,8 +70,7 @@ if {!$resume} {
   # 0.92 ns of slew at ss in sign-off's extraction with their antenna diodes,
   # so no wire runs longer than 600 um without a buffer.
   repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600
-  # Without the rebuffering move, as in the clock stage (flow/fde/clock.tcl).
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence $setup_repair_moves
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
   detailed_placement
   global_route -allow_congestion -congestion_report_file $build/reports/route_congestion_repair.rpt -verbose

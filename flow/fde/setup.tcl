@@ -66,6 +66,16 @@ set top_signal_layer met4
 # the route stage alike.
 set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
 
+# REPAIR
+# Moves of the setup repair in the clock and route stages: the resizer's
+# rebuffering move is left out. With the fitted wire values it built chains
+# of single-fanout buf_1 cells: 41 deep on the final's layout FD2 and 37 on
+# FD3, about 0.2 ns a cell, which held the final's worst path at global
+# route (-2.47 ns, runs/layout_d2.rst). The same repair of FD3's placed
+# database left chains of 36 with the move and none without it (-1.14 and
+# -1.37 ns); with the LEF's wire values it had made none longer than two.
+set setup_repair_moves unbuffer,sizeup,swap,clone,split
+
 # PLACEMENT
 set place_density 0.55
 # The final revision fills the same outline to 47%. Its first layout with the
