@@ -53,7 +53,9 @@ routes while they overflowed), and its sizing estimated +0.051 ns; 874
 nets were routed again. Its detailed route fell from 2,315 violations to
 48 by iteration 20 and to 3 shorts (one on met1, two on met2) by
 iteration 27, and still had them at iteration 41, at about 35 s an
-iteration and then 8 minutes for the 41st. It was left running.
+iteration and then 8 minutes for the 41st. It was stopped in its 49th
+iteration, still at three shorts, to free the machine for CI; the round
+wrote no database.
 
 Sign-off of the route stage
 ---------------------------

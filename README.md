@@ -144,8 +144,8 @@ Open:
 - Setup. Layout C misses by 26 ps on two complex-multiplier endpoints
   after two sizing rounds. Layout D2 misses by 0.103 ns on 7 endpoints at
   its route stage; its first ECO round estimated +0.051 ns, and its
-  detailed route stood at three shorts (met1 and met2) after 41 iterations
-  when this record was written (runs/layout_d2.rst).
+  detailed route still had three shorts (met1 and met2) in its 49th
+  iteration, where it was stopped (runs/layout_d2.rst).
 - The final misses setup. Layout FD (LEF wire values) misses by 1.540 ns
   at its route stage. On the fitted values its layouts were stopped at the
   route judgement: FD2 by 1,948 overflows below `u_bank2`, FD3 at
