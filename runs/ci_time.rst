@@ -223,7 +223,7 @@ in 14 minutes 46 seconds.
 The cell-delay netlist
 ----------------------
 
-Six whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
+Seven whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
 environment; the third had the machine to itself, and the others shared
 it with layout runs:
 
@@ -243,6 +243,7 @@ e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40
            repair changes (base placement unchanged)
 1dcc5d1    records, README and pending rows only        19 min 15 s     pass
            since 19398c7
+29f1fdf    setup repair's moves set once in setup.tcl   18 min 37 s     pass
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
@@ -264,4 +265,7 @@ measured on commit 531865f.
 
 The sixth ran on a machine shared with D2's ECO round and the global-route
 repair of the base clone of commit 19398c7.
+
+The seventh had the machine to itself: the last layout job was stopped
+when it started.
 

@@ -134,7 +134,7 @@ Closed:
   e71b13a (40.45% placed, band density 0.624 against 0.640) and on commit
   19398c7 and on commit 1dcc5d1 (records and pending rows since), in
   15 min 54 s, 22 min 51 s and 19 min 15 s on a machine shared with
-  layout runs.
+  layout runs, and on commit 29f1fdf in 18 min 37 s on an idle machine.
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
