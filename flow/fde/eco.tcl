@@ -295,16 +295,34 @@ foreach pin $access_pins {
     }
   }
 }
+
+# Nets that an earlier attempt's detailed route left in violation are listed
+# in drc_file and routed again from their global routes.
+set drc_file $build/reports/${eco_output}_drc_nets.txt
+set drc_nets {}
+if {[file exists $drc_file]} {
+  set channel [open $drc_file]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {[$block findNet $name] eq "NULL"} {
+      error "no net $name from $drc_file"
+    }
+    dict set drc_nets $name 1
+  }
+  close $channel
+}
 set touched {}
 dict for {name pins} [net_pins $block] {
   set unchanged [expr {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins}]
-  if {$unchanged && ![dict exists $access_nets $name] && ![dict exists $detours $name]} continue
+  if {$unchanged && ![dict exists $access_nets $name] && ![dict exists $detours $name] && ![dict exists $drc_nets $name]} continue
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   if {$unchanged && [dict exists $access_nets $name]} {
     puts "eco: routing $name again for pin access at [dict get $access_nets $name]"
+  }
+  if {$unchanged && [dict exists $drc_nets $name]} {
+    puts "eco: routing $name again for a violation that an earlier attempt left"
   }
   lappend touched $net
 }
@@ -322,8 +340,8 @@ foreach net $touched {
 }
 
 # DETAILED ROUTE AND ANTENNAS
-# ECO_END_ITER caps the router's iterations for a layout that is known to be
-# dirty, where each iteration runs over the whole block. The antenna rounds
+# ECO_END_ITER caps the router's iterations (make sets 40), since each
+# iteration runs over the whole block. The antenna rounds
 # are those of the route stage, with -allow_congestion added: without it
 # repair_antennas withdraws the global router's leave to overflow, and the
 # next detailed_route stops on DRT-0352 while the global routes overflow.
@@ -375,10 +393,32 @@ proc violations {report} {
 
 # A route that the router could not clear stops the stage, rather than
 # spend an antenna round on it: on the first layout with fitted parasitics
-# 3,642 violations stood through all 64 iterations.
+# 3,642 violations stood through all 64 iterations. A few that remain are
+# usually a knot that the router cannot undo from where it stands: layout
+# D2's first round held three shorts from its 30th iteration to its 58th.
+# Up to 50 are then handed to the next attempt, whose incremental global
+# route starts the nets in them afresh.
+proc violation_nets {report} {
+  set channel [open $report]
+  set nets {}
+  foreach {- name} [regexp -all -inline -line {net:(\S+)} [read $channel]] {
+    dict set nets $name 1
+  }
+  close $channel
+  return [dict keys $nets]
+}
 eco_detailed_route $route_args
 lap "detailed route"
 set left [violations $build/reports/${eco_output}_drc.rpt]
+if {[string is integer -strict $left] && $left > 0 && $left <= 50} {
+  set channel [open $drc_file a]
+  foreach name [violation_nets $build/reports/${eco_output}_drc.rpt] {
+    puts "eco: $name is in a violation, the next attempt routes it again"
+    puts $channel $name
+  }
+  close $channel
+  exit 3
+}
 if {$left ne "0"} {
   error "eco: detailed route left $left violations (reports/${eco_output}_drc.rpt)"
 }

@@ -65,11 +65,15 @@ if {!$resume} {
   # incremental route after legalization detoured the repaired nets and left
   # setup at -1.00 ns where a full route of the same database gave +0.25 ns.
   # Margins on slew, capacitance and setup leave room for what detailed
-  # routing adds to the global routes. On layout C two nets of over 1.1 mm,
-  # each from one buf_12 that repair had placed at its end, reached 0.76 and
-  # 0.92 ns of slew at ss in sign-off's extraction with their antenna diodes,
-  # so no wire runs longer than 600 um without a buffer.
-  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600
+  # routing adds to the global routes. The slew margin was 20% with a
+  # 600 um limit on wire length, set on layout C, whose stage estimates
+  # used the LEF's wire values and left two nets of over 1.1 mm at 0.76 and
+  # 0.92 ns in sign-off. On the fitted values that repair found 1,897 slew
+  # violations and 454 long wires on layout D2 and grew the cell area by
+  # 23,000 um2 (1.5 points of utilization). The global-route estimate now
+  # carries the fitted wire values, and the ECO repairs slew again on the
+  # extracted layout, so the margin is 10% and wire length is not limited.
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence $setup_repair_moves
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
   detailed_placement
@@ -88,10 +92,13 @@ if {!$resume} {
   # Hold may miss by up to 0.3 ns: on the 500-row core's first run the only
   # misses were three port-1 address pins of one SRAM (-0.08 to -0.22 ns),
   # which the ECO's hold repair serves with a few buffers.
+  # Up to 30 overflowed tracks may remain: layout D2 stopped here on 18 and
+  # layout D3 on 8, each one track at a macro corner, and D2's detailed
+  # route, resumed by hand, cleared them with no violation left.
   # ROUTE_OVERFLOW_LIMIT lets a run that is known to be dirty go on to
   # sign-off, resumed from the saved database.
   write_db $build/global_route.odb
-  set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
+  set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 30}]
   if {$overflow > $overflow_limit || $setup < -1.5 || $hold < -0.3} {
     error [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $setup $hold]
   }
@@ -101,15 +108,13 @@ if {!$resume} {
 # Each diode that detailed routing still needs costs another route of the
 # block, so the global routes are repaired with a wide margin: three rounds
 # at 30% left one violation and added 5,970 diodes on the first converged
-# layout, in 70 s (runs/layer_rc.rst). The round is skipped while global
-# routing overflows, because its reroute of the diode nets then stops on
-# GRT-0232.
-set overflow [overflow $build/reports/route_congestion_repair.rpt]
-if {$overflow == 0} {
-  repair_antennas $diode_cell -iterations 3 -ratio_margin 30
-} else {
-  puts "antenna repair on global routes skipped: overflow $overflow"
-}
+# layout, in 70 s (runs/layer_rc.rst). Its reroute of the diode nets
+# stopped on GRT-0232 while global routing overflowed, so the round was
+# skipped then, and layout D2's 18 overflowed edges left 584 antenna nets
+# and 2,275 diodes to its ECO, whose detailed route then started from
+# 11,377 violations. With -allow_congestion the reroute accepts what
+# overflow the judgement let through.
+repair_antennas $diode_cell -iterations 3 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
 
