@@ -48,8 +48,8 @@ if {!$resume} {
   # Every signal between the band and a macro's outer face passes through the
   # gaps or the row ends, because the macros block met1 to met4. With 0.35
   # held back on met2 and 0.1 on met4 the first 40 um gaps filled and about
-  # 15,000 overflows spilled over the macros. The gaps are now 81 um wide and
-  # the adjustments (setup.tcl) keep a moderate reserve for detailed routing.
+  # 15,000 overflows spilled over the macros. The gaps are now 81 um wide,
+  # and the adjustments (setup.tcl) hold back part of met1 and met2 only.
   dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }

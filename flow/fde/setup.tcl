@@ -63,8 +63,13 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set top_signal_layer met4
 # Global-route capacity held back on each layer, for the congestion trial and
-# the route stage alike.
-set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
+# the route stage alike. With 0.3, 0.2, 0.1 and 0.05 the global router
+# detoured 38 nets of layout D3 to over three times their half-perimeter,
+# through the outer channels on met1 and met2: a 162 um net of a g_cmul
+# flop went 2,077 um and reached 0.387 pF, and setup read -4.85 ns. With
+# met3 and met4 given in full and 0.1 less on met1 and met2, the same
+# database routed with no overflow and no such detour, at -1.52 ns.
+set layer_adjustments {met1 0.2 met2 0.1 met3 0.0 met4 0.0}
 
 # REPAIR
 # Moves of the setup repair in the clock and route stages: the resizer's
