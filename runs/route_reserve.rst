@@ -78,7 +78,15 @@ Two other ways to cut area were tried on D3's databases and not taken:
   against 17.
 * ``repair_timing -recover_power 100 -setup_margin 0.1`` on the clock-tree
   database: 42.45% against 43.61% in 258 s, but TNS went from -0.07 to
-  -71.6 ns after legalization (WNS -0.28 ns).
+  -71.6 ns after legalization (WNS -0.28 ns). A second setup and hold
+  repair brought it back to -0.07 ns (TNS -0.23 ns) at 42.54%, and the
+  clock stage took that in at commit 4cd377f. In the flow, though, the
+  ``repair_design`` that followed the recovery found the slew violations
+  that the smaller drivers had made (1,920 on layout D4, 2,011 on FD6) and
+  added back what the recovery had taken (0.7% of the design's area each
+  way): D4 ended the clock stage at 43.67%, and on FD6 the second setup
+  repair added 0.4% more. The step was taken out again at the commit
+  after, so D4 and FD6 are the only layouts with it.
 
 Antennas and the judgement
 --------------------------
