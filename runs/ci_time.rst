@@ -244,6 +244,7 @@ e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40
 1dcc5d1    records, README and pending rows only        19 min 15 s     pass
            since 19398c7
 29f1fdf    setup repair's moves set once in setup.tcl   18 min 37 s     pass
+4cd377f    route reserve, margins, ECO leftovers         18 min 46 s     pass
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
@@ -269,3 +270,6 @@ repair of the base clone of commit 19398c7.
 The seventh had the machine to itself: the last layout job was stopped
 when it started.
 
+The eighth shared the machine with the global-route repair of layout D4
+(eight threads) and the clock stage and global route of FD6 (eight
+threads).
