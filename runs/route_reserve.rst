@@ -1,5 +1,5 @@
 Global-route reserve, route-stage margins and the ECO's leftovers
-================================================================
+=================================================================
 
 Layout D3 (runs/layout_d2.rst) met setup within 0.07 ns on its clock-tree
 database and missed it by 4.85 ns at its first global route. Layout D2
@@ -87,6 +87,15 @@ Two other ways to cut area were tried on D3's databases and not taken:
   way): D4 ended the clock stage at 43.67%, and on FD6 the second setup
   repair added 0.4% more. The step was taken out again at the commit
   after, so D4 and FD6 are the only layouts with it.
+
+The placement's own buffers were measured too. On D4's placed database
+(D3's, byte for byte), ``remove_buffers`` took out all 13,558 buffers
+(41.80% to 36.15%) and ``repair_design`` on the placed cells put back
+5,302 buffers and resized 3,047 cells, for 41.97%, in 1,386 s at two
+threads, with setup at -3.23 ns against -0.88 ns. The timing-driven
+placement's buffers therefore cost no more area than a repair of the
+finished placement, and the slew limit of 0.75 ns on the fitted wire
+values is what takes the room.
 
 Antennas and the judgement
 --------------------------
