@@ -84,7 +84,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d2`_               FD5, -R 20      clock tree         -4.19     --        +0.09  --        --       --           52.08%
 `layout_d2`_               D3, 19398c7     clock tree         -0.07     --        +0.09  --        --       --           43.61%
 `layout_d2`_               D3              after repair       -1.13     -34.2     +0.07  8         --       --           --
-`route_reserve`_           D3, new reserve global route       -1.52     -347.8    --     0         --       --           --
+`route_reserve`_           D3, 0 on met3   global route       -1.52     -347.8    --     0         --       --           --
 `layout_d4`_               D4, 4cd377f     clock tree         -0.10     -0.11     --     --        --       --           43.67%
 `layout_d4`_               D4              global route       -1.36     -479.8    +0.04  0         --       --           --
 `layout_d4`_               D4              after repair       -0.66     -72.3     -0.05  0         --       --           45.14%
