@@ -54,3 +54,51 @@ divider and ``u_phase``. Run record ``final_relax`` gives the cause in
 the netlist. The run was resumed by hand from its global routes
 (``ROUTE_FROM=global_route``, six threads) to give the final a routed
 layout on the current flow.
+
+D4's detailed route and sign-off of its route stage
+---------------------------------------------------
+
+Detailed routing converged to no violations in its 42nd iteration (75,455
+in the first, 1,723 in the eighth, 101 in the 22nd, 2 from the 36th to
+the 38th), in about three hours at eight threads. Iterations 19 to 21 each
+took 8 to 13 minutes on one thread. The route stage then read -0.189 ns
+(TNS -0.228 ns) and hold +0.089 ns in the placement estimate, and 45.84%
+utilization with the diodes.
+
+So that the layout has a sign-off figure in this session, a copy of the
+clone was finished from its route stage (``FINISH_STAGE=route`` with
+``flow/fde/finish.tcl``, four threads) and judged by ``make -o
+build/fde/final.gds signoff-revision``, while make went on with the ECO
+rounds in the clone. ``signoff run signoff/fde.toml``:
+
+::
+
+  SIGNOFF FAIL fde (not signed off): 25 passed; failed: slack, record;
+  open: antenna, electrical; not applicable: lock, frozen, rebuilt,
+  levels, faults
+  slack  setup/func/ss_100C_1v60: -0.13495 ns (at least 0),
+         u_engine.g_cmul[2].u_cmul.b_sum[1]$_DFF_P_/Q to
+         u_engine.g_cmul[2].u_cmul.shared_q[27]$_DFF_P_/D; 6 of 14566
+         endpoints miss, by 0.4172 ns in all
+  slack  hold/func/ss_100C_1v60: -0.11798 ns (at least 0),
+         u_bank0.p1_addr_q[4]$_DFF_P_/Q to u_bank2.u_macro/addr1[4];
+         2 of 14498 endpoints miss (ff_n40C_1v95: -0.067514 ns)
+  antenna  nets: 234 nets break an antenna rule
+  electrical  slew/func/ss_100C_1v60: 263 pins over; worst _105582_/A
+         1.333 ns (at most 0.75), ANTENNA_516/DIODE 1.333 ns
+  PASS  drc, lvs, routing, clocks, ir, crossings, gatesim, rtl, mutants
+
+The hold misses are two port-1 address pins of ``u_bank2``, which have no
+pending row and which the ECO's hold repair serves. DRC and LVS are
+clean, clock slew at tt is 122 ps, static IR drop 0.108% at 135.0 mW on
+the workload, cell area 711,250 um2. The slew misses come after the
+repair: the route stage's ``repair_design`` runs before the antenna
+diodes go in, and the worst net carries one. The record check fails on
+runs/signoff.csv, which holds layout D's figures.
+
+Own checks of that run: floorplan and scan targets, the four-state check,
+the cycle targets and the scan flush pass; the density check fails at
+0.640 on the placed database (D3's), and the utilization verdict fails
+at 45.84% against 43.5% within one point.
+
+Picture: ``layout_d4_gds.png`` (the GDS of the route stage, filled).
