@@ -88,7 +88,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d4`_               D4, 4cd377f     clock tree         -0.10     -0.11     --     --        --       --           43.67%
 `layout_d4`_               D4              global route       -1.36     -479.8    +0.04  0         --       --           --
 `layout_d4`_               D4              after repair       -0.66     -72.3     -0.05  0         --       --           45.14%
-`layout_d4`_               D4              sign-off, route    -0.13     -0.42     -0.12  --        0        0.711 mm2    45.84%
+`layout_d4`_               D4              sign-off, route    -0.13     -0.42     -0.07  --        0        0.711 mm2    45.84%
 `layout_d4`_               FD6, final      clock tree         -1.22     -68.5     --     --        --       --           49.20%
 `layout_d4`_               FD6             global route       -2.51     -788.7    +0.04  0         --       --           --
 `layout_d4`_               FD6             after repair       -2.19     -568.3    +0.09  0         --       --           50.35%
