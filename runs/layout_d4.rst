@@ -53,7 +53,11 @@ almost all in the engine's complex multipliers (``shared_q`` and
 divider and ``u_phase``. Run record ``final_relax`` gives the cause in
 the netlist. The run was resumed by hand from its global routes
 (``ROUTE_FROM=global_route``, six threads) to give the final a routed
-layout on the current flow.
+layout on the current flow. Its detailed route went from 105,627
+violations to 8,008 in eleven iterations, about three hours at six
+threads beside D4, and was then stopped so that D4's ECO and sign-off had
+the machine; the session could not have finished it. Its global-route
+database is kept for a later run.
 
 D4's detailed route and sign-off of its route stage
 ---------------------------------------------------

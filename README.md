@@ -9,7 +9,7 @@ It is built for sky130hd at 82.5 MHz, with eight SRAM macros, and is the
 base revision. The final revision (LLR scaling) is built from an RTL patch
 with its bench and model, in the same outline, pins and power grid.
 
-![layout D2, the base on the fitted wire values, finished from its route stage](runs/layout_d2_gds.png)
+![layout D4, the base with the global-route reserve of commit 6f0d0b7, finished from its route stage](runs/layout_d4_gds.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan and clocking
@@ -30,35 +30,40 @@ derived again at 500 rows:
   commits 3b7d614, 6bcc670 and 6c92aa7, resumed by hand past the route
   judgement and through its second ECO round. `signoff run
   signoff/fde.toml`: `SIGNOFF FAIL`, 23 passed.
-* **D2**, the base on the fitted wire values (runs/wire_rc.rst,
-  runs/layout_d2.rst): a clean clone of commit 6e2fcc0 built by make
-  through global routing, resumed by hand past the route judgement (18
-  edges over by one track), and finished from its route stage, because its
-  first ECO round's detailed route had not cleared three shorts by the
-  time of this record. `make signoff-revision` on that database:
-  `SIGNOFF FAIL`, 24 passed; failed: antenna (no ECO ran), clocks (only a
-  pending row under which nothing fails, removed since) and record
-  (runs/signoff.csv holds layout D's figures); open: slack, electrical.
+* **D4**, the base on the fitted wire values with the global-route reserve
+  of commit 6f0d0b7 (runs/route_reserve.rst, runs/layout_d4.rst): a clean
+  clone of commit 4cd377f built by make at eight threads with no stage
+  resumed by hand. Its first global route read -1.36 ns with no overflow,
+  and detailed routing converged in 42 iterations. A copy was finished from
+  its route stage and judged by `make signoff-revision` while make went on
+  with the ECO rounds: `SIGNOFF FAIL`, 25 passed; failed: slack (setup
+  -0.135 ns, and hold on two SRAM address pins, which only the ECO's hold
+  repair serves) and record (runs/signoff.csv holds layout D's figures);
+  open: antenna, electrical.
 * **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
   LEF's wire values, resumed past the route judgement and finished from
   its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
   only on pending rows under which nothing failed (removed since); open:
-  antenna, slack, electrical. The final's four layouts on the fitted values (FD2 to FD5,
-  runs/wire_rc.rst and runs/layout_d2.rst) were each stopped at or before
-  the route judgement, the best at -2.12 ns after global-route repair.
+  antenna, slack, electrical. The final's five layouts on the fitted values
+  (FD2 to FD6, runs/layout_d2.rst and runs/layout_d4.rst) were each stopped
+  at or before the route judgement, the last two at -2.12 ns (FD4) and
+  -2.19 ns (FD6) after global-route repair; FD6, resumed by hand, was then
+  stopped in its detailed route.
 
-Neither revision is signed off. Layout D (runs/layout_d.rst), the base on
-the LEF's wire values, is superseded by D2.
+Neither revision is signed off. Layouts D (LEF wire values) and D2 (fitted
+values, the old reserve; runs/layout_d2.rst) are superseded by D4, whose
+cycle, coverage and mutant figures are those of the bench at the RTL
+freeze, as before.
 
-| target | required | base, layout C | base, layout D2 | final, layout FD | where |
+| target | required | base, layout C | base, layout D4 | final, layout FD | where |
 |---|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints | -0.103 ns on 7 of 14,566 (route stage, no ECO round) | -1.540 ns on 626 of 15,588 (route stage) | sign-off |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | +0.050 ns | +0.031 ns | sign-off |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints | -0.135 ns on 6 of 14,566 (route stage, no ECO round) | -1.540 ns on 626 of 15,588 (route stage) | sign-off |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | -0.068 ns on two `u_bank2` address pins (-0.118 ns at ss; route stage, before the ECO's hold repair) | +0.031 ns | sign-off |
 | detailed routing, LVS | no violations, no shorts | clean | clean | clean | sign-off |
 | DRC (sign-off deck) | clean | clean | clean | clean | sign-off |
-| antennas | none over the ratio | none | 584 nets (route stage, before the ECO) | 124 nets (route stage, before the ECO) | sign-off |
-| clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 103 ps, passes | 134 ps, passes | sign-off |
-| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins | slew over on 91 pins, capacitance on 14 (worst a u_regs write-data net routed 3,687 um for 252 um of half-perimeter, 5.558 ns) | slew over on 11 pins | sign-off |
+| antennas | none over the ratio | none | 234 nets (route stage, before the ECO) | 124 nets (route stage, before the ECO) | sign-off |
+| clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 122 ps, passes | 134 ps, passes | sign-off |
+| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins | slew over on 263 pins, none on capacitance (worst 1.333 ns on a net with an antenna diode; route stage, before the ECO) | slew over on 11 pins | sign-off |
 | clock-domain crossings | every synchronizer first stage feeds one flop | scan chain 0 ended on `u_ack_sync` | passes | passes | sign-off |
 | throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | 642.8 | 642.8 | bench `test=workload` |
 | throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | 647.5 | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
@@ -67,10 +72,10 @@ the LEF's wire values, is superseded by D2.
 | size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,458 cells, 482,789 um2 (unit-delay mapping) | 63,479 cells, 499,326 um2 (cell-delay mapping) | 62,296 cells, 506,930 um2; generic netlist 9.7% larger than the base's | doc/spec.rst, runs/abc_delay_model.rst |
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | 4 | doc/spec.rst |
 | flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90, 6 x 884 and 878; all flush | same; all flush | 6,705 flops; 90 and 7 x 945; all flush | `tests/scan/run.sh` |
-| utilization (specification definition) | base 43.5% and final 47%, each within one point | 43.17% | 46.89%, fails | 45.77%, fails | `scripts/utilization.tcl` |
-| placement density where logic sits | about 55% | band 0.459, 90th percentile of 50 um bins 0.584 | 0.529, 0.640, fails (limit 0.640, on the placed database) | 0.489, 0.590 | `scripts/density.tcl` |
+| utilization (specification definition) | base 43.5% and final 47%, each within one point | 43.17% | 45.84%, fails | 45.77%, fails | `scripts/utilization.tcl` |
+| placement density where logic sits | about 55% | band 0.459, 90th percentile of 50 um bins 0.584 | 0.529, 0.640, fails (limit 0.640, on the placed database, the same as D3's) | 0.489, 0.590 | `scripts/density.tcl` |
 | outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same | same outline, pins and met5 straps (sign-off `frozen` passes) | doc/floorplan.rst, sign-off `goals` |
-| static IR drop | <= 3% per rail | 0.108% at 128.2 mW on the workload | 0.108% at 140.3 mW | 0.108% at 131.9 mW | sign-off |
+| static IR drop | <= 3% per rail | 0.108% at 128.2 mW on the workload | 0.108% at 135.0 mW | 0.108% at 131.9 mW | sign-off |
 | coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | same | 98.1% lines, 96.3% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | same | 27 of 30, 19 of 20 | signoff mutants, runs/mutants.rst |
 
@@ -91,9 +96,9 @@ Closed:
   cells' own delays instead of the unit delays of the scl genlib
   (runs/abc_delay_model.rst).
 - The clock stage buffers each clock port at its pin and each clock sink
-  on a branch net; clock slew passes on D2 (103 ps) and FD, the clk_core
-  port's slew is gone from the misses, and the crossings check passes on
-  D, D2 and FD.
+  on a branch net; clock slew passes on D2 (103 ps), D4 (122 ps) and FD,
+  the clk_core port's slew is gone from the misses, and the crossings
+  check passes on D, D2, D4 and FD.
 - Port flops stay within 100 um on the larger netlist: strips along the
   west and east pin groups are kept free through global placement
   (farthest 87.8 um on D, 92.8 um on FD).
@@ -114,6 +119,18 @@ Closed:
 - The ECO routes again every net on a failing path whose extracted
   capacitance is far above its half-perimeter, and its incremental global
   route has every free track (runs/wire_rc.rst).
+- Detours at global route. With 0.3, 0.2, 0.1 and 0.05 of met1 to met4
+  held back, the router took 38 nets of layout D3 over three times their
+  half-perimeter through the outer channels, and D3's worst path behind
+  one of them read -4.85 ns. With 0.2, 0.1, 0 and 0 (commit 6f0d0b7) the
+  same database routed with no overflow and no such detour at -1.52 ns
+  (runs/route_reserve.rst). Layout D4 read -1.36 ns at its first global
+  route with no overflow and -0.66 ns after repair, and its detailed route
+  converged in 42 iterations to DRC and LVS clean (runs/layout_d4.rst).
+- The route stage's repair of global routes uses a 10% slew margin and no
+  wire-length limit: it added 1.47 points of utilization on D4 against
+  2.90 on D3. Its antenna repair on global routes runs whatever their
+  overflow, and D4's route stage left 234 antenna nets (D2: 584).
 - Detailed routing converges on both revisions in the new outline (22 and
   12 iterations), and DRC, LVS, routing and antennas are clean on layout C.
 - The ECO stage. Its stalled route came from a retry inside the session
@@ -134,7 +151,8 @@ Closed:
   e71b13a (40.45% placed, band density 0.624 against 0.640) and on commit
   19398c7 and on commit 1dcc5d1 (records and pending rows since), in
   15 min 54 s, 22 min 51 s and 19 min 15 s on a machine shared with
-  layout runs, and on commit 29f1fdf in 18 min 37 s on an idle machine.
+  layout runs, and on commit 29f1fdf in 18 min 37 s on an idle machine,
+  and on commit 4cd377f in 18 min 46 s beside two layout runs.
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
@@ -142,43 +160,46 @@ Closed:
 Open:
 
 - Setup. Layout C misses by 26 ps on two complex-multiplier endpoints
-  after two sizing rounds. Layout D2 misses by 0.103 ns on 7 endpoints at
-  its route stage; its first ECO round estimated +0.051 ns, and its
-  detailed route still had three shorts (met1 and met2) in its 49th
-  iteration, where it was stopped (runs/layout_d2.rst).
+  after two sizing rounds. Layout D4 misses by 0.135 ns on 6 endpoints
+  (`u_engine.g_cmul[2]`) at its route stage. Its first ECO round read
+  -0.135 ns and hold -0.068 ns on the extracted route stage, estimated
+  +0.011 ns and +0.051 ns after its repair, and was in its detailed route
+  when this record was written (416 violations in iteration 8); its
+  result is not in this record (runs/layout_d4.rst).
+- Hold at D4's route stage: two port-1 address pins of `u_bank2`,
+  -0.118 ns at ss and -0.068 ns at ff, before the ECO's hold repair.
 - The final misses setup. Layout FD (LEF wire values) misses by 1.540 ns
-  at its route stage. On the fitted values its layouts were stopped at the
-  route judgement: FD2 by 1,948 overflows below `u_bank2`, FD3 at
-  -2.47 ns behind a chain of rebuffers, FD4 at -2.12 ns on a `u_weight`
-  divider step, and FD5, mapped at `-R 20`, at -4.19 ns after the clock
-  tree with 52.08% utilization. The final's netlist keeps 147 endpoints
-  within 1 ns of the period with ideal clocks, the base's 31; why the
-  faster mapping placed worse is not found (runs/layout_d2.rst).
-- Utilization: D2 routes at 46.89%, outside 43.5% within one point; the
-  final's layouts reached 48.00% (FD3) and 48.54% (FD4) after the clock
-  tree, against 47% within one point. With realistic wires the placement's
-  repair buffers (12,218 on D2 against 5,608 on D) and the sizing of the
-  route stage's repair take the room; the 600 um wire limit of that repair
-  is not yet measured on the fitted values.
-- Antennas on D2 (584 nets) and FD (124 nets), which only the ECO
-  repairs: D2's route stage skipped its antenna repair on global routes
-  while global routing overflowed.
-- Slew and capacitance at ss: 91 and 14 pins on D2's route stage, the
-  worst on `u_regs` write-data nets between the north gap and the north
-  channel that the router led round the macro corners; 11 pins on FD.
-- The placement density check: D2's placed database reaches 0.640 at the
-  90th percentile of the band's bins, at its limit.
-- The base at the current commit: the clock-sink limit of 0.20 ns and the
-  setup repair without rebuffering (commits 10eb657 and 283a644) came
-  after D2's clock stage. A clean clone of commit 19398c7 placed at 43.61%
-  utilization with -0.07 ns after the clock tree, and read -4.85 ns at its
-  first global route (D2: -1.99 ns). Routed again from its clock-tree
-  database at four threads it read -4.68 ns, its worst path ending on one
-  `xor2_4` that drives 0.386 pF into a `g_cmul[1]` flop, with 65
-  endpoints below -1 ns. After its repair it read -1.133 ns (TNS
-  -34.2 ns, D2: -0.622 and -72.5 ns), hold +0.069 ns, and 8 edges
-  overflowed, on which the route judgement stopped it (six threads;
-  runs/layout_d2.rst).
+  at its route stage. On the fitted values its five layouts were stopped
+  at the route judgement, the last two at -2.12 ns (FD4) and -2.19 ns
+  (FD6), on the engine's complex multipliers 45 to 54 cells deep. ABC maps
+  both revisions at 40% over the best delay that it finds for the whole
+  design, and the final's deepest cone maps deeper, so the whole final
+  netlist comes out 21% slower (9,671 ps against 7,992 ps) and smaller
+  than the base's; mapped for delay alone it reaches the base's delay with
+  22% more area (runs/final_relax.rst). FD6 was resumed past the judgement
+  and its detailed route stopped in iteration 11 (8,008 violations) to
+  free the machine for D4.
+- Utilization: D4 routes at 45.84%, outside 43.5% within one point; the
+  antenna diodes of its route stage add about 0.7 points. The final's
+  FD6 reached 49.20% after the clock tree and 50.35% after global-route
+  repair, against 47% within one point. The placement's 13,558 buffers
+  on D4 cost no more area than a repair of the finished placement without
+  them (41.80% against 41.97%), so the 0.75 ns slew limit on the fitted
+  wire values takes the room (runs/route_reserve.rst).
+- Antennas: 234 nets on D4's route stage and 124 on FD's, which the ECO
+  repairs.
+- Slew at ss: 263 pins on D4's route stage, because the route stage's
+  slew repair runs before its antenna diodes go in (worst 1.333 ns on a
+  net with a diode); 11 pins on FD.
+- The placement density check: D4's placed database (D3's, byte for
+  byte) reaches 0.640 at the 90th percentile of the band's bins, at its
+  limit.
+- The ECO's hand-over of a few leftover violations to a new attempt
+  (commit 1830e96) has not yet run on a layout.
+- D4 and FD6 were built at commit 4cd377f, whose clock stage held an area
+  recovery step that commit 2cf4c1b took out again (it bought nothing once
+  slew was repaired, runs/route_reserve.rst); no layout has been built at
+  the current commit.
 - No run has been one `make signoff` of both revisions.
 - Release 1.0 is not made, because neither revision is signed off, and
   `signoff run --release` was not run this time.
