@@ -375,28 +375,30 @@ Known misses
 ------------
 
 Neither revision is signed off. These items stand open, each with the
-figure of the sign-off run on layout C, D2 or FD (run records
-``outline_c``, ``layout_d2`` and ``layout_d``). The views of this note's
-figures are those of layout C; layouts D, D2 and FD were handed off too
-(``make handoff`` in their sign-off runs).
+figure of the sign-off run on layout C, D4 or FD (run records
+``outline_c``, ``layout_d4`` and ``layout_d``). The views of this note's
+figures are those of layout C; layouts D, D2, D4 and FD were handed off
+too (``make handoff`` in their sign-off runs).
 
 * Setup at ss_100C_1v60 in mode ``func`` misses by 0.026 ns on 2 of
   14,568 endpoints of the base on layout C, in the complex multipliers
-  (``u_engine.g_cmul[3]``), and by 0.103 ns on 7 endpoints on layout D2,
+  (``u_engine.g_cmul[3]``), and by 0.135 ns on 6 endpoints on layout D4,
   whose views come from its route stage, before any ECO round. The final
-  misses by 1.540 ns on 626 endpoints on layout FD. Hold is met at every
-  corner and mode (+0.031 ns the least, on FD).
+  misses by 1.540 ns on 626 endpoints on layout FD.
+* Hold is met at every corner and mode on layouts C and FD (+0.031 ns the
+  least, on FD). D4's route stage misses on two port-1 address pins of
+  ``u_bank2`` (-0.118 ns at ss_100C_1v60, -0.068 ns at ff_n40C_1v95),
+  which the ECO's hold repair serves.
 * Clock slew at tt_025C_1v80 is 305 ps against 150 ps on 23 clock pins of
-  layout C; it passes on D2 (103 ps) and FD.
+  layout C; it passes on D2 (103 ps), D4 (122 ps) and FD.
 * Slew over 0.75 ns at ss_100C_1v60 on 24 pins of layout C (an SRAM
-  address pin of ``u_ibuf1`` the worst, 0.918 ns), on 91 pins of layout
-  D2 with capacitance over on 14 (the worst on ``u_regs.wdata_q[12]``,
-  which the router led round the north macro corners, 5.558 ns) and on 11
-  of layout FD.
+  address pin of ``u_ibuf1`` the worst, 0.918 ns), on 263 pins of layout
+  D4's route stage (the worst, 1.333 ns, on a net that carries an antenna
+  diode) and on 11 of layout FD.
 * Layout C's scan chain 0 ends on the first stage of the
   ``u_regs.u_ack_sync`` synchronizer, so ``scan_out[0]`` is driven from
-  it; the chains of D2 and FD do not.
-* Layouts D2 and FD hand off views of their route stages, whose 584 and
+  it; the chains of D2, D4 and FD do not.
+* Layouts D4 and FD hand off views of their route stages, whose 234 and
   124 nets break the antenna rule. They are in their handed-off GDS.
-* Utilization is 46.89% on layout D2 and 45.77% on FD, outside the
+* Utilization is 45.84% on layout D4 and 45.77% on FD, outside the
   specification's 43.5% and 47% within one point.
