@@ -245,6 +245,7 @@ e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40
            since 19398c7
 29f1fdf    setup repair's moves set once in setup.tcl   18 min 37 s     pass
 4cd377f    route reserve, margins, ECO leftovers         18 min 46 s     pass
+9c0dcb2    records, pending rows, clock stage reverted   17 min 27 s     pass
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
@@ -272,4 +273,7 @@ when it started.
 
 The eighth shared the machine with the global-route repair of layout D4
 (eight threads) and the clock stage and global route of FD6 (eight
+threads).
+
+The ninth shared the machine with layout D4's first ECO round (eight
 threads).
