@@ -152,7 +152,8 @@ Closed:
   19398c7 and on commit 1dcc5d1 (records and pending rows since), in
   15 min 54 s, 22 min 51 s and 19 min 15 s on a machine shared with
   layout runs, and on commit 29f1fdf in 18 min 37 s on an idle machine,
-  and on commits 4cd377f and 9c0dcb2 in 18 min 46 s and 17 min 27 s beside layout runs.
+  and on commits 4cd377f and 9c0dcb2 in 18 min 46 s and 17 min 27 s
+  beside layout runs.
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
