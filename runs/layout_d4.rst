@@ -106,3 +106,26 @@ the cycle targets and the scan flush pass; the density check fails at
 at 45.84% against 43.5% within one point.
 
 Picture: ``layout_d4_gds.png`` (the GDS of the route stage, filled).
+
+D4's first ECO round
+--------------------
+
+Make went on with the clone while the copy was judged. On the extraction
+of the route stage the first ECO round read, in mode ``func``:
+
+::
+
+  before the ECO       func     setup WNS  -0.135 TNS    -0.417  hold WNS  -0.068
+  eco: 0 detoured nets on failing paths (reports/eco_detours.rpt)
+  antenna nets on the routed layout: 234
+  repair pass 1        func     setup WNS   0.011 TNS     0.000  hold WNS   0.051
+  eco: 502 cells added, 154 resized, 0 removed, 929 nets to route again
+
+Its detailed route started from 9,498 violations and went to 498 by the
+sixth iteration, 340 by the 15th and 245 by the 17th, back to 969 in the
+18th (the router's change of costs) and 425 in the 19th. Each iteration
+took two to three and a half minutes on about one thread (CPU time equal
+to elapsed time), so the violations sit in few routing windows; the
+layers are met1 and met2, mostly shorts. The round was still routing when
+this record was written, and its result is not in it. Its DRC report will
+show where the violations lie.
