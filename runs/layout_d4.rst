@@ -1,8 +1,11 @@
 Layouts D4 and FD6: the global-route reserve of 0.2, 0.1, 0 and 0
 =================================================================
 
-Both are clean clones of commit 4cd377f built by make at eight threads
-(the final's resumed stages at six), on one machine. They carry the fixes
+Both are clean clones built by make at eight threads (the final's
+resumed stages at six), on one machine. They were cloned at commit
+6f0d0b7 and moved to commit 4cd377f, D4 while its clock stage ran (make
+then ran that stage again from the placed database) and FD6 during its
+placement, whose inputs the move did not change. They carry the fixes
 of run record ``route_reserve``: the global-route reserve of 0.2 and 0.1 on
 met1 and met2 and none on met3 and met4, the route stage's 10% slew margin
 without a wire-length limit, its antenna repair on global routes with

@@ -32,8 +32,10 @@ derived again at 500 rows:
   signoff/fde.toml`: `SIGNOFF FAIL`, 23 passed.
 * **D4**, the base on the fitted wire values with the global-route reserve
   of commit 6f0d0b7 (runs/route_reserve.rst, runs/layout_d4.rst): a clean
-  clone of commit 4cd377f built by make at eight threads with no stage
-  resumed by hand. Its first global route read -1.36 ns with no overflow,
+  clone built by make at eight threads, started at commit 6f0d0b7 and
+  moved to commit 4cd377f while its clock stage ran, which make then ran
+  again from the placed database; no stage was resumed by hand. Its first
+  global route read -1.36 ns with no overflow,
   and detailed routing converged in 42 iterations. A copy was finished from
   its route stage and judged by `make signoff-revision` while make went on
   with the ECO rounds: `SIGNOFF FAIL`, 25 passed; failed: slack (setup
@@ -51,9 +53,7 @@ derived again at 500 rows:
   stopped in its detailed route.
 
 Neither revision is signed off. Layouts D (LEF wire values) and D2 (fitted
-values, the old reserve; runs/layout_d2.rst) are superseded by D4, whose
-cycle, coverage and mutant figures are those of the bench at the RTL
-freeze, as before.
+values, the old reserve; runs/layout_d2.rst) are superseded by D4.
 
 | target | required | base, layout C | base, layout D4 | final, layout FD | where |
 |---|---|---|---|---|---|
