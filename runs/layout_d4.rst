@@ -126,7 +126,8 @@ of the route stage the first ECO round read, in mode ``func``:
 
 Its detailed route started from 9,498 violations and went to 498 by the
 sixth iteration, 340 by the 15th and 245 by the 17th, back to 969 in the
-18th (the router's change of costs) and 425 in the 19th. Each iteration
+18th (the router's change of costs), 425 in the 19th, 140 in the 21st and
+102 in the 23rd. Each iteration
 took two to three and a half minutes on about one thread (CPU time equal
 to elapsed time), so the violations sit in few routing windows; the
 layers are met1 and met2, mostly shorts. The round was still routing when
