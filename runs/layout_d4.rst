@@ -126,10 +126,11 @@ of the route stage the first ECO round read, in mode ``func``:
 
 Its detailed route started from 9,498 violations and went to 498 by the
 sixth iteration, 340 by the 15th and 245 by the 17th, back to 969 in the
-18th (the router's change of costs), 425 in the 19th, 140 in the 21st and
-102 in the 23rd. Each iteration
+18th (the router's change of costs), 425 in the 19th, 140 in the 21st,
+102 in the 23rd and 101 in the 26th and 27th. Each iteration
 took two to three and a half minutes on about one thread (CPU time equal
 to elapsed time), so the violations sit in few routing windows; the
 layers are met1 and met2, mostly shorts. The round was still routing when
-this record was written, and its result is not in it. Its DRC report will
-show where the violations lie.
+this record was written, and its result is not in it. If more than 50
+violations remain after its 40th iteration, the stage stops with an error,
+as it is written to; its DRC report will then show where they lie.

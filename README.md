@@ -165,8 +165,8 @@ Open:
   (`u_engine.g_cmul[2]`) at its route stage. Its first ECO round read
   -0.135 ns and hold -0.068 ns on the extracted route stage, estimated
   +0.011 ns and +0.051 ns after its repair, and was in its detailed route
-  when this record was written (102 violations, mostly shorts on met1
-  and met2, in iteration 23 of its 40, at about one thread an
+  when this record was written (101 violations, mostly shorts on met1
+  and met2, in iterations 26 and 27 of its 40, at about one thread an
   iteration); its result is not in this record (runs/layout_d4.rst).
 - Hold at D4's route stage: two port-1 address pins of `u_bank2`,
   -0.118 ns at ss and -0.068 ns at ff, before the ECO's hold repair.
