@@ -95,8 +95,9 @@ rounds in the clone. ``signoff run signoff/fde.toml``:
          1.333 ns (at most 0.75), ANTENNA_516/DIODE 1.333 ns
   PASS  drc, lvs, routing, clocks, ir, crossings, gatesim, rtl, mutants
 
-The hold misses are two port-1 address pins of ``u_bank2``, which have no
-pending row and which the ECO's hold repair serves. DRC and LVS are
+The hold misses are two port-1 address pins of ``u_bank2``, which the
+ECO's hold repair serves. They had no pending row in that run, so slack
+failed rather than stood open; the row was added after it. DRC and LVS are
 clean, clock slew at tt is 122 ps, static IR drop 0.108% at 135.0 mW on
 the workload, cell area 711,250 um2. The slew misses come after the
 repair: the route stage's ``repair_design`` runs before the antenna

@@ -35,10 +35,9 @@ derived again at 500 rows:
   clone built by make at eight threads, started at commit 6f0d0b7 and
   moved to commit 4cd377f while its clock stage ran, which make then ran
   again from the placed database; no stage was resumed by hand. Its first
-  global route read -1.36 ns with no overflow,
-  and detailed routing converged in 42 iterations. A copy was finished from
-  its route stage and judged by `make signoff-revision` while make went on
-  with the ECO rounds: `SIGNOFF FAIL`, 25 passed; failed: slack (setup
+  global route read -1.36 ns with no overflow, and detailed routing
+  converged in 42 iterations. A copy was finished from its route stage and
+  judged by `make signoff-revision` while make went on with the ECO rounds: `SIGNOFF FAIL`, 25 passed; failed: slack (setup
   -0.135 ns, and hold on two SRAM address pins, which only the ECO's hold
   repair serves) and record (runs/signoff.csv holds layout D's figures);
   open: antenna, electrical.
@@ -172,7 +171,7 @@ Open:
   -0.118 ns at ss and -0.068 ns at ff, before the ECO's hold repair.
 - The final misses setup. Layout FD (LEF wire values) misses by 1.540 ns
   at its route stage. On the fitted values its five layouts were stopped
-  at the route judgement, the last two at -2.12 ns (FD4) and -2.19 ns
+  at or before the route judgement, the last two at -2.12 ns (FD4) and -2.19 ns
   (FD6), on the engine's complex multipliers 45 to 54 cells deep. ABC maps
   both revisions at 40% over the best delay that it finds for the whole
   design, and the final's deepest cone maps deeper, so the whole final
