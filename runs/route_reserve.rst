@@ -85,8 +85,11 @@ Two other ways to cut area were tried on D3's databases and not taken:
   that the smaller drivers had made (1,920 on layout D4, 2,011 on FD6) and
   added back what the recovery had taken (0.7% of the design's area each
   way): D4 ended the clock stage at 43.67%, and on FD6 the second setup
-  repair added 0.4% more. The step was taken out again at the commit
-  after, so D4 and FD6 are the only layouts with it.
+  repair added 0.4% more. The step was taken out at 2cf4c1b and put back
+  at the commit after 054b178, with no other change to the flow's inputs,
+  so that the flow at the head builds layout D4's databases again and D4's
+  ECO rounds are the base's closure run. It neither gains nor costs area
+  on the base.
 
 The placement's own buffers were measured too. On D4's placed database
 (D3's, byte for byte), ``remove_buffers`` took out all 13,558 buffers

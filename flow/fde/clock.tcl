@@ -202,6 +202,15 @@ report_tns
 # The setup repair's moves are set in flow/fde/setup.tcl.
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence $setup_repair_moves
+
+# AREA RECOVERY
+# Cells off the critical paths are sized down, and what that costs in setup
+# is repaired again. On layout D3's clock-tree database this took
+# utilization from 43.61% to 42.54% in under six minutes, at -0.07 ns
+# before and after (runs/route_reserve.rst).
+repair_timing -recover_power 100 -setup_margin 0.1
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence $setup_repair_moves
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 
 detailed_placement
