@@ -3,7 +3,9 @@ BACK_END_OPENROAD := openroad -threads $(BACK_END_THREADS) -no_init -exit
 SIGNOFF_OUT ?= build/signoff/fde
 ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 eco_spef = $(foreach corner,$(ECO_CORNERS),$(BUILD_DIR)/parasitics/$(1)/$(corner).spef)
-ECO_END_ITER ?= 40
+ECO_END_ITER ?= 30
+ECO_DRC_PASSES ?= 3
+ECO_PASS_END_ITER ?= 15
 ECO_ANTENNA_ROUNDS ?= 3
 
 .PHONY: cts route extract eco finish signoff
@@ -37,13 +39,10 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.hash
 # The routed layout is extracted with sign-off's rules, one corner a session,
 # and the ECO stage repairs it on those parasitics, in two rounds: the
 # second repairs what the first round's reroute gave back, on its own
-# extraction. ECO_END_ITER caps the ECO's detailed route: past 40
-# iterations layout D2's first round only held its last three shorts.
-extract: $(call eco_spef,route)
-$(BUILD_DIR)/parasitics/route/%.spef: $(BUILD_DIR)/route.odb $(BUILD_DIR)/extract.hash
-	$(TOOL_ENV) EXTRACT_STAGE=route EXTRACT_CORNER=$* openroad -threads 1 -no_init -exit flow/fde/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log > /dev/null
-$(BUILD_DIR)/parasitics/eco/%.spef: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/extract.hash
-	$(TOOL_ENV) EXTRACT_STAGE=eco EXTRACT_CORNER=$* openroad -threads 1 -no_init -exit flow/fde/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_eco_$*.log > /dev/null
+# extraction. ECO_END_ITER caps the ECO's detailed route: layout D4's
+# first round held 101 router violations from its 26th iteration to its
+# 28th, so the route stops at 30 and its leftover nets are routed again in
+# up to ECO_DRC_PASSES passes of ECO_PASS_END_ITER iterations.
 
 # Status 3 from a round means that the router stopped on a pin without an
 # access point, or left a few violations, whose nets the next attempt routes
@@ -53,7 +52,7 @@ define eco_round
 	rm -f $(BUILD_DIR)/reports/$(2)_access_pins.txt $(BUILD_DIR)/reports/$(2)_drc_nets.txt $(BUILD_DIR)/logs/$(2).log
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  status=0; \
-	  $(TOOL_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_END_ITER=$(ECO_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  $(TOOL_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_END_ITER=$(ECO_END_ITER) ECO_DRC_PASSES=$(ECO_DRC_PASSES) ECO_PASS_END_ITER=$(ECO_PASS_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	    $(BACK_END_OPENROAD) flow/fde/eco.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/$(2).log || status=$$?; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
 	  echo "$(2): attempt $$attempt stopped on pin access"; \

@@ -340,8 +340,9 @@ foreach net $touched {
 }
 
 # DETAILED ROUTE AND ANTENNAS
-# ECO_END_ITER caps the router's iterations (make sets 40), since each
-# iteration runs over the whole block. The antenna rounds
+# ECO_END_ITER caps the router's iterations (make sets 30), since each
+# iteration runs over the whole block; a route that stalls before then gets
+# the rip-up passes below. The antenna rounds
 # are those of the route stage, with -allow_congestion added: without it
 # repair_antennas withdraws the global router's leave to overflow, and the
 # next detailed_route stops on DRT-0352 while the global routes overflow.
@@ -407,9 +408,45 @@ proc violation_nets {report} {
   close $channel
   return [dict keys $nets]
 }
-eco_detailed_route $route_args
+# The router's report is also written every five iterations
+# (${eco_output}_drc.rpt-<iteration>), so that a stalled route can be read
+# while it runs.
+eco_detailed_route [concat $route_args -drc_report_iter_step 5]
 lap "detailed route"
 set left [violations $build/reports/${eco_output}_drc.rpt]
+
+# A stalled route is started again in the same session. Layout D4's first
+# round held 101 router violations (59 met1 shorts) from its 26th iteration
+# to its 28th. The nets named in the report lose their wires, and a new
+# detailed_route, which keeps every other net's wires, routes them afresh
+# from their guides with the first iterations' wide rip-up boxes.
+# ECO_DRC_PASSES sets how many times (make sets 3), ECO_PASS_END_ITER the
+# iterations of each (make sets 15).
+set drc_passes [expr {[info exists ::env(ECO_DRC_PASSES)] ? $::env(ECO_DRC_PASSES) : 3}]
+set pass_args [list -verbose 1]
+if {[info exists ::env(ECO_PASS_END_ITER)] && $::env(ECO_PASS_END_ITER) ne ""} {
+  lappend pass_args -droute_end_iter $::env(ECO_PASS_END_ITER)
+}
+for {set pass 1} {$pass <= $drc_passes && [string is integer -strict $left] && $left > 0} {incr pass} {
+  set names [violation_nets $build/reports/${eco_output}_drc.rpt]
+  set ripped 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name in reports/${eco_output}_drc.rpt"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  puts "eco: rip-up pass $pass: $left violations in the report, [llength $names] nets named, $ripped routed again"
+  if {!$ripped} break
+  eco_detailed_route $pass_args
+  lap "rip-up pass $pass"
+  set left [violations $build/reports/${eco_output}_drc.rpt]
+}
 if {[string is integer -strict $left] && $left > 0 && $left <= 50} {
   set channel [open $drc_file a]
   foreach name [violation_nets $build/reports/${eco_output}_drc.rpt] {
