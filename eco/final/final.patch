@@ -51,7 +51,7 @@
  endmodule
 --- a/rtl/fde_noise.sv
 +++ b/rtl/fde_noise.sv
-@@ -0,0 +1,293 @@
+@@ -0,0 +1,313 @@
 +// Noise estimate of a data block from its trailing UW, and the LLR scale that follows.
 +module fde_noise (
 +  input  logic               clk,
@@ -73,6 +73,28 @@
 +  localparam int GAIN_BITS = 6;
 +  localparam logic [31:0] UW_I_BITS = 32'h6A1F3C95;
 +  localparam logic [31:0] UW_Q_BITS = 32'h33D258E7;
++
++  // LEADING ONE
++  // The bit length is found from a prefix OR in five levels, because a
++  // priority loop maps to a mux chain as long as the word.
++  function automatic logic [32:0] leading_one(input logic [32:0] value);
++    logic [32:0] above;
++    above = value >> 1;
++    for (int span = 1; span < 33; span = span * 2)
++      above = above | (above >> span);
++    leading_one = value & ~above;
++  endfunction
++
++  function automatic logic [5:0] bit_length(input logic [32:0] value);
++    logic [32:0] leading;
++    logic [32:0] selected;
++    leading = leading_one(value);
++    for (int index = 0; index < 6; index++) begin
++      for (int position = 0; position < 33; position++)
++        selected[position] = leading[position] && (((position + 1) >> index) & 1) == 1;
++      bit_length[index] = |selected;
++    end
++  endfunction
 +
 +  // ROUNDED TAPS
 +  // The estimate works on the taps at the soft-symbol scale, rnd(y, 5),
@@ -124,7 +146,7 @@
 +  // a cycle later. The gain multiplier takes |Cr|^2 and then |Ci|^2 from
 +  // 9-bit digits, lo lo, hi lo and hi hi, and each partial product is taken
 +  // off 64 W in place a cycle later.
-+  logic [8:0]         step_q;              // one-hot, from the cycle after corr_load
++  logic [9:0]         step_q;              // one-hot, from the cycle after corr_load
 +  logic signed [17:0] corr_pick;
 +  logic [16:0]        operand_q;           // |Cr|, then |Ci|
 +  logic [8:0]         digit_low;
@@ -137,11 +159,11 @@
 +      energy_q <= 27'd0;
 +      corr_re_q <= 18'sd0;
 +      corr_im_q <= 18'sd0;
-+      step_q <= 9'd0;
++      step_q <= 10'd0;
 +    end else begin
 +      soft_valid_q <= tap_valid;
 +      term_valid_q <= soft_valid_q;
-+      step_q <= {step_q[7:0], corr_load};
++      step_q <= {step_q[8:0], corr_load};
 +
 +      if (step_q[4])
 +        energy_q <= 27'd0;
@@ -222,23 +244,31 @@
 +  // RECIPROCAL
 +  // The table holds round(2^5 * 496 / (K (32.5 + j))) for the five bits j
 +  // below the leading one of the residual, with K the gain of the 16 VEC steps.
-+  logic [32:0] floored;
-+  logic [32:0] normalised;
-+  logic [5:0]  length;
++  // The floored residual is held at step 8 and looked up at step 9.
++  logic [32:0] floored_q;
++  logic [32:0] leading;
++  logic [32:0] picked;
++  logic [4:0]  fraction;
 +  logic [8:0]  reciprocal;
 +  logic [5:0]  length_q;
 +
-+  always_comb begin
-+    floored = (residual_q < RESIDUAL_FLOOR) ? RESIDUAL_FLOOR : residual_q;
-+    length = 6'd0;
-+    for (int position = 0; position < 33; position++)
-+      if (floored[position])
-+        length = 6'(position + 1);
-+    normalised = floored << (6'd33 - length);
++  always_ff @(posedge clk) begin
++    if (step_q[8])
++      floored_q <= (residual_q < RESIDUAL_FLOOR) ? RESIDUAL_FLOOR : residual_q;
 +  end
 +
 +  always_comb begin
-+    case (normalised[31:27])
++    leading = leading_one(floored_q);
++    for (int index = 0; index < 5; index++) begin
++      picked = 33'd0;
++      for (int position = 5; position < 33; position++)
++        picked[position] = leading[position] & floored_q[position - 5 + index];
++      fraction[index] = |picked;
++    end
++  end
++
++  always_comb begin
++    case (fraction)
 +      5'd0:    reciprocal = 9'd297;
 +      5'd1:    reciprocal = 9'd288;
 +      5'd2:    reciprocal = 9'd279;
@@ -275,9 +305,9 @@
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (step_q[8]) begin
++    if (step_q[9]) begin
 +      table_q <= reciprocal;
-+      length_q <= length;
++      length_q <= bit_length(floored_q);
 +    end
 +  end
 +
@@ -290,12 +320,7 @@
 +  logic        gain_valid_q;
 +  logic [3:0]  magnitude_shift_q;
 +
-+  always_comb begin
-+    magnitude_length = 5'd0;
-+    for (int position = 0; position < 23; position++)
-+      if (magnitude[position])
-+        magnitude_length = 5'(position + 1);
-+  end
++  assign magnitude_length = 5'(bit_length(33'(magnitude[22:0])));
 +
 +  assign magnitude_shift = (magnitude_length > 5'(MAGNITUDE_BITS)) ? 4'(magnitude_length - 5'(MAGNITUDE_BITS)) : 4'd0;
 +
@@ -324,12 +349,7 @@
 +  logic [3:0]        gain_shift;
 +  logic signed [7:0] shift;
 +
-+  always_comb begin
-+    product_length = 5'd0;
-+    for (int position = 0; position < 18; position++)
-+      if (product_q[position])
-+        product_length = 5'(position + 1);
-+  end
++  assign product_length = 5'(bit_length(33'(product_q)));
 +
 +  assign gain_shift = (product_length > 5'(GAIN_BITS)) ? 4'(product_length - 5'(GAIN_BITS)) : 4'd0;
 +  assign shift = 8'(length_q) + 8'sd9 - 8'(magnitude_shift_q) - 8'(gain_shift);
@@ -341,7 +361,7 @@
 +  // CHECKS
 +  always @(posedge clk) begin
 +    assert (!(magnitude_valid && magnitude[23]));
-+    assert (!(top_valid_q && step_q[6:1] != 6'd0));
++    assert (!(top_valid_q && step_q[9:1] != 9'd0));
 +  end
 +
 +endmodule
