@@ -40,6 +40,52 @@ area, and reached -4.19 ns after the clock tree at 52.08% (runs/layout_d2.rst).
 A relaxation that brings the final's delay to the base's costs area that
 the outline does not have (``-R 0``: 22% more than ``-R 40``).
 
-Not done: a structural mapping of the multipliers that does not depend on
-the rest of the design (for example, a separate synthesis of the engine),
-which would let both revisions share one target.
+The deepest cone
+----------------
+
+ABC's own figures (``&nf -v``, in a copy of the flow outside the
+repository) show where the two targets part. Its best mapped delay, which
+``-R`` then relaxes, was 6,634 for the base and 8,515 for the final. Yosys's
+``ltp -noff`` on the generic gates ahead of ABC found the final's longest
+path at 54 levels against the base's 36 (``u_input.ready_next``)::
+
+    Longest topological path in fde (length=54):
+        0: \u_phase.u_noise.residual_q[10]
+       11: \u_phase.u_noise.floored[0]
+       12: $procmux$482_Y[0]
+       ...
+       54: \u_phase.u_noise.reciprocal[5]
+       ff: \u_phase.u_noise.table_q[5]
+
+That cone is the noise unit's reciprocal lookup: the residual floored, its
+bit length found by a priority loop over 33 bits, which maps to a chain of
+33 muxes, the shift that normalises it, and the table, all in one cycle.
+The unit's two other bit-length searches (the magnitude and the gain
+product) were written the same way over 23 and 18 bits.
+
+The fix is in the final's patch (1ac38f3) and leaves the arithmetic as it
+was. The three searches find the leading one by a prefix OR in five levels
+and encode it with OR trees, and the floored residual is held at step 8 and
+looked up at step 9, which the gain product reaches at the earliest eleven
+cycles later. The check that the gain product never meets a residual step
+now covers steps 1 to 9.
+
+=================================  ==========  ==========  ===========  ===========  ============
+netlist                            ltp levels  &nf best    ABC delay    ABC area     synth cells
+=================================  ==========  ==========  ===========  ===========  ============
+base (the flow)                    36          6,634       7,992 ps     354,496 um2  63,479
+final before 1ac38f3               54          8,515       9,671 ps     351,437 um2  62,296
+final at 1ac38f3                   37          6,616       8,111 ps     379,675 um2  69,571
+=================================  ==========  ==========  ===========  ===========  ============
+
+The synthesized cell area of the final is now 536,184 um2 against the
+base's 499,326 um2 (7.4% more, where it was 1.5%), which is what the drop's
+logic should cost. The final's RTL checks of the sign-off command (design,
+bench, coverage and mutants on ``signoff/fde_final.toml``) passed on the
+patched RTL, at 642.8 cycles a block and 626 cycles of latency (run in a
+clone of 1ac38f3, ``--only design,bench,coverage,mutants``). The mutants'
+four survivors in the final's draw (11, 18, 21 and 95) are the base's
+unreachable ones of runs/mutants.rst: the test-mode inversion in the
+register-reset copy, ``theta_last_q`` and ``pending_ctx_q`` never reset, and
+the rotator's first valid stage never reset. Its layout is run FD7
+(runs/runs.rst).
