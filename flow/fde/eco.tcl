@@ -206,15 +206,15 @@ lap "antenna repair"
 # repair can take slack from an earlier one, so every mode is timed again
 # after each pass, and a mode that lost slack below zero is repaired once
 # more.
-# The incremental route gets every track that the detailed routes leave
-# free. With the route stage's reserve held back as well, the first round on
-# layout D gave 132 of its 1,000 rerouted nets a guide over three times
-# their half-perimeter plus 100 um, and 118 without the reserve; the
-# detour of coefficient_diff_q[1][1] was one of those that went.
+# The global route of the touched nets gets every track that the detailed
+# routes leave free. With the route stage's reserve held back as well, the
+# first round on layout D gave 132 of its 1,000 rerouted nets a guide over
+# three times their half-perimeter plus 100 um, and 118 without the
+# reserve; the detour of coefficient_diff_q[1][1] was one of those that
+# went.
 foreach layer [dict keys $layer_adjustments] {
   set_global_routing_layer_adjustment $layer 0
 }
-global_route -start_incremental
 read_mode func
 # Layout C's second round left 22 pins between 0.750 and 0.756 ns of slew at
 # ss in sign-off, on nets that the round's own diodes and reroutes had
@@ -327,8 +327,85 @@ dict for {name pins} [net_pins $block] {
   lappend touched $net
 }
 puts "eco: $added cells added, $resized resized, $removed removed, [llength $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-lap "incremental global route"
+
+# GLOBAL ROUTE OF THE TOUCHED NETS
+# A global route of the routed block routes only the nets without wires,
+# and counts the detailed routes as used tracks. Where it overflows, the
+# routed nets whose guides cross the overflowed gcells or their neighbours
+# lose their wires too and are routed again with the rest. On layout D4's
+# first round the touched nets alone overflowed 81 tracks in the gap below
+# the south-east corner of u_bank2, where the detailed route then held 101
+# violations from its 26th iteration on. With the 1,000 nets of those
+# gcells added, the same route had no overflow.
+proc eco_global_route {report} {
+  file delete $report
+  grt::clear_route_guides
+  utl::teeStringBegin
+  global_route -allow_congestion -congestion_report_file $report -verbose
+  set log [utl::teeStringEnd]
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $log]
+  if {![llength $totals]} {
+    error "eco: no overflow total in the global router's report"
+  }
+  return [lindex $totals end]
+}
+
+proc congested_boxes {report} {
+  set boxes {}
+  if {![file exists $report]} {
+    return $boxes
+  }
+  set channel [open $report]
+  foreach {- x0 y0 x1 y1} [regexp -all -inline -line {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $channel]] {
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  close $channel
+  return $boxes
+}
+
+proc routed_nets_in {block boxes margin} {
+  set dbu [$block getDbUnitsPerMicron]
+  set rects {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend rects [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set hit 0
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set congestion_file $build/reports/${eco_output}_congestion.rpt
+set overflow [eco_global_route $congestion_file]
+puts "eco: global route of the touched nets, overflow $overflow"
+if {$overflow > 0} {
+  set crowded [routed_nets_in $block [congested_boxes $congestion_file] 6.9]
+  foreach net $crowded {
+    odb::dbWire_destroy [$net getWire]
+    lappend touched $net
+  }
+  set overflow [eco_global_route $build/reports/${eco_output}_congestion_after.rpt]
+  puts "eco: [llength $crowded] routed nets in the overflowed gcells routed again, overflow $overflow"
+}
+lap "global route"
 
 # The rerouted nets are timed from their global routes from here on, and
 # every other net keeps its extracted parasitics. Where the detailed route
@@ -397,7 +474,7 @@ proc violations {report} {
 # 3,642 violations stood through all 64 iterations. A few that remain are
 # usually a knot that the router cannot undo from where it stands: layout
 # D2's first round held three shorts from its 30th iteration to its 58th.
-# Up to 50 are then handed to the next attempt, whose incremental global
+# Up to 50 are then handed to the next attempt, whose global
 # route starts the nets in them afresh.
 proc violation_nets {report} {
   set channel [open $report]
