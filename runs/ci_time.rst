@@ -223,9 +223,9 @@ in 14 minutes 46 seconds.
 The cell-delay netlist
 ----------------------
 
-Seven whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
-environment; the third had the machine to itself, and the others shared
-it with layout runs:
+Ten whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
+environment; the third and the seventh had the machine to themselves, and
+the others shared it with layout runs:
 
 =========  ===========================================  ==============  ==============================
 commit     change                                       time            result
@@ -246,6 +246,8 @@ e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40
 29f1fdf    setup repair's moves set once in setup.tcl   18 min 37 s     pass
 4cd377f    route reserve, margins, ECO leftovers         18 min 46 s     pass
 9c0dcb2    records, pending rows, clock stage reverted   17 min 27 s     pass
+0d8dc49    ECO stage and final patch only since          21 min 40 s     pass, 40.45% placed, farthest
+           9c0dcb2, on a new machine                                    port flop 87.7 um
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
@@ -277,3 +279,7 @@ threads).
 
 The ninth shared the machine with layout D4's first ECO round (eight
 threads).
+
+The tenth ran on a machine that had been replaced, with an empty build
+cache, beside the synthesis and placement of a base clone (eight threads)
+and of two final clones (three threads each).

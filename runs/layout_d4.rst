@@ -135,3 +135,47 @@ layers are met1 and met2, mostly shorts. The round was still routing when
 this record was written, and its result is not in it. If more than 50
 violations remain after its 40th iteration, the stage stops with an error,
 as it is written to; its DRC report will then show where they lie.
+
+D4's second and third ECO rounds
+--------------------------------
+
+The first round was stopped while it held 101 violations. The second (commit
+ad1003b, the route capped at 30 iterations and reported every five) was
+stopped in its 20th. Its reports at iterations 5, 10 and 15 put 95 to 100%
+of the entries in one place, x 1,200 to 1,300 um and y 900 to 950 um: the
+mouth of the gap between the south-east corner of ``u_bank2`` (macro at
+769 to 1,248 by 946 to 1,343 um) and the macro north of it. The nets were
+``u_regs.rdata_core[*]``, ``u_regs.bursts[*]`` and repair buffers of the
+round.
+
+A copy of the round's preparation in a scratch session, outside the
+repository, showed the cause. The incremental global route
+(``-start_incremental`` and ``-end_incremental``) of the 929 touched nets
+overflowed by 81 tracks, on gcells of the gap whose capacity the detailed
+routes had used up, and the router was left to find room in the detailed
+route. The round had added 422 diodes, 78 repair buffers and two hold
+buffers (``dlygate4sd3_1`` on the ``addr1`` pins of ``u_bank2``), and its
+legalization moved a cell at most 45.3 um. With the wires of the 1,000
+routed nets through the overflowed gcells removed and a second global
+route, 1,931 nets routed with no overflow.
+
+Commit 0d8dc49 puts that into the ECO stage. The touched nets are routed
+by a plain ``global_route`` after ``grt::clear_route_guides``, which
+routes only the nets without wires and counts the detailed routes as used
+tracks. If it overflows, the routed nets whose guides come within 6.9 um of
+the overflowed gcells lose their wires and the global route runs again.
+Two facts of the tool were found on the way: a second ``global_route`` in
+one session changes nothing unless the guides are cleared first, and the
+congestion report that it writes then repeats the first one.
+
+The third round ran on that commit and read::
+
+  eco: 502 cells added, 154 resized, 0 removed, 929 nets to route again
+  eco: global route of the touched nets, overflow 61
+  eco: 1208 routed nets in the overflowed gcells routed again, overflow 0
+
+With 2,137 nets to route, its detailed route went from 14,369 violations
+in the first iteration to 3,614 and 3,066, then 1,013, 925, 863 and 799
+in the next four. The machine was then shut down, and the round's
+databases and logs were lost with it. Its route is not known to have
+converged, and the round is run again on the rebuilt layout.
