@@ -92,6 +92,11 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d4`_               FD6, final      clock tree         -1.22     -68.5     --     --        --       --           49.20%
 `layout_d4`_               FD6             global route       -2.51     -788.7    +0.04  0         --       --           --
 `layout_d4`_               FD6             after repair       -2.19     -568.3    +0.09  0         --       --           50.35%
+`layout_d4`_               D4, ECO 3       ECO detailed 6     --        --        --     --        799      --           --
+`final_routability`_       FD7, 1ac38f3    clock tree         -1.15     -12.23    --     --        --       --           49.24%
+`final_routability`_       FD7             after repair       -1.91     --        +0.08  0         --       --           --
+`final_routability`_       FD9, no routab. clock tree         -0.48     -10.19    --     --        --       --           47.90%
+`final_routability`_       FD9             global route       -1.72     -689.0    +0.04  0         --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -124,3 +129,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _layout_d2: layout_d2.rst
 .. _route_reserve: route_reserve.rst
 .. _layout_d4: layout_d4.rst
+.. _final_routability: final_routability.rst

@@ -38,6 +38,27 @@ foreach side {w e} {
   lappend strips [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
 }
 
+# MACRO FACE STRIPS
+# Partial blockages, which only global placement reads.
+if {$place_face_density ne ""} {
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set depth [expr {round($place_face_depth * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] > $middle} {
+      set y0 [expr {[$box yMin] - $depth}]
+      set y1 [$box yMin]
+    } else {
+      set y0 [$box yMax]
+      set y1 [expr {[$box yMax] + $depth}]
+    }
+    set strip [odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] $y1]
+    $strip setMaxDensity [expr {100.0 * $place_face_density}]
+    lappend strips $strip
+  }
+}
+
 # GLOBAL PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set place_args [list -timing_driven -density $place_density]

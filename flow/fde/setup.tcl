@@ -89,6 +89,15 @@ set place_density 0.55
 # global-route overflows there, so it is placed routability-driven
 # (PLACE_ROUTABILITY=1 among its make variables). The base is not.
 set place_routability [expr {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY) eq "1"}]
+# Routability-driven placement spread the final's complex multipliers so far
+# that repair buffered wires inside them (-3.10 ns placed on layout FD8,
+# -1.35 ns without it on FD9), while without it the 46 um strips below the
+# band faces of u_bank2 and u_bank3 were placed to 0.81 and 0.83, where
+# FD9's global route overflowed by 547 tracks after repair. The final can
+# instead cap the strip along each macro's band face at PLACE_FACE_DENSITY
+# of the free area during global placement (runs/final_routability.rst).
+set place_face_density [expr {[info exists ::env(PLACE_FACE_DENSITY)] ? $::env(PLACE_FACE_DENSITY) : ""}]
+set place_face_depth 46.0
 
 # POWER GRID
 set rail_width 0.48
