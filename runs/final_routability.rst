@@ -98,7 +98,19 @@ FD9         0.52      0.49      0.81      0.83      0.49      0.36      0.45    
 
 The two banks of the north row have the densest faces in both revisions,
 and the base's ECO hotspot (record ``layout_d4``) lies at the east end of
-``u_bank2``'s face. The routability-driven placement relieved these
+``u_bank2``'s face. Those two banks stand either side of the north gap
+(x 1,249 to 1,310 um), and the register port's 83 pins, both clocks and
+both resets sit on the north edge above it (x 1,224 to 1,342 um), so the
+register file and what it feeds are drawn to the gap's mouth. Besides the
+banks' own port-0 flops (8,700 um2 in both revisions), the flops in the
+strip under the two banks are mostly ``u_regs`` (``blocks``, ``bursts``,
+``rdata_core``, ``cfg_noise``) and the weight unit's divider
+(``div_m_q``, ``div_rem_q``, ``noise_q``): 3,200 um2 of flops not on a
+macro net and 11,400 um2 of logic on D4, against 6,900 and 15,100 um2 on
+FD9. The nets in the base's ECO hotspot were ``u_regs.rdata_core`` and
+``u_regs.bursts``, and FD9's overflowed gcells list ``u_regs.bursts`` and
+``cfg_noise`` nets among their sources. Many of those gcells lie over the
+macro's edge (y 950 to 1,035 um), where the capacity is 0. The routability-driven placement relieved these
 strips by inflating cells over the whole band, which cost the
 multipliers their compactness.
 
@@ -114,3 +126,26 @@ against 0.42 to 0.50 without it, so the global placer reads the blockage's
 maximum density. FD10 is FD9 with ``PLACE_FACE_DENSITY=0.7``, which sets
 the strips' target to 0.39 against the band's 0.55; FD9's densest strips
 ended about 1.5 times over the band's target.
+
+=====================  ===========  ===========  ===========  =============  ==========
+FD10 stage             WNS (ns)     TNS (ns)     hold (ns)    utilization    overflow
+=====================  ===========  ===========  ===========  =============  ==========
+placement              -2.80        --           --           --             --
+clock tree, repaired   -0.25        -0.96        --           49.15%         --
+global route           -1.65        -615.9       +0.04        --             0
+after repair           -0.90        -250.8       +0.09        --             0
+=====================  ===========  ===========  ===========  =============  ==========
+
+The strips placed to 0.70 and 0.75 under ``u_bank2`` and ``u_bank3``
+(0.34 to 0.49 at the other faces), and the global route after repair had
+no overflow, at the best setup figure of any layout of the final so far
+(FD6 -2.19 ns, FD7 -1.91 ns). The placement estimate read worse than
+FD9's and the clock stage ended 1.25 points higher, at 49.15%, outside
+the final's band; the clock stage's repair then took setup to -0.25 ns
+where FD9's reached -0.48 ns. The worst placed paths were not read by
+unit.
+
+The final's make variables are now ``PLACE_FACE_DENSITY=0.7`` without
+routability. FD10 passed the route judgement and its detailed route was
+started by hand from its global routes (``ROUTE_FROM=global_route``,
+eight threads, outside make).

@@ -81,7 +81,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco2.odb $(BUILD_DIR)/finish.hash
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG ?= signoff/fde.toml
 FINAL_VARS := BUILD_DIR=build/fde_final DESIGN_JSON=eco/final/design.json SIGNOFF_CONFIG=signoff/fde_final.toml \
-  SIGNOFF_OUT=build/signoff/fde_final UTILIZATION_TARGET=47 PLACE_ROUTABILITY=1
+  SIGNOFF_OUT=build/signoff/fde_final UTILIZATION_TARGET=47 PLACE_FACE_DENSITY=0.7
 .PHONY: signoff-revision signoff-final final
 
 signoff:

@@ -86,16 +86,17 @@ set place_density 0.55
 # The final revision fills the same outline to 47%. Its first layout with the
 # fitted wire values (FD2, runs/wire_rc.rst) reached a 50 um bin at 0.98
 # density below the port-0 face of u_bank2 after the clock tree, and 1,948
-# global-route overflows there, so it is placed routability-driven
-# (PLACE_ROUTABILITY=1 among its make variables). The base is not.
+# global-route overflows there. Routability-driven placement cured that
+# but spread the complex multipliers so far that repair buffered wires
+# inside them (-3.10 ns placed on FD8, -1.35 ns without it on FD9). FD9
+# then placed the 46 um strips below the band faces of u_bank2 and u_bank3
+# to 0.81 and 0.83 and overflowed 547 tracks there after repair. The final
+# therefore caps the strip along each macro's band face at
+# PLACE_FACE_DENSITY of the free area during global placement, 0.7 among
+# its make variables, and is not placed routability-driven (FD10: -0.90 ns
+# and no overflow after repair, runs/final_routability.rst). The base sets
+# neither.
 set place_routability [expr {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY) eq "1"}]
-# Routability-driven placement spread the final's complex multipliers so far
-# that repair buffered wires inside them (-3.10 ns placed on layout FD8,
-# -1.35 ns without it on FD9), while without it the 46 um strips below the
-# band faces of u_bank2 and u_bank3 were placed to 0.81 and 0.83, where
-# FD9's global route overflowed by 547 tracks after repair. The final can
-# instead cap the strip along each macro's band face at PLACE_FACE_DENSITY
-# of the free area during global placement (runs/final_routability.rst).
 set place_face_density [expr {[info exists ::env(PLACE_FACE_DENSITY)] ? $::env(PLACE_FACE_DENSITY) : ""}]
 set place_face_depth 46.0
 
