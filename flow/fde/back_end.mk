@@ -43,6 +43,11 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.hash
 # first round held 101 router violations from its 26th iteration to its
 # 28th, so the route stops at 30 and its leftover nets are routed again in
 # up to ECO_DRC_PASSES passes of ECO_PASS_END_ITER iterations.
+extract: $(call eco_spef,route)
+$(BUILD_DIR)/parasitics/route/%.spef: $(BUILD_DIR)/route.odb $(BUILD_DIR)/extract.hash
+	$(TOOL_ENV) EXTRACT_STAGE=route EXTRACT_CORNER=$* openroad -threads 1 -no_init -exit flow/fde/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log > /dev/null
+$(BUILD_DIR)/parasitics/eco/%.spef: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/extract.hash
+	$(TOOL_ENV) EXTRACT_STAGE=eco EXTRACT_CORNER=$* openroad -threads 1 -no_init -exit flow/fde/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_eco_$*.log > /dev/null
 
 # Status 3 from a round means that the router stopped on a pin without an
 # access point, or left a few violations, whose nets the next attempt routes
