@@ -149,3 +149,16 @@ The final's make variables are now ``PLACE_FACE_DENSITY=0.7`` without
 routability. FD10 passed the route judgement and its detailed route was
 started by hand from its global routes (``ROUTE_FROM=global_route``,
 eight threads, outside make).
+
+D5, the base with the face strips
+---------------------------------
+
+The base was built the same way at four threads (``PLACE_FACE_DENSITY=0.7``
+on make's command line, commit 4f505c8's flow), to judge the strips on
+the base. Its strips under ``u_bank2`` and ``u_bank3`` placed to 0.50 and
+0.57 (D4: 0.56 and 0.64), and it ended the clock stage at -0.13 ns and
+43.94% (D4: -0.10 ns, 43.67%). Its global route read -1.27 ns with no
+overflow (D4: -1.36 ns), but the repair that followed left -1.13 ns
+(TNS -83.9 ns) where D4's left -0.66 ns (TNS -72.3 ns), so the base keeps
+its placement, and D4 stays the base's layout. The worst paths after
+D5's repair were not read.
