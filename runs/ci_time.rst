@@ -223,7 +223,7 @@ in 14 minutes 46 seconds.
 The cell-delay netlist
 ----------------------
 
-Ten whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
+Eleven whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
 environment; the third and the seventh had the machine to themselves, and
 the others shared it with layout runs:
 
@@ -248,6 +248,8 @@ e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40
 9c0dcb2    records, pending rows, clock stage reverted   17 min 27 s     pass
 0d8dc49    ECO stage and final patch only since          21 min 40 s     pass, 40.45% placed, farthest
            9c0dcb2, on a new machine                                    port flop 87.7 um
+67d7962    face strips (unset for the base), the         28 min 16 s     pass, same figures
+           final's placement settings, records
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
@@ -283,3 +285,7 @@ threads).
 The tenth ran on a machine that had been replaced, with an empty build
 cache, beside the synthesis and placement of a base clone (eight threads)
 and of two final clones (three threads each).
+
+The eleventh shared the machine with layout D4's fourth ECO round (twelve
+threads) and the detailed route of FD10 (eight threads), and ran at a
+nice level of 5; its time says nothing of the 20-minute aim.

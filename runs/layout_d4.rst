@@ -179,3 +179,53 @@ in the first iteration to 3,614 and 3,066, then 1,013, 925, 863 and 799
 in the next four. The machine was then shut down, and the round's
 databases and logs were lost with it. Its route is not known to have
 converged, and the round is run again on the rebuilt layout.
+
+D4 rebuilt, and its fourth ECO round
+------------------------------------
+
+The machine was replaced with an empty build cache, and D4 was built again
+from a clean clone of commit 0d8dc49 by ``make signoff-revision``, with
+eight threads up to placement and twelve after it. Every figure up to the
+detailed route matched the first build: -0.88 ns placed, -0.10 ns and
+43.67% after the clock tree, -1.361 ns at the first global route, -0.662
+ns and no overflow after repair, 4,150, 160 and 15 diodes, and the same
+router counts at every iteration that the first build's record gives
+(75,455, 1,723, 101 and 2), converging to none again. The late iterations ran on one thread for up to
+45 minutes each, against 8 to 13 minutes on the first machine.
+
+Make then stopped::
+
+  make: *** No rule to make target 'build/fde/parasitics/route/ss_100C_1v60.spef', needed by 'build/fde/eco.odb'.  Stop.
+
+Commit ad1003b had dropped the extraction rules together with the ECO
+comment that it replaced, and the first machine's cache had hidden it.
+Commit 1555a16 puts them back; its ``back_end.mk``, which is no stage's
+input, was copied into the clone and make started again from the routed
+database.
+
+The fourth ECO round repeated the third exactly (502 cells added, overflow
+61 and then 0 with 1,208 nets added, 14,369 violations in the first
+iteration, 799 in the seventh and eighth). Its report at the fifth
+iteration held 925 entries, 672 shorts and 251 spacing, 634 on met1 and
+258 on met2:
+
+==============================================  =======
+place                                           entries
+==============================================  =======
+x 1,200 to 1,300 um, y 925 to 950 um             673
+x 1,250 to 1,300 um, y 1,325 to 1,375 um          98
+x 1,250 to 1,350 um, y 900 to 925 and 925 to 950  63
+==============================================  =======
+
+The first place is the mouth of the north gap between ``u_bank2`` and
+``u_bank3`` (x 1,249 to 1,310 um), the second its top end under the
+register port's pins (x 1,224 to 1,342 um on the north edge). The nets
+named most are ``u_regs.bursts`` (222 entries), ``u_regs.rdata_core``
+(91), ``u_regs.blocks`` (46) and ``u_regs.wdata_q`` (44). So the global
+route's relief, which cleared the overflow, does not clear the knot: the
+register file sits at the gap's mouth because its port's pins lie above
+the gap (run record ``final_routability``), and the round's repair cells
+and diodes are legalized into the same rows. The fix belongs in the base's
+placement, where the gap's mouth needs room kept free for the register
+port's nets; that is a new base layout and was not started in this
+session.

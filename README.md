@@ -45,11 +45,15 @@ derived again at 500 rows:
   LEF's wire values, resumed past the route judgement and finished from
   its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
   only on pending rows under which nothing failed (removed since); open:
-  antenna, slack, electrical. The final's five layouts on the fitted values
-  (FD2 to FD6, runs/layout_d2.rst and runs/layout_d4.rst) were each stopped
-  at or before the route judgement, the last two at -2.12 ns (FD4) and
-  -2.19 ns (FD6) after global-route repair; FD6, resumed by hand, was then
-  stopped in its detailed route.
+  antenna, slack, electrical. The final's layouts on the fitted values
+  up to FD7 were each stopped at or before the route judgement, the last
+  at -1.91 ns (FD7) after global-route repair, on the engine's complex
+  multipliers.
+* **FD10**, the final placed without routability and with the strips
+  along the macros' band faces capped at 0.7 (runs/final_routability.rst):
+  -0.90 ns and no overflow after global-route repair, the best final so
+  far. Its detailed route was started by hand from its global routes; its
+  result is not in these figures.
 
 Neither revision is signed off. Layouts D (LEF wire values) and D2 (fitted
 values, the old reserve; runs/layout_d2.rst) are superseded by D4.
