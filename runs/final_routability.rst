@@ -162,3 +162,8 @@ overflow (D4: -1.36 ns), but the repair that followed left -1.13 ns
 (TNS -83.9 ns) where D4's left -0.66 ns (TNS -72.3 ns), so the base keeps
 its placement, and D4 stays the base's layout. The worst paths after
 D5's repair were not read.
+
+Picture: ``final_routability_fd10.png`` (``make image-place`` on FD10's
+placed database, cell density in 20 um bins). The dark line along the
+top of the band is the strip under the faces of ``u_bank2`` and
+``u_bank3`` beside the north gap, still the densest place after the cap.
