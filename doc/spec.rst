@@ -721,7 +721,10 @@ delays and gives 63,479 cells (499,326 um2) at commit 5f226b2. That count
 is the block's planned size, 1.7 times the first estimate. The final
 revision maps to 62,296 cells (506,930 um2) at the same commit; its generic
 netlist before mapping is 9.7% larger than the base's (92,068 gates
-against 83,950). The engine width stays at four lanes
+against 83,950). Once the noise unit's reciprocal lookup took a cycle of
+its own (commit 1ac38f3), the final maps to 69,571 cells (536,184 um2),
+7.4% over the base's area, which is about what the drop's logic should
+cost. The engine width stays at four lanes
 (``LANES = 4``) because every cycle target above is a four-sample figure
 and the RTL is frozen and verified at that width. Two lanes were not built,
 so no cell count is given for them. Neither the function nor the size is

@@ -22,8 +22,9 @@ chip team in [doc/integration.rst](doc/integration.rst).
 The block is flat, so its own timing is its flat timing. Every timing figure
 rests on the SRAMs' typical-only Liberty views, so each is an estimate. The
 RTL figures come from commit c732694 (the RTL freeze) with the bench of
-commit 8d5cb8a. The layout figures come from three layouts in the outline
-derived again at 500 rows:
+commit 8d5cb8a. The layout figures come from these layouts in the outline
+derived again at 500 rows, and this text describes commit 5ace4c4 and
+later records:
 
 * **C**, the base, the best setup figure after ECO rounds
   (runs/outline_c.rst): a clean clone of commit a0f56e4 through the flow of
@@ -40,7 +41,12 @@ derived again at 500 rows:
   judged by `make signoff-revision` while make went on with the ECO rounds: `SIGNOFF FAIL`, 25 passed; failed: slack (setup
   -0.135 ns, and hold on two SRAM address pins, which only the ECO's hold
   repair serves) and record (runs/signoff.csv holds layout D's figures);
-  open: antenna, electrical.
+  open: antenna, electrical. D4 was built again on a new machine from a
+  clean clone of commit 0d8dc49 (twelve threads after placement), with
+  the same figures through its detailed route; its fourth ECO round
+  stalled at 799 router violations, 673 of 925 reported ones at the
+  mouth of the north gap under the register port's pins, and had not
+  finished when this text was written (runs/layout_d4.rst).
 * **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
   LEF's wire values, resumed past the route judgement and finished from
   its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
@@ -72,7 +78,7 @@ values, the old reserve; runs/layout_d2.rst) are superseded by D4.
 | throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | 647.5 | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
 | latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 663 at most over all runs (specification bound 687) | same | 626 with LLRs, 665 at most over all runs | bench, bench_max_latency_cycles; runs/latency_bound.rst |
 | first-block delay (specification bound) | <= 2,200 cycles | 1,933 | 1,933 | 1,934 | bench `test=first_block`, `scripts/targets.sh` |
-| size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,458 cells, 482,789 um2 (unit-delay mapping) | 63,479 cells, 499,326 um2 (cell-delay mapping) | 62,296 cells, 506,930 um2; generic netlist 9.7% larger than the base's | doc/spec.rst, runs/abc_delay_model.rst |
+| size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,458 cells, 482,789 um2 (unit-delay mapping) | 63,479 cells, 499,326 um2 (cell-delay mapping) | 62,296 cells, 506,930 um2; at commit 1ac38f3 69,571 cells, 536,184 um2 (7.4% over the base) | doc/spec.rst, runs/abc_delay_model.rst, runs/final_relax.rst |
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | 4 | doc/spec.rst |
 | flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90, 6 x 884 and 878; all flush | same; all flush | 6,705 flops; 90 and 7 x 945; all flush | `tests/scan/run.sh` |
 | utilization (specification definition) | base 43.5% and final 47%, each within one point | 43.17% | 45.84%, fails | 45.77%, fails | `scripts/utilization.tcl` |
@@ -174,20 +180,21 @@ Open:
 - Hold at D4's route stage: two port-1 address pins of `u_bank2`,
   -0.118 ns at ss and -0.068 ns at ff, before the ECO's hold repair.
 - The final misses setup. Layout FD (LEF wire values) misses by 1.540 ns
-  at its route stage. On the fitted values its five layouts were stopped
-  at or before the route judgement, the last two at -2.12 ns (FD4) and -2.19 ns
-  (FD6), on the engine's complex multipliers 45 to 54 cells deep. ABC maps
-  both revisions at 40% over the best delay that it finds for the whole
-  design, and the final's deepest cone maps deeper, so the whole final
-  netlist comes out 21% slower (9,671 ps against 7,992 ps) and smaller
-  than the base's; mapped for delay alone it reaches the base's delay with
-  22% more area (runs/final_relax.rst). FD6 was resumed past the judgement
-  and its detailed route stopped in iteration 11 (8,008 violations) to
-  free the machine for D4.
+  at its route stage. On the fitted values its layouts up to FD7 were
+  stopped at or before the route judgement, the last at -1.91 ns (FD7),
+  on the engine's complex multipliers. The routability-driven placement
+  had spread them (runs/final_routability.rst); FD10, placed without it
+  and with the band-face strips capped, reads -0.90 ns with no overflow
+  after global-route repair, and its detailed route had not finished when
+  this text was written. The noise unit's reciprocal lookup, the final's
+  deepest cone, was split over two cycles at commit 1ac38f3, and ABC's
+  best delay for the final is now the base's (6,616 against 6,634,
+  runs/final_relax.rst).
 - Utilization: D4 routes at 45.84%, outside 43.5% within one point; the
   antenna diodes of its route stage add about 0.7 points. The final's
   FD6 reached 49.20% after the clock tree and 50.35% after global-route
-  repair, against 47% within one point. The placement's 13,558 buffers
+  repair, and FD10 49.15% after the clock tree, against 47% within one
+  point. Both verdicts stand in signoff/pending. The placement's 13,558 buffers
   on D4 cost no more area than a repair of the finished placement without
   them (41.80% against 41.97%), so the 0.75 ns slew limit on the fitted
   wire values takes the room (runs/route_reserve.rst).
@@ -197,14 +204,19 @@ Open:
   slew repair runs before its antenna diodes go in (worst 1.333 ns on a
   net with a diode); 11 pins on FD.
 - The placement density check: D4's placed database (D3's, byte for
-  byte) reaches 0.640 at the 90th percentile of the band's bins, at its
-  limit.
+  byte) reaches 0.640 at the 90th percentile of the band's bins, just
+  over its limit of 0.640 (a pending row).
 - The ECO's hand-over of a few leftover violations to a new attempt
   (commit 1830e96) has not yet run on a layout.
-- D4 and FD6 were built at commit 4cd377f, whose clock stage held an area
-  recovery step that commit 2cf4c1b took out again (it bought nothing once
-  slew was repaired, runs/route_reserve.rst); no layout has been built at
-  the current commit.
+- The ECO cannot clear the north gap's mouth on D4. The register port's
+  pins sit on the north edge above the gap between `u_bank2` and
+  `u_bank3`, which draws the register file to the gap's mouth, and every
+  ECO round since the first has left its violations there. The fix needs
+  a new base placement that keeps room at the mouth; the face strips of
+  the final cost the base 0.47 ns after global-route repair (layout D5)
+  and were not taken (runs/layout_d4.rst, runs/final_routability.rst).
+- Commit ad1003b had dropped the extraction rules, so no clean clone
+  between it and commit 1555a16 builds past the route stage.
 - No run has been one `make signoff` of both revisions.
 - Release 1.0 is not made, because neither revision is signed off, and
   `signoff run --release` was not run this time.
