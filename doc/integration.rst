@@ -402,3 +402,12 @@ too (``make handoff`` in their sign-off runs).
   124 nets break the antenna rule. They are in their handed-off GDS.
 * Utilization is 45.84% on layout D4 and 45.77% on FD, outside the
   specification's 43.5% and 47% within one point.
+* The placement density check fails on D4's placed database, whose
+  90th-percentile band bin reaches 0.640, just over its limit of 0.640.
+* D4's ECO rounds leave router violations at the mouth of the north gap
+  between ``u_bank2`` and ``u_bank3``, below the register port's pins,
+  where the register file is placed. No ECO round of D4 has finished, so
+  no handed-off view of D4 comes from a repaired layout.
+* The final's best layout so far, FD10, has no sign-off figures: it read
+  -0.90 ns after global-route repair (an estimate) and was still in
+  detailed routing when this note was written.
