@@ -148,7 +148,11 @@ unit.
 The final's make variables are now ``PLACE_FACE_DENSITY=0.7`` without
 routability. FD10 passed the route judgement and its detailed route was
 started by hand from its global routes (``ROUTE_FROM=global_route``,
-eight threads, outside make).
+eight threads, outside make). It read 110,456 and 105,012 violations in
+its first two iterations (FD6: 105,627 in its first) and was stopped in
+its third, after about 90 minutes at a low priority beside D4's ECO
+round, so that the ECO had the machine; the session could not have
+finished it.
 
 D5, the base with the face strips
 ---------------------------------
