@@ -205,7 +205,7 @@ database.
 
 The fourth ECO round repeated the third exactly (502 cells added, overflow
 61 and then 0 with 1,208 nets added, 14,369 violations in the first
-iteration, 799 in the seventh and eighth). Its report at the fifth
+iteration, 799 in the eighth and ninth). Its report at the fifth
 iteration held 925 entries, 672 shorts and 251 spacing, 634 on met1 and
 258 on met2:
 
@@ -229,3 +229,22 @@ and diodes are legalized into the same rows. The fix belongs in the base's
 placement, where the gap's mouth needs room kept free for the register
 port's nets; that is a new base layout and was not started in this
 session.
+
+The round's router counts, iteration by iteration, were::
+
+  14369 3614 3066 1453 1013 925 863 799 799 790 675 650 412 374 200 174
+  167 753 259 145 65 33 31 29 29 29 29 9 7 7 7
+  eco: detailed route took 6093 s
+  eco: rip-up pass 1: 7 violations in the report, 9 nets named, 9 routed again
+  118 37 34 34 23 23 22 22 22
+
+The capped route ended at 7 violations after 31 iterations, in 1 h 42
+min. The first rip-up pass, which reroutes the nine named nets with the
+router's first wide rip-up boxes, disturbed their neighbours: it went to
+118 violations and was back to only 22 after nine of its 15 iterations,
+worse than where it had started. It was still running at the end of the
+session, so the round has no result and no ECO database, extraction or
+sign-off figure exists for it. A pass that starts from a few violations
+should route only the named nets with narrow boxes, or hand them to a new
+attempt at once as the stage already does for up to 50; that was not
+changed in this session.

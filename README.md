@@ -43,10 +43,12 @@ later records:
   repair serves) and record (runs/signoff.csv holds layout D's figures);
   open: antenna, electrical. D4 was built again on a new machine from a
   clean clone of commit 0d8dc49 (twelve threads after placement), with
-  the same figures through its detailed route; its fourth ECO round
-  stalled at 799 router violations, 673 of 925 reported ones at the
-  mouth of the north gap under the register port's pins, and had not
-  finished when this text was written (runs/layout_d4.rst).
+  the same figures through its detailed route. Its fourth ECO round,
+  whose violations sat at the mouth of the north gap under the register
+  port's pins (673 of 925 reported at its fifth iteration), ended its
+  capped route at 7 violations in 31 iterations; its first rip-up pass
+  then went to 118 and back to 22, and had not finished at the end of
+  the session, so the round has no sign-off figure (runs/layout_d4.rst).
 * **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
   LEF's wire values, resumed past the route judgement and finished from
   its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
