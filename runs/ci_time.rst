@@ -241,14 +241,14 @@ e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40
                                                                         percentile bin 0.624
 19398c7    routability for the final, clock-sink and    22 min 51 s     pass
            repair changes (base placement unchanged)
-1dcc5d1    records, README and pending rows only        19 min 15 s     pass
-           since 19398c7
+1dcc5d1    records, README and pending rows only since  19 min 15 s     pass
+           19398c7
 29f1fdf    setup repair's moves set once in setup.tcl   18 min 37 s     pass
-4cd377f    route reserve, margins, ECO leftovers         18 min 46 s     pass
-9c0dcb2    records, pending rows, clock stage reverted   17 min 27 s     pass
-0d8dc49    ECO stage and final patch only since          21 min 40 s     pass, 40.45% placed, farthest
+4cd377f    route reserve, margins, ECO leftovers        18 min 46 s     pass
+9c0dcb2    records, pending rows, clock stage reverted  17 min 27 s     pass
+0d8dc49    ECO stage and final patch only since         21 min 40 s     pass, 40.45% placed, farthest
            9c0dcb2, on a new machine                                    port flop 87.7 um
-67d7962    face strips (unset for the base), the         28 min 16 s     pass, same figures
+67d7962    face strips (unset for the base), the        28 min 16 s     pass, same figures
            final's placement settings, records
 =========  ===========================================  ==============  ==============================
 

@@ -39,15 +39,13 @@ threads, and nothing else changed.
 The worst path into a complex multiplier in each placed database, in the
 placement estimate (scratch script, outside the repository):
 
-============  ============================  ==========  ================  =========================
-layout        endpoint                      slack (ns)  cells on path     buffers on path
-============  ============================  ==========  ================  =========================
-D4, base      ``g_cmul[2]`` ``shared_q[27]``  -0.881      18 logic, 1 flop  8 placement buffers
-FD8           ``g_cmul[2]`` ``shared_q[29]``  -3.098      18 logic, 1 flop  6 placement buffers, 4
-                                                                            long-wire buffers, 1 slew
-                                                                            buffer
-FD9           ``g_cmul[1]`` ``im_term_q[27]`` -1.010      24 logic, 1 flop  6 placement buffers
-============  ============================  ==========  ================  =========================
+========  ===============================  ==========  ================  =======================================================
+layout    endpoint                         slack (ns)  cells on path     buffers on path
+========  ===============================  ==========  ================  =======================================================
+D4, base  ``g_cmul[2]`` ``shared_q[27]``   -0.881      18 logic, 1 flop  8 placement buffers
+FD8       ``g_cmul[2]`` ``shared_q[29]``   -3.098      18 logic, 1 flop  6 placement buffers, 4 long-wire buffers, 1 slew buffer
+FD9       ``g_cmul[1]`` ``im_term_q[27]``  -1.010      24 logic, 1 flop  6 placement buffers
+========  ===============================  ==========  ================  =======================================================
 
 FD8's path has the same logic depth as the base's, and its five wire and
 slew buffers (``wire39906`` to ``wire39922``, ``load_slew39924``) add

@@ -214,7 +214,7 @@ place                                           entries
 ==============================================  =======
 x 1,200 to 1,300 um, y 925 to 950 um             673
 x 1,250 to 1,300 um, y 1,325 to 1,375 um          98
-x 1,250 to 1,350 um, y 900 to 925 and 925 to 950  63
+next to the first, y 900 to 950 um                63
 ==============================================  =======
 
 The first place is the mouth of the north gap between ``u_bank2`` and

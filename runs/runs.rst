@@ -97,13 +97,13 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d4`_               D4, ECO 4       rip-up pass 1, 9   --        --        --     --        22       --           --
 `final_routability`_       FD7, 1ac38f3    clock tree         -1.15     -12.23    --     --        --       --           49.24%
 `final_routability`_       FD7             after repair       -1.91     --        +0.08  0         --       --           --
-`final_routability`_       FD9, no routab. clock tree         -0.48     -10.19    --     --        --       --           47.90%
+`final_routability`_       FD9, plain      clock tree         -0.48     -10.19    --     --        --       --           47.90%
 `final_routability`_       FD9             global route       -1.72     -689.0    +0.04  0         --       --           --
 `final_routability`_       FD9             after repair       -16.64    -612.4    -0.13  547       --       --           --
 `final_routability`_       FD10, strips    clock tree         -0.25     -0.96     --     --        --       --           49.15%
 `final_routability`_       FD10            global route       -1.65     -615.9    +0.04  0         --       --           --
 `final_routability`_       FD10            after repair       -0.90     -250.8    +0.09  0         --       --           --
-`final_routability`_       D5, base strips clock tree         -0.13     -0.51     --     --        --       --           43.94%
+`final_routability`_       D5, strips      clock tree         -0.13     -0.51     --     --        --       --           43.94%
 `final_routability`_       D5              global route       -1.27     -502.7    +0.05  0         --       --           --
 `final_routability`_       D5              after repair       -1.13     -83.9     +0.08  0         --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
