@@ -13,10 +13,10 @@ Ports
 =============  =====  =====  ========  ==========================================
 port           dir    width  clock     function
 =============  =====  =====  ========  ==========================================
-clk_core       in     1               core clock, 82.5 MHz
-clk_reg        in     1               register port clock, 25 MHz, asynchronous
-rst_core_n     in     1               core reset, active low, asynchronous assert
-rst_reg_n      in     1               register port reset, active low
+clk_core       in     1                core clock, 82.5 MHz
+clk_reg        in     1                register port clock, 25 MHz, asynchronous
+rst_core_n     in     1                core reset, active low, asynchronous assert
+rst_reg_n      in     1                register port reset, active low
 w_valid        in     1      clk_core  a sample is presented
 w_ready        out    1      clk_core  the block accepts the sample
 w_i, w_q       in     12     clk_core  sample, two's complement
@@ -37,10 +37,10 @@ r_write        in     1      clk_reg   1 for a write
 r_addr         in     16     clk_reg   byte address
 r_wdata        in     32     clk_reg   write data
 r_rdata        out    32     clk_reg   read data, valid while r_ack is high
-test_mode      in     1               test modes; 0 in operation
-scan_en        in     1               scan shift; 0 in operation
-scan_in        in     8               scan chain inputs
-scan_out       out    8               scan chain outputs
+test_mode      in     1                test modes; 0 in operation
+scan_en        in     1                scan shift; 0 in operation
+scan_in        in     8                scan chain inputs
+scan_out       out    8                scan chain outputs
 =============  =====  =====  ========  ==========================================
 
 Every output comes from a register. Every data input goes only to a
