@@ -236,14 +236,18 @@ The round's router counts, iteration by iteration, were::
   167 753 259 145 65 33 31 29 29 29 29 9 7 7 7
   eco: detailed route took 6093 s
   eco: rip-up pass 1: 7 violations in the report, 9 nets named, 9 routed again
-  118 37 34 34 23 23 22 22 22
+  118 37 34 34 23 23 22 22 22 22 16 16 13 13 13
+  eco: rip-up pass 1 took 2072 s
+  eco: rip-up pass 2: 13 violations in the report, 12 nets named, 12 routed again
+  168 84 58 58
 
 The capped route ended at 7 violations after 31 iterations, in 1 h 42
 min. The first rip-up pass, which reroutes the nine named nets with the
 router's first wide rip-up boxes, disturbed their neighbours: it went to
-118 violations and was back to only 22 after nine of its 15 iterations,
-worse than where it had started. It was still running at the end of the
-session, so the round has no result and no ECO database, extraction or
+118 violations and ended its 15 iterations at 13 (2,072 s), worse than
+where it had started. The second pass, for the 12 nets named then, went
+to 168, 84 and 58 in its first iterations. It was still running at the
+end of the session, so the round has no result and no ECO database, extraction or
 sign-off figure exists for it. A pass that starts from a few violations
 should route only the named nets with narrow boxes, or hand them to a new
 attempt at once as the stage already does for up to 50; that was not

@@ -94,7 +94,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d4`_               FD6             after repair       -2.19     -568.3    +0.09  0         --       --           50.35%
 `layout_d4`_               D4, ECO 3       ECO detailed 6     --        --        --     --        799      --           --
 `layout_d4`_               D4, ECO 4       ECO detailed 31    --        --        --     --        7        --           --
-`layout_d4`_               D4, ECO 4       rip-up pass 1, 9   --        --        --     --        22       --           --
+`layout_d4`_               D4, ECO 4       rip-up pass 1      --        --        --     --        13       --           --
 `final_routability`_       FD7, 1ac38f3    clock tree         -1.15     -12.23    --     --        --       --           49.24%
 `final_routability`_       FD7             after repair       -1.91     --        +0.08  0         --       --           --
 `final_routability`_       FD9, plain      clock tree         -0.48     -10.19    --     --        --       --           47.90%

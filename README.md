@@ -47,8 +47,8 @@ later records:
   whose violations sat at the mouth of the north gap under the register
   port's pins (673 of 925 reported at its fifth iteration), ended its
   capped route at 7 violations in 31 iterations; its first rip-up pass
-  then went to 118 and back to 22, and had not finished at the end of
-  the session, so the round has no sign-off figure (runs/layout_d4.rst).
+  then went to 118 and ended at 13, the second went to 168, and it had
+  not finished at the end of the session, so the round has no sign-off figure (runs/layout_d4.rst).
 * **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
   LEF's wire values, resumed past the route judgement and finished from
   its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
