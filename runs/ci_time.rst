@@ -223,7 +223,7 @@ in 14 minutes 46 seconds.
 The cell-delay netlist
 ----------------------
 
-Eleven whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
+Twelve whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
 environment; the third and the seventh had the machine to themselves, and
 the others shared it with layout runs:
 
@@ -250,6 +250,8 @@ e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40
            9c0dcb2, on a new machine                                    port flop 87.7 um
 67d7962    face strips (unset for the base), the        28 min 16 s     pass, same figures
            final's placement settings, records
+680f6e7    records, README, pending rows only since     25 min 11 s     pass, same figures
+           67d7962
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
@@ -289,3 +291,6 @@ and of two final clones (three threads each).
 The eleventh shared the machine with layout D4's fourth ECO round (twelve
 threads) and the detailed route of FD10 (eight threads), and ran at a
 nice level of 5; its time says nothing of the 20-minute aim.
+
+The twelfth shared the machine with the rip-up passes of D4's fourth ECO
+round (one thread busy most of the time).
