@@ -61,11 +61,7 @@ if {$place_face_density ne ""} {
 
 # GLOBAL PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set place_args [list -timing_driven -density $place_density]
-if {$place_routability} {
-  lappend place_args -routability_driven
-}
-global_placement {*}$place_args
+global_placement -timing_driven -density $place_density
 foreach strip $strips {
   odb::dbBlockage_destroy $strip
 }

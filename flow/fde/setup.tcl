@@ -93,10 +93,9 @@ set place_density 0.55
 # to 0.81 and 0.83 and overflowed 547 tracks there after repair. The final
 # therefore caps the strip along each macro's band face at
 # PLACE_FACE_DENSITY of the free area during global placement, 0.7 among
-# its make variables, and is not placed routability-driven (FD10: -0.90 ns
-# and no overflow after repair, runs/final_routability.rst). The base sets
-# neither.
-set place_routability [expr {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY) eq "1"}]
+# its make variables (FD10: -0.90 ns and no overflow after repair,
+# runs/final_routability.rst). The routability option went with it. The
+# base sets no cap.
 set place_face_density [expr {[info exists ::env(PLACE_FACE_DENSITY)] ? $::env(PLACE_FACE_DENSITY) : ""}]
 set place_face_depth 46.0
 

@@ -23,8 +23,8 @@ The block is flat, so its own timing is its flat timing. Every timing figure
 rests on the SRAMs' typical-only Liberty views, so each is an estimate. The
 RTL figures come from commit c732694 (the RTL freeze) with the bench of
 commit 8d5cb8a. The layout figures come from these layouts in the outline
-derived again at 500 rows, and this text describes commit 5ace4c4 and
-later records:
+derived again at 500 rows, and this text describes commit 680f6e7 and
+the records after it:
 
 * **C**, the base, the best setup figure after ECO rounds
   (runs/outline_c.rst): a clean clone of commit a0f56e4 through the flow of
@@ -213,7 +213,8 @@ Open:
 - The ECO cannot clear the north gap's mouth on D4. The register port's
   pins sit on the north edge above the gap between `u_bank2` and
   `u_bank3`, which draws the register file to the gap's mouth, and every
-  ECO round since the first has left its violations there. The fix needs
+  ECO round whose violations were mapped (the second and the fourth) left
+  them there. The fix needs
   a new base placement that keeps room at the mouth; the face strips of
   the final cost the base 0.47 ns after global-route repair (layout D5)
   and were not taken (runs/layout_d4.rst, runs/final_routability.rst).
