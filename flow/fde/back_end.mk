@@ -3,8 +3,8 @@ BACK_END_OPENROAD := openroad -threads $(BACK_END_THREADS) -no_init -exit
 SIGNOFF_OUT ?= build/signoff/fde
 ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 eco_spef = $(foreach corner,$(ECO_CORNERS),$(BUILD_DIR)/parasitics/$(1)/$(corner).spef)
-ECO_END_ITER ?= 30
-ECO_DRC_PASSES ?= 3
+ECO_END_ITER ?=
+ECO_DRC_PASSES ?= 0
 ECO_PASS_END_ITER ?= 15
 ECO_ANTENNA_ROUNDS ?= 3
 
@@ -39,10 +39,14 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.hash
 # The routed layout is extracted with sign-off's rules, one corner a session,
 # and the ECO stage repairs it on those parasitics, in two rounds: the
 # second repairs what the first round's reroute gave back, on its own
-# extraction. ECO_END_ITER caps the ECO's detailed route: layout D4's
-# first round held 101 router violations from its 26th iteration to its
-# 28th, so the route stops at 30 and its leftover nets are routed again in
-# up to ECO_DRC_PASSES passes of ECO_PASS_END_ITER iterations.
+# extraction. ECO_END_ITER can cap the ECO's detailed route; make leaves it
+# at the router's own end (64 iterations). Layout D4's fourth round, capped
+# at 30, was still falling there (29, 9, 7 and 7 violations in its last
+# four iterations), as its route stage's full route had needed 42. The
+# rip-up passes of ECO_DRC_PASSES, each of ECO_PASS_END_ITER iterations,
+# are off: on that round they went from 7 violations to 13 and then 19,
+# since each pass's first iteration rerouted the named nets' neighbours too.
+# Up to 50 leftover violations go to the next attempt instead.
 extract: $(call eco_spef,route)
 $(BUILD_DIR)/parasitics/route/%.spef: $(BUILD_DIR)/route.odb $(BUILD_DIR)/extract.hash
 	$(TOOL_ENV) EXTRACT_STAGE=route EXTRACT_CORNER=$* openroad -threads 1 -no_init -exit flow/fde/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log > /dev/null

@@ -417,9 +417,9 @@ foreach net $touched {
 }
 
 # DETAILED ROUTE AND ANTENNAS
-# ECO_END_ITER caps the router's iterations (make sets 30), since each
-# iteration runs over the whole block; a route that stalls before then gets
-# the rip-up passes below. The antenna rounds
+# ECO_END_ITER can cap the router's iterations; make leaves the router's
+# own end of 64, since D4's fourth round was still falling at a cap of 30.
+# A route that stalls can get the rip-up passes below. The antenna rounds
 # are those of the route stage, with -allow_congestion added: without it
 # repair_antennas withdraws the global router's leave to overflow, and the
 # next detailed_route stops on DRT-0352 while the global routes overflow.
@@ -497,8 +497,11 @@ set left [violations $build/reports/${eco_output}_drc.rpt]
 # to its 28th. The nets named in the report lose their wires, and a new
 # detailed_route, which keeps every other net's wires, routes them afresh
 # from their guides with the first iterations' wide rip-up boxes.
-# ECO_DRC_PASSES sets how many times (make sets 3), ECO_PASS_END_ITER the
-# iterations of each (make sets 15).
+# ECO_DRC_PASSES sets how many times, ECO_PASS_END_ITER the iterations of
+# each (make sets 15). Make sets no passes: on D4's fourth round the first
+# pass went from 7 violations to 118 in its first iteration and ended at
+# 13, the second ended at 19, as each pass's wide boxes rerouted the named
+# nets' neighbours too.
 set drc_passes [expr {[info exists ::env(ECO_DRC_PASSES)] ? $::env(ECO_DRC_PASSES) : 3}]
 set pass_args [list -verbose 1]
 if {[info exists ::env(ECO_PASS_END_ITER)] && $::env(ECO_PASS_END_ITER) ne ""} {
