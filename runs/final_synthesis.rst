@@ -40,13 +40,13 @@ ABC's view
 
 With ``stime -p`` added to the mapping script:
 
-=================================  ==========  ==========
-                                   base        final
-=================================  ==========  ==========
-delay after ``&nf``                37,228 ps   41,781 ps
-delay after buffering and sizing   8,903 ps    10,381 ps
-critical path after sizing         ``u_input`` ``u_engine.g_cmul[3]``
-=================================  ==========  ==========
+=================================  ============  ======================
+                                   base          final
+=================================  ============  ======================
+delay after ``&nf``                37,228 ps     41,781 ps
+delay after buffering and sizing   8,903 ps      10,381 ps
+critical path after sizing         ``u_input``   ``u_engine.g_cmul[3]``
+=================================  ============  ======================
 
 The delay that ``&nf`` maps to comes from unbuffered high-fanout nodes (a
 flop output with 295 loads, an ``xor2_1`` with 143), so its area recovery

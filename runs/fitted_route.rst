@@ -206,18 +206,18 @@ The clock stage now hangs a macro only on a leaf net. We repeated the
 clock stage on this run's placed database, globally routed the result and
 read every clock pin's slew at ss on the global routes:
 
-==============================  ===========  ===========================
-clock stage                     pins over    worst pins
-                                0.25 ns
-==============================  ===========  ===========================
-as run (nearest flop)           71           u_ibuf1 clk1 0.857 ns,
-                                             ibuf_p1_rdata[63] 0.645 ns,
-                                             u_wgt1 clk1 0.543 ns
-leaf nets only                  70           ibuf_p1_rdata[63] 0.609 ns,
-                                             u_phase.corr_im_q[16] 0.494 ns
-leaf nets and repair_clock_nets 87           datapath gate 0.445 ns
+===============================  ===========  ==============================
+clock stage                      pins over    worst pins
+                                 0.25 ns
+===============================  ===========  ==============================
+as run (nearest flop)            71           u_ibuf1 clk1 0.857 ns,
+                                              ibuf_p1_rdata[63] 0.645 ns,
+                                              u_wgt1 clk1 0.543 ns
+leaf nets only                   70           ibuf_p1_rdata[63] 0.609 ns,
+                                              u_phase.corr_im_q[16] 0.494 ns
+leaf nets and repair_clock_nets  87           datapath gate 0.445 ns
 at 200 um
-==============================  ===========  ===========================
+===============================  ===========  ==============================
 
 No SRAM clock pin is among the worst with leaf nets only, and hold repair
 and utilization did not change (332 hold buffers, 43.61%). Adding

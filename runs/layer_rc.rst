@@ -8,13 +8,12 @@ same netlist both ways in one session: ``global_route.odb`` of that run
 with ``estimate_parasitics -global_routing``, and then sign-off's
 ``ss_100C_1v60.spef`` of the routed layout.
 
-==========================================  ===========  ===========
-figure                                      global route  sign-off SPEF
-==========================================  ===========  ===========
-setup WNS at ss                             -0.010 ns    -3.131 ns
-wire capacitance, 2,825 nets of the 200
-worst paths (sum)                           20.9 pF      42.2 pF
-==========================================  ===========  ===========
+=========================================================  ============  =============
+figure                                                     global route  sign-off SPEF
+=========================================================  ============  =============
+setup WNS at ss                                            -0.010 ns     -3.131 ns
+wire capacitance, 2,825 nets of the 200 worst paths (sum)  20.9 pF       42.2 pF
+=========================================================  ============  =============
 
 On the 716 of those nets with more than 5 fF of wire, sign-off's wire
 capacitance is 2.09 times the flow's estimate (median; 1.44 at the 10th

@@ -140,29 +140,29 @@ repair had inserted as one chain of 37 with its rebuffering move; the
 route stage's repair removed eight. Chains of single-fanout rebuffer cells,
 counted with a script on the databases:
 
-==========================  =============  =======================
-database                    rebuffer cells longest chains
-==========================  =============  =======================
-D, clock tree (LEF values)  0              --
-D2, clock tree              120            8, 3, 2
-D2, after global repair     722            9, 3, 2
-FD2, clock tree             281            41, 38, 28, 24, 16
-FD3, clock tree             357            37, 5, 5
-FD3, after global repair    637            29, 5, 5
-==========================  =============  =======================
+==========================  ==============  =======================
+database                    rebuffer cells  longest chains
+==========================  ==============  =======================
+D, clock tree (LEF values)  0               --
+D2, clock tree              120             8, 3, 2
+D2, after global repair     722             9, 3, 2
+FD2, clock tree             281             41, 38, 28, 24, 16
+FD3, clock tree             357             37, 5, 5
+FD3, after global repair    637             29, 5, 5
+==========================  ==============  =======================
 
 The same ``repair_timing -setup`` on FD3's placed database (ideal clocks,
 two threads each):
 
-=================================  ===========  ==========  ================
-wire values, moves                 WNS after    TNS after   longest chains
-=================================  ===========  ==========  ================
-fitted, per direction, all moves   -1.14        -242.4      36, 32, 30
-fitted, averaged, corners alike    -1.01        -121.6      34, 31, 27
-fitted, averaged, per corner       -0.97        -61.6       34, 31, 28
-LEF values, all moves              -0.18        -0.34       2
-fitted, per direction, no rebuffer -1.37        -223.9      none
-=================================  ===========  ==========  ================
+==================================  ===========  ==========  ================
+wire values, moves                  WNS after    TNS after   longest chains
+==================================  ===========  ==========  ================
+fitted, per direction, all moves    -1.14        -242.4      36, 32, 30
+fitted, averaged, corners alike     -1.01        -121.6      34, 31, 27
+fitted, averaged, per corner        -0.97        -61.6       34, 31, 28
+LEF values, all moves               -0.18        -0.34       2
+fitted, per direction, no rebuffer  -1.37        -223.9      none
+==================================  ===========  ==========  ================
 
 The chains come with the heavier wire values and not with the way they
 are given. From commit 283a644 the setup repair of the clock and route
@@ -176,14 +176,14 @@ FD3's clone, moved to commit 283a644 and continued by make from the clock
 stage (its placement is FD3's; the placement stage's inputs did not
 change).
 
-=====================  ===========  ===========  ===========  =============
-stage                  WNS (ns)     TNS (ns)     hold (ns)    utilization
-=====================  ===========  ===========  ===========  =============
-clock tree, unrepaired -3.14        --           -0.26        --
-clock tree, repaired   -1.24        --           +0.09        48.54%
-global route           -2.58        -1,103.3     +0.05        --
-after repair           -2.12        -947.2       +0.03        --
-=====================  ===========  ===========  ===========  =============
+======================  ===========  ===========  ===========  =============
+stage                   WNS (ns)     TNS (ns)     hold (ns)    utilization
+======================  ===========  ===========  ===========  =============
+clock tree, unrepaired  -3.14        --           -0.26        --
+clock tree, repaired    -1.24        --           +0.09        48.54%
+global route            -2.58        -1,103.3     +0.05        --
+after repair            -2.12        -947.2       +0.03        --
+======================  ===========  ===========  ===========  =============
 
 No rebuffer cell is left in its database. Global routing after repair had
 no overflow, and the judgement stopped the run on setup again. Read from
@@ -224,13 +224,13 @@ FD5, the final mapped at 20
 Clean clone of commit 09ec100, ``make final-src`` and ``make finish`` with
 the final's variables, six threads.
 
-=====================  ===========  ===========  ===========  =============
-stage                  WNS (ns)     TNS (ns)     hold (ns)    utilization
-=====================  ===========  ===========  ===========  =============
-placement              -7.33        --           --           --
-clock tree, unrepaired -7.76        --           --           --
-clock tree, repaired   -4.19        --           +0.09        52.08%
-=====================  ===========  ===========  ===========  =============
+======================  ===========  ===========  ===========  =============
+stage                   WNS (ns)     TNS (ns)     hold (ns)    utilization
+======================  ===========  ===========  ===========  =============
+placement               -7.33        --           --           --
+clock tree, unrepaired  -7.76        --           --           --
+clock tree, repaired    -4.19        --           +0.09        52.08%
+======================  ===========  ===========  ===========  =============
 
 The placed database's worst path runs through a ``g_cmul`` stage of
 ``u_engine``, from ``coefficient_diff_q[2][2]`` to ``re_term_q[33]``: 53
@@ -249,14 +249,14 @@ A clean clone of commit 19398c7, the base's flow with the clock-sink
 limit of 0.20 ns and setup repair without rebuffering, ``make route`` at
 six threads:
 
-=====================  ===========  ===========  ===========  =============
-stage                  WNS (ns)     TNS (ns)     hold (ns)    utilization
-=====================  ===========  ===========  ===========  =============
-clock tree, unrepaired -1.29        --           --           --
-clock tree, repaired   -0.07        --           +0.09        43.61%
-global route           -4.85        -405.5       -0.01        --
-after repair           -1.13        -34.2        +0.07        --
-=====================  ===========  ===========  ===========  =============
+======================  ===========  ===========  ===========  =============
+stage                   WNS (ns)     TNS (ns)     hold (ns)    utilization
+======================  ===========  ===========  ===========  =============
+clock tree, unrepaired  -1.29        --           --           --
+clock tree, repaired    -0.07        --           +0.09        43.61%
+global route            -4.85        -405.5       -0.01        --
+after repair            -1.13        -34.2        +0.07        --
+======================  ===========  ===========  ===========  =============
 
 Routed again from its clock-tree database at four threads, the first
 global route read -4.68 ns with 65 endpoints below -1 ns, the worst path

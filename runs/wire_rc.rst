@@ -116,16 +116,16 @@ eight threads) and FD2 (final, six threads). Utilization after the clock
 tree, by ``scripts/utilization.tcl``'s definition, and the stage's own
 figures:
 
-=====================  ==========  ==========  ==========  ==========
-figure                 D           D2          FD          FD2
-=====================  ==========  ==========  ==========  ==========
-placement, worst slack --          -0.88 ns    --          -2.66 ns
-clock tree, WNS        +0.43 ns    0.00 ns     -0.02 ns    -6.52 ns
-clock tree, hold       +0.10 ns    +0.09 ns    +0.10 ns    +0.08 ns
-utilization            38.42%      44.09%      39.78%      47.71%
-buffers of placement   5,608       12,218      6,739       18,957
-clock sink buffers     29          1,483       20          1,989
-=====================  ==========  ==========  ==========  ==========
+======================  ==========  ==========  ==========  ==========
+figure                  D           D2          FD          FD2
+======================  ==========  ==========  ==========  ==========
+placement, worst slack  --          -0.88 ns    --          -2.66 ns
+clock tree, WNS         +0.43 ns    0.00 ns     -0.02 ns    -6.52 ns
+clock tree, hold        +0.10 ns    +0.09 ns    +0.10 ns    +0.08 ns
+utilization             38.42%      44.09%      39.78%      47.71%
+buffers of placement    5,608       12,218      6,739       18,957
+clock sink buffers      29          1,483       20          1,989
+======================  ==========  ==========  ==========  ==========
 
 (D and FD are the LEF-valued runs of runs/layout_d.rst.) With realistic
 wires the placement's ``repair_design`` found 4,819 slew violations in the
