@@ -223,7 +223,7 @@ in 14 minutes 46 seconds.
 The cell-delay netlist
 ----------------------
 
-Twelve whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
+Thirteen whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
 environment; the third and the seventh had the machine to themselves, and
 the others shared it with layout runs:
 
@@ -252,6 +252,8 @@ e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40
            final's placement settings, records
 680f6e7    records, README, pending rows only since     25 min 11 s     pass, same figures
            67d7962
+f388aa9    routability option removed from the place    25 min 18 s     pass, same figures
+           stage, ECO route uncapped, records
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
@@ -294,3 +296,9 @@ nice level of 5; its time says nothing of the 20-minute aim.
 
 The twelfth shared the machine with the rip-up passes of D4's fourth ECO
 round (one thread busy most of the time).
+
+The thirteenth shared the machine with the antenna round of D4's fifth ECO
+round (eight threads) and the detailed route of the base's rebuild on
+commit 5b9bb92 (six threads). It is the first whole run since commit
+25630d5 took the routability option out of the place stage; the run on
+that commit was stopped unfinished with the session.

@@ -252,3 +252,51 @@ sign-off figure exists for it. A pass that starts from a few violations
 should route only the named nets with narrow boxes, or hand them to a new
 attempt at once as the stage already does for up to 50; that was not
 changed in this session.
+
+D4 built on commit 5b9bb92
+--------------------------
+
+The base was built again by make in the project's own build folder from
+commit 5b9bb92, at six threads throughout (``make signoff-revision
+THREADS=6 BACK_END_THREADS=6``). Its placed and clock-tree databases are
+byte for byte those of the clean clone of commit 0d8dc49 (eight threads to
+placement, twelve after), and its route stage read the same figures:
+-1.361 ns at the first global route, -0.662 ns, hold -0.052 ns and no
+overflow after repair, and 75,455, 53,586, 49,959, 17,323, 6,889, 3,901
+and 2,648 violations in the first seven iterations of its detailed route.
+So commits 4f505c8 and 25630d5, which changed the place stage and its
+settings for the final only, leave the base as it was, and placement and
+routing gave the same result at six threads as at eight and twelve.
+
+D4's fifth ECO round, uncapped
+------------------------------
+
+Commit 5b9bb92 lets the ECO's detailed route run to the router's own end
+(64 iterations) and runs no rip-up passes. The round ran in a clean clone
+of that commit, with the clone of commit 0d8dc49's build folder copied in
+and its placed and routed databases kept (``make -o build/fde/place.odb -o
+build/fde/route.odb signoff-revision``, eight threads). Make extracted the
+routed layout again, since the extraction's inputs had changed, and the
+round repeated the fourth up to the cap: 263 antenna violations and 422
+diodes, 502 cells added and 154 resized, overflow 61 and then 0 with
+1,208 nets added, and the same counts at every iteration to the 31st.
+Past the old cap it went on::
+
+  14369 3614 3066 1453 1013 925 863 799 799 790 675 650 412 374 200 174
+  167 753 259 145 65 33 31 29 29 29 29 9 7 7 7 7 5 5 5 2 2 2 2 0
+  eco: detailed route took 6655 s
+
+It converged in its 40th iteration, in 1 h 51 min. Its timing before the
+route, in the stage's estimate, was +0.011 ns of setup and +0.051 ns of
+hold in every mode (before it: -0.135 ns and -0.068 ns).
+
+The first antenna round then found 67 nets (77 violations), inserted 165
+diodes and routed 77 nets again. Its detailed route started as the
+round's own had, from a new session of the router over the whole block::
+
+  6303 2583 2241 1507 1117 1023 912 863 863 861 807 739 571 509
+
+Each antenna round is a detailed route of its own, and this one had taken
+over an hour for 14 iterations when this record was written. The
+round had written no ECO database then, so it has no sign-off figure in
+this record.

@@ -539,14 +539,36 @@ if {[string is integer -strict $left] && $left > 0 && $left <= 50} {
 if {$left ne "0"} {
   error "eco: detailed route left $left violations (reports/${eco_output}_drc.rpt)"
 }
+# Each round's detailed route starts the router afresh over the whole block:
+# on D4's fifth round the first one, for 77 nets and 165 diodes, went from
+# 6,303 violations in its first iteration to 509 in its 14th. repair_antennas
+# leaves alone a net that already carries a diode (GRT-0243), so a round
+# that added no diode would route nothing new, and the rounds stop there.
+proc diode_count {block diode_cell} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $diode_cell} {
+      incr count
+    }
+  }
+  return $count
+}
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $build/reports/${eco_output}_antenna.rpt]
   puts "antenna round $round: $antenna_nets nets"
   if {!$antenna_nets} break
+  set diodes_before [diode_count $block $diode_cell]
   repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
+  set diodes_now [expr {[diode_count $block $diode_cell] - $diodes_before}]
+  puts "antenna round $round: $diodes_now diodes added"
+  if {!$diodes_now} {
+    puts "eco: antenna round $round added no diode, so $antenna_nets nets stay for sign-off to judge"
+    break
+  }
   global_connect
   eco_detailed_route $route_args
   lap "antenna round $round"
+  puts "antenna round $round: [violations $build/reports/${eco_output}_drc.rpt] violations in the router's report"
 }
 set diodes 0
 foreach inst [$block getInsts] {
