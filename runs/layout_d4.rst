@@ -286,7 +286,26 @@ Past the old cap it went on::
   167 753 259 145 65 33 31 29 29 29 29 9 7 7 7 7 5 5 5 2 2 2 2 0
   eco: detailed route took 6655 s
 
-It converged in its 40th iteration, in 1 h 51 min. Its timing before the
+It converged in its 40th iteration, in 1 h 51 min. Its reports every
+five iterations put the entries in the knot at the gap's mouth (x 1,200
+to 1,320 um, y 880 to 960 um):
+
+=========  ========  ===============  ==================
+iteration  entries   at the mouth     at the gap's top
+=========  ========  ===============  ==================
+5          925       731              105
+10         675       640              32
+15         174       167              7
+20         65        65               0
+25         29        29               0
+30         7         7                0
+35         2         2                0
+=========  ========  ===============  ==================
+
+Six of the seven at the 30th iteration and both at the 35th lay within
+6 um of the south-east corner of ``u_bank2`` (1,248 by 946 um), where
+met1 and met2 wires of ``u_regs.rdata_core`` pass the macro's edge; the
+seventh lay 30 um east of it. Its timing before the
 route, in the stage's estimate, was +0.011 ns of setup and +0.051 ns of
 hold in every mode (before it: -0.135 ns and -0.068 ns).
 

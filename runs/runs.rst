@@ -95,6 +95,9 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d4`_               D4, ECO 3       ECO detailed 6     --        --        --     --        799      --           --
 `layout_d4`_               D4, ECO 4       ECO detailed 31    --        --        --     --        7        --           --
 `layout_d4`_               D4, ECO 4       rip-up pass 1      --        --        --     --        13       --           --
+`layout_d4`_               D4, ECO 5       ECO repair         +0.01     0.00      +0.05  --        --       --           --
+`layout_d4`_               D4, ECO 5       ECO detailed 40    --        --        --     --        0        --           --
+`layout_d4`_               D4, 5b9bb92     after repair       -0.66     -72.3     -0.05  0         --       --           --
 `final_routability`_       FD7, 1ac38f3    clock tree         -1.15     -12.23    --     --        --       --           49.24%
 `final_routability`_       FD7             after repair       -1.91     --        +0.08  0         --       --           --
 `final_routability`_       FD9, plain      clock tree         -0.48     -10.19    --     --        --       --           47.90%

@@ -43,12 +43,17 @@ the records after it:
   repair serves) and record (runs/signoff.csv holds layout D's figures);
   open: antenna, electrical. D4 was built again on a new machine from a
   clean clone of commit 0d8dc49 (twelve threads after placement), with
-  the same figures through its detailed route. Its fourth ECO round,
+  the same figures through its detailed route, and again in the
+  project's build folder from commit 5b9bb92 at six threads, with placed
+  and clock-tree databases identical byte for byte. Its fourth ECO round,
   whose violations sat at the mouth of the north gap under the register
   port's pins (673 of 925 reported at its fifth iteration), ended its
-  capped route at 7 violations in 31 iterations; its first rip-up pass
-  then went to 118 and ended at 13, the second went to 168, and it had
-  not finished at the end of the session, so the round has no sign-off figure (runs/layout_d4.rst).
+  route capped at 30 iterations with 7 violations, and its rip-up passes
+  made it worse (13, then 19). Its fifth round, with the route uncapped
+  from commit 5b9bb92, converged to no violations in its 40th iteration
+  (1 h 51 min), and its first antenna round (67 nets, 165 diodes) was
+  routing when this text was written, so the round has no sign-off figure
+  yet (runs/layout_d4.rst).
 * **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
   LEF's wire values, resumed past the route judgement and finished from
   its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
@@ -173,12 +178,12 @@ Open:
 
 - Setup. Layout C misses by 26 ps on two complex-multiplier endpoints
   after two sizing rounds. Layout D4 misses by 0.135 ns on 6 endpoints
-  (`u_engine.g_cmul[2]`) at its route stage. Its first ECO round read
-  -0.135 ns and hold -0.068 ns on the extracted route stage, estimated
-  +0.011 ns and +0.051 ns after its repair, and was in its detailed route
-  when this record was written (101 violations, mostly shorts on met1
-  and met2, in iterations 26 and 27 of its 40, at about one thread an
-  iteration); its result is not in this record (runs/layout_d4.rst).
+  (`u_engine.g_cmul[2]`) at its route stage. Its ECO rounds read -0.135
+  ns and hold -0.068 ns on the extracted route stage and +0.011 ns and
+  +0.051 ns in their estimate after repair. The fifth round's detailed
+  route converged; its antenna rounds and its second round had not ended
+  when this text was written, and no extraction of an ECO database exists
+  (runs/layout_d4.rst).
 - Hold at D4's route stage: two port-1 address pins of `u_bank2`,
   -0.118 ns at ss and -0.068 ns at ff, before the ECO's hold repair.
 - The final misses setup. Layout FD (LEF wire values) misses by 1.540 ns
@@ -210,14 +215,20 @@ Open:
   over its limit of 0.640 (a pending row).
 - The ECO's hand-over of a few leftover violations to a new attempt
   (commit 1830e96) has not yet run on a layout.
-- The ECO cannot clear the north gap's mouth on D4. The register port's
-  pins sit on the north edge above the gap between `u_bank2` and
-  `u_bank3`, which draws the register file to the gap's mouth, and every
-  ECO round whose violations were mapped (the second and the fourth) left
-  them there. The fix needs
-  a new base placement that keeps room at the mouth; the face strips of
-  the final cost the base 0.47 ns after global-route repair (layout D5)
-  and were not taken (runs/layout_d4.rst, runs/final_routability.rst).
+- Each antenna round of the ECO is a detailed route of the whole block
+  from its first iteration: on D4's fifth round the first one, for 77
+  nets, started at 6,303 violations and stood at 509 after 14 iterations
+  and over an hour. From commit 602b186 a round that adds no diode ends
+  the rounds; that has not yet run.
+- The mouth of the north gap on D4. The register port's pins sit on the
+  north edge above the gap between `u_bank2` and `u_bank3`, which draws
+  the register file to the gap's mouth, and every ECO round's violations
+  that were mapped (the second, fourth and fifth) lay there. The fifth
+  round's uncapped route cleared them in 40 iterations; a base placement
+  that keeps room at the mouth would shorten every route there. The face
+  strips of the final cost the base 0.47 ns after global-route repair
+  (layout D5) and were not taken (runs/layout_d4.rst,
+  runs/final_routability.rst).
 - Commit ad1003b had dropped the extraction rules, so no clean clone
   between it and commit 1555a16 builds past the route stage.
 - No run has been one `make signoff` of both revisions.
