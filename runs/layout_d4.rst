@@ -310,12 +310,23 @@ route, in the stage's estimate, was +0.011 ns of setup and +0.051 ns of
 hold in every mode (before it: -0.135 ns and -0.068 ns).
 
 The first antenna round then found 67 nets (77 violations), inserted 165
-diodes and routed 77 nets again. Its detailed route started as the
-round's own had, from a new session of the router over the whole block::
+diodes (GRT-0015) and routed 77 nets again; some nets that already carried
+a diode were left (GRT-0243). Its detailed route is a new call of the
+router, which starts again from its first iteration over the whole block::
 
-  6303 2583 2241 1507 1117 1023 912 863 863 861 807 739 571 509
+  6303 2583 2241 1507 1117 1023 912 863 863 861 807 739 571 509 329 321
+  321 1427 423 312 255 245 237 237 211 631
 
-Each antenna round is a detailed route of its own, and this one had taken
-over an hour for 14 iterations when this record was written. The
-round had written no ECO database then, so it has no sign-off figure in
-this record.
+After 26 iterations and about 2 h 45 min it stood at 631, having risen
+at the 18th and 26th as the router's costs changed, much as the round's
+own route had. The round had written no ECO database when this record was
+written, so it has no extraction or sign-off figure here. Its make goes on
+to the second round when the antenna rounds end.
+
+So the ECO's antenna rounds, not its repair route, are now the long part
+of a round: each costs about as much as the repair route itself, and a
+net that already carries a diode is not repaired by them. Commit 602b186
+ends the rounds when one adds no diode; it has not run yet. Diodes placed
+before the repair route for the nets that it will route, on their global
+routes as the route stage does, would need only one detailed route; that
+was not tried.

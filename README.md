@@ -23,7 +23,7 @@ The block is flat, so its own timing is its flat timing. Every timing figure
 rests on the SRAMs' typical-only Liberty views, so each is an estimate. The
 RTL figures come from commit c732694 (the RTL freeze) with the bench of
 commit 8d5cb8a. The layout figures come from these layouts in the outline
-derived again at 500 rows, and this text describes commit 680f6e7 and
+derived again at 500 rows, and this text describes commit 602b186 and
 the records after it:
 
 * **C**, the base, the best setup figure after ECO rounds
@@ -51,9 +51,10 @@ the records after it:
   route capped at 30 iterations with 7 violations, and its rip-up passes
   made it worse (13, then 19). Its fifth round, with the route uncapped
   from commit 5b9bb92, converged to no violations in its 40th iteration
-  (1 h 51 min), and its first antenna round (67 nets, 165 diodes) was
-  routing when this text was written, so the round has no sign-off figure
-  yet (runs/layout_d4.rst).
+  (1 h 51 min). Its first antenna round (67 nets, 165 diodes) is a new
+  detailed route of the block, which stood at 631 violations after 26
+  iterations and 2 h 45 min when this text was written, so the round has
+  no sign-off figure yet (runs/layout_d4.rst).
 * **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
   LEF's wire values, resumed past the route judgement and finished from
   its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
@@ -169,7 +170,8 @@ Closed:
   15 min 54 s, 22 min 51 s and 19 min 15 s on a machine shared with
   layout runs, and on commit 29f1fdf in 18 min 37 s on an idle machine,
   and on commits 4cd377f and 9c0dcb2 in 18 min 46 s and 17 min 27 s
-  beside layout runs.
+  beside layout runs. The latest whole run passed on commit f388aa9 in
+  25 min 18 s beside two layout runs (runs/ci_time.rst).
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
@@ -217,9 +219,11 @@ Open:
   (commit 1830e96) has not yet run on a layout.
 - Each antenna round of the ECO is a detailed route of the whole block
   from its first iteration: on D4's fifth round the first one, for 77
-  nets, started at 6,303 violations and stood at 509 after 14 iterations
-  and over an hour. From commit 602b186 a round that adds no diode ends
-  the rounds; that has not yet run.
+  nets, started at 6,303 violations and stood at 631 after 26 iterations
+  and 2 h 45 min. From commit 602b186 a round that adds no diode ends
+  the rounds; that has not yet run. Diodes for the rerouted nets placed
+  on their global routes before the repair route would need only one
+  detailed route; that was not tried.
 - The mouth of the north gap on D4. The register port's pins sit on the
   north edge above the gap between `u_bank2` and `u_bank3`, which draws
   the register file to the gap's mouth, and every ECO round's violations
