@@ -109,6 +109,9 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `final_routability`_       D5, strips      clock tree         -0.13     -0.51     --     --        --       --           43.94%
 `final_routability`_       D5              global route       -1.27     -502.7    +0.05  0         --       --           --
 `final_routability`_       D5              after repair       -1.13     -83.9     +0.08  0         --       --           --
+`gap_mouths`_              D6, mouths      detailed place     -1.37     -52.3     --     --        --       --           --
+`gap_mouths`_              D6              clock tree         -0.40     -1.78     --     --        --       --           43.96%
+`gap_mouths`_              D6              global route       -1.50     -453.2    +0.01  92        --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -142,3 +145,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _route_reserve: route_reserve.rst
 .. _layout_d4: layout_d4.rst
 .. _final_routability: final_routability.rst
+.. _gap_mouths: gap_mouths.rst

@@ -228,11 +228,14 @@ Open:
   north edge above the gap between `u_bank2` and `u_bank3`, which draws
   the register file to the gap's mouth, and every ECO round's violations
   that were mapped (the second, fourth and fifth) lay there. The fifth
-  round's uncapped route cleared them in 40 iterations; a base placement
-  that keeps room at the mouth would shorten every route there. The face
-  strips of the final cost the base 0.47 ns after global-route repair
-  (layout D5) and were not taken (runs/layout_d4.rst,
-  runs/final_routability.rst).
+  round's uncapped route cleared them in 40 iterations. The face strips
+  of the final cost the base 0.47 ns after global-route repair (layout
+  D5) and were not taken (runs/final_routability.rst). Layout D6 capped
+  the band in front of each macro gap at 0.5 during placement: the mouth
+  fell from 0.77 to 0.58 after the clock tree, but the first global route
+  overflowed 92 tracks in and in front of the gap (D4: none) and setup
+  read 0.30 ns worse after the clock tree, so the demand comes from the
+  register port's nets themselves (runs/gap_mouths.rst).
 - Commit ad1003b had dropped the extraction rules, so no clean clone
   between it and commit 1555a16 builds past the route stage.
 - No run has been one `make signoff` of both revisions.
