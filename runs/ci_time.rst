@@ -223,7 +223,7 @@ in 14 minutes 46 seconds.
 The cell-delay netlist
 ----------------------
 
-Thirteen whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
+Fourteen whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
 environment; the third and the seventh had the machine to themselves, and
 the others shared it with layout runs:
 
@@ -254,6 +254,8 @@ e71b13a    fitted wire values before global routing     15 min 54 s     pass, 40
            67d7962
 f388aa9    routability option removed from the place    25 min 18 s     pass, same figures
            stage, ECO route uncapped, records
+29bd55d    ECO antenna rounds, records only since       25 min 6 s      pass, same figures
+           f388aa9
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
@@ -302,3 +304,7 @@ round (eight threads) and the detailed route of the base's rebuild on
 commit 5b9bb92 (six threads). It is the first whole run since commit
 25630d5 took the routability option out of the place stage; the run on
 that commit was stopped unfinished with the session.
+
+The fourteenth shared the machine with the antenna round of D4's fifth
+ECO round, the base rebuild's detailed route and the global-route repair
+of layout D6 (one to two threads).

@@ -171,7 +171,8 @@ Closed:
   layout runs, and on commit 29f1fdf in 18 min 37 s on an idle machine,
   and on commits 4cd377f and 9c0dcb2 in 18 min 46 s and 17 min 27 s
   beside layout runs. The latest whole run passed on commit f388aa9 in
-  25 min 18 s beside two layout runs (runs/ci_time.rst).
+  25 min 18 s beside two layout runs, and on commit 29bd55d in 25 min
+  6 s beside three (runs/ci_time.rst).
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
