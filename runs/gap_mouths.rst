@@ -3,10 +3,11 @@ Layout D6: the band in front of each macro gap capped during placement
 
 Every detailed route of layout D4 and every one of its ECO rounds spent
 most of its iterations at the mouth of the north gap between ``u_bank2``
-and ``u_bank3`` (run record ``layout_d4``). A script of this run (not in
-the repository; it sums the standard-cell area inside a box) measured the
-band in front of each gap between neighbouring macros, from 46 um west of
-the gap to 46 um east of it and 46 um deep from the nearer macro face:
+and ``u_bank3`` (run record ``layout_d4``). The script ``gap_mouths.tcl``
+beside this record (``WIDEN=46 DEPTH=46``) sums the standard-cell area in
+the band in front of each gap between neighbouring macros, from 46 um west
+of the gap to 46 um east of it and 46 um deep from the macro face nearer
+the band:
 
 ========================================  =============  ============
 gap                                       D4, placed     D4, clock

@@ -326,7 +326,11 @@ to the second round when the antenna rounds end.
 So the ECO's antenna rounds, not its repair route, are now the long part
 of a round: each costs about as much as the repair route itself, and a
 net that already carries a diode is not repaired by them. Commit 602b186
-ends the rounds when one adds no diode; it has not run yet. Diodes placed
+ends the rounds when one adds no diode; it has not run yet. The route
+stage's own antenna rounds (``flow/lib/detail_route.tcl``, none by default)
+have the same loop without that stop; it was not changed there, since the
+file is an input of the route stage and the base's rebuild in the build
+folder was routing. Diodes placed
 before the repair route for the nets that it will route, on their global
 routes as the route stage does, would need only one detailed route; that
 was not tried.

@@ -559,9 +559,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {!$antenna_nets} break
   set diodes_before [diode_count $block $diode_cell]
   repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
-  set diodes_now [expr {[diode_count $block $diode_cell] - $diodes_before}]
-  puts "antenna round $round: $diodes_now diodes added"
-  if {!$diodes_now} {
+  set added_diodes [expr {[diode_count $block $diode_cell] - $diodes_before}]
+  puts "antenna round $round: $added_diodes diodes added"
+  if {!$added_diodes} {
     puts "eco: antenna round $round added no diode, so $antenna_nets nets stay for sign-off to judge"
     break
   }
