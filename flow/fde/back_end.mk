@@ -6,7 +6,7 @@ eco_spef = $(foreach corner,$(ECO_CORNERS),$(BUILD_DIR)/parasitics/$(1)/$(corner
 ECO_END_ITER ?=
 ECO_DRC_PASSES ?= 0
 ECO_PASS_END_ITER ?= 15
-ECO_ANTENNA_ROUNDS ?= 3
+ECO_ANTENNA_ROUNDS ?= 0
 
 .PHONY: cts route extract eco finish signoff
 
@@ -46,7 +46,11 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.hash
 # rip-up passes of ECO_DRC_PASSES, each of ECO_PASS_END_ITER iterations,
 # are off: on that round they went from 7 violations to 13 and then 19,
 # since each pass's first iteration rerouted the named nets' neighbours too.
-# Up to 50 leftover violations go to the next attempt instead.
+# Up to 50 leftover violations go to the next attempt instead. The antenna
+# rounds after the detailed route are off (ECO_ANTENNA_ROUNDS): in the same
+# session each is a detailed route of the whole block (3 h 50 min for 30
+# iterations on D4's fifth round), and the second round repairs the first
+# round's antennas in a session of its own instead.
 extract: $(call eco_spef,route)
 $(BUILD_DIR)/parasitics/route/%.spef: $(BUILD_DIR)/route.odb $(BUILD_DIR)/extract.hash
 	$(TOOL_ENV) EXTRACT_STAGE=route EXTRACT_CORNER=$* openroad -threads 1 -no_init -exit flow/fde/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log > /dev/null

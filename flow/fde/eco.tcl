@@ -186,10 +186,71 @@ lap "recording the cells and nets"
 # ANTENNAS ON THE DETAILED ROUTES
 # Diodes for what the route stage left go in before the timing repair, so
 # that one detailed route serves both.
+# repair_antennas leaves alone a net that already carries a diode (GRT-0243),
+# and the route stage's diodes were counted on global routes, which the
+# detailed route outgrew on some nets. So a failing net with diodes loses
+# them after the repair, and its wires too, since a wire that still names a
+# removed diode's pin stopped the next repair_antennas on a segmentation
+# fault. The net is then routed again below, and the repair on the global
+# routes counts its diodes afresh.
+proc failing_diode_nets {block diode_cell report} {
+  set channel [open $report]
+  set names [regexp -all -inline -line {^Net: (\S+)} [read $channel]]
+  close $channel
+  set found {}
+  foreach {- name} $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name from $report"
+    }
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $diode_cell} {
+        lappend diodes $inst
+      }
+    }
+    if {[llength $diodes]} {
+      dict set found $name $diodes
+    }
+  }
+  return [list [expr {[llength $names] / 2}] $found]
+}
+
+proc strip_diodes {block found} {
+  set count 0
+  dict for {name diodes} $found {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach inst $diodes {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  return $count
+}
+
+proc diode_count {block diode_cell} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $diode_cell} {
+      incr count
+    }
+  }
+  return $count
+}
 set antenna_nets [check_antennas -report_file $build/reports/${eco_output}_antenna_before.rpt]
 puts "antenna nets on the routed layout: $antenna_nets"
 if {$antenna_nets} {
+  lassign [failing_diode_nets $block $diode_cell $build/reports/${eco_output}_antenna_before.rpt] listed with_diodes
+  if {$listed != $antenna_nets} {
+    error "eco: check_antennas counted $antenna_nets nets and its report lists $listed"
+  }
   repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
+  set stripped [strip_diodes $block $with_diodes]
+  puts "eco: $stripped diodes and the wires taken off [dict size $with_diodes] failing nets that had diodes"
   global_connect
 }
 lap "antenna repair"
@@ -407,6 +468,50 @@ if {$overflow > 0} {
 }
 lap "global route"
 
+# ANTENNAS ON THE GLOBAL ROUTES OF THE TOUCHED NETS
+# On D4's fifth round, 64 of the 67 nets that failed the ratio after the
+# detailed route were nets that the round had routed again, from global
+# routes that no antenna repair had seen. repair_antennas reads a net
+# without wires on its global route: on D4's routed database, with the
+# wires of those 66 nets taken off and globally routed again, it put
+# diodes on 43 of them at the route stage's margin of 30% (runs/layout_d4.rst).
+# Every cell that is already placed is locked meanwhile, so that only the
+# diodes move, and a routed net that gains a diode loses its wires and is
+# routed again with the rest.
+set antenna_pins [net_pins $block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set diodes_before [diode_count $block $diode_cell]
+repair_antennas $diode_cell -iterations 1 -ratio_margin 30 -allow_congestion
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set antenna_diodes [expr {[diode_count $block $diode_cell] - $diodes_before}]
+global_connect
+set wired 0
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $antenna_pins $name] && [dict get $antenna_pins $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {$net in $touched} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wired
+  }
+  lappend touched $net
+}
+puts "eco: $antenna_diodes diodes on the global routes, $wired routed nets gained one"
+if {$wired} {
+  set overflow [eco_global_route $build/reports/${eco_output}_congestion_antenna.rpt]
+  puts "eco: global route after the diodes, overflow $overflow"
+}
+lap "antennas on the global routes"
+
 # The rerouted nets are timed from their global routes from here on, and
 # every other net keeps its extracted parasitics. Where the detailed route
 # is unfinished this reads setup too well, because the router detours the
@@ -541,18 +646,13 @@ if {$left ne "0"} {
 }
 # Each round's detailed route starts the router afresh over the whole block:
 # on D4's fifth round the first one, for 77 nets and 165 diodes, went from
-# 6,303 violations in its first iteration to 509 in its 14th. repair_antennas
-# leaves alone a net that already carries a diode (GRT-0243), so a round
-# that added no diode would route nothing new, and the rounds stop there.
-proc diode_count {block diode_cell} {
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $diode_cell} {
-      incr count
-    }
-  }
-  return $count
-}
+# 6,303 violations in its first iteration to 509 in its 14th, and stood at
+# 138 after 30 iterations and 3 h 50 min. So make runs no round
+# (ECO_ANTENNA_ROUNDS=0): the next ECO round, in a session of its own,
+# repairs what is left on the detailed routes before its timing repair, and
+# its one detailed route serves both. repair_antennas leaves alone a net
+# that already carries a diode (GRT-0243), so a round that added no diode
+# would route nothing new, and the rounds stop there.
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $build/reports/${eco_output}_antenna.rpt]
   puts "antenna round $round: $antenna_nets nets"
