@@ -334,3 +334,47 @@ folder was routing. Diodes placed
 before the repair route for the nets that it will route, on their global
 routes as the route stage does, would need only one detailed route; that
 was not tried.
+
+The ECO's antennas on global routes (commit ed0777f)
+----------------------------------------------------
+
+Of the 67 nets that the fifth round's first antenna round found, 64 were
+not among the 234 that the route stage had left: they were nets that the
+round had routed again, for its repair and for the 1,208 nets of the
+overflowed gcells, from global routes that no antenna repair had seen. Two
+scratch scripts on D4's routed database (outside the repository) read
+how ``repair_antennas`` treats the ECO's mixed state:
+
+* With the wires of those 66 nets that exist there taken off and the block
+  routed globally again, ``check_antennas`` counted 231 nets, and
+  ``repair_antennas`` at the route stage's margin of 30% found 408
+  violations, inserted 773 diodes and put a diode on 43 of the 66 nets.
+  So it reads a net without wires on its global route and every other net
+  on its detailed route.
+* With the 25 diodes of the five failing nets that carried diodes
+  destroyed, and their wires kept, the next ``repair_antennas`` stopped on
+  a segmentation fault in ``RepairAntennas::setDiodeLoc``
+  (``odb::dbInst::getBBox``), also after a second ``check_antennas``. The
+  wires still named the removed diodes' pins.
+
+Commit ed0777f puts both into the ECO stage. Before the timing repair,
+the nets that fail on their detailed routes and already carry diodes,
+which ``repair_antennas`` leaves alone (GRT-0243), lose those diodes and
+their wires after the repair of the others; their pins change, so they
+are routed again. After the global route of the touched nets, a second
+``repair_antennas`` at 30% serves the touched nets on their global routes,
+with every placed cell locked so that only the diodes move. The antenna
+rounds after the detailed route are off by default
+(``ECO_ANTENNA_ROUNDS=0``); the second ECO round repairs what is left,
+in a session of its own. The stage, stopped before its detailed route, read
+on D4's routed database::
+
+  antenna nets on the routed layout: 234
+  [INFO GRT-0015] Inserted 422 diodes.
+  eco: 25 diodes and the wires taken off 5 failing nets that had diodes
+  eco: 501 cells added, 153 resized, 25 removed, 925 nets to route again
+  eco: global route of the touched nets, overflow 65
+  eco: 1013 routed nets in the overflowed gcells routed again, overflow 0
+  [INFO GRT-0012] Found 179 antenna violations.
+  [INFO GRT-0015] Inserted 299 diodes.
+  eco: 299 diodes on the global routes, 0 routed nets gained one

@@ -505,7 +505,18 @@ dict for {name pins} [net_pins $block] {
   }
   lappend touched $net
 }
-puts "eco: $antenna_diodes diodes on the global routes, $wired routed nets gained one"
+# repair_antennas leaves wires made from the global routes on the nets that
+# it checked without wires: after it, 395 nets whose pins the round had
+# changed carried wires again, and the detailed route stopped in its first
+# iteration on DRT-1231 at pins of their neighbours. Those wires go.
+set made 0
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr made
+  }
+}
+puts "eco: $antenna_diodes diodes on the global routes, $wired routed nets gained one, $made wires of the global router taken off"
 if {$wired} {
   set overflow [eco_global_route $build/reports/${eco_output}_congestion_antenna.rpt]
   puts "eco: global route after the diodes, overflow $overflow"
