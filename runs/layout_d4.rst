@@ -378,3 +378,82 @@ on D4's routed database::
   [INFO GRT-0012] Found 179 antenna violations.
   [INFO GRT-0015] Inserted 299 diodes.
   eco: 299 diodes on the global routes, 0 routed nets gained one
+
+The stage, run to its detailed route on the same database, stopped in the
+router's first iteration on DRT-1231 (``Pin _083895_/S does not have access
+point``, then ``clkbuf_leaf_150_clk_core_regs/X`` and ``place28367/X``), in
+make's first two attempts and again in a new session on the database
+written just before the route. The cells round those pins had not moved
+(scratch listing of every cell within 5 um, against the routed
+database), and the router stopped the same way after ``pin_access`` had
+run first. Mirroring the three cells moved the stop to two other pins
+(``load_slew32562/X``, ``place20753/X``). The cause was in the wires: 395
+nets whose pins the round had changed carried wires again, which
+``repair_antennas`` had made from their global routes to check them and
+left in place. Commit c1e2411 takes such wires off the touched nets after
+the repair (1,778 on this database); the detailed route then ran its first
+two iterations with no stop (13,773 and 4,597 violations, against 12,418
+and 3,614 without the diodes on the global routes), and that test was
+stopped there.
+
+D4's fifth round without antenna rounds
+---------------------------------------
+
+The fifth round was run again in the same clone, at commit 1d7d8f3 with
+``ECO_ANTENNA_ROUNDS=0`` on make's command line (``make -o
+build/fde/place.odb -o build/fde/route.odb build/fde/eco.odb``, eight
+threads, beside other runs). It gave the same counts as before, and its
+detailed route the same violations at every iteration::
+
+  12418 3614 3066 1453 1013 925 863 799 799 790 675 650 412 374 200 174
+  167 753 259 145 65 33 31 29 29 29 29 9 7 7 7 7 5 5 5 2 2 2 2 0
+  eco: detailed route took 8516 s
+
+The stage's own figures after the route (+1.048 ns of setup, -0.130 ns
+of hold) time the rerouted nets on their global routes and are not a
+measure. Extracted with sign-off's rules by the extract stage, the
+database read -1.513 ns of setup (TNS -62.83 ns) and +0.005 ns of hold in
+the second round's timing before its repair.
+
+``signoff run signoff/fde.toml`` on the round's database, finished
+directly (``FINISH_STAGE=eco flow/fde/finish.tcl`` in a clone at commit
+1d7d8f3, outside make's chain):
+
+* slack: FAIL. Setup -1.5135 ns at ss_100C_1v60, 85 of 14,566 endpoints,
+  TNS -62.83 ns, worst ``g_cmul[2].u_cmul.shared_q[15]`` to ``p_im[11]``.
+  Hold passes at every corner, so the pending row for hold fails as unused.
+* electrical: open. Slew over 0.75 ns on 512 pins at ss (worst
+  ``_088132_/B``, 2.674 ns) and capacitance over on 21 (worst
+  ``place22227/X``, 503.3 fF against 330.5).
+* antenna: open. 67 nets, the 67 that the first antenna round had found.
+* lvs, routing, ir, power, macros, clocks, sdc, crossings, placement,
+  grid, bench, equiv: pass.
+
+The worst path loses 1.45 ns in one stage: ``place23576`` (clkbuf_4)
+drives 473.8 fF at a slew of 2.153 ns. Its net has three pins within 351
+by 6 um (x 1,112 to 1,463 um, y 522 to 528 um) and 0.467 pF of extracted
+wire, about four times what its half-perimeter would carry. The second
+round's detour test named it and ten more such nets, all driven by
+placement buffers and all in the band between y 490 and 750 um, far from
+the north gap; ``place22227`` and ``place21409``, the worst capacitance
+pins, drive two more of them (0.50 pF on 511 um). The round had routed
+them again: in the route stage's extraction the same eight nets read
+(scratch comparison of the two SPEF files at ss):
+
+===========  ==============  ============
+net          route stage     fifth round
+===========  ==============  ============
+net23576     0.092 pF        0.467 pF
+net28191     0.141 pF        0.533 pF
+net28157     0.184 pF        0.497 pF
+net22227     0.120 pF        0.501 pF
+net21409     0.118 pF        0.490 pF
+net18766     0.092 pF        0.430 pF
+net20021     0.098 pF        0.441 pF
+net28066     0.171 pF        0.399 pF
+===========  ==============  ============
+
+Whether the global route of the round or its detailed route made the
+detours was not read. The stage's test for detours only runs before its
+repair, on the input's extraction, so it found none on the routed
+database and first finds these on the round's own result.
