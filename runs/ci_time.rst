@@ -223,7 +223,7 @@ in 14 minutes 46 seconds.
 The cell-delay netlist
 ----------------------
 
-Fourteen whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
+Fifteen whole ``.ci/run`` runs on clean clones with an empty HOME and a bare
 environment; the third and the seventh had the machine to themselves, and
 the others shared it with layout runs:
 
@@ -256,6 +256,7 @@ f388aa9    routability option removed from the place    25 min 18 s     pass, sa
            stage, ECO route uncapped, records
 29bd55d    ECO antenna rounds, records only since       25 min 6 s      pass, same figures
            f388aa9
+3572887    ECO antennas on global routes, records       28 min 3 s      pass, same figures
 =========  ===========================================  ==============  ==============================
 
 The second run shared the machine with the global routes and repair of
@@ -308,3 +309,8 @@ that commit was stopped unfinished with the session.
 The fourteenth shared the machine with the antenna round of D4's fifth
 ECO round, the base rebuild's detailed route and the global-route repair
 of layout D6 (one to two threads).
+
+The fifteenth shared the machine with the second ECO round of D4's fifth
+round (ten threads) and a sign-off run of its first round's database
+(four jobs). CI runs no ECO stage, so the ECO changes of commits ed0777f
+and c1e2411 do not reach it.

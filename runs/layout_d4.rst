@@ -457,3 +457,38 @@ Whether the global route of the round or its detailed route made the
 detours was not read. The stage's test for detours only runs before its
 repair, on the input's extraction, so it found none on the routed
 database and first finds these on the round's own result.
+
+Detours of the ECO's global route
+---------------------------------
+
+The round's global route of the touched nets runs on the routed block,
+whose detailed wires take the tracks, with every layer's reserve at 0.
+Three variants of the stage were stopped before the detailed route and
+written out (scratch copies of ``flow/fde/eco.tcl`` at commit c1e2411, four
+to six threads, on D4's routed database). Their guides were read against
+each unwired net's half-perimeter; the guide length is the sum of the long
+sides of the net's guide boxes, so it counts a via stack and a layer
+change more than once, and only the ratio between variants means much:
+
+=============================================  ==========  =========  ===============
+variant                                        overflow    nets       guide > 3 x HPWL
+                                                                      + 100 um
+=============================================  ==========  =========  ===============
+commit c1e2411 (the overflowed gcells'         65, then 0  2,042      135
+routed nets routed again)
+the same with ``-critical_nets_percentage 5``  59, then 0  2,106      162
+``global_route -start_incremental`` before     30          1,037      66
+the edits and ``-end_incremental`` after,
+no nets added from the overflowed gcells
+=============================================  ==========  =========  ===============
+
+With the critical nets routed first, more of the eleven nets of the
+second round's detour test ran down to the die's south edge (guides to
+y 0 to 28 um for six of them, against two at commit c1e2411), so that
+option was not taken. The incremental route kept those eleven nets at
+their route-stage guides (``net23576`` 455 um, as at the route stage,
+against 1,283 um at commit c1e2411), and routed half the nets, but left
+30 tracks of overflow to the detailed route, which the overflowed
+gcells' nets had cleared before (record sections above: 101 violations
+stood in such a knot on D4's first round). None of the three was taken
+through a detailed route.
