@@ -396,8 +396,8 @@ two iterations with no stop (13,773 and 4,597 violations, against 12,418
 and 3,614 without the diodes on the global routes), and that test was
 stopped there.
 
-D4's fifth round without antenna rounds
----------------------------------------
+D4's fifth round without antenna rounds (ECO 5b)
+------------------------------------------------
 
 The fifth round was run again in the same clone, at commit 1d7d8f3 with
 ``ECO_ANTENNA_ROUNDS=0`` on make's command line (``make -o
@@ -426,8 +426,16 @@ directly (``FINISH_STAGE=eco flow/fde/finish.tcl`` in a clone at commit
   ``_088132_/B``, 2.674 ns) and capacitance over on 21 (worst
   ``place22227/X``, 503.3 fF against 330.5).
 * antenna: open. 67 nets, the 67 that the first antenna round had found.
-* lvs, routing, ir, power, macros, clocks, sdc, crossings, placement,
-  grid, bench, equiv: pass.
+* lvs, drc, routing, ir, power, macros, clocks, sdc, crossings,
+  placement, grid, bench, equiv, gatesim, mutants, goals: pass; record
+  fails, since runs/signoff.csv holds layout D's figures.
+* utilization 45.99% and 713,647 um2 of cells (``final_summary.rpt``).
+
+``SIGNOFF FAIL fde (not signed off): 25 passed; failed: slack, record;
+open: antenna, electrical``.
+
+Picture: ``layout_d4_eco5b_gds.png`` (``make image-gds`` on that finished
+database's GDS).
 
 The worst path loses 1.45 ns in one stage: ``place23576`` (clkbuf_4)
 drives 473.8 fF at a slew of 2.153 ns. Its net has three pins within 351

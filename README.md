@@ -23,7 +23,7 @@ The block is flat, so its own timing is its flat timing. Every timing figure
 rests on the SRAMs' typical-only Liberty views, so each is an estimate. The
 RTL figures come from commit c732694 (the RTL freeze) with the bench of
 commit 8d5cb8a. The layout figures come from these layouts in the outline
-derived again at 500 rows, and this text describes commit 602b186 and
+derived again at 500 rows, and this text describes commit a48ccd0 and
 the records after it:
 
 * **C**, the base, the best setup figure after ECO rounds
@@ -51,10 +51,16 @@ the records after it:
   route capped at 30 iterations with 7 violations, and its rip-up passes
   made it worse (13, then 19). Its fifth round, with the route uncapped
   from commit 5b9bb92, converged to no violations in its 40th iteration
-  (1 h 51 min). Its first antenna round (67 nets, 165 diodes) is a new
-  detailed route of the block, which stood at 631 violations after 26
-  iterations and 2 h 45 min when this text was written, so the round has
-  no sign-off figure yet (runs/layout_d4.rst).
+  (1 h 51 min); run again without antenna rounds at commit 1d7d8f3 it
+  repeated that route exactly. `signoff run signoff/fde.toml` on that
+  database, finished directly outside make: `SIGNOFF FAIL`, 25 passed;
+  failed: slack (setup -1.5135 ns on 85 endpoints) and record; open:
+  antenna (67 nets) and electrical (slew on 512 pins, capacitance on
+  21); hold, LVS, DRC and routing pass. The setup and slew misses sit
+  behind long nets of placement buffers that the round routed again;
+  eight of them read three to five times their route-stage capacitance
+  (runs/layout_d4.rst). Its second round, at commit c1e2411, was in its
+  detailed route when this text was written.
 * **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
   LEF's wire values, resumed past the route judgement and finished from
   its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
@@ -72,15 +78,15 @@ the records after it:
 Neither revision is signed off. Layouts D (LEF wire values) and D2 (fitted
 values, the old reserve; runs/layout_d2.rst) are superseded by D4.
 
-| target | required | base, layout C | base, layout D4 | final, layout FD | where |
+| target | required | base, layout C | base, layout D4 (route stage; fifth ECO round's first round) | final, layout FD | where |
 |---|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints | -0.135 ns on 6 of 14,566 (route stage, no ECO round) | -1.540 ns on 626 of 15,588 (route stage) | sign-off |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | -0.068 ns on two `u_bank2` address pins (-0.118 ns at ss; route stage, before the ECO's hold repair) | +0.031 ns | sign-off |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints | -0.135 ns on 6 of 14,566; -1.514 ns on 85 | -1.540 ns on 626 of 15,588 (route stage) | sign-off |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | -0.068 ns on two `u_bank2` address pins (-0.118 ns at ss); +0.005 ns, passes at every corner | +0.031 ns | sign-off |
 | detailed routing, LVS | no violations, no shorts | clean | clean | clean | sign-off |
 | DRC (sign-off deck) | clean | clean | clean | clean | sign-off |
-| antennas | none over the ratio | none | 234 nets (route stage, before the ECO) | 124 nets (route stage, before the ECO) | sign-off |
+| antennas | none over the ratio | none | 234 nets; 67 nets | 124 nets (route stage, before the ECO) | sign-off |
 | clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 122 ps, passes | 134 ps, passes | sign-off |
-| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins | slew over on 263 pins, none on capacitance (worst 1.333 ns on a net with an antenna diode; route stage, before the ECO) | slew over on 11 pins | sign-off |
+| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins | slew over on 263 pins, none on capacitance (worst 1.333 ns on a net with an antenna diode); slew over on 512 pins (worst 2.674 ns), capacitance on 21 | slew over on 11 pins | sign-off |
 | clock-domain crossings | every synchronizer first stage feeds one flop | scan chain 0 ended on `u_ack_sync` | passes | passes | sign-off |
 | throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | 642.8 | 642.8 | bench `test=workload` |
 | throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | 647.5 | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
@@ -181,14 +187,23 @@ Open:
 
 - Setup. Layout C misses by 26 ps on two complex-multiplier endpoints
   after two sizing rounds. Layout D4 misses by 0.135 ns on 6 endpoints
-  (`u_engine.g_cmul[2]`) at its route stage. Its ECO rounds read -0.135
-  ns and hold -0.068 ns on the extracted route stage and +0.011 ns and
-  +0.051 ns in their estimate after repair. The fifth round's detailed
-  route converged; its antenna rounds and its second round had not ended
-  when this text was written, and no extraction of an ECO database exists
-  (runs/layout_d4.rst).
-- Hold at D4's route stage: two port-1 address pins of `u_bank2`,
-  -0.118 ns at ss and -0.068 ns at ff, before the ECO's hold repair.
+  (`u_engine.g_cmul[2]`) at its route stage. Its fifth ECO round's first
+  round read +0.011 ns in its estimate after repair and -1.5135 ns in
+  sign-off (85 endpoints), behind long nets that it had routed again
+  (0.092 pF at the route stage against 0.467 pF on the worst path's
+  net). In a test of the same stage at commit c1e2411, stopped before
+  its detailed route, the global route of the touched nets and of the
+  nets in the overflowed gcells gave such nets guides round the full
+  band, two of them as far as the die's south edge. Its second round reroutes the eleven such nets on failing paths
+  and repairs by sizing (-0.127 ns in its estimate); its detailed route
+  was again held up in the knot at the north gap's mouth when this text
+  was written. GRT's incremental mode kept those nets at their
+  route-stage guides in a test stopped before the detailed route, but
+  left 30 tracks of overflow (runs/layout_d4.rst).
+- Hold: D4's route stage misses on two port-1 address pins of
+  `u_bank2` (-0.118 ns at ss, -0.068 ns at ff); the fifth round's first
+  round passes (+0.005 ns), and the pending row stays until a
+  database that make builds passes.
 - The final misses setup. Layout FD (LEF wire values) misses by 1.540 ns
   at its route stage. On the fitted values its layouts up to FD7 were
   stopped at or before the route judgement, the last at -1.91 ns (FD7),
@@ -208,23 +223,27 @@ Open:
   on D4 cost no more area than a repair of the finished placement without
   them (41.80% against 41.97%), so the 0.75 ns slew limit on the fitted
   wire values takes the room (runs/route_reserve.rst).
-- Antennas: 234 nets on D4's route stage and 124 on FD's, which the ECO
-  repairs.
+- Antennas: 234 nets on D4's route stage and 124 on FD's. The fifth
+  round's first round left 67, 64 of them on nets that it had rerouted
+  from global routes that no repair had seen; from commit ed0777f the
+  ECO repairs the rerouted nets on their global routes too, and a
+  failing net with diodes loses them and is counted afresh. That has
+  not run through a detailed route to sign-off.
 - Slew at ss: 263 pins on D4's route stage, because the route stage's
   slew repair runs before its antenna diodes go in (worst 1.333 ns on a
-  net with a diode); 11 pins on FD.
+  net with a diode), and 512 on the fifth round's first round, behind
+  the detoured nets; 11 pins on FD.
 - The placement density check: D4's placed database (D3's, byte for
   byte) reaches 0.640 at the 90th percentile of the band's bins, just
   over its limit of 0.640 (a pending row).
 - The ECO's hand-over of a few leftover violations to a new attempt
   (commit 1830e96) has not yet run on a layout.
 - Each antenna round of the ECO is a detailed route of the whole block
-  from its first iteration: on D4's fifth round the first one, for 77
-  nets, started at 6,303 violations and stood at 631 after 26 iterations
-  and 2 h 45 min. From commit 602b186 a round that adds no diode ends
-  the rounds; that has not yet run. Diodes for the rerouted nets placed
-  on their global routes before the repair route would need only one
-  detailed route; that was not tried.
+  from its first iteration (3 h 50 min for 30 iterations on D4's fifth
+  round), so from commit ed0777f make runs none and the next ECO round
+  repairs what is left in a session of its own. The global-route repair
+  left wires on the nets it checked, which stopped the detailed route on
+  DRT-1231 until commit c1e2411 took them off.
 - The mouth of the north gap on D4. The register port's pins sit on the
   north edge above the gap between `u_bank2` and `u_bank3`, which draws
   the register file to the gap's mouth, and every ECO round's violations
