@@ -500,3 +500,41 @@ against 1,283 um at commit c1e2411), and routed half the nets, but left
 gcells' nets had cleared before (record sections above: 101 violations
 stood in such a knot on D4's first round). None of the three was taken
 through a detailed route.
+
+The second round of ECO 5b (commit c1e2411)
+-------------------------------------------
+
+Make ran the second round on the first round's database and its
+extraction (``make -o build/fde/place.odb -o build/fde/route.odb -o
+build/fde/eco.odb build/fde/eco2.odb``, ten threads), with the stage of
+commit c1e2411::
+
+  before the ECO       func     setup WNS  -1.513 TNS   -62.830  hold WNS   0.005
+  eco: 11 detoured nets on failing paths (reports/eco2_detours.rpt)
+  antenna nets on the routed layout: 67
+  [INFO GRT-0015] Inserted 165 diodes.
+  eco: 44 diodes and the wires taken off 8 failing nets that had diodes
+  repair pass 1        func     setup WNS  -0.127 TNS    -0.265  hold WNS   0.052
+  eco: 175 cells added, 546 resized, 44 removed, 1641 nets to route again
+  eco: global route of the touched nets, overflow 39
+  eco: 629 routed nets in the overflowed gcells routed again, overflow 8
+  [INFO GRT-0015] Inserted 274 diodes.
+  eco: 274 diodes on the global routes, 0 routed nets gained one, 2115 wires of the global router taken off
+
+The repair's -0.127 ns counts the eleven detoured nets at their extracted
+capacitance, since they are routed again only after it. Its detailed
+route, by iteration::
+
+  12296 3611 3061 1457 1002 778 668 645 528 528 392 259 253 223 217 217
+  170 662 239 116 114 97 52 52 23 23 23 11 11 7 7 7 7 7 7 7 7 5 3 3 3 3
+
+Its reports every five iterations put the entries at the north gap's
+mouth (x 1,200 to 1,300 um, y 900 to 960 um): 534 of 778 at the 5th
+iteration, 342 of 392 at the 10th, 217 of 217 at the 15th, 112 of 114 at
+the 20th and all of them from the 25th on. The three at the 40th lay
+within 18 um of the south-east corner of ``u_bank2`` (two met1 and met2
+shorts at 1,249 by 946 um, one met1 spacing at 1,260 by 931 um), where
+the fifth round's last two had also stood. The late iterations ran on about one
+thread (3 to 10 minutes each, CPU time equal to elapsed time). The
+round had not ended when this record was written, so it has no
+extraction or sign-off figure here.
