@@ -535,6 +535,37 @@ the 20th and all of them from the 25th on. The three at the 40th lay
 within 18 um of the south-east corner of ``u_bank2`` (two met1 and met2
 shorts at 1,249 by 946 um, one met1 spacing at 1,260 by 931 um), where
 the fifth round's last two had also stood. The late iterations ran on about one
-thread (3 to 10 minutes each, CPU time equal to elapsed time). The
-round had not ended when this record was written, so it has no
-extraction or sign-off figure here.
+thread (3 to 10 minutes each, CPU time equal to elapsed time). It went
+on ``2 2 2 1 1 0`` and converged in its 48th iteration (9,457 s). The
+stage's own figures after it (+0.602 ns, hold -0.113 ns) time the
+rerouted nets on their global routes and are no measure.
+
+Make finished the database (``build/fde/final.gds``), and ``signoff run
+signoff/fde.toml --record -j 12`` judged it. The items that had ended when
+this record was written:
+
+* slack: FAIL. Setup -1.6245 ns at ss_100C_1v60 on 99 of 14,566
+  endpoints, TNS -62.06 ns, worst ``g_cmul[3].u_cmul.b_sum[13]`` to
+  ``shared_q[33]``. Hold passes at every corner, so the pending row for
+  hold fails again as unused.
+* electrical: open. Slew over 0.75 ns on 753 pins at ss (worst
+  ``_103963_/A3`` and ``place28577/A``, 3.931 ns), capacitance over on 20
+  (worst ``place28578/X``, 621.1 fF against 353.4).
+* clocks: FAIL. Clock slew at tt 159.53 ps on 20 of 6,272 clock pins
+  (worst ``g_cmul[1].u_cmul.p_im[1]``), against 150 ps; the first round
+  and the route stage passed (122 ps).
+* antenna: open. 11 nets (from 67), worst ``u_regs.rdata_core[26]`` on
+  met2 at a ratio of 837.78 against 400.
+* lvs, routing, ir, power, macros, gatesim, mutants, rtl, crossings,
+  placement, grid, bench, equiv: pass. DRC and the record check had not
+  ended.
+* utilization 46.25% and 717,626 um2 of cells (``final_summary.rpt``).
+
+So the antenna repair on global routes took the antenna nets from 67 to
+11, and the hold misses stayed cleared, but the second round made setup,
+slew and the clock slew worse again. Like the first round, it routed
+again, with the overflowed gcells' nets, long nets whose new routes are
+longer; the slew and capacitance misses grew with them. The ECO's
+global route of a routed block, not its repair, is what costs the
+setup: each round's repair estimate (+0.011 and -0.127 ns) was lost in
+its reroute (-1.514 and -1.625 ns in sign-off).

@@ -100,6 +100,8 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_d4`_               D4, 5b9bb92     after repair       -0.66     -72.3     -0.05  0         --       --           --
 `layout_d4`_               D4, ECO 5b      ECO detailed 40    --        --        --     --        0        --           --
 `layout_d4`_               D4, ECO 5b      sign-off, ECO      -1.51     -62.83    +0.01  --        0        0.714 mm2    45.99%
+`layout_d4`_               D4, ECO 5b      ECO 2 detailed 48  --        --        --     --        0        --           --
+`layout_d4`_               D4, ECO 5b      sign-off, ECO 2    -1.62     -62.06    --     --        0        0.718 mm2    46.25%
 `final_routability`_       FD7, 1ac38f3    clock tree         -1.15     -12.23    --     --        --       --           49.24%
 `final_routability`_       FD7             after repair       -1.91     --        +0.08  0         --       --           --
 `final_routability`_       FD9, plain      clock tree         -0.48     -10.19    --     --        --       --           47.90%
