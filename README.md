@@ -59,8 +59,12 @@ the records after it:
   21); hold, LVS, DRC and routing pass. The setup and slew misses sit
   behind long nets of placement buffers that the round routed again;
   eight of them read three to five times their route-stage capacitance
-  (runs/layout_d4.rst). Its second round, at commit c1e2411, was in its
-  detailed route when this text was written.
+  (runs/layout_d4.rst). Its second round, at commit c1e2411, built by
+  make from the first, converged in 48 iterations; `signoff run` on its
+  finished database, in the items that had ended when this text was
+  written: slack fails (setup -1.6245 ns on 99 endpoints, hold passes),
+  clocks fails (clock slew 159.5 ps on 20 pins), antenna open on 11 nets
+  (from 67), electrical open (slew on 753 pins); LVS and routing pass.
 * **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
   LEF's wire values, resumed past the route judgement and finished from
   its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
@@ -194,16 +198,17 @@ Open:
   net). In a test of the same stage at commit c1e2411, stopped before
   its detailed route, the global route of the touched nets and of the
   nets in the overflowed gcells gave such nets guides round the full
-  band, two of them as far as the die's south edge. Its second round reroutes the eleven such nets on failing paths
-  and repairs by sizing (-0.127 ns in its estimate); its detailed route
-  was again held up in the knot at the north gap's mouth when this text
-  was written. GRT's incremental mode kept those nets at their
+  band, two of them as far as the die's south edge. Its second round
+  rerouted the eleven such nets on failing paths and repaired by sizing
+  (-0.127 ns in its estimate), and read -1.6245 ns in sign-off, since its
+  own reroute detoured other long nets; so the ECO's global route of a
+  routed block, not its repair, costs the setup. GRT's incremental mode kept those nets at their
   route-stage guides in a test stopped before the detailed route, but
   left 30 tracks of overflow (runs/layout_d4.rst).
 - Hold: D4's route stage misses on two port-1 address pins of
   `u_bank2` (-0.118 ns at ss, -0.068 ns at ff); the fifth round's first
-  round passes (+0.005 ns), and the pending row stays until a
-  database that make builds passes.
+  round passes (+0.005 ns) and so does the second, which make built;
+  the pending row stays until the base's sign-off layout is chosen.
 - The final misses setup. Layout FD (LEF wire values) misses by 1.540 ns
   at its route stage. On the fitted values its layouts up to FD7 were
   stopped at or before the route judgement, the last at -1.91 ns (FD7),
