@@ -207,8 +207,9 @@ Open:
   left 30 tracks of overflow (runs/layout_d4.rst).
 - Hold: D4's route stage misses on two port-1 address pins of
   `u_bank2` (-0.118 ns at ss, -0.068 ns at ff); the fifth round's first
-  round passes (+0.005 ns) and so does the second, which make built;
-  the pending row stays until the base's sign-off layout is chosen.
+  round passes (+0.005 ns) and so does the second, which make built,
+  so the pending row for hold is removed (sign-off had failed it as
+  unused on both).
 - The final misses setup. Layout FD (LEF wire values) misses by 1.540 ns
   at its route stage. On the fitted values its layouts up to FD7 were
   stopped at or before the route judgement, the last at -1.91 ns (FD7),
