@@ -541,8 +541,9 @@ stage's own figures after it (+0.602 ns, hold -0.113 ns) time the
 rerouted nets on their global routes and are no measure.
 
 Make finished the database (``build/fde/final.gds``), and ``signoff run
-signoff/fde.toml --record -j 12`` judged it. The items that had ended when
-this record was written:
+signoff/fde.toml --record -j 12`` judged it, in the clone (its
+runs/signoff.csv was not brought over, since no ``make signoff`` of both
+revisions has run):
 
 * slack: FAIL. Setup -1.6245 ns at ss_100C_1v60 on 99 of 14,566
   endpoints, TNS -62.06 ns, worst ``g_cmul[3].u_cmul.b_sum[13]`` to
@@ -557,8 +558,11 @@ this record was written:
 * antenna: open. 11 nets (from 67), worst ``u_regs.rdata_core[26]`` on
   met2 at a ratio of 837.78 against 400.
 * lvs, routing, ir, power, macros, gatesim, mutants, rtl, crossings,
-  placement, grid, bench, equiv: pass. DRC and the record check had not
-  ended.
+  placement, grid, bench, equiv, drc, goals: pass; record is not
+  applicable in a ``--record`` run.
+
+``SIGNOFF FAIL fde (not signed off): 24 passed; failed: slack, clocks;
+open: antenna, electrical``.
 * utilization 46.25% and 717,626 um2 of cells (``final_summary.rpt``).
 
 So the antenna repair on global routes took the antenna nets from 67 to

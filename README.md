@@ -61,10 +61,10 @@ the records after it:
   eight of them read three to five times their route-stage capacitance
   (runs/layout_d4.rst). Its second round, at commit c1e2411, built by
   make from the first, converged in 48 iterations; `signoff run` on its
-  finished database, in the items that had ended when this text was
-  written: slack fails (setup -1.6245 ns on 99 endpoints, hold passes),
-  clocks fails (clock slew 159.5 ps on 20 pins), antenna open on 11 nets
-  (from 67), electrical open (slew on 753 pins); LVS and routing pass.
+  finished database: `SIGNOFF FAIL`, 24 passed; failed: slack (setup
+  -1.6245 ns on 99 endpoints, hold passes) and clocks (clock slew
+  159.5 ps on 20 pins); open: antenna (11 nets, from 67) and electrical
+  (slew on 753 pins); DRC, LVS and routing pass.
 * **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
   LEF's wire values, resumed past the route judgement and finished from
   its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
