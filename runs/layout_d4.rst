@@ -554,7 +554,9 @@ revisions has run):
   (worst ``place28578/X``, 621.1 fF against 353.4).
 * clocks: FAIL. Clock slew at tt 159.53 ps on 20 of 6,272 clock pins
   (worst ``g_cmul[1].u_cmul.p_im[1]``), against 150 ps; the first round
-  and the route stage passed (122 ps).
+  and the route stage passed (122 ps). The cause was not read; it has a
+  pending row, under which ``signoff run --only clocks`` on the same
+  database reads the class as open.
 * antenna: open. 11 nets (from 67), worst ``u_regs.rdata_core[26]`` on
   met2 at a ratio of 837.78 against 400.
 * lvs, routing, ir, power, macros, gatesim, mutants, rtl, crossings,

@@ -23,7 +23,7 @@ The block is flat, so its own timing is its flat timing. Every timing figure
 rests on the SRAMs' typical-only Liberty views, so each is an estimate. The
 RTL figures come from commit c732694 (the RTL freeze) with the bench of
 commit 8d5cb8a. The layout figures come from these layouts in the outline
-derived again at 500 rows, and this text describes commit a48ccd0 and
+derived again at 500 rows, and this text describes commit 6ef65f1 and
 the records after it:
 
 * **C**, the base, the best setup figure after ECO rounds
@@ -82,15 +82,15 @@ the records after it:
 Neither revision is signed off. Layouts D (LEF wire values) and D2 (fitted
 values, the old reserve; runs/layout_d2.rst) are superseded by D4.
 
-| target | required | base, layout C | base, layout D4 (route stage; fifth ECO round's first round) | final, layout FD | where |
+| target | required | base, layout C | base, layout D4 (route stage; fifth ECO round's first round; its second) | final, layout FD | where |
 |---|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints | -0.135 ns on 6 of 14,566; -1.514 ns on 85 | -1.540 ns on 626 of 15,588 (route stage) | sign-off |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | -0.068 ns on two `u_bank2` address pins (-0.118 ns at ss); +0.005 ns, passes at every corner | +0.031 ns | sign-off |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints | -0.135 ns on 6 of 14,566; -1.514 ns on 85; -1.625 ns on 99 | -1.540 ns on 626 of 15,588 (route stage) | sign-off |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | -0.068 ns on two `u_bank2` address pins (-0.118 ns at ss); +0.005 ns, passes at every corner; passes at every corner | +0.031 ns | sign-off |
 | detailed routing, LVS | no violations, no shorts | clean | clean | clean | sign-off |
 | DRC (sign-off deck) | clean | clean | clean | clean | sign-off |
-| antennas | none over the ratio | none | 234 nets; 67 nets | 124 nets (route stage, before the ECO) | sign-off |
-| clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 122 ps, passes | 134 ps, passes | sign-off |
-| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins | slew over on 263 pins, none on capacitance (worst 1.333 ns on a net with an antenna diode); slew over on 512 pins (worst 2.674 ns), capacitance on 21 | slew over on 11 pins | sign-off |
+| antennas | none over the ratio | none | 234 nets; 67 nets; 11 nets | 124 nets (route stage, before the ECO) | sign-off |
+| clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 122 ps, passes; passes; 159.5 ps on 20 of 6,272 | 134 ps, passes | sign-off |
+| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins | slew over on 263 pins, none on capacitance (worst 1.333 ns on a net with an antenna diode); slew over on 512 pins (worst 2.674 ns), capacitance on 21; slew over on 753 pins (worst 3.931 ns), capacitance on 20 | slew over on 11 pins | sign-off |
 | clock-domain crossings | every synchronizer first stage feeds one flop | scan chain 0 ended on `u_ack_sync` | passes | passes | sign-off |
 | throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | 642.8 | 642.8 | bench `test=workload` |
 | throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | 647.5 | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
@@ -202,9 +202,9 @@ Open:
   rerouted the eleven such nets on failing paths and repaired by sizing
   (-0.127 ns in its estimate), and read -1.6245 ns in sign-off, since its
   own reroute detoured other long nets; so the ECO's global route of a
-  routed block, not its repair, costs the setup. GRT's incremental mode kept those nets at their
-  route-stage guides in a test stopped before the detailed route, but
-  left 30 tracks of overflow (runs/layout_d4.rst).
+  routed block, not its repair, costs the setup. GRT's incremental mode
+  kept those nets at their route-stage guides in a test stopped before
+  the detailed route, but left 30 tracks of overflow (runs/layout_d4.rst).
 - Hold: D4's route stage misses on two port-1 address pins of
   `u_bank2` (-0.118 ns at ss, -0.068 ns at ff); the fifth round's first
   round passes (+0.005 ns) and so does the second, which make built,
@@ -233,12 +233,16 @@ Open:
   round's first round left 67, 64 of them on nets that it had rerouted
   from global routes that no repair had seen; from commit ed0777f the
   ECO repairs the rerouted nets on their global routes too, and a
-  failing net with diodes loses them and is counted afresh. That has
-  not run through a detailed route to sign-off.
+  failing net with diodes loses them and is counted afresh; the second
+  round, the first to run it, left 11 (worst ratio 837.78 against 400).
 - Slew at ss: 263 pins on D4's route stage, because the route stage's
   slew repair runs before its antenna diodes go in (worst 1.333 ns on a
-  net with a diode), and 512 on the fifth round's first round, behind
-  the detoured nets; 11 pins on FD.
+  net with a diode), and 512 and 753 on the fifth round's first and
+  second rounds, behind the detoured nets; 11 pins on FD.
+- Clock slew at tt: 159.5 ps on 20 clock pins after the fifth round's
+  second round (worst `u_engine.g_cmul[1].u_cmul.p_im[1]`), against 150
+  ps; the route stage (122 ps) and the first round pass. The cause was
+  not read.
 - The placement density check: D4's placed database (D3's, byte for
   byte) reaches 0.640 at the 90th percentile of the band's bins, just
   over its limit of 0.640 (a pending row).
