@@ -83,9 +83,9 @@ The register port is a four-phase request and acknowledge handshake on
 4. The block lowers ``r_ack``. The host may then start the next access.
 
 The block samples the access at the first rising edge of ``clk_reg`` at
-which ``r_req`` is high, passes it to ``clk_core`` through a two-stage
-synchronizer and commits it at the third rising edge of ``clk_core`` after
-that edge. An access takes about six ``clk_reg`` cycles when it has no wait.
+which ``r_req`` is high and the port is idle, passes it to ``clk_core``
+through a two-stage synchronizer and commits it at the third rising edge of
+``clk_core`` after that edge, or one edge later. An access takes about six ``clk_reg`` cycles when it has no wait.
 A write to ``REF_DATA`` also waits for a free cycle on its weight memory,
 at most 200 ``clk_core`` cycles.
 
@@ -178,13 +178,17 @@ sample of a carrier with no open burst      dropped, ``stray``
                                             ``enable`` is set again
 long east backpressure                      nothing is lost; ``w_ready`` falls once the bank
                                             slots are full
-``rst_core_n`` during a register access     performed after the core reset on reset state,
-                                            unless already acknowledged; a high ``r_ack``
-                                            stays high until ``r_req`` falls
-``rst_reg_n`` during a register access      no acknowledge; a write takes effect if and only
-                                            if committed before the reset asserted (within
-                                            one ``clk_core`` cycle of the commit edge,
-                                            either)
+``rst_core_n`` during a register access     performed once after the core reset on reset
+                                            state, unless committed and then acknowledged;
+                                            a committed access is acknowledged if the reset
+                                            asserts after the first ``clk_reg`` edge after
+                                            its commit edge, else performed again (near
+                                            that edge, either); a high ``r_ack`` stays high
+                                            until ``r_req`` falls
+``rst_reg_n`` during a register access      no acknowledge; a write takes effect, whole, if
+                                            the reset asserts after the second ``clk_core``
+                                            edge after the sampling edge, none if before the
+                                            first, either between them
 ``rst_core_n`` during traffic               open bursts and queued blocks are lost; ports
                                             idle; registers at reset values
 ``rst_reg_n`` during traffic                traffic continues; register port idle
@@ -236,10 +240,11 @@ Resets
 ========================  ======================  ===============================================
 reset                     minimum length           what it clears
 ========================  ======================  ===============================================
-``rst_core_n``            4 ``clk_core`` cycles    the ``clk_core`` domain and, asynchronously, the
-                                                   ``clk_reg`` side's copy of the acknowledge
-``rst_reg_n``             4 ``clk_reg`` cycles     the ``clk_reg`` domain and, asynchronously, the
-                                                   core's copy of the request
+``rst_core_n``            4 ``clk_core`` cycles    the ``clk_core`` domain; the ``clk_reg`` side
+                                                   sees it through a synchronizer and samples no
+                                                   new access meanwhile
+``rst_reg_n``             4 ``clk_reg`` cycles     the ``clk_reg`` domain, which withdraws the
+                                                   request to the core
 ========================  ======================  ===============================================
 
 Both resets may be asserted together, and in any order. Each is released

@@ -644,32 +644,44 @@ interrupted a reference load.
 progress are lost, all registers return to their reset values
 (``CONTROL.enable`` is 0, so ``w_ready`` stays low until the host sets it),
 and ``e_valid`` is low. It must be held low for at least 4 cycles of
-``clk_core``. It also clears, asynchronously, the ``clk_reg`` side's copy of
-the acknowledge, so ``r_ack`` cannot rise while the core is in reset or
-within two ``clk_reg`` cycles of its release. An ``r_ack`` that is already
-high stays high until ``r_req`` falls: the ``clk_reg`` side keeps the access
-done, and it withdraws the request from the core once the acknowledge has
-arrived, so a core reset never makes an acknowledged access run again.
+``clk_core``. The ``clk_reg`` side sees the reset pin through a two-stage
+synchronizer of its own, two or three rising edges of ``clk_reg`` late at
+each end, and samples no new access while it sees the reset.
 
 ``rst_reg_n`` resets the ``clk_reg`` side of the register port: ``r_ack`` is
-low and the port returns to idle. It also clears, asynchronously, the
-core's copy of the request. It must be held low for at least 4 cycles of
-``clk_reg``. Traffic at the west and east ports is not affected.
+low, the request to the core is withdrawn and the port returns to idle. It
+must be held low for at least 4 cycles of ``clk_reg``. The port samples its
+first access at the fifth or sixth rising edge of ``clk_reg`` after the
+release, since the synchronizer that shows it the core reset restarts with
+it. Traffic at the west and east ports is not affected.
 
-A register access in flight when a reset asserts has one outcome:
+Neither reset clears a register of the other clock domain. Each side sees
+the other side's reset, or the withdrawn request, through a synchronizer,
+so every register of one access sees the same outcome, and an access is
+never performed in part.
 
-* ``rst_core_n``: an access whose ``r_ack`` has not yet risen is performed
-  once the core is out of reset, on the reset register state, and then
-  acknowledged. An access that was acknowledged before is undone by the
-  reset like all other register state.
+A register access in flight when a reset asserts has one outcome. The
+access is sampled at the first rising edge of ``clk_reg`` at which
+``r_req`` is high and the port is idle (the sampling edge), and the core
+commits it at the third rising edge of ``clk_core`` after that edge, or one
+edge later, since the request passes a synchronizer.
+
+* ``rst_core_n``: an access that the core had not committed before the
+  reset asserted is performed once the core is out of reset, on the reset
+  register state, and then acknowledged. An access that the core had
+  committed is acknowledged, and not performed again, if the reset asserts
+  after the first rising edge of ``clk_reg`` after its commit edge. If the
+  reset asserts before that edge, the access is performed once more after
+  the reset and then acknowledged, and near it either outcome is possible.
+  An acknowledged access is undone by the reset like all other register
+  state. An ``r_ack`` that is already high stays high until ``r_req``
+  falls.
 * ``rst_reg_n``: the access ends without an acknowledge. A write takes
-  effect if and only if the core committed it before the reset asserted.
-  The core commits an access at the third rising edge of ``clk_core`` after
-  the first rising edge of ``clk_reg`` at which ``r_req`` is high and both
-  sides are out of reset. Because the request passes a synchronizer, the
-  commit may come one ``clk_core`` cycle later, so a reset within one
-  ``clk_core`` cycle after the commit edge may give either outcome. Reads
-  have no side effects.
+  effect if the reset asserts after the second rising edge of ``clk_core``
+  after the sampling edge, and has no effect if the reset asserts before
+  the first. Between those two edges either outcome is possible. A request
+  still high when ``rst_reg_n`` ends is a new access, so a write committed
+  before the reset is performed again. Reads have no side effects.
 
 No port accepts a transfer while the logic behind it is in reset. An access
 that starts in the first ``clk_reg`` cycle after either reset ends is
@@ -688,7 +700,8 @@ only the register port's own side: the captured access, the acknowledge and
 the read data register. The two are asynchronous, and the only signals that
 cross are the request and acknowledge levels of the register handshake,
 each through a two-stage synchronizer, the access and read data that are
-held stable while those levels are in flight, and the resets. Each unit
+held stable while those levels are in flight, the core reset pin, which the
+``clk_reg`` side synchronizes, and each domain's own reset pin. Each unit
 gates the clock of its wide datapath registers while it is idle, through
 the kit's clock-gate cell with its test enable on ``test_mode``.
 

@@ -99,8 +99,6 @@ module fde #(
     .core_rst_n     (core_rst_n),
     .reg_rst_n      (reg_rst_n),
     .rst_core_n     (rst_core_n),
-    .rst_reg_n      (rst_reg_n),
-    .test_mode      (test_mode),
     .r_req          (r_req),
     .r_write        (r_write),
     .r_addr         (r_addr),

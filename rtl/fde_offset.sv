@@ -77,16 +77,16 @@ module fde_offset (
   // pick one for each part, so the context lookup is not in series with an adder.
   logic               uw_i_bit;
   logic               uw_q_bit;
-  logic signed [12:0] sum_plus;
-  logic signed [12:0] sum_minus;
-  logic signed [12:0] term_r;
-  logic signed [12:0] term_i;
+  logic signed [13:0] sum_plus;
+  logic signed [13:0] sum_minus;
+  logic signed [13:0] term_r;
+  logic signed [13:0] term_i;
   logic               uw_sample;
 
   assign uw_i_bit = UW_I_BITS[sample_pos[4:0]];
   assign uw_q_bit = UW_Q_BITS[sample_pos[4:0]];
-  assign sum_plus = 13'(signed'(sample_i)) + 13'(signed'(sample_q));
-  assign sum_minus = 13'(signed'(sample_i)) - 13'(signed'(sample_q));
+  assign sum_plus = 14'(signed'(sample_i)) + 14'(signed'(sample_q));
+  assign sum_minus = 14'(signed'(sample_i)) - 14'(signed'(sample_q));
   assign uw_sample = sample_valid && (sample_pos[7:5] == 3'b111);
 
   always_comb begin
@@ -116,8 +116,8 @@ module fde_offset (
   logic               term_final_q;         // UW symbol 31 of a burst that goes on
   logic [1:0]         term_class_q;
   logic               term_generation_q;
-  logic signed [12:0] term_r_q;
-  logic signed [12:0] term_i_q;
+  logic signed [13:0] term_r_q;
+  logic signed [13:0] term_i_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

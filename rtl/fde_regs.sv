@@ -5,8 +5,6 @@ module fde_regs (
   input  logic        core_rst_n,      // synchronized core reset
   input  logic        reg_rst_n,       // synchronized register port reset
   input  logic        rst_core_n,      // core reset pin
-  input  logic        rst_reg_n,       // register port reset pin
-  input  logic        test_mode,
 
   // REGISTER PORT
   input  logic        r_req,
@@ -49,29 +47,17 @@ module fde_regs (
   localparam logic [31:0] ID_VALUE       = 32'h0FDE_0001;
 
   // CROSS-DOMAIN RESETS
-  // The clk_reg side's acknowledge is cleared by the core reset pin, and the
-  // core's request by the register reset pin, both asserted asynchronously.
-  logic core_ready_n;     // core reset as seen in clk_reg
-  logic reg_ready_n;      // register reset as seen in clk_core
-  logic ack_rst_n;
-  logic req_rst_n;
+  // The clk_reg side sees the core reset pin through a synchronizer, so it
+  // acts on it at one clk_reg edge for every flop of an access. Neither reset
+  // clears a flop of the other domain.
+  logic core_ready;       // core out of reset, as seen in clk_reg
 
-  fde_reset_sync u_core_seen (
-    .clk       (clk_reg),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_ready_n)
+  fde_sync u_core_seen (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (rst_core_n),
+    .q     (core_ready)
   );
-
-  fde_reset_sync u_reg_seen (
-    .clk       (clk_core),
-    .rst_in_n  (rst_reg_n),
-    .test_mode (test_mode),
-    .rst_out_n (reg_ready_n)
-  );
-
-  assign ack_rst_n = reg_rst_n & core_ready_n;
-  assign req_rst_n = core_rst_n & reg_ready_n;
 
   // CLK_REG SIDE
   logic        req_q;         // request level to the core
@@ -86,16 +72,17 @@ module fde_regs (
 
   fde_sync u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (ack_rst_n),
+    .rst_n (reg_rst_n),
     .d     (ack_core),
     .q     (ack_seen)
   );
 
   // The access is sampled at every edge while the port is idle, so the first
   // edge with r_req high holds it without a gate between the pins and flops.
-  // The port stays busy while the core is in reset, so the commit edge counts
-  // from an edge at which both sides are out of reset.
-  assign port_idle = core_ready_n && !req_q && !r_ack && !ack_seen;
+  // The port stays busy while either side is in reset. A register reset
+  // therefore holds the access flops through the cycles in which the core
+  // can still commit the request that the reset withdrew.
+  assign port_idle = core_ready && !req_q && !r_ack && !ack_seen;
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -138,7 +125,7 @@ module fde_regs (
 
   fde_sync u_req_sync (
     .clk   (clk_core),
-    .rst_n (req_rst_n),
+    .rst_n (core_rst_n),
     .d     (req_q),
     .q     (req_seen)
   );

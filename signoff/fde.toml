@@ -71,18 +71,25 @@ from = ["u_regs.ack_core", "u_regs.req_q"]
 reason = "request and acknowledge levels of the register handshake, each through an fde_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_regs.u_core_seen.stage1_q"]
+reason = "the clk_reg side takes the core reset pin as a level through an fde_sync and samples no access while it is low"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_regs.u_core_seen.stage1_q", "u_regs.u_core_seen.stage2_q"]
-reason = "asserted asynchronously and released through an fde_reset_sync in each clock domain"
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+reason = "asserted asynchronously and released through the clk_core fde_reset_sync"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_reg_n"]
-to = ["u_reg_reset.stage1_q", "u_reg_reset.stage2_q", "u_regs.u_reg_seen.stage1_q", "u_regs.u_reg_seen.stage2_q"]
-reason = "asserted asynchronously and released through an fde_reset_sync in each clock domain"
+to = ["u_reg_reset.stage1_q", "u_reg_reset.stage2_q"]
+reason = "asserted asynchronously and released through the clk_reg fde_reset_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -8,7 +8,7 @@
    logic        ref_wr_req;
    logic        ref_wr_sel;
    logic [8:0]  ref_wr_addr;
-@@ -110,6 +111,7 @@
+@@ -108,6 +109,7 @@
      .cfg_enable     (cfg_enable),
      .cfg_ref_active (cfg_ref_active),
      .cfg_noise      (cfg_noise),
@@ -16,7 +16,7 @@
      .ref_wr_req     (ref_wr_req),
      .ref_wr_sel     (ref_wr_sel),
      .ref_wr_addr    (ref_wr_addr),
-@@ -327,6 +329,7 @@
+@@ -325,6 +327,7 @@
      .clk           (clk_core),
      .rst_n         (core_rst_n),
      .test_mode     (test_mode),
@@ -678,7 +678,7 @@
  endmodule
 --- a/rtl/fde_regs.sv
 +++ b/rtl/fde_regs.sv
-@@ -20,6 +20,7 @@
+@@ -18,6 +18,7 @@
    output logic        cfg_enable,
    output logic        cfg_ref_active,
    output logic [31:0] cfg_noise,
@@ -686,7 +686,7 @@
  
    // REFERENCE WRITES
    output logic        ref_wr_req,
-@@ -46,6 +47,7 @@
+@@ -44,6 +45,7 @@
    localparam logic [15:0] ADDR_REF_DATA  = 16'h0014;
    localparam logic [15:0] ADDR_BURSTS    = 16'h0018;
    localparam logic [15:0] ADDR_BLOCKS    = 16'h001C;
@@ -694,7 +694,7 @@
    localparam logic [31:0] ID_VALUE       = 32'h0FDE_0001;
  
    // CROSS-DOMAIN RESETS
-@@ -151,6 +153,7 @@
+@@ -138,6 +140,7 @@
    logic wr_noise;
    logic wr_ref_addr;
    logic wr_ref_data;
@@ -702,7 +702,7 @@
    logic ref_accept;
    logic ref_refuse;
  
-@@ -159,6 +162,7 @@
+@@ -146,6 +149,7 @@
    assign wr_noise    = commit && write_q && addr_q == ADDR_NOISE;
    assign wr_ref_addr = commit && write_q && addr_q == ADDR_REF_ADDR;
    assign wr_ref_data = commit && write_q && addr_q == ADDR_REF_DATA;
@@ -710,7 +710,7 @@
    assign ref_refuse  = wr_ref_data && ref_busy[!cfg_ref_active];
    assign ref_accept  = wr_ref_data && !ref_busy[!cfg_ref_active];
  
-@@ -198,6 +202,7 @@
+@@ -185,6 +189,7 @@
        cfg_enable       <= 1'b0;
        cfg_ref_active   <= 1'b0;
        cfg_noise        <= 32'd0;
@@ -718,7 +718,7 @@
        ref_addr         <= 8'd0;
        status_overflow  <= 1'b0;
        status_stray     <= 1'b0;
-@@ -214,6 +219,9 @@
+@@ -201,6 +206,9 @@
        if (wr_noise)
          cfg_noise <= wdata_q;
  
@@ -728,7 +728,7 @@
        if (wr_ref_addr)
          ref_addr <= wdata_q[7:0];
        else if (ref_wait && ref_wr_done)
-@@ -248,6 +256,7 @@
+@@ -235,6 +243,7 @@
        ADDR_REF_ADDR: read_value = {24'd0, ref_addr};
        ADDR_BURSTS:  read_value = bursts;
        ADDR_BLOCKS:  read_value = blocks;
