@@ -28,7 +28,7 @@ define stage_hash
 if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-VIEWS_INPUTS := flow/lib/sram_views.tcl $(foreach m,$(SRAMS),$(KIT_SRAM)/lef/$(m).lef $(KIT_SRAM)/lib/$(m)_TT_1p8V_25C.lib $(KIT_SRAM)/verilog/$(m).v)
+VIEWS_INPUTS := flow/lib/sram_views.tcl $(foreach m,$(SRAMS),$(KIT_SRAM)/lef/$(m).lef $(KIT_SRAM)/verilog/$(m).v)
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL) $(FLOW_COMMON) $(CONSTRAINTS) flow/fde/synth.tcl flow/fde/abc.script flow/fde/scan_replace.tcl
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/fde/floorplan.tcl
 PDN_INPUTS := $(FLOW_COMMON) flow/fde/pdn.tcl

@@ -48,25 +48,18 @@ input_ns = [0.0, 4.8]
 output_ns = [0.0, 4.8]
 
 # MACROS
-# Run-time copies made by make views: the LEF gains antenna gate areas and the
-# Liberty loses the 0.04 ns address and mask slew limit.
+# The LEF is a run-time copy made by make views, with antenna gate areas.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/fde/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
-lib = { typical = "build/fde/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+lib = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/fde/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
-lib = { typical = "build/fde/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
-
-[[timing.macro_pin]]
-name = ["u_ibuf*.u_macro/addr0", "u_ibuf*.u_macro/addr1", "u_ibuf*.u_macro/wmask0",
-        "u_bank*.u_macro/addr0", "u_bank*.u_macro/addr1", "u_bank*.u_macro/wmask0",
-        "u_wgt*.u_macro/addr0", "u_wgt*.u_macro/addr1", "u_wgt*.u_macro/wmask0"]
-reason = "the kit's SRAM Liberty limits address and mask slew to 0.04 ns, which no standard cell meets; these pins are held to the SDC's max transition"
+lib = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
 # CROSSINGS
 # Drafted from a crossings run on the first placed RTL.

@@ -69,7 +69,11 @@ foreach {row orient wrappers} $macro_rows {
 }
 check_macros
 
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {2 * $tap_distance}]
+# The row ends keep their rows (12.42 um) for the drivers of the SRAM
+# address and mask pins on the end faces of the outer macros (place.tcl),
+# which must stand within a few microns of the pin. cut_rows still dropped
+# them at a minimum width of 12.26 um, so it is given 5 um.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 5.0
 
 # CHANNEL BLOCKAGES
 # Soft blockages fill each gap between macros, so that global placement keeps
@@ -153,6 +157,37 @@ if {[llength $unplaced]} {
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# tapcell leaves the row-end rows, under 14 um, without a tap, so each gets
+# one at its core edge. No point of such a row is then further than its
+# 12.72 um from a tap.
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tapped [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    lassign [$inst getLocation] x y
+    dict lappend tapped $y $x
+  }
+}
+set row_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set covered 0
+  foreach x [expr {[dict exists $tapped [$box yMin]] ? [dict get $tapped [$box yMin]] : {}}] {
+    if {$x >= [$box xMin] && $x < [$box xMax]} {
+      set covered 1
+      break
+    }
+  }
+  if {$covered} continue
+  set x [expr {[$box xMin] == [dbu $core_x0] ? [$box xMin] : [$box xMax] - [$tap_master getWidth]}]
+  set tap [odb::dbInst_create $block $tap_master ROW_END_TAP_$row_taps]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus LOCKED
+  incr row_taps
+}
+puts "row-end taps: $row_taps"
 
 # REPORT
 set channel [open $build/reports/floorplan.rpt w]

@@ -243,6 +243,76 @@ foreach inst $leaving {
   }
 }
 
+# SRAM INPUT DRIVERS
+# The macros' Liberty limits the slew at their address and mask pins to
+# 0.04 ns. Only an inverter of drive 8 or more meets it at the slow corner,
+# with an input slew under about 0.1 ns and a few microns of wire, so each
+# such pin gets a clkinv_8 beside it, fed by a bufinv_16, whose own output
+# slew does not depend on its input. No buffer meets the limit, and
+# repair_design stops (RSZ-0090) on a net into these pins that it may
+# change, so the pairs and their nets are dont_touch.
+set db [ord::get_db]
+set first_master [$db findMaster $sram_driver_first]
+set last_master [$db findMaster $sram_driver_last]
+set first_width [$first_master getWidth]
+set last_width [$last_master getWidth]
+set row [expr {round($row_height * $dbu)}]
+set driver_count 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "no shape for [$macro getName]/[[$iterm getMTerm] getName]"
+    }
+    set name sram_driver_$driver_count
+    set first [odb::dbInst_create $block $first_master ${name}_first]
+    set last [odb::dbInst_create $block $last_master ${name}_last]
+    set middle_net [odb::dbNet_create $block ${name}_middle]
+    set out_net [odb::dbNet_create $block ${name}_out]
+    $iterm disconnect
+    [$first findITerm A] connect $net
+    [$first findITerm Y] connect $middle_net
+    [$last findITerm A] connect $middle_net
+    [$last findITerm Y] connect $out_net
+    $iterm connect $out_net
+
+    # The pair stands outside the halo at the face nearest to the pin, the
+    # clkinv_8 next to the macro.
+    set faces [dict create \
+      south [expr {$pin_y - [$box yMin]}] north [expr {[$box yMax] - $pin_y}] \
+      west [expr {$pin_x - [$box xMin]}] east [expr {[$box xMax] - $pin_x}]]
+    set face [lindex [lsort -stride 2 -index 1 -integer $faces] 0]
+    switch $face {
+      south {
+        $last setLocation [expr {$pin_x - $last_width / 2}] [expr {[$box yMin] - $halo - $row}]
+        $first setLocation [expr {$pin_x - $first_width / 2}] [expr {[$box yMin] - $halo - 2 * $row}]
+      }
+      north {
+        $last setLocation [expr {$pin_x - $last_width / 2}] [expr {[$box yMax] + $halo}]
+        $first setLocation [expr {$pin_x - $first_width / 2}] [expr {[$box yMax] + $halo + $row}]
+      }
+      west {
+        $last setLocation [expr {[$box xMin] - $halo - $last_width}] [expr {$pin_y - $row / 2}]
+        $first setLocation [expr {[$box xMin] - $halo - $last_width - $first_width}] [expr {$pin_y - $row / 2}]
+      }
+      east {
+        $last setLocation [expr {[$box xMax] + $halo}] [expr {$pin_y - $row / 2}]
+        $first setLocation [expr {[$box xMax] + $halo + $last_width}] [expr {$pin_y - $row / 2}]
+      }
+    }
+    foreach object [list $first $last $middle_net $out_net] {
+      $object setDoNotTouch 1
+    }
+    incr driver_count
+  }
+}
+puts "SRAM input drivers: $driver_count pairs"
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 

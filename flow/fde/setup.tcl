@@ -14,13 +14,12 @@ set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 set sram_verilog_dir $kit/sky130_sram_macros/verilog
 
-# Run-time copies of the SRAM views (made by make views): the Liberty loses the
-# 0.04 ns address and mask slew limit, and the LEF gains antenna gate areas.
+# The SRAM LEFs are run-time copies with antenna gate areas (make views).
 set view_dir $build/views
 set sram_libs {}
 set sram_lefs {}
 foreach master $sram_masters {
-  lappend sram_libs $view_dir/${master}_TT_1p8V_25C.lib
+  lappend sram_libs $kit/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
   lappend sram_lefs $view_dir/$master.lef
 }
 
@@ -98,6 +97,8 @@ set place_density 0.55
 # base sets no cap.
 set place_face_density [expr {[info exists ::env(PLACE_FACE_DENSITY)] ? $::env(PLACE_FACE_DENSITY) : ""}]
 set place_face_depth 46.0
+set sram_driver_first sky130_fd_sc_hd__bufinv_16
+set sram_driver_last sky130_fd_sc_hd__clkinv_8
 
 # POWER GRID
 set rail_width 0.48
@@ -105,6 +106,7 @@ set stripe_width 1.6
 set stripe_pitch 54.28
 set strap_width 3.2
 set strap_pitch 108.8
+set row_end_stripe_margin 2.0
 
 # SCAN
 set scan_chain_count 8

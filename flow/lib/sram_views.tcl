@@ -17,12 +17,6 @@ proc spill {path text} {
 }
 
 foreach master [lrange $argv 1 end] {
-  # Liberty without the 0.04 ns slew limit on address and mask pins, which no
-  # standard cell meets; the SDC limit holds those pins instead.
-  set lib [slurp $kit/lib/${master}_TT_1p8V_25C.lib]
-  regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $lib {} lib
-  spill $out_dir/${master}_TT_1p8V_25C.lib $lib
-
   # LEF with a gate area on every input pin, so that antenna repair sees the
   # nets into the macro.
   set lef [slurp $kit/lef/$master.lef]
