@@ -174,8 +174,11 @@ third burst while two are open              first sample dropped, ``overflow``; 
 ``w_first`` on a carrier with an open       the open burst aborts as above and the sample
   burst                                     starts a new burst
 sample of a carrier with no open burst      dropped, ``stray``
-``CONTROL.enable`` cleared during a burst   ``w_ready`` goes low; the burst continues when
-                                            ``enable`` is set again
+``CONTROL.enable`` cleared                  transfers stop from the second ``clk_core`` edge
+                                            after the commit edge; a transfer at the first
+                                            edge sees the write's other fields (a first
+                                            sample takes its ``ref_active``); an open burst
+                                            continues when ``enable`` is set again
 long east backpressure                      nothing is lost; ``w_ready`` falls once the bank
                                             slots are full
 ``rst_core_n`` during a register access     performed once after the core reset on reset

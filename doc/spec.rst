@@ -511,6 +511,12 @@ conditions are:
   job order are not met, or
 * the sample is sample ``256m + 64`` and ``f_m`` is not ready.
 
+Because ``w_ready`` is decided a cycle ahead, a write that clears
+``CONTROL.enable`` stops transfers from the second ``clk_core`` edge after
+its commit edge. A transfer at the first edge after the commit edge is
+still allowed, and it sees the write's other fields (a first sample there
+takes the new ``ref_active``).
+
 A first sample never waits, so a new burst's first sample needs no
 condition. Samples of the two carriers may be interleaved in any order. An
 aborted burst has no estimate and no replay.
@@ -689,8 +695,9 @@ performed normally once both sides are out of reset.
 
 A register write takes effect at its commit edge. An event at the same edge
 (a first sample taking ``ref_active``, the weight unit reading ``NOISE``, a
-transfer under ``CONTROL.enable``, a sticky bit being set) sees the value
-from before the write.
+sticky bit being set) sees the value from before the write. Flow control
+at the west port gives the edge from which a cleared ``CONTROL.enable``
+stops transfers.
 
 Clocking
 --------
