@@ -135,7 +135,11 @@ STATUS bits
   handling).
 * ``open0``, ``open1``: the context holds an open burst.
 
-A sticky bit that is set in the same cycle as a write of 1 to it stays set.
+A west transfer at ``clk_core`` edge X changes ``open0`` and ``open1`` at
+edge X+1. At edge X+2 it sets its sticky bit (``overflow``, ``stray`` or
+``malformed``), counts in ``BURSTS``, and sets or frees ``ref_busy0`` or
+``ref_busy1``. A read returns the values from before its commit edge. A
+sticky bit that is set in the same cycle as a write of 1 to it stays set.
 
 Reference spectrum
 ~~~~~~~~~~~~~~~~~~
