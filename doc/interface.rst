@@ -83,11 +83,18 @@ The register port is a four-phase request and acknowledge handshake on
 4. The block lowers ``r_ack``. The host may then start the next access.
 
 The block samples the access at the first rising edge of ``clk_reg`` at
-which ``r_req`` is high and the port is idle, passes it to ``clk_core``
-through a two-stage synchronizer and commits it at the third rising edge of
-``clk_core`` after that edge, or one edge later. An access takes about six ``clk_reg`` cycles when it has no wait.
-A write to ``REF_DATA`` also waits for a free cycle on its weight memory,
-at most 200 ``clk_core`` cycles.
+which ``r_req`` is high and the port is idle (the sampling edge), passes it
+to ``clk_core`` through a two-stage synchronizer and commits it at the
+third rising edge of ``clk_core`` after that edge, or one edge later. With
+the clocks at 82.5 and 25 MHz, the edges of ``r_ack`` are:
+
+* It rises at the third to fifth rising edge of ``clk_reg`` after the
+  sampling edge, and at the third when neither synchronizer takes an extra
+  cycle. A ``REF_DATA`` write that is not refused can raise it later,
+  because it also waits one to 200 ``clk_core`` cycles for a free cycle on
+  its weight memory.
+* It falls at the second rising edge of ``clk_reg`` after ``r_req`` falls,
+  or at the third to fifth edge after it rose if that is later.
 
 Registers
 ---------
