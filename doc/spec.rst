@@ -423,7 +423,9 @@ Contexts
 A burst is open from its first sample until its last sample, and at most two
 are open. Each open burst holds one of two contexts, which keeps its offset
 estimator state, its input block buffers, its weights and its reference
-copy. A context is free again when its burst's last sample is accepted.
+copy. A burst that starts on a carrier with no open burst takes context 0
+when it is free and context 1 otherwise. A context is free again when its
+burst's last sample is accepted.
 Work that the closed burst still has in the engine and at the east port
 keeps what it needs with the job: carrier, tag, first and last flags and
 the position in the burst travel with the bank slot, and the closed burst's
