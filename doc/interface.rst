@@ -202,7 +202,10 @@ long east backpressure                      nothing is lost; ``w_ready`` falls o
 ``rst_reg_n`` during a register access      no acknowledge; a write takes effect, whole, if
                                             the reset asserts after the second ``clk_core``
                                             edge after the sampling edge, none if before the
-                                            first, either between them
+                                            first, either between them; a request still high
+                                            when the reset ends is a new access, so a write
+                                            that took effect is performed again (a
+                                            ``REF_DATA`` write fills two bins)
 ``rst_core_n`` during traffic               open bursts and queued blocks are lost; ports
                                             idle; registers at reset values
 ``rst_reg_n`` during traffic                traffic continues; register port idle
