@@ -553,9 +553,12 @@ burst length ``N``             cycles per data block
 8                              713
 11                             674 (bench, 674.6)
 14                             652
-15                             647
+15                             647 (bench, 647.5)
 16 (sustained workload)        642 (bench, 642.8)
 =============================  ===========================
+
+Rows not marked bench are estimates from the formula, and the block's
+figures lie within 1 % of them.
 
 The target of one block per 650 cycles holds for bursts of 15 data blocks or
 more, with the carriers' bursts aligned. The sustained workload (two
