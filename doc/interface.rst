@@ -83,11 +83,18 @@ The register port is a four-phase request and acknowledge handshake on
 4. The block lowers ``r_ack``. The host may then start the next access.
 
 The block samples the access at the first rising edge of ``clk_reg`` at
-which ``r_req`` is high and the port is idle, passes it to ``clk_core``
-through a two-stage synchronizer and commits it at the third rising edge of
-``clk_core`` after that edge, or one edge later. An access takes about six ``clk_reg`` cycles when it has no wait.
-A write to ``REF_DATA`` also waits for a free cycle on its weight memory,
-at most 200 ``clk_core`` cycles.
+which ``r_req`` is high and the port is idle (the sampling edge), passes it
+to ``clk_core`` through a two-stage synchronizer and commits it at the
+third rising edge of ``clk_core`` after that edge, or one edge later. With
+the clocks at 82.5 and 25 MHz, the edges of ``r_ack`` are:
+
+* It rises at the third to fifth rising edge of ``clk_reg`` after the
+  sampling edge, and at the third when neither synchronizer takes an extra
+  cycle. A ``REF_DATA`` write that is not refused can raise it later,
+  because it also waits one to 200 ``clk_core`` cycles for a free cycle on
+  its weight memory.
+* It falls at the second rising edge of ``clk_reg`` after ``r_req`` falls,
+  or at the third to fifth edge after it rose if that is later.
 
 Registers
 ---------
@@ -135,7 +142,11 @@ STATUS bits
   handling).
 * ``open0``, ``open1``: the context holds an open burst.
 
-A sticky bit that is set in the same cycle as a write of 1 to it stays set.
+A west transfer at ``clk_core`` edge X changes ``open0`` and ``open1`` at
+edge X+1. At edge X+2 it sets its sticky bit (``overflow``, ``stray`` or
+``malformed``), counts in ``BURSTS``, and sets or frees ``ref_busy0`` or
+``ref_busy1``. A read returns the values from before its commit edge. A
+sticky bit that is set in the same cycle as a write of 1 to it stays set.
 
 Reference spectrum
 ~~~~~~~~~~~~~~~~~~
@@ -174,8 +185,11 @@ third burst while two are open              first sample dropped, ``overflow``; 
 ``w_first`` on a carrier with an open       the open burst aborts as above and the sample
   burst                                     starts a new burst
 sample of a carrier with no open burst      dropped, ``stray``
-``CONTROL.enable`` cleared during a burst   ``w_ready`` goes low; the burst continues when
-                                            ``enable`` is set again
+``CONTROL.enable`` cleared                  transfers stop from the second ``clk_core`` edge
+                                            after the commit edge; a transfer at the first
+                                            edge sees the write's other fields (a first
+                                            sample takes its ``ref_active``); an open burst
+                                            continues when ``enable`` is set again
 long east backpressure                      nothing is lost; ``w_ready`` falls once the bank
                                             slots are full
 ``rst_core_n`` during a register access     performed once after the core reset on reset
@@ -188,7 +202,10 @@ long east backpressure                      nothing is lost; ``w_ready`` falls o
 ``rst_reg_n`` during a register access      no acknowledge; a write takes effect, whole, if
                                             the reset asserts after the second ``clk_core``
                                             edge after the sampling edge, none if before the
-                                            first, either between them
+                                            first, either between them; a request still high
+                                            when the reset ends is a new access, so a write
+                                            that took effect is performed again (a
+                                            ``REF_DATA`` write fills two bins)
 ``rst_core_n`` during traffic               open bursts and queued blocks are lost; ports
                                             idle; registers at reset values
 ``rst_reg_n`` during traffic                traffic continues; register port idle

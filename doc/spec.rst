@@ -423,7 +423,9 @@ Contexts
 A burst is open from its first sample until its last sample, and at most two
 are open. Each open burst holds one of two contexts, which keeps its offset
 estimator state, its input block buffers, its weights and its reference
-copy. A context is free again when its burst's last sample is accepted.
+copy. A burst that starts on a carrier with no open burst takes context 0
+when it is free and context 1 otherwise. A context is free again when its
+burst's last sample is accepted.
 Work that the closed burst still has in the engine and at the east port
 keeps what it needs with the job: carrier, tag, first and last flags and
 the position in the burst travel with the bank slot, and the closed burst's
@@ -511,6 +513,12 @@ conditions are:
   job order are not met, or
 * the sample is sample ``256m + 64`` and ``f_m`` is not ready.
 
+Because ``w_ready`` is decided a cycle ahead, a write that clears
+``CONTROL.enable`` stops transfers from the second ``clk_core`` edge after
+its commit edge. A transfer at the first edge after the commit edge is
+still allowed, and it sees the write's other fields (a first sample there
+takes the new ``ref_active``).
+
 A first sample never waits, so a new burst's first sample needs no
 condition. Samples of the two carriers may be interleaved in any order. An
 aborted burst has no estimate and no replay.
@@ -545,9 +553,12 @@ burst length ``N``             cycles per data block
 8                              713
 11                             674 (bench, 674.6)
 14                             652
-15                             647
+15                             647 (bench, 647.5)
 16 (sustained workload)        642 (bench, 642.8)
 =============================  ===========================
+
+Rows not marked bench are estimates from the formula, and the block's
+figures lie within 1 % of them.
 
 The target of one block per 650 cycles holds for bursts of 15 data blocks or
 more, with the carriers' bursts aligned. The sustained workload (two
@@ -689,8 +700,9 @@ performed normally once both sides are out of reset.
 
 A register write takes effect at its commit edge. An event at the same edge
 (a first sample taking ``ref_active``, the weight unit reading ``NOISE``, a
-transfer under ``CONTROL.enable``, a sticky bit being set) sees the value
-from before the write.
+sticky bit being set) sees the value from before the write. Flow control
+at the west port gives the edge from which a cleared ``CONTROL.enable``
+stops transfers.
 
 Clocking
 --------
