@@ -150,10 +150,13 @@ between them. The first gaps of 40.48 um, with port 0 outside, filled at
 the route stage's adjustments and overflowed onto the macros (15,388
 gcells, see the run record ``backend_route_overflow``).
 
-The row ends are passages only. At 14.72 um they are over the 14 um below
-which a row gets no tap, and row segments shorter than 28 um are removed
-(``cut_rows -row_min_width``), so no cell is placed there. A 2 um halo
-around each macro holds no rows.
+The row ends are passages, and their rows (12.42 um, 27 sites) hold only
+the drivers of the SRAM address and mask pins on the outer macros' end
+faces, since those pins must be driven from within a few microns (SRAM
+input drivers below). Each row-end row gets a tap at its core edge, which
+tapcell leaves out on rows under 14 um, and each row end a pair of met4
+stripes of its own. The placement moves every other cell out of them. A
+2 um halo around each macro holds no rows.
 
 Height
 ------
@@ -253,6 +256,34 @@ pitches (44 um) apart. After global placement, any port flop that lies
 further than 60 um from one of its pins is moved 20 um inside the centre of
 its pins, and legalization gives it a site.
 
+SRAM input drivers
+------------------
+
+The SRAM Liberty limits the slew at the address and mask pins (``addr0``,
+``addr1``, ``wmask0``) to 0.04 ns, the top of the range over which the
+macro's timing tables are characterized. The pin takes 6.89 fF. At
+ss_100C_1v60, read from the kit's Liberty into 8.9 fF (the pin and about
+2 fF of wire), no buffer meets it and an inverter meets it only with a
+sharp input:
+
+==================================  ====================  ====================
+cell into 8.9 fF                    slew, 0.1 ns input    slew, 0.75 ns input
+==================================  ====================  ====================
+``buf_12`` (best buffer)            0.045 ns              0.047 ns
+``clkinv_8``                        0.030 ns              0.073 ns
+``bufinv_16`` then ``clkinv_8``     0.031 ns              0.032 ns
+==================================  ====================  ====================
+
+Each such pin therefore gets a ``bufinv_16``, whose output slew does not
+depend on its input, and a ``clkinv_8`` next to the pin, outside the halo
+on the pin's face. The pair adds 0.41 to 0.69 ns to the address path at
+the slow corner. There are 168 pairs (22 pins on each 512x32 macro and 20
+on each 256x32), about 7,800 um2. The pins on the end faces of the outer
+macros face the row ends, which is why those keep their rows. The place
+stage inserts the pairs after global placement and marks the cells and
+their nets dont_touch, because ``repair_design`` would stop (RSZ-0090) on
+any net into these pins that it may change.
+
 Power grid
 ----------
 
@@ -261,6 +292,7 @@ layer       direction    width (um)  pitch (um)   role
 ==========  ===========  ==========  ===========  ==================================
 met1        east-west    0.48        row          rails on every row
 met4        north-south  1.60        54.28        stripes between and beside macros
+met4        north-south  1.60        row end      one pair in each row end
 met5        east-west    3.20        108.80       straps over the whole die, the
                                                   block's supply pins
 ==========  ===========  ==========  ===========  ==================================
