@@ -208,6 +208,7 @@ EXPECTED = {
                   model.STATUS_STRAY | model.STATUS_MALFORMED),
     "registers": ({0x0A: 3, 0x0B: 3, 0x8A: 3, 0x8B: 3}, None, 0),
     "reset": ({0xA0: 2, 0xA1: 2, 0xA2: 2, 0xA3: 2}, None, 0),
+    "uw_limit": ({0x50: 3, 0x51: 3, 0x52: 3, 0x53: 3, 0x54: 3, 0x55: 3}, None, 0),
 }
 
 
@@ -250,6 +251,48 @@ def check_wrong_copy():
     return changed > 1000, "%d of %d symbols change when copy A stays active" % (changed, len(east))
 
 
+# UW TERMS AT THE SAMPLE LIMIT
+
+def check_limit_terms():
+    # (-2048, -2048) alone at UW symbol i gives +4096 in Cr where u[i] = -1-j
+    # and in Ci where u[i] = -1+j
+    sample = gen_cases.LIMIT_SAMPLE
+    wrong = []
+    for index, symbol in enumerate(model.UW):
+        word = [sample if k == index else (0, 0) for k in range(model.UW_LENGTH)]
+        cr, ci = model.uw_correlation(word)
+        expected = (4096 if symbol == (-1, -1) else cr, 4096 if symbol == (-1, 1) else ci)
+        if (cr, ci) != expected:
+            wrong.append(index)
+    return not wrong, "UW symbols with a wrong term: %s" % (wrong or "none")
+
+
+def wrapped_uw_angle(samples):
+    # the offset correlator with 13-bit terms, where -(sI + sQ) = 4096 wraps
+    cr = sum(model.signed(si * ui + sq * uq, 13) for (si, sq), (ui, uq) in zip(samples, model.UW))
+    ci = sum(model.signed(sq * ui - si * uq, 13) for (si, sq), (ui, uq) in zip(samples, model.UW))
+    return model.vec(cr, ci)
+
+
+def check_uw_limit(angle=wrapped_uw_angle):
+    # every burst of the uw_limit case must change when the offset correlator
+    # takes its angle from `angle` instead
+    demodulator = run_case_files("uw_limit")[0]
+    exact = model.uw_angle
+    model.uw_angle = angle
+    try:
+        other = run_case_files("uw_limit")[0]
+    finally:
+        model.uw_angle = exact
+    changed = {}
+    for symbol, other_symbol in zip(demodulator.east, other.east):
+        if (symbol.i, symbol.q) != (other_symbol.i, other_symbol.q):
+            changed[symbol.tag] = changed.get(symbol.tag, 0) + 1
+    tags = sorted({symbol.tag for symbol in demodulator.east})
+    counts = ", ".join("%02x: %d" % (tag, changed.get(tag, 0)) for tag in tags)
+    return sorted(changed) == tags, "changed symbols by tag (%s)" % counts
+
+
 def main():
     report("tables", *check_tables())
     report("pass order", *check_pass_order())
@@ -272,6 +315,13 @@ def main():
             continue
         report("case " + name, *check_case(name))
     report("registers case needs copy B", *check_wrong_copy())
+    report("UW terms at the sample limit", *check_limit_terms())
+    report("uw_limit needs 14-bit UW terms", *check_uw_limit())
+
+    # With the exact angle in place of the wrapped one, nothing may change.
+    passed, detail = check_uw_limit(model.uw_angle)
+    print("%-34s %s  %s" % ("uw_limit, exact angle twice", "PASS" if passed else "FAIL", detail))
+    report("unchanged bursts are caught", not passed, "the line above must fail")
 
     print("%d passed, %d failed" % (len(checks) - len(failures), len(failures)))
     sys.exit(1 if failures else 0)

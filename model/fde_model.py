@@ -335,6 +335,11 @@ def uw_correlation(samples):
     return cr, ci
 
 
+def uw_angle(samples):
+    # theta_m from the raw samples of UW m
+    return vec(*uw_correlation(samples))
+
+
 def offset_estimate(theta, theta_before):
     # signed 16-bit step, kept modulo 2^24 for the phase accumulator
     return signed(theta - theta_before, 16) % PHASE_MODULUS
@@ -540,7 +545,7 @@ class Demodulator:
             burst.uw.append(raw)
             if n % BLOCK_LENGTH == UW_LENGTH - 1:
                 m = n // BLOCK_LENGTH
-                burst.theta.append(vec(*uw_correlation(burst.uw)))
+                burst.theta.append(uw_angle(burst.uw))
                 if m >= 1:
                     burst.estimates[m] = offset_estimate(burst.theta[m], burst.theta[m - 1])
                 burst.uw = []

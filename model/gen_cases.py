@@ -28,6 +28,7 @@ LLR_SNR_DB = 10.0                       # NOISE of the LLR case
 LEVEL_STEPS = 12                        # bursts of the LLR case's level sweep
 ZERO_BLOCK_CARRIER = 5                  # the LLR case's burst that ends in an all-zero block
 ZERO_UW_SEED = 140                      # a noise-free block whose zero UW correlates to exactly zero
+LIMIT_SAMPLE = (-2048, -2048)           # its sI + sQ is the most negative sum, -4096
 
 UW_SYMBOLS = numpy.array([complex(i, q) for i, q in model.UW])
 QPSK = numpy.array([1 + 1j, -1 + 1j, 1 - 1j, -1 - 1j])
@@ -302,6 +303,27 @@ def case_slot_reuse(rng, training):
     return Case("slot_reuse", lines, 1)
 
 
+def replace_sample(stream, n, value):
+    kept = list(stream)
+    sample, plan = kept[n]
+    kept[n] = (model.WestSample(sample.first, sample.last, sample.carrier, sample.tag, *value), plan)
+    return kept
+
+
+def case_uw_limit(rng, training):
+    # One UW sample of each burst is (-2048, -2048). Where the UW symbol is
+    # -1-j its term in Cr is -(sI + sQ) = +4096, and where it is -1+j its term
+    # in Ci is. Each kind is placed in UW 0, in UW 1 (the end of the training
+    # block) and in a later UW, given as (UW, symbol).
+    places = [(0, 7), (0, 4), (1, 0), (1, 30), (2, 17), (3, 13)]
+    stream = []
+    for burst, (word, index) in enumerate(places):
+        plan = BurstPlan(1 + burst, 0x50 + burst, 3, training, "A")
+        stream += replace_sample(burst_samples(rng, plan), word * model.BLOCK_LENGTH + index, LIMIT_SAMPLE)
+    # NOISE 0
+    return Case("uw_limit", stream, 3, snr_db=float("inf"))
+
+
 def zero_last_uw(stream):
     kept = stream[:-model.UW_LENGTH]
     for sample, plan in stream[-model.UW_LENGTH:]:
@@ -485,6 +507,7 @@ def build_cases():
         cases.append(builder(numpy.random.default_rng(1000 + seed), training))
     cases.append(case_registers(numpy.random.default_rng(2000), training, training_b))
     cases.append(case_final_llr(numpy.random.default_rng(3000), training))
+    cases.append(case_uw_limit(numpy.random.default_rng(4000), training))
     return cases, references
 
 
