@@ -39,7 +39,7 @@
       "+test=first_block",
       "+test=short_burst",
       "+test=backpressure +seed=3",
-      "+test=third_burst +then=slot_reuse",
+      "+test=third_burst +then=slot_reuse,uw_limit",
       "+test=back_to_back",
       "+test=malformed",
       "+test=registers",

@@ -1359,13 +1359,25 @@ module fde_tb;
     if (test_name == "backpressure" && !stall_done) fail("the long east stall did not take place");
   endtask
 
-  // Sign-off allows the bench twelve runs, so a traffic run may play a second
-  // case after its own. A core reset between them gives the second case the
-  // state of a fresh run, and its bursts are counted from that reset.
-  task automatic run_next_case();
+  // Sign-off allows the bench twelve runs, so a traffic run may play more
+  // cases after its own, in the order that +then lists them, separated by
+  // commas. A core reset before each gives it the state of a fresh run, and
+  // its bursts are counted from that reset.
+  task automatic run_next_cases();
+    int first;
+    first = 0;
+    for (int index = 0; index <= next_case.len(); index++) begin
+      if (index == next_case.len() || next_case.substr(index, index) == ",") begin
+        if (index > first) run_next_case(next_case.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endtask
+
+  task automatic run_next_case(input string name);
     if (errors > 0) return;
     pulse_core_reset(place_reset(now_ps() + 1000));
-    case_name = next_case;
+    case_name = name;
     clear_case_state();
     load_case();
     parse_case();
@@ -1668,7 +1680,7 @@ module fde_tb;
       "workload", "latency", "first_block", "short_burst", "backpressure", "third_burst", "back_to_back", "malformed":
         begin
           run_traffic();
-          if (next_case != "") run_next_case();
+          run_next_cases();
         end
       "registers":
         run_registers();

@@ -41,7 +41,7 @@
       "+test=first_block",
       "+test=short_burst",
       "+test=backpressure +seed=3",
-      "+test=third_burst +then=slot_reuse",
+      "+test=third_burst +then=slot_reuse,uw_limit",
       "+test=malformed +then=final_llr",
       "+test=registers",
       "+test=reset_core +seed=5",
