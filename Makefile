@@ -117,6 +117,7 @@ ci:
 ci-rtl:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF_OUT)
 	tests/xcheck/run.sh
+	scripts/reset_domains.py
 
 # The place stage stops after global placement and the scan chains, with
 # its checks for supplies, macros and constraints, and writes

@@ -117,6 +117,7 @@ signoff-revision: $(BUILD_DIR)/final.gds
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check || status=1; \
 	$(TOOL_ENV) bash tests/xcheck/run.sh || status=1; \
+	$(TOOL_ENV) python3 scripts/reset_domains.py || status=1; \
 	$(TOOL_ENV) bash scripts/targets.sh || status=1; \
 	bash tests/scan/run.sh $(BUILD_DIR)/final.odb || status=1; \
 	UTILIZATION_DB=$(BUILD_DIR)/final.odb $(TOOL_ENV) $(BACK_END_OPENROAD) scripts/utilization.tcl || status=1; \

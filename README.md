@@ -285,7 +285,7 @@ Open:
 | tests/xcheck/ | four-state reset check in Icarus |
 | constraints/ | SDC for the modes `func`, `capture` and `shift` |
 | flow/ | Tcl flow: synthesis, scan, floorplan, power grid, placement, clock tree, routing, extraction, ECO, fill and GDS, hand-off views |
-| scripts/ | the project's own checks (floorplan and scan targets, placement density, utilization, cycle targets) and the fit of the flow's wire parasitics |
+| scripts/ | the project's own checks (floorplan and scan targets, placement density, utilization, cycle targets, reset domains) and the fit of the flow's wire parasitics |
 | eco/final/ | the final revision's RTL and bench patch, its design file and make fragment |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | table of runs and a record of each run that decided something |
@@ -303,7 +303,7 @@ from the kit into the repository.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants with the four-state reset check, beside the flow through global placement, legalization and the scan chains (`make place-global`); then `signoff run --early` on that database, the floorplan, scan and density check and the scan flush (runs/ci_time.rst) |
+| `make ci` | lock, design, bench, coverage and mutants with the four-state reset check and the reset-domain check, beside the flow through global placement, legalization and the scan chains (`make place-global`); then `signoff run --early` on that database, the floorplan, scan and density check and the scan flush (runs/ci_time.rst) |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement into build/fde/ |
 | `make signoff` | both revisions, each through every stage (route, extraction, ECO, fill, GDS), the whole sign-off with the project's own scripts and the hand-off views; the final after the base (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make signoff-revision`, `make final` | one revision's sign-off; the final revision through GDS |
@@ -322,4 +322,7 @@ cycles and the 15-block bursts take at most 650 cycles a block.
 the four-state check, the scan flush of the final database and the
 utilization verdict of `scripts/utilization.tcl` (43.5% within one point), and fails
 if any of them fails. runs/own_checks.rst shows the targets check and the
-utilization verdict failing on bad inputs.
+utilization verdict failing on bad inputs. `scripts/reset_domains.py`, in
+both `make ci` and `make signoff`, fails when a flop's asynchronous clear
+comes from anything but its own clock domain's reset synchronizer
+(runs/reset_domains.rst).
