@@ -247,8 +247,12 @@ module fde_tb;
 
   // HELPERS
 
+  // The time goes through a real variable because Verilator evaluates
+  // $realtime inside an integer cast as $time, in whole nanoseconds.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real time_ns;
+    time_ns = $realtime;
+    return longint'(time_ns * 1000.0);
   endfunction
 
   function automatic void fail(string message);
