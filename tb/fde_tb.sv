@@ -206,6 +206,7 @@ module fde_tb;
   longint      host_sample_ps = 0;
   longint      host_ack_ps = -1;
   int          host_cycles = 0;
+  int          host_hold = 0;         // clk_reg cycles that r_req stays high after r_ack
   bit          enable_bit = 0;
   bit          ref_active = 0;
   int          copy_with_a = 0;
@@ -232,6 +233,7 @@ module fde_tb;
   int          block_done_count = 0;
   longint      core_reset_ps = -1;
   longint      core_release_ps = -1;
+  longint      reg_reset_ps = -1;
   bit          expect_ready_low = 0;
 
   // CHECKING
@@ -705,23 +707,28 @@ module fde_tb;
 
   logic reg_previous_ack = 0;
   logic reg_previous_req = 0;
-  logic reg_previous_core_reset = 0;
+  int   reg_edges = 0;              // clk_reg edges since rst_reg_n was last low
+  int   reg_previous_edges = 0;
 
+  // The first access after rst_reg_n is sampled at the fifth edge at the
+  // earliest, and its acknowledge then passes a two-stage synchronizer, so
+  // r_ack cannot rise before the seventh edge.
   always @(posedge clk_reg) begin
+    reg_edges = (rst_reg_n === 1'b1) ? reg_edges + 1 : 0;
     if (checks_on) begin
       if (rst_reg_n === 1'b0 && r_ack !== 1'b0) fail("r_ack is high while rst_reg_n is asserted");
-      // A rise seen at this edge happened at the edge before.
+      // A change seen at this edge happened at the edge before.
       if (r_ack === 1'b1 && reg_previous_ack === 1'b0) begin
         if (reg_previous_req !== 1'b1) fail("r_ack rose without a request");
-        if (reg_previous_core_reset) fail("r_ack rose while rst_core_n is asserted");
-        else if (core_release_ps >= 0 && now_ps() - 2 * REG_HALF_PS > core_release_ps &&
-                 now_ps() - 2 * REG_HALF_PS <= core_release_ps + 4 * REG_HALF_PS)
-          fail("r_ack rose within two clk_reg cycles of the core reset release");
+        if (reg_previous_edges < 7)
+          fail($sformatf("r_ack rose at clk_reg edge %0d after the release of rst_reg_n", reg_previous_edges));
       end
+      if (r_ack === 1'b0 && reg_previous_ack === 1'b1 && reg_previous_req === 1'b1 && rst_reg_n === 1'b1)
+        fail("r_ack fell while r_req was high");
     end
     reg_previous_ack = r_ack;
     reg_previous_req = r_req;
-    reg_previous_core_reset = (rst_core_n === 1'b0);
+    reg_previous_edges = reg_edges;
   end
 
   // REGISTER HOST
@@ -768,6 +775,13 @@ module fde_tb;
       if (!host_aborted) begin
         host_ack_ps = now_ps();
         host_rdata = r_rdata;
+        for (int hold = 0; hold < host_hold && rst_reg_n === 1'b1; hold++) begin
+          @(posedge clk_reg);
+          #(DRIVE_NS);
+          host_cycles++;
+          if (r_ack === 1'b1 && r_rdata !== host_rdata)
+            fail($sformatf("r_rdata changed from %h to %h while r_ack is high", host_rdata, r_rdata));
+        end
         r_req = 1'b0;
         while (r_ack !== 1'b0 && host_cycles <= ACCESS_LIMIT && rst_reg_n === 1'b1) begin
           @(posedge clk_reg);
@@ -1117,6 +1131,7 @@ module fde_tb;
     wait_until(at_ps);
     rst_reg_n = 1'b0;
     r_req = 1'b0;
+    reg_reset_ps = now_ps();
     $display("rst_reg_n asserted at %0.3f ns for %0d cycles", $realtime, REG_RESET_CYCLES);
     #((REG_RESET_CYCLES * 2 * REG_HALF_PS) / 1000.0);
     rst_reg_n = 1'b1;
@@ -1163,71 +1178,267 @@ module fde_tb;
     reg_expect(REG_ID, ID_VALUE, "first access after reset");
   endtask
 
-  // A write to REF_ADDR meets a reset in a chosen clk_reg cycle of its handshake, and the
-  // outcome is read back. Slot 0 places the reset before the request is sampled, slot s
-  // in the s-th cycle after that edge. A negative slot places it commit_offset after the
-  // commit edge instead. kind is 0 for rst_core_n, 1 for rst_reg_n and 2 for both.
-  task automatic handshake_reset(int kind, int slot, longint commit_offset, logic [7:0] value);
-    logic [31:0] previous;
-    logic [31:0] data;
-    longint reset_ps;
-    longint commit_ps;
-    logic [31:0] expected;
-    bit either;
-    string what;
-    previous = 0;
-    if (kind == 1) reg_read(REG_REF_ADDR, previous);
-    host_avoid_core_edges = 1;
-    host_raised = 0;
-    fork
-      reg_write(REG_REF_ADDR, {24'h0, value});
-      begin
-        wait (host_raised);
-        commit_ps = next_core_edge(host_sample_ps);
-        commit_ps = commit_ps + 2 * core_period_ps;
-        if (slot < 0) reset_ps = commit_ps + commit_offset;
-        else if (slot == 0) reset_ps = host_req_ps + 2000 + longint'(random_reset() % 34000);
-        else reset_ps = host_sample_ps + (slot - 1) * 2 * REG_HALF_PS + 3000 + longint'(random_reset() % 34000);
-        reset_ps = place_reset(reset_ps);
-        case (kind)
-          0: pulse_core_reset(reset_ps);
-          1: pulse_reg_reset(reset_ps);
-          default: pulse_both_resets(reset_ps);
-        endcase
+  // RESETS DURING AN ACCESS
+  localparam int SWEEP_NOISE    = 0;
+  localparam int SWEEP_CONTROL  = 1;
+  localparam int SWEEP_REF_DATA = 2;
+  localparam int SWEEP_READ     = 3;
+
+  int sweep_points = 0;
+  int sweep_either = 0;
+  int sweep_early = 0;
+  int sweep_late = 0;
+
+  function automatic string sweep_reset_name(int kind);
+    if (kind == 0) return "rst_core_n";
+    if (kind == 1) return "rst_reg_n";
+    return "both resets";
+  endfunction
+
+  function automatic longint next_reg_edge(longint time_ps);
+    return time_ps - reg_edge_offset(time_ps) + 2 * REG_HALF_PS;
+  endfunction
+
+  function automatic longint reset_in_window(longint from_ps, longint until_ps);
+    longint time_ps;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      time_ps = place_reset(from_ps + longint'(random_reset()) % (until_ps - from_ps));
+      if (time_ps > from_ps && time_ps < until_ps) return time_ps;
+    end
+    return -1;
+  endfunction
+
+  // The sweep writes copy 1, which CONTROL.ref_active = 0 leaves inactive.
+  function automatic logic [31:0] reference_bin(logic [7:0] bin);
+    return (copy_with_a == 1 || switch_line < 0) ? ref_mem[bin] : ref_mem[256 + bin];
+  endfunction
+
+  // One access meets a reset in one cycle of its transfer, and the outcome is
+  // read back. Anchor 0 counts clk_core cycles from the commit edge, anchor 1
+  // clk_reg cycles from the sampling edge. kind is 0 for rst_core_n, 1 for
+  // rst_reg_n and 2 for both. A partial access would show, because each write
+  // changes every bit it can, and a REF_DATA write puts the right value into a
+  // bin that holds its inverse. The traffic after the sweep reads the bins
+  // that a write must have reached, and the bench writes the others again.
+  task automatic handshake_reset(int kind, int access, int anchor, int index, int point);
+    logic [31:0] prior;
+    logic [31:0] written;
+    logic [31:0] early;
+    logic [31:0] late;
+    logic [31:0] seen;
+    logic [31:0] rdata;
+    logic [15:0] address;
+    logic [7:0]  bin;
+    longint      sample_ps;
+    longint      commit_ps;
+    longint      window_ps;
+    longint      reset_ps;
+    longint      first_ps;
+    longint      second_ps;
+    longint      ack_edge_ps;
+    int          allowed;
+    int          outcome;
+    string       cycle_clock;
+    string       access_name;
+    string       what;
+    string       found;
+
+    // SET UP
+    bin = 8'(2 + (point * 11) % 250);
+    case (access)
+      SWEEP_NOISE: begin
+        address = REG_NOISE;
+        prior = (kind == 1 && point % 2 == 1) ? 32'hFFFF_FFFF : 32'h0;
+        written = ~prior;
+        reg_write(REG_NOISE, prior);
       end
-    join
-    host_avoid_core_edges = 0;
-    if (kind == 1 && host_ack_ps >= 0 && host_ack_ps < reset_ps && reset_ps < commit_ps)
-      fail("an access was acknowledged before its commit edge");
-    // The commit may come one clk_core cycle after its edge, so a register reset
-    // inside that cycle may keep or lose the write.
-    either = (kind == 1 && reset_ps > commit_ps && reset_ps < commit_ps + core_period_ps);
-    case (kind)
-      0: expected = (host_ack_ps >= 0 && host_ack_ps < reset_ps) ? 32'h0 : {24'h0, value};
-      1: expected = (reset_ps > commit_ps) ? {24'h0, value} : previous;
-      default: expected = 32'h0;
+      SWEEP_CONTROL: begin
+        address = REG_CONTROL;
+        prior = (kind == 1 && point % 2 == 1) ? 32'h11 : 32'h0;
+        written = prior ^ 32'h11;
+        reg_write(REG_CONTROL, prior);
+      end
+      SWEEP_REF_DATA: begin
+        address = REG_REF_DATA;
+        prior = {24'h0, bin};
+        written = reference_bin(bin);
+        reg_write(REG_CONTROL, 32'h0);
+        reg_write(REG_REF_ADDR, prior);
+        reg_write(REG_REF_DATA, ~written);
+        reg_write(REG_REF_ADDR, prior);
+      end
+      default: begin
+        address = REG_NOISE;
+        prior = 32'hA5C3_3C5A;
+        written = 32'h0;
+        reg_write(REG_NOISE, prior);
+      end
     endcase
-    if (kind == 0 && host_aborted) fail("an access in flight at a core reset was not acknowledged");
-    if (kind != 0 && host_aborted && host_ack_ps >= 0) fail("an aborted access was acknowledged");
-    what = $sformatf("%s in handshake cycle %0d, %0.1f ns after r_req rose, commit edge at %0.1f ns",
-                     (kind == 0) ? "rst_core_n" : (kind == 1) ? "rst_reg_n" : "both resets", slot,
-                     (reset_ps - host_req_ps) / 1000.0, (commit_ps - host_req_ps) / 1000.0);
-    reg_read(REG_REF_ADDR, data);
-    if (either) what = {what, " (either outcome allowed)"};
-    if (data === {24'h0, value}) $display("%s: write kept", what);
-    else $display("%s: write lost", what);
-    if (host_aborted) fail({what, ": read-back not acknowledged"});
-    else if (data !== expected && !(either && data === previous))
-      fail($sformatf("%s: REF_ADDR reads %h, expected %h", what, data, expected));
+
+    // OUTCOMES
+    // A core reset leaves an access either performed after it on reset state
+    // (early) or acknowledged before it and undone (late). A register reset
+    // leaves a write either without effect (early) or taken whole (late).
+    case (kind)
+      0: begin
+        early = (access == SWEEP_REF_DATA) ? 32'h1 : (access == SWEEP_READ) ? 32'h0 : written;
+        late = (access == SWEEP_READ) ? prior : 32'h0;
+      end
+      1: begin
+        early = prior;
+        late = (access == SWEEP_REF_DATA) ? prior + 32'h1 : written;
+      end
+      default: begin
+        early = 32'h0;
+        late = 32'h0;
+      end
+    endcase
+
+    // ACCESS AND RESET
+    // The access is raised two clk_reg edges after an edge whose sampling edge
+    // is clear of clk_core edges, so a reset can also be placed before r_req rises.
+    host_avoid_core_edges = 1;
+    do @(posedge clk_reg); while (core_edge_distance(now_ps() + 4 * REG_HALF_PS) < 1500);
+    sample_ps = now_ps() + 4 * REG_HALF_PS;
+    #(DRIVE_NS);
+    commit_ps = next_core_edge(sample_ps) + 2 * core_period_ps;
+    if (anchor == 0) begin
+      window_ps = commit_ps + index * core_period_ps;
+      reset_ps = reset_in_window(window_ps, window_ps + core_period_ps);
+    end else begin
+      window_ps = sample_ps + index * 2 * REG_HALF_PS;
+      reset_ps = reset_in_window(window_ps, window_ps + 2 * REG_HALF_PS);
+    end
+    if (reset_ps < 0) begin
+      fail("bench: no reset time clear of both clocks in the chosen cycle");
+      host_avoid_core_edges = 0;
+      return;
+    end
+    host_hold = 2;
+    fork
+      reg_access(access != SWEEP_READ, address, written, rdata);
+      case (kind)
+        0: pulse_core_reset(reset_ps);
+        1: pulse_reg_reset(reset_ps);
+        default: pulse_both_resets(reset_ps);
+      endcase
+    join
+    host_hold = 0;
+    host_avoid_core_edges = 0;
+    if (host_raised && host_sample_ps != sample_ps)
+      fail($sformatf("bench: the access was raised for a sampling edge at %0.3f ns, not %0.3f ns",
+                     host_sample_ps / 1000.0, sample_ps / 1000.0));
+
+    // EITHER WINDOW
+    // A core reset between the first clk_reg edges after the two possible
+    // commit edges, or a register reset between the first two clk_core edges
+    // after the sampling edge, may give either outcome.
+    if (kind == 0) begin
+      first_ps = next_reg_edge(commit_ps);
+      second_ps = next_reg_edge(commit_ps + core_period_ps);
+    end else begin
+      first_ps = commit_ps - 2 * core_period_ps;
+      second_ps = commit_ps - core_period_ps;
+    end
+    allowed = (kind == 2) ? 0 : (reset_ps < first_ps) ? 0 : (reset_ps < second_ps) ? 1 : 2;
+
+    cycle_clock = "clk_reg";
+    if (anchor == 0) cycle_clock = "clk_core";
+    case (access)
+      SWEEP_NOISE: access_name = $sformatf("NOISE %h to %h", prior, written);
+      SWEEP_CONTROL: access_name = $sformatf("CONTROL %h to %h", prior, written);
+      SWEEP_REF_DATA: access_name = $sformatf("REF_DATA to bin %0d", bin);
+      default: access_name = "NOISE read";
+    endcase
+    ack_edge_ps = host_ack_ps - longint'(DRIVE_NS * 1000.0);
+    what = $sformatf("%s %0.1f ns from the sampling edge (commit edge at %0.1f ns, %s cycle %0d), %s",
+                     sweep_reset_name(kind), (reset_ps - sample_ps) / 1000.0, (commit_ps - sample_ps) / 1000.0,
+                     cycle_clock, index, access_name);
+    if (host_aborted) what = {what, ", no r_ack"};
+    else what = {what, $sformatf(", r_ack at %0.1f ns", (ack_edge_ps - sample_ps) / 1000.0)};
+
+    // ACKNOWLEDGE
+    if (kind == 0 && host_aborted) fail({what, ": not acknowledged"});
+    if (kind == 1 && !host_aborted && ack_edge_ps > reset_ps) fail({what, ": acknowledged after the reset"});
+    if (kind == 2 && !host_aborted && ack_edge_ps > reg_reset_ps) fail({what, ": acknowledged after rst_reg_n"});
+
+    // READ BACK
+    // This read starts in the first clk_reg cycle after the reset ends unless
+    // the access itself was still running.
+    case (access)
+      SWEEP_NOISE: reg_read(REG_NOISE, seen);
+      SWEEP_CONTROL: reg_read(REG_CONTROL, seen);
+      SWEEP_REF_DATA: reg_read(REG_REF_ADDR, seen);
+      default: begin
+        seen = rdata;
+        if (kind != 1) reg_expect(REG_NOISE, 32'h0, {what, ", NOISE after the reset"});
+      end
+    endcase
+    if (host_aborted) begin
+      fail({what, ": read-back not acknowledged"});
+      return;
+    end
+
+    sweep_points++;
+    if (allowed == 1) sweep_either++;
+    outcome = (seen === early) ? 0 : (seen === late) ? 2 : -1;
+    if (kind == 2 && access == SWEEP_READ) outcome = (ack_edge_ps < 0) ? 0 : (rdata === prior) ? 0 : -1;
+    if (outcome == 0) sweep_early++;
+    if (outcome == 2) sweep_late++;
+    found = "reset state";
+    if (kind == 0 && outcome == 0) found = "performed after the reset";
+    if (kind == 0 && outcome == 2) found = "acknowledged before the reset and undone";
+    if (kind == 1 && outcome == 0) found = "no effect";
+    if (kind == 1 && outcome == 2) found = "taken whole";
+    if (outcome < 0)
+      fail($sformatf("%s: reads %h, neither %h nor %h", what, seen, early, late));
+    else if (allowed == 0 && outcome == 2)
+      fail($sformatf("%s: %s, reads %h where %h was expected", what, found, seen, early));
+    else if (allowed == 2 && outcome == 0)
+      fail($sformatf("%s: %s, reads %h where %h was expected", what, found, seen, late));
+    else if (allowed == 1)
+      $display("%s: %s, either outcome allowed", what, found);
+    else
+      $display("%s: %s", what, found);
+    if (kind == 0 && outcome == 0 && ack_edge_ps <= core_release_ps)
+      fail({what, ": acknowledged before the core reset ended, yet performed after it"});
+
+    // REPAIR
+    if (access == SWEEP_REF_DATA && !(kind == 0 && outcome == 2) && !(kind == 1 && outcome == 2)) begin
+      if (kind == 0) begin
+        reg_write(REG_REF_ADDR, 32'h0);
+        reg_write(REG_REF_DATA, reference_bin(8'h0));
+      end
+      reg_write(REG_REF_ADDR, prior);
+      reg_write(REG_REF_DATA, written);
+    end
   endtask
 
+  // Each access in each clk_core cycle from before its sampling edge to after
+  // its commit edge, and in each clk_reg cycle from two before the sampling edge
+  // to past the end of the handshake, which covers the acknowledge.
   task automatic handshake_sweep(int kind);
-    for (int slot = 0; slot <= handshake_cycles + 1; slot++) handshake_reset(kind, slot, 0, 8'h11 + 8'(slot * 13));
-    if (kind == 1) begin
-      handshake_reset(1, -1, -3000, 8'hC3);
-      handshake_reset(1, -1, 3000, 8'h5A);
-      handshake_reset(1, -1, core_period_ps + 3000, 8'h3C);
+    int point;
+    int last_cycle;
+    sweep_points = 0;
+    sweep_either = 0;
+    sweep_early = 0;
+    sweep_late = 0;
+    last_cycle = handshake_cycles + 3;
+    for (int access = SWEEP_NOISE; access <= SWEEP_READ; access++) begin
+      if (kind == 1 && access == SWEEP_READ) continue;
+      point = 0;
+      for (int index = -5; index <= 4; index++) handshake_reset(kind, access, 0, index, point++);
+      for (int index = -2; index <= last_cycle; index++) handshake_reset(kind, access, 1, index, point++);
     end
+    if (kind == 0)
+      $display("%0d accesses met rst_core_n: %0d performed after it, %0d acknowledged before it, %0d where either is allowed",
+               sweep_points, sweep_early, sweep_late, sweep_either);
+    else if (kind == 1)
+      $display("%0d accesses met rst_reg_n: %0d without effect, %0d taken whole, %0d where either is allowed",
+               sweep_points, sweep_early, sweep_late, sweep_either);
+    else
+      $display("%0d accesses met both resets, and each left the reset state", sweep_points);
   endtask
 
   // SETUP
@@ -1565,6 +1776,9 @@ module fde_tb;
 
     handshake_sweep(kind);
 
+    // The rest of the case takes the copy that the sweep wrote, so its output
+    // shows a bin that a REF_DATA write missed or took in part.
+    ref_active = 1;
     program_block();
     east_index = restart_east;
     east_end = east_lines;
@@ -1573,8 +1787,10 @@ module fde_tb;
     final_checks();
   endtask
 
-  // Register reset in mid-traffic and in every handshake cycle, with traffic running on.
+  // Register reset in mid-traffic, then in every cycle of a transfer while the west port is idle.
   task automatic run_reset_reg();
+    int restart_line;
+    int restart_east;
     int moment;
     longint reset_ps;
     bit done;
@@ -1583,10 +1799,12 @@ module fde_tb;
     load_references(0);
     program_block();
     measure_handshake();
+    restart_line = burst_first_line[burst_total / 2];
+    restart_east = blocks_before(restart_line) * SYMBOLS;
     east_index = 0;
-    east_end = east_lines;
+    east_end = restart_east;
     ready_mode = 2;
-    start_west(0, west_lines);
+    start_west(0, restart_line);
 
     moment = 100 + int'(random_reset() % 1000);
     while (west_accepted <= moment) core_cycles(1);
@@ -1603,9 +1821,14 @@ module fde_tb;
     reg_expect(REG_CONTROL, {27'h0, ref_active, 3'b000, enable_bit}, "CONTROL after a register reset");
     reg_expect(REG_NOISE, noise_value, "NOISE after a register reset");
 
+    // The sweep rewrites NOISE and CONTROL, so it waits for the first bursts to leave.
+    finish_traffic("after the register reset in traffic");
     handshake_sweep(1);
-    if (west_done && east_index >= east_end) $display("note: traffic ended before the register resets were over");
 
+    ref_active = 1;
+    program_block();
+    east_end = east_lines;
+    start_west(restart_line, west_lines);
     finish_traffic("after the register resets");
     final_checks();
   endtask

@@ -1101,8 +1101,8 @@
      reg_expect(REG_NOISE, noise_value, "NOISE after a register reset");
 +    reg_expect(REG_LLR_CONTROL, {31'h0, llr_value}, "LLR_CONTROL after a register reset");
  
-     handshake_sweep(1);
-     if (west_done && east_index >= east_end) $display("note: traffic ended before the register resets were over");
+     // The sweep rewrites NOISE and CONTROL, so it waits for the first bursts to leave.
+     finish_traffic("after the register reset in traffic");
 @@ -1614,6 +1792,8 @@
      void'($value$plusargs("then=%s", next_case));
      void'($value$plusargs("period_ns=%f", period_ns));
