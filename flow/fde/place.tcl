@@ -59,6 +59,165 @@ if {$place_face_density ne ""} {
   }
 }
 
+# SRAM INPUT DRIVERS
+# The macros' Liberty limits the slew at their address and mask pins to
+# 0.04 ns, measured from 10% to 90%, which is 0.030 ns in the cells'
+# 20% to 80%. At the slow corner only a clkinv_16 with an input slew of
+# about 0.05 ns and a few microns of wire meets it, so each such pin gets a
+# chain of buf_8, inv_16 and clkinv_16 beside it. The chains are legalized
+# alone and fixed before global placement, which places the logic round
+# them. No buffer meets the limit, and repair_design stops (RSZ-0090) on a
+# net into these pins that it may change, so the chains and their nets are
+# dont_touch.
+set db [ord::get_db]
+set row [expr {round($row_height * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+set driver_masters [lmap name $sram_drivers {$db findMaster $name}]
+set drivers {}
+set held {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "no shape for [$macro getName]/[[$iterm getMTerm] getName]"
+    }
+
+    # Stages from the logic to the pin, each on a net of its own.
+    set name sram_driver_[expr {[llength $drivers] / [llength $driver_masters]}]
+    $iterm disconnect
+    set input $net
+    set stage 0
+    set chain {}
+    foreach master $driver_masters {
+      set inst [odb::dbInst_create $block $master ${name}_$stage]
+      set output [odb::dbNet_create $block ${name}_$stage]
+      foreach pin [$inst getITerms] {
+        if {[$pin getSigType] ne "SIGNAL"} continue
+        $pin connect [expr {[$pin isOutputSignal] ? $output : $input}]
+      }
+      lappend chain $inst
+      lappend held $inst $output
+      set input $output
+      incr stage
+    }
+    $iterm connect $input
+
+    # The last stage stands outside the halo at the face nearest to the pin,
+    # and each earlier one a row or a cell further out.
+    set faces [dict create \
+      south [expr {$pin_y - [$box yMin]}] north [expr {[$box yMax] - $pin_y}] \
+      west [expr {$pin_x - [$box xMin]}] east [expr {[$box xMax] - $pin_x}]]
+    set face [lindex [lsort -stride 2 -index 1 -integer $faces] 0]
+    set offset 0
+    foreach inst [lreverse $chain] {
+      set width [[$inst getMaster] getWidth]
+      switch $face {
+        south {set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $halo - $row - $offset * $row}]]}
+        north {set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $halo + $offset * $row}]]}
+        west  {set location [list [expr {[$box xMin] - $halo - $width - $offset}] [expr {$pin_y - $row / 2}]]}
+        east  {set location [list [expr {[$box xMax] + $halo + $offset}] [expr {$pin_y - $row / 2}]]}
+      }
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      set offset [expr {$face in {south north} ? $offset + 1 : $offset + $width}]
+    }
+    lappend drivers {*}$chain
+  }
+}
+
+# The detailed placer legalizes the whole design or nothing, and nothing but
+# the taps and macros is placed yet, so each cell of a chain takes the free
+# sites nearest to its target here, in the rows within ten of it. The last
+# stages go first, so that the cells at a group of close pins stack in rows
+# beside the macro rather than spread along it.
+set free_rows [dict create]
+foreach row_object [$block getRows] {
+  set row_box [$row_object getBBox]
+  dict lappend free_rows [$row_box yMin] [list [$row_box xMin] [$row_box xMax] [$row_object getOrient]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} continue
+  set inst_box [$inst getBBox]
+  foreach y [dict keys $free_rows] {
+    if {$y >= [$inst_box yMin] && $y < [$inst_box yMax]} {
+      dict lappend taken $y [list [$inst_box xMin] [$inst_box xMax]]
+    }
+  }
+}
+set site [expr {round($site_width * $dbu)}]
+
+proc free_x {segment used width target site} {
+  global core_margin_x dbu
+  lassign $segment x0 x1
+  set origin [expr {round($core_margin_x * $dbu)}]
+  set best ""
+  set candidates [list $target]
+  foreach interval $used {
+    lappend candidates [expr {[lindex $interval 0] - $width}] [lindex $interval 1]
+  }
+  foreach x $candidates {
+    set x [expr {$origin + round(double($x - $origin) / $site) * $site}]
+    set x [expr {max($x0, min($x1 - $width, $x))}]
+    set clear 1
+    foreach interval $used {
+      if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || abs($x - $target) < abs($best - $target))} {
+      set best $x
+    }
+  }
+  return $best
+}
+
+set stages [llength $driver_masters]
+set order {}
+for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+  for {set index $stage} {$index < [llength $drivers]} {incr index $stages} {
+    lappend order [lindex $drivers $index]
+  }
+}
+foreach inst $order {
+  lassign [$inst getLocation] target_x target_y
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach y [dict keys $free_rows] {
+    if {abs($y - $target_y) > 10 * $row} continue
+    set used [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+    foreach segment [dict get $free_rows $y] {
+      set x [free_x $segment $used $width $target_x $site]
+      if {$x eq ""} continue
+      set cost [expr {abs($x - $target_x) + abs($y - $target_y)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $x $y [lindex $segment 2]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free sites near [$inst getName]"
+  }
+  lassign $best - x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend taken $y [list $x [expr {$x + $width}]]
+}
+
+# global_connect skips dont_touch cells, so the supplies go on first.
+global_connect
+foreach object $held {
+  $object setDoNotTouch 1
+}
+puts "SRAM input drivers: [expr {[llength $drivers] / [llength $driver_masters]}] chains"
+
 # GLOBAL PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $place_density
@@ -242,76 +401,6 @@ foreach inst $leaving {
     $inst setLocation $x $y
   }
 }
-
-# SRAM INPUT DRIVERS
-# The macros' Liberty limits the slew at their address and mask pins to
-# 0.04 ns. Only an inverter of drive 8 or more meets it at the slow corner,
-# with an input slew under about 0.1 ns and a few microns of wire, so each
-# such pin gets a clkinv_8 beside it, fed by a bufinv_16, whose own output
-# slew does not depend on its input. No buffer meets the limit, and
-# repair_design stops (RSZ-0090) on a net into these pins that it may
-# change, so the pairs and their nets are dont_touch.
-set db [ord::get_db]
-set first_master [$db findMaster $sram_driver_first]
-set last_master [$db findMaster $sram_driver_last]
-set first_width [$first_master getWidth]
-set last_width [$last_master getWidth]
-set row [expr {round($row_height * $dbu)}]
-set driver_count 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  set box [$macro getBBox]
-  foreach iterm [$macro getITerms] {
-    if {![regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if {!$found} {
-      error "no shape for [$macro getName]/[[$iterm getMTerm] getName]"
-    }
-    set name sram_driver_$driver_count
-    set first [odb::dbInst_create $block $first_master ${name}_first]
-    set last [odb::dbInst_create $block $last_master ${name}_last]
-    set middle_net [odb::dbNet_create $block ${name}_middle]
-    set out_net [odb::dbNet_create $block ${name}_out]
-    $iterm disconnect
-    [$first findITerm A] connect $net
-    [$first findITerm Y] connect $middle_net
-    [$last findITerm A] connect $middle_net
-    [$last findITerm Y] connect $out_net
-    $iterm connect $out_net
-
-    # The pair stands outside the halo at the face nearest to the pin, the
-    # clkinv_8 next to the macro.
-    set faces [dict create \
-      south [expr {$pin_y - [$box yMin]}] north [expr {[$box yMax] - $pin_y}] \
-      west [expr {$pin_x - [$box xMin]}] east [expr {[$box xMax] - $pin_x}]]
-    set face [lindex [lsort -stride 2 -index 1 -integer $faces] 0]
-    switch $face {
-      south {
-        $last setLocation [expr {$pin_x - $last_width / 2}] [expr {[$box yMin] - $halo - $row}]
-        $first setLocation [expr {$pin_x - $first_width / 2}] [expr {[$box yMin] - $halo - 2 * $row}]
-      }
-      north {
-        $last setLocation [expr {$pin_x - $last_width / 2}] [expr {[$box yMax] + $halo}]
-        $first setLocation [expr {$pin_x - $first_width / 2}] [expr {[$box yMax] + $halo + $row}]
-      }
-      west {
-        $last setLocation [expr {[$box xMin] - $halo - $last_width}] [expr {$pin_y - $row / 2}]
-        $first setLocation [expr {[$box xMin] - $halo - $last_width - $first_width}] [expr {$pin_y - $row / 2}]
-      }
-      east {
-        $last setLocation [expr {[$box xMax] + $halo}] [expr {$pin_y - $row / 2}]
-        $first setLocation [expr {[$box xMax] + $halo + $last_width}] [expr {$pin_y - $row / 2}]
-      }
-    }
-    foreach object [list $first $last $middle_net $out_net] {
-      $object setDoNotTouch 1
-    }
-    incr driver_count
-  }
-}
-puts "SRAM input drivers: $driver_count pairs"
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

@@ -97,8 +97,7 @@ set place_density 0.55
 # base sets no cap.
 set place_face_density [expr {[info exists ::env(PLACE_FACE_DENSITY)] ? $::env(PLACE_FACE_DENSITY) : ""}]
 set place_face_depth 46.0
-set sram_driver_first sky130_fd_sc_hd__bufinv_16
-set sram_driver_last sky130_fd_sc_hd__clkinv_8
+set sram_drivers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkinv_16}
 
 # POWER GRID
 set rail_width 0.48

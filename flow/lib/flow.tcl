@@ -224,6 +224,27 @@ proc check_unconstrained {} {
   set report [capture {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   }]
+
+  # check_setup lists a flop input whose only start is an asynchronous input
+  # port, although the port's set_max_delay times it (the core reset pin into
+  # the clk_reg side's synchronizer). Such an endpoint is taken off the list
+  # when a max-delay path reaches it.
+  set kept {}
+  set held 0
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $name]} continue
+    if {$name ne "" && [llength [get_pins -quiet $name]]} {
+      set paths [capture {report_checks -to [get_pins $name] -path_delay max -format full}]
+      if {[regexp -line {^\s+[\d.-]+\s+[\d.-]+\s+max_delay$} $paths]} {
+        puts "endpoint held by set_max_delay: $name"
+        incr held
+        continue
+      }
+    }
+    lappend kept $line
+  }
+  set report [join $kept \n]
   puts -nonewline $report
   if {[string trim $report] ne ""} {
     error "timing setup is incomplete (see check_setup above)"
