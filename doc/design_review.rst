@@ -56,9 +56,11 @@ does not exist yet, or does not pass yet, says so.
      - A core reset during a register access lets ``r_ack`` rise with
        reset data, or loses the request.
      - serious
-     - The ``clk_reg`` side's acknowledge copy is cleared by the core reset
-       and ``r_ack`` cannot rise while the core is in reset. An access not
-       yet acknowledged is performed after the reset.
+     - The ``clk_reg`` side sees the core reset through its own
+       synchronizer and takes no new access meanwhile. ``r_ack`` rises
+       during a core reset only for an access that the core had finished
+       before it, and an access not finished is performed once after the
+       reset.
      - bench ``test=reset_core``
    * - D5
      - Two macro rows at 2:1 and 43.5% leave 16 um gaps for about 60
@@ -140,8 +142,8 @@ does not exist yet, or does not pass yet, says so.
        while ``r_req`` is still high, and runs again after the reset.
      - serious
      - The ``clk_reg`` side keeps the access done until ``r_req`` falls and
-       withdraws the request once acknowledged; ``r_ack`` stays high
-       through a core reset.
+       withdraws the request at the edge at which it raises ``r_ack``;
+       ``r_ack`` stays high through a core reset.
      - bench ``test=reset_core``
    * - S2
      - The throughput table counted engine time only; one carrier with
@@ -209,9 +211,9 @@ does not exist yet, or does not pass yet, says so.
      - The commit edge is uncertain by one ``clk_core`` cycle, so the
        ``rst_reg_n`` outcome rule could not be exact.
      - minor
-     - Either outcome is allowed within one ``clk_core`` cycle after the
-       commit edge, counted from the first edge with both sides out of
-       reset.
+     - The rule is counted from the sampling edge: a write takes effect if
+       the reset asserts after the second ``clk_core`` edge after it, none
+       if before the first, and either between them, always whole.
      - bench ``test=reset_reg``
    * - S12
      - A register write and an event at the same edge had no stated order.

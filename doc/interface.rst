@@ -193,12 +193,13 @@ sample of a carrier with no open burst      dropped, ``stray``
 long east backpressure                      nothing is lost; ``w_ready`` falls once the bank
                                             slots are full
 ``rst_core_n`` during a register access     performed once after the core reset on reset
-                                            state, unless committed and then acknowledged;
-                                            a committed access is acknowledged if the reset
-                                            asserts after the first ``clk_reg`` edge after
-                                            its commit edge, else performed again (near
-                                            that edge, either); a high ``r_ack`` stays high
-                                            until ``r_req`` falls
+                                            state, unless finished and then acknowledged;
+                                            a finished access (at its commit edge, a
+                                            ``REF_DATA`` write at the end of its memory
+                                            wait) is acknowledged if the reset asserts after
+                                            the first ``clk_reg`` edge after that edge, else
+                                            performed again (near that edge, either); a high
+                                            ``r_ack`` stays high until ``r_req`` falls
 ``rst_reg_n`` during a register access      no acknowledge; a write takes effect, whole, if
                                             the reset asserts after the second ``clk_core``
                                             edge after the sampling edge, none if before the

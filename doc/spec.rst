@@ -677,13 +677,15 @@ access is sampled at the first rising edge of ``clk_reg`` at which
 commits it at the third rising edge of ``clk_core`` after that edge, or one
 edge later, since the request passes a synchronizer.
 
-* ``rst_core_n``: an access that the core had not committed before the
-  reset asserted is performed once the core is out of reset, on the reset
-  register state, and then acknowledged. An access that the core had
-  committed is acknowledged, and not performed again, if the reset asserts
-  after the first rising edge of ``clk_reg`` after its commit edge. If the
-  reset asserts before that edge, the access is performed once more after
-  the reset and then acknowledged, and near it either outcome is possible.
+* ``rst_core_n``: the core finishes an access at its commit edge, or a
+  ``REF_DATA`` write at the end of its wait for a memory cycle. An access
+  that the core had not finished before the reset asserted is performed
+  once the core is out of reset, on the reset register state, and then
+  acknowledged. An access that the core had finished is acknowledged, and
+  not performed again, if the reset asserts after the first rising edge of
+  ``clk_reg`` after the edge at which the core finished it. If the reset
+  asserts before that edge, the access is performed once more after the
+  reset and then acknowledged, and near it either outcome is possible.
   An acknowledged access is undone by the reset like all other register
   state. An ``r_ack`` that is already high stays high until ``r_req``
   falls.

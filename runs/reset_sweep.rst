@@ -99,11 +99,15 @@ cycle. In a copy of the bench that timed the reset from inside the block
 (``test=workload``, bin 52 of the second copy), ``rst_core_n`` asserted
 42.5 ns after the sampling edge, after the first ``clk_reg`` edge after both
 possible commit edges, while the write still waited. The write was then
-performed again after the reset and ``REF_ADDR`` read 1, where the rules
-give an acknowledged write that is not performed again (``REF_ADDR`` 0). The
-bench cannot time this from the ports, and the sweep's writes never wait,
-so the case is not in the bench. In the traffic runs a waiting write held
-``ref_wait`` for at most three ``clk_core`` cycles.
+performed again after the reset and ``REF_ADDR`` read 1. The rules as first
+written counted from the commit edge and gave an acknowledged write that is
+not performed again (``REF_ADDR`` 0). The bin had not been written when the
+reset came, so the RTL's outcome is the sensible one, and the specification
+(Resets) now counts from the edge at which the core finishes the access,
+which for a ``REF_DATA`` write is the end of its memory wait. The bench
+cannot time a reset against that edge from the ports, and the sweep's writes
+never wait, so this case stays untested. In the traffic runs a waiting write
+held ``ref_wait`` for at most three ``clk_core`` cycles.
 
 ``--only lock,design,bench,coverage,mutants`` passed on the base (lines
 97.6%, branches 95.6%, mutants 28 of 30 and 18 of 20). Not run: the
