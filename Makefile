@@ -100,23 +100,34 @@ early: $(BUILD_DIR)/place.odb
 	signoff run signoff/fde.toml --early $(BUILD_DIR)/place.odb
 
 # CI
-# The RTL checks and the flow through global placement run side by side on 6
-# and 8 of the machine's 15 cores. A failure on either side fails ci once the
-# other side has finished.
-CI_SIGNOFF_JOBS ?= 6
-CI_THREADS ?= 8
+# Each revision's RTL checks and the flow through global placement run side
+# by side, on 4, 4 and 6 of the machine's 15 cores. The final's checks read
+# its patched copy of the sources. A failure anywhere fails ci once the other
+# targets have finished.
+CI_SIGNOFF_JOBS ?= 4
+CI_THREADS ?= 6
 CI_SIGNOFF_OUT ?= build/signoff/ci
+CI_FINAL_SIGNOFF_OUT ?= build/signoff/ci_final
 CI_EARLY_JOBS ?= 4
 CI_EARLY_OUT ?= build/signoff/fde.early
 CI_PLACE := $(BUILD_DIR)/place_global.odb
-.PHONY: place-global ci-rtl ci-flow ci-early ci-check ci-scan
+.PHONY: place-global ci-rtl ci-rtl-final ci-revision ci-flow ci-early ci-check ci-scan
 
 ci:
-	$(MAKE) --jobs=2 --output-sync=target ci-rtl ci-flow
+	$(MAKE) --jobs=3 --output-sync=target ci-rtl ci-rtl-final ci-flow
 
-ci-rtl:
-	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF_OUT)
-	tests/xcheck/run.sh
+ci-rtl: ci-revision
+
+ci-rtl-final:
+	$(MAKE) final-src
+	$(MAKE) ci-revision $(FINAL_VARS) CI_SIGNOFF_OUT=$(CI_FINAL_SIGNOFF_OUT)
+
+# The four-state check runs even when the sign-off groups fail.
+ci-revision:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF_OUT) || status=1; \
+	$(TOOL_ENV) tests/xcheck/run.sh || status=1; \
+	exit $$status
 
 # The place stage stops after global placement and the scan chains, with
 # its checks for supplies, macros and constraints, and writes
