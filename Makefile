@@ -101,11 +101,13 @@ early: $(BUILD_DIR)/place.odb
 
 # CI
 # Each revision's RTL checks and the flow through global placement run side
-# by side, on 4, 4 and 6 of the machine's 15 cores. The final's checks read
-# its patched copy of the sources. A failure anywhere fails ci once the other
+# by side, on 2, 2 and 2 cores, so that CI leaves room for layout runs. The
+# place stage ran no faster on 4 threads than on 2, and both revisions'
+# checks on 2 jobs each end well before it. The final's checks read its
+# patched copy of the sources. A failure anywhere fails ci once the other
 # targets have finished.
-CI_SIGNOFF_JOBS ?= 4
-CI_THREADS ?= 6
+CI_SIGNOFF_JOBS ?= 2
+CI_THREADS ?= 2
 CI_SIGNOFF_OUT ?= build/signoff/ci
 CI_FINAL_SIGNOFF_OUT ?= build/signoff/ci_final
 CI_EARLY_JOBS ?= 4
@@ -132,7 +134,8 @@ ci-revision:
 # The place stage stops after global placement and the scan chains, with
 # its checks for supplies, macros and constraints, and writes
 # place_global.odb. The early run, the floorplan and density checks and the
-# scan flush then read it side by side on the flow's cores (4, 2 and 2).
+# scan flush then read it side by side on 4, 2 and 2 cores, which the RTL
+# checks have left free by then.
 place-global: $(CI_PLACE)
 $(CI_PLACE): $(BUILD_DIR)/pdn.odb $(BUILD_DIR)/place.hash
 	$(TOOL_ENV) PLACE_STOP=global $(OPENROAD) flow/fde/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/place_global.log

@@ -314,3 +314,138 @@ The fifteenth shared the machine with the second ECO round of D4's fifth
 round (ten threads) and a sign-off run of its first round's database
 (four jobs). CI runs no ECO stage, so the ECO changes of commits ed0777f
 and c1e2411 do not reach it.
+
+The final revision in CI
+------------------------
+
+``make ci`` checked the base alone. The final revision's bench, coverage,
+mutants and four-state check ran only by hand, and so did the bench run
+``+test=workload +llr=0``, which holds the final's east port with
+``LLR_CONTROL.enable`` clear to the base's expected vectors bit for bit
+(*SC-FDE burst demodulator: block specification*, section LLR output
+(final revision)).
+An edit of the final patch could land without any of them.
+
+``make ci`` now starts three targets with ``make --jobs=3``:
+
+* ``ci-rtl`` runs lock, design, bench, coverage and mutants of
+  ``signoff/fde.toml`` into ``build/signoff/ci``, then the four-state check.
+* ``ci-rtl-final`` runs ``make final-src`` and then the same groups of
+  ``signoff/fde_final.toml`` into ``build/signoff/ci_final``, and the
+  four-state check with ``eco/final/design.json`` and ``build/fde_final``,
+  the variables that ``make signoff-final`` uses. Its Yosys log reads the
+  patched files, ``build/fde_final/src/rtl/fde_noise.sv`` among them.
+* ``ci-flow`` is unchanged apart from its thread count.
+
+Each revision's four-state check now runs even when its sign-off groups
+fail. Both revisions take 2 sign-off jobs each and the flow 2 threads,
+against 6 jobs and 8 threads before.
+
+Times of the parts
+~~~~~~~~~~~~~~~~~~
+
+We kept to 4 cores while other runs shared the machine. Two bench runs,
+``reset_core`` and ``reset_reg``, fail on both revisions since the reset
+rules changed at commit 7786f12. Coverage and mutants stop after the first
+failing bench run, so the RTL parts were timed on a scratch copy whose two
+bench lists leave out those runs and are otherwise those of commit 6adcedf.
+Group times are counted from the start of the run, and mutants start with
+it.
+
+==============================================  =====  ===========  ============
+part                                            cores  time         load average
+==============================================  =====  ===========  ============
+base groups (mutants 262 s)                     4      4 min 23 s   3 to 6
+final groups (mutants 251 s)                    4      4 min 12 s   4 to 6
+base mutants alone                              2      6 min 35 s   4 to 8
+both revisions side by side, with               2 + 2  7 min 42 s   5 to 9
+``final-src`` and both four-state checks
+four-state check, each revision                 1      2 s          5
+synthesis, scan replacement, floorplan, grid    2      1 min 13 s   5 to 6
+place stage to ``place_global.odb``, on the     2      11 min 25 s  4 to 10
+clean clone below
+place stage to ``place_global.odb``, alone      4      13 min 20 s  2 to 4
+early run, floorplan and density checks and     4      2 min 30 s   4 to 5
+scan flush, side by side (1, 2 and 1)
+==============================================  =====  ===========  ============
+
+The place stage ran no faster on 4 threads than on 2, which agrees with
+the placement figures above. Both revisions' checks on 2 jobs each end in
+under 8 minutes, well before placement does, so CI gives each revision 2
+jobs and the flow 2 threads. The early run keeps its 4 jobs, since the RTL
+checks have ended by then.
+
+A failing input
+~~~~~~~~~~~~~~~
+
+In a scratch copy with the shortened bench lists, one line of the final
+patch swapped the I and Q soft symbols on the output path. Only blocks sent
+with the enable clear pass through it. ``make ci-rtl-final`` then failed::
+
+   FAIL  bench        12 of 14 items passed, 51 s
+           fail run/test=workload,llr=0: BENCH FAIL at 131311.565 ns: east line 0 (block 0, symbol 0): expected first 1 last 0 carrier 3 tag 30 i 43 q 45, seen first 1 last 0 carrier 3 tag 30 i 45 q 43, ...
+           fail run/test=malformed,then=final_llr: BENCH FAIL at 1444912.095 ns: east line 672 (block 3, symbol 0): ...
+   ERROR coverage     1 of 2 items passed, 52 s
+   ERROR mutants      0 of 1 items passed, 53 s
+   SIGNOFF FAIL fde_final (not signed off): 1 passed; failed: bench, coverage, mutants; ...
+   XCHECK PASS
+   make[1]: *** [Makefile:127: ci-revision] Error 1
+   make: *** [Makefile:123: ci-rtl-final] Error 2
+
+The same copy without that line passed all four groups and the four-state
+check.
+
+Whole runs
+~~~~~~~~~~
+
+``.ci/run`` ran on a clean clone of commit 6adcedf with an empty HOME and
+a bare environment, on 1 sign-off job per revision, 2 flow threads and 1
+early-run job. It failed after 12 minutes 38 seconds, as expected on the
+bench and also in the flow::
+
+   fail run/test=reset_core,seed=5: BENCH FAIL at 213287.300 ns: r_ack rose within two clk_reg cycles of the core reset release, ...
+   fail run/test=reset_reg,seed=7: BENCH FAIL at 211248.300 ns:   rst_reg_n in handshake cycle 1, ...
+   Warning: There is 1 unconstrained endpoint.
+     u_regs.u_core_seen.stage1_q$_DFF_PN0_/D
+   Error: place.tcl, 286 timing setup is incomplete (see check_setup above)
+   make: *** [Makefile:117: ci] Error 2
+
+The unconstrained endpoint is the first flop of the clk_reg synchronizer
+of the core reset, which commit 7786f12 added. ``check_setup`` reports its
+data pin although the reset pins carry a maximum delay. Commit 6adcedf
+changes no input of the flow, so the flow half of CI fails in the same way
+from commit 7786f12 on. In the same run the final's target was
+ended by a SIGTERM from outside the run (``make[2]: *** [Makefile:127:
+ci-revision] Terminated``) after its sign-off groups had written their
+report, so its four-state check did not run there.
+
+A second whole ``.ci/run``, with the same counts and environment, ran on a
+scratch copy with the shortened bench lists and with the flow's
+unconstrained-endpoint check printing instead of stopping. It passed in
+16 minutes 26 seconds at a load average of 4 to 7, with the flow the long
+side::
+
+   PASS  mutants      2 of 2 items passed, 830 s
+   XCHECK PASS
+   PASS port_flops farthest 87.7 um
+   floorplan check: all passed
+   DENSITY PASS
+   SCAN PASS
+   PASS  mutants      2 of 2 items passed, 903 s
+   XCHECK PASS
+   SIGNOFF PARTIAL fde (not signed off): 4 passed; ...
+
+=========================================  ======================
+part                                       time from the start
+=========================================  ======================
+synthesis to power grid                    1 min 14 s
+base RTL checks, on 1 job                  13 min 53 s
+place stage to ``place_global.odb``        13 min 56 s
+final RTL checks, on 1 job                 15 min 5 s
+early run and the other checks             16 min 26 s
+=========================================  ======================
+
+With CI's own counts (2 and 2 sign-off jobs, 2 flow threads, 4 early-run
+jobs) the RTL checks should end after about 8 minutes and the run after
+about 15, an estimate from the parts above. That configuration was not
+run as one, because it takes more than the 4 cores that we kept to.
