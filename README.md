@@ -182,7 +182,12 @@ Closed:
   and on commits 4cd377f and 9c0dcb2 in 18 min 46 s and 17 min 27 s
   beside layout runs. The latest whole run passed on commit f388aa9 in
   25 min 18 s beside two layout runs, and on commit 29bd55d in 25 min
-  6 s beside three (runs/ci_time.rst).
+  6 s beside three (runs/ci_time.rst). CI now also runs the final
+  revision's sign-off groups, the enable-cleared workload against the
+  base's vectors among them, and its four-state check, on 2 jobs for each
+  revision beside a flow of 2 threads. On 4 cores it passed in 16 min 26 s
+  on a scratch copy without the two reset runs and with the flow's
+  endpoint check printing instead of stopping (see Open).
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
@@ -273,6 +278,10 @@ Open:
   `signoff run --release` was not run this time.
 - Five mutants survive in the base (the bars pass), each shown unreachable
   from the ports (runs/mutants.rst).
+- CI fails from commit 7786f12 on: the bench runs `reset_core` and
+  `reset_reg` fail on both revisions, and the flow's check finds one
+  unconstrained endpoint, the first flop of the core reset's clk_reg
+  synchronizer (runs/ci_time.rst).
 
 ## Layout of the repository
 
@@ -303,7 +312,7 @@ from the kit into the repository.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants with the four-state reset check, beside the flow through global placement, legalization and the scan chains (`make place-global`); then `signoff run --early` on that database, the floorplan, scan and density check and the scan flush (runs/ci_time.rst) |
+| `make ci` | for each revision, lock, design, bench, coverage and mutants with the four-state reset check (`make ci-rtl`, and `make ci-rtl-final` on the sources of `make final-src`), beside the base's flow through global placement, legalization and the scan chains (`make place-global`); then `signoff run --early` on that database, the floorplan, scan and density check and the scan flush (runs/ci_time.rst) |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement into build/fde/ |
 | `make signoff` | both revisions, each through every stage (route, extraction, ECO, fill, GDS), the whole sign-off with the project's own scripts and the hand-off views; the final after the base (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make signoff-revision`, `make final` | one revision's sign-off; the final revision through GDS |
