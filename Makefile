@@ -100,29 +100,44 @@ early: $(BUILD_DIR)/place.odb
 	signoff run signoff/fde.toml --early $(BUILD_DIR)/place.odb
 
 # CI
-# The RTL checks and the flow through global placement run side by side on 6
-# and 8 of the machine's 15 cores. A failure on either side fails ci once the
-# other side has finished.
-CI_SIGNOFF_JOBS ?= 6
-CI_THREADS ?= 8
+# Each revision's RTL checks and the flow through global placement run side
+# by side, on 2, 2 and 2 cores, so that CI leaves room for layout runs. The
+# place stage ran no faster on 4 threads than on 2, and both revisions'
+# checks on 2 jobs each end well before it. The final's checks read its
+# patched copy of the sources. A failure anywhere fails ci once the other
+# targets have finished.
+CI_SIGNOFF_JOBS ?= 2
+CI_THREADS ?= 2
 CI_SIGNOFF_OUT ?= build/signoff/ci
+CI_FINAL_SIGNOFF_OUT ?= build/signoff/ci_final
 CI_EARLY_JOBS ?= 4
 CI_EARLY_OUT ?= build/signoff/fde.early
 CI_PLACE := $(BUILD_DIR)/place_global.odb
-.PHONY: place-global ci-rtl ci-flow ci-early ci-check ci-scan
+.PHONY: place-global ci-rtl ci-rtl-final ci-revision ci-flow ci-early ci-check ci-scan
 
 ci:
-	$(MAKE) --jobs=2 --output-sync=target ci-rtl ci-flow
+	$(MAKE) --jobs=3 --output-sync=target ci-rtl ci-rtl-final ci-flow
 
-ci-rtl:
-	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF_OUT)
-	tests/xcheck/run.sh
-	scripts/reset_domains.py
+ci-rtl: ci-revision
+
+ci-rtl-final:
+	$(MAKE) final-src
+	$(MAKE) ci-revision $(FINAL_VARS) CI_SIGNOFF_OUT=$(CI_FINAL_SIGNOFF_OUT)
+
+# The four-state and reset-domain checks run even when the sign-off groups
+# fail.
+ci-revision:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF_OUT) || status=1; \
+	$(TOOL_ENV) tests/xcheck/run.sh || status=1; \
+	$(TOOL_ENV) python3 scripts/reset_domains.py || status=1; \
+	exit $$status
 
 # The place stage stops after global placement and the scan chains, with
 # its checks for supplies, macros and constraints, and writes
 # place_global.odb. The early run, the floorplan and density checks and the
-# scan flush then read it side by side on the flow's cores (4, 2 and 2).
+# scan flush then read it side by side on 4, 2 and 2 cores, which the RTL
+# checks have left free by then.
 place-global: $(CI_PLACE)
 $(CI_PLACE): $(BUILD_DIR)/pdn.odb $(BUILD_DIR)/place.hash
 	$(TOOL_ENV) PLACE_STOP=global $(OPENROAD) flow/fde/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/place_global.log
