@@ -101,7 +101,10 @@ foreach macro [$block getInsts] {
         $pin connect [expr {[$pin isOutputSignal] ? $output : $input}]
       }
       lappend chain $inst
-      lappend held $inst $output
+      lappend held $output
+      if {$stage > 0} {
+        lappend held $inst
+      }
       set input $output
       incr stage
     }
@@ -219,10 +222,21 @@ foreach object $held {
 puts "SRAM input drivers: [expr {[llength $drivers] / [llength $driver_masters]}] chains"
 
 # GLOBAL PLACEMENT
+# The timing-driven placer buffers nets in place and stops (RSZ-3006) at a
+# dont_touch load, so the first stage of each chain, whose input net it may
+# buffer, is held only once it is done.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $place_density
 foreach strip $strips {
   odb::dbBlockage_destroy $strip
+}
+set first_master [lindex $driver_masters 0]
+for {set index 0} {$index < [llength $drivers]} {incr index [llength $driver_masters]} {
+  set inst [lindex $drivers $index]
+  if {[$inst getMaster] ne $first_master} {
+    $inst swapMaster $first_master
+  }
+  $inst setDoNotTouch 1
 }
 
 # OUTER CHANNELS
