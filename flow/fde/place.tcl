@@ -67,8 +67,10 @@ if {$place_face_density ne ""} {
 # chain of buf_8, inv_16 and clkinv_16 beside it. The chains are legalized
 # alone and fixed before global placement, which places the logic round
 # them. No buffer meets the limit, and repair_design stops (RSZ-0090) on a
-# net into these pins that it may change, so the chains and their nets are
-# dont_touch.
+# net into these pins that it may change, so the nets of each chain and its
+# last two cells are dont_touch. The first cell is not: the resizer stops
+# (RSZ-3006) where it would buffer a net in front of a dont_touch load, and
+# the dont_touch net behind the buf_8 keeps it from being removed.
 set db [ord::get_db]
 set row [expr {round($row_height * $dbu)}]
 set halo [expr {round($macro_halo * $dbu)}]
@@ -222,21 +224,10 @@ foreach object $held {
 puts "SRAM input drivers: [expr {[llength $drivers] / [llength $driver_masters]}] chains"
 
 # GLOBAL PLACEMENT
-# The timing-driven placer buffers nets in place and stops (RSZ-3006) at a
-# dont_touch load, so the first stage of each chain, whose input net it may
-# buffer, is held only once it is done.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $place_density
 foreach strip $strips {
   odb::dbBlockage_destroy $strip
-}
-set first_master [lindex $driver_masters 0]
-for {set index 0} {$index < [llength $drivers]} {incr index [llength $driver_masters]} {
-  set inst [lindex $drivers $index]
-  if {[$inst getMaster] ne $first_master} {
-    $inst swapMaster $first_master
-  }
-  $inst setDoNotTouch 1
 }
 
 # OUTER CHANNELS
