@@ -12,8 +12,11 @@ had only the requirements and the floorplan note. That review ran beside
 the synthesis and placement of the floorplan's first full run, and before
 its routing. Rows O1 to O6 come from a review of the outline derived again
 at 500 rows, by a reader with the same two documents, which ran beside the
-first run in that outline (run record ``outline_c``). A cover that
-does not exist yet, or does not pass yet, says so.
+first run in that outline (run record ``outline_c``). Rows R1 to R9 come
+from a review of the register port's synchronized reset crossing and of
+the SRAM input drivers, by a reader with the requirements and the
+specification, interface and floorplan notes. A cover that does not exist
+yet, or does not pass yet, says so.
 
 .. list-table::
    :header-rows: 1
@@ -413,3 +416,78 @@ does not exist yet, or does not pass yet, says so.
      - minor
      - Corrected in the note.
      - none needed
+   * - R1
+     - A core reset just after the first ``clk_reg`` edge after the finish
+       edge, at its minimum length, ends before the request is withdrawn at
+       the third edge, so the core commits the acknowledged write again.
+     - serious
+     - The rule gives either outcome between the first and second edges
+       after the finish edge, and "acknowledged, not performed again" only
+       after the second, where the core cannot leave its reset before the
+       withdrawal.
+     - bench ``test=reset_core`` sweep of every ``clk_reg`` cycle around
+       the acknowledge
+   * - R2
+     - ``rst_reg_n`` during a ``REF_DATA`` write's memory wait, with
+       ``r_req`` held, lets the next access meet the waiting write, and
+       the outcome was not stated.
+     - serious
+     - Stated: the waiting write is still performed, and the next access
+       is committed only after it, which the core does because it commits
+       nothing while a write waits.
+     - specification text; the bench cannot time a reset against the wait
+       from the ports, so not tested
+   * - R3
+     - Both resets on one access: a core reset just before the sampling
+       edge and ``rst_reg_n`` after it. The ``rst_reg_n`` rule counted from
+       the sampling edge gave an effect that the core, still in reset,
+       cannot give.
+     - serious
+     - The ``rst_reg_n`` rule counts from the later of the sampling edge
+       and the core's release, and a row for both resets says that the
+       access is not acknowledged and that a core reset after the commit
+       undoes it.
+     - bench ``test=reset_both``
+   * - R4
+     - "A request still high when ``rst_reg_n`` ends" read two ways for a
+       request dropped between the release and the first sampling edge.
+     - minor
+     - The rule now names the first sampling edge after the reset.
+     - specification text
+   * - R5
+     - The window edges are given at the pins, with no allowance for the
+       block's reset and clock insertion delays.
+     - minor
+     - A reset within 2 ns of such an edge may give either outcome.
+     - specification text; the bench places its resets away from the edges
+   * - R6
+     - Job order ranks host reference writes above the reads of forward
+       pass 3, while the interface said that a ``REF_DATA`` write waits for
+       pass 3.
+     - minor
+     - The interface now says that the write takes one cycle ahead of the
+       pass's reads and waits only for the weight unit's writes. The bound
+       of 200 ``clk_core`` cycles on that wait is not derived again.
+     - specification text; bound open
+   * - R7
+     - The floorplan note described a pair of driver cells where the flow
+       places a chain of three.
+     - minor
+     - The note describes the chain, its area and its delay.
+     - floorplan note
+   * - R8
+     - "The cells and their nets are dont_touch" could include the long net
+       from the address flop into the chain, which repair must be free to
+       buffer.
+     - minor
+     - Only the nets inside each chain and its last two cells are held. The
+       first cell and its input net stay open to repair and to the 0.75 ns
+       limit.
+     - floorplan note; sign-off ``electrical``
+   * - R9
+     - The row end's routing capacity with its stripe pair was not derived:
+       about 36 tracks against 32.5 crossing nets at the band end of a west
+       row end, 1.10 against the 1.2 asked of the gaps.
+     - minor
+     - Judged on the first routed layout's congestion at the row ends.
+     - run record of layout E

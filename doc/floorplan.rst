@@ -261,28 +261,43 @@ SRAM input drivers
 
 The SRAM Liberty limits the slew at the address and mask pins (``addr0``,
 ``addr1``, ``wmask0``) to 0.04 ns, the top of the range over which the
-macro's timing tables are characterized. The pin takes 6.89 fF. At
-ss_100C_1v60, read from the kit's Liberty into 8.9 fF (the pin and about
-2 fF of wire), no buffer meets it and an inverter meets it only with a
-sharp input:
+macro's timing tables are characterized. The macro measures slew from 10%
+to 90% and the cells from 20% to 80%, so the limit is 0.030 ns in the
+cells' terms. The pin takes 6.89 fF. At ss_100C_1v60, read from the kit's
+Liberty into 8.5 fF (the pin and about 1.6 fF of wire), no buffer comes
+near it and an inverter meets it only with a sharp input:
 
-==================================  ====================  ====================
-cell into 8.9 fF                    slew, 0.1 ns input    slew, 0.75 ns input
-==================================  ====================  ====================
-``buf_12`` (best buffer)            0.045 ns              0.047 ns
-``clkinv_8``                        0.030 ns              0.073 ns
-``bufinv_16`` then ``clkinv_8``     0.031 ns              0.032 ns
-==================================  ====================  ====================
+=====================================  ====================  ====================
+cells into 8.5 fF, 20% to 80%          slew, 0.1 ns input    slew, 0.75 ns input
+=====================================  ====================  ====================
+``buf_12`` (best buffer)               0.045 ns              0.047 ns
+``clkinv_8``                           0.030 ns              0.073 ns
+``bufinv_16`` then ``clkinv_8``        0.031 ns              0.032 ns
+``buf_8``, ``inv_16``, ``clkinv_16``   0.028 ns              0.028 ns
+=====================================  ====================  ====================
 
-Each such pin therefore gets a ``bufinv_16``, whose output slew does not
-depend on its input, and a ``clkinv_8`` next to the pin, outside the halo
-on the pin's face. The pair adds 0.41 to 0.69 ns to the address path at
-the slow corner. There are 168 pairs (22 pins on each 512x32 macro and 20
-on each 256x32), about 7,800 um2. The pins on the end faces of the outer
-macros face the row ends, which is why those keep their rows. The place
-stage inserts the pairs after global placement and marks the cells and
-their nets dont_touch, because ``repair_design`` would stop (RSZ-0090) on
-any net into these pins that it may change.
+Each such pin therefore gets the chain of ``buf_8``, whose output slew does
+not depend on its input, ``inv_16`` and ``clkinv_16``, which keeps the
+address's polarity. The chain adds about 0.72 ns to the address path at
+the slow corner. There are 168 chains (22 pins on each 512x32 macro and
+20 on each 256x32), 65 um2 each and about 10,900 um2 in all. The place
+stage puts the ``clkinv_16`` outside the halo on the pin's face and the
+other two a row or a cell further out, gives each cell the nearest free
+sites, last stages first, and fixes the chains before global placement,
+which then places the logic round them. On the first placed layout the
+last stage's output sat 8.9 um from its pin on average and 14.3 um at
+most, and the estimate read 0.0369 ns at the median pin and 0.0375 ns at
+the worst, in the macro's terms.
+
+The nets inside each chain and its last two cells are dont_touch, because
+``repair_design`` stops (RSZ-0090) on a net into these pins that it may
+change. The ``buf_8`` and the net into it stay open to repair and to the
+0.75 ns limit, since the resizer also stops (RSZ-3006) where it would
+buffer a net in front of a dont_touch cell. The pins on the end faces of
+the outer macros face the row ends, which is why those keep their rows.
+A west row end carries about 36 vertical tracks beside its stripe pair
+against about 32.5 crossing nets at its band end, a margin of 1.10 rather
+than the 1.2 of the gaps, which the first routed layout is to show.
 
 Power grid
 ----------

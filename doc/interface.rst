@@ -173,8 +173,9 @@ register write during traffic               takes effect at its commit edge, and
 ``REF_DATA`` write to a busy copy           refused as above
 ``ref_active`` flipped during a burst       the open burst keeps its copy; later bursts take
                                             the new one
-``REF_DATA`` while forward pass 3 reads     the write waits for a free cycle of its memory
-  the weight memories
+``REF_DATA`` while forward pass 3 reads     the write takes one cycle of the memory ahead
+  the weight memories                       of the pass's reads; it waits only while the
+                                            weight unit writes that memory
 W1C write to STATUS while an event sets     the bit stays set
   the same bit
 third burst while two are open              first sample dropped, ``overflow``; its other
@@ -197,16 +198,23 @@ long east backpressure                      nothing is lost; ``w_ready`` falls o
                                             a finished access (at its commit edge, a
                                             ``REF_DATA`` write at the end of its memory
                                             wait) is acknowledged if the reset asserts after
-                                            the first ``clk_reg`` edge after that edge, else
-                                            performed again (near that edge, either); a high
-                                            ``r_ack`` stays high until ``r_req`` falls
+                                            the second ``clk_reg`` edge after that edge,
+                                            performed again if before the first, either
+                                            between them; a high ``r_ack`` stays high until
+                                            ``r_req`` falls
 ``rst_reg_n`` during a register access      no acknowledge; a write takes effect, whole, if
                                             the reset asserts after the second ``clk_core``
-                                            edge after the sampling edge, none if before the
-                                            first, either between them; a request still high
-                                            when the reset ends is a new access, so a write
-                                            that took effect is performed again (a
-                                            ``REF_DATA`` write fills two bins)
+                                            edge after the sampling edge (or after a core
+                                            reset's release), none if before the first,
+                                            either between them; a waiting ``REF_DATA``
+                                            write is still performed; a request still high
+                                            at the first sampling edge after the reset is a
+                                            new access, so a write that took effect is
+                                            performed again (a ``REF_DATA`` write fills two
+                                            bins)
+both resets during a register access        no acknowledge; the ``rst_reg_n`` rule decides,
+                                            and a core reset after the commit edge undoes
+                                            the write
 ``rst_core_n`` during traffic               open bursts and queued blocks are lost; ports
                                             idle; registers at reset values
 ``rst_reg_n`` during traffic                traffic continues; register port idle

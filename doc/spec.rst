@@ -682,19 +682,31 @@ edge later, since the request passes a synchronizer.
   that the core had not finished before the reset asserted is performed
   once the core is out of reset, on the reset register state, and then
   acknowledged. An access that the core had finished is acknowledged, and
-  not performed again, if the reset asserts after the first rising edge of
-  ``clk_reg`` after the edge at which the core finished it. If the reset
-  asserts before that edge, the access is performed once more after the
-  reset and then acknowledged, and near it either outcome is possible.
-  An acknowledged access is undone by the reset like all other register
+  not performed again, if the reset asserts after the second rising edge
+  of ``clk_reg`` after the edge at which the core finished it, and is
+  performed once more after the reset and then acknowledged if the reset
+  asserts before the first. Between those two edges either outcome is
+  possible, because the request is withdrawn only at the third edge. An
+  acknowledged access is undone by the reset like all other register
   state. An ``r_ack`` that is already high stays high until ``r_req``
   falls.
-* ``rst_reg_n``: the access ends without an acknowledge. A write takes
-  effect if the reset asserts after the second rising edge of ``clk_core``
-  after the sampling edge, and has no effect if the reset asserts before
-  the first. Between those two edges either outcome is possible. A request
-  still high when ``rst_reg_n`` ends is a new access, so a write committed
-  before the reset is performed again. Reads have no side effects.
+* ``rst_reg_n``: the access ends without an acknowledge. The core sees the
+  request from the first rising edge of ``clk_core`` after the later of
+  the sampling edge and the second ``clk_core`` edge after a core reset is
+  released. A write takes effect, whole, if the reset asserts after the
+  second such edge, and has no effect if it asserts before the first.
+  Between those two edges either outcome is possible. A ``REF_DATA`` write
+  that is waiting for its memory cycle is still performed, and the next
+  access is committed only after it. A request that is still high at the
+  first sampling edge after the reset is a new access, so a write that took
+  effect before the reset is performed again. Reads have no side effects.
+* Both resets: the access is not acknowledged. The ``rst_reg_n`` rule
+  decides whether it takes effect, and a core reset after its commit edge
+  undoes it like all other register state.
+
+Each edge in these rules is an edge at the block's clock pins. A reset
+within 2 ns of such an edge may give either outcome, since the reset and
+clock trees inside the block differ in delay.
 
 No port accepts a transfer while the logic behind it is in reset. An access
 that starts in the first ``clk_reg`` cycle after either reset ends is
