@@ -421,10 +421,11 @@ yet, or does not pass yet, says so.
        edge, at its minimum length, ends before the request is withdrawn at
        the third edge, so the core commits the acknowledged write again.
      - serious
-     - The rule gives either outcome between the first and second edges
+     - The rule gives either outcome between the first and third edges
        after the finish edge, and "acknowledged, not performed again" only
-       after the second, where the core cannot leave its reset before the
-       withdrawal.
+       after the third, where the core cannot leave its reset before the
+       withdrawal even when the acknowledge's synchronizer takes an extra
+       cycle.
      - bench ``test=reset_core`` sweep of every ``clk_reg`` cycle around
        the acknowledge
    * - R2

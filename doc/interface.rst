@@ -198,7 +198,7 @@ long east backpressure                      nothing is lost; ``w_ready`` falls o
                                             a finished access (at its commit edge, a
                                             ``REF_DATA`` write at the end of its memory
                                             wait) is acknowledged if the reset asserts after
-                                            the second ``clk_reg`` edge after that edge,
+                                            the third ``clk_reg`` edge after that edge,
                                             performed again if before the first, either
                                             between them; a high ``r_ack`` stays high until
                                             ``r_req`` falls

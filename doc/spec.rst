@@ -682,11 +682,12 @@ edge later, since the request passes a synchronizer.
   that the core had not finished before the reset asserted is performed
   once the core is out of reset, on the reset register state, and then
   acknowledged. An access that the core had finished is acknowledged, and
-  not performed again, if the reset asserts after the second rising edge
+  not performed again, if the reset asserts after the third rising edge
   of ``clk_reg`` after the edge at which the core finished it, and is
   performed once more after the reset and then acknowledged if the reset
-  asserts before the first. Between those two edges either outcome is
-  possible, because the request is withdrawn only at the third edge. An
+  asserts before the first. Between those edges either outcome is
+  possible, because the acknowledge passes a synchronizer and the request
+  is withdrawn only when it arrives. An
   acknowledged access is undone by the reset like all other register
   state. An ``r_ack`` that is already high stays high until ``r_req``
   falls.

@@ -58,6 +58,13 @@ run                         accesses swept   early      late           either zo
 ``reset_both`` (seed 11)    92               --         --             --           PASS
 ==========================  ===============  =========  =============  ===========  ========
 
+The table is from the sweep's first version, whose core-reset zone ran to
+the first ``clk_reg`` edge after the later possible commit edge. A review
+of the rules then showed that a core reset of minimum length just after
+that edge can end before the request is withdrawn (review row R1), and the
+zone now runs to the third such edge. The bench passed again with the
+wider zone (16 of 16 items).
+
 Every access that met both resets left the reset values. For
 ``rst_core_n``, early means performed after the reset and late means
 acknowledged before it and undone. For ``rst_reg_n``, early means without

@@ -1330,12 +1330,13 @@ module fde_tb;
                      host_sample_ps / 1000.0, sample_ps / 1000.0));
 
     // EITHER WINDOW
-    // A core reset between the first clk_reg edges after the two possible
-    // commit edges, or a register reset between the first two clk_core edges
-    // after the sampling edge, may give either outcome.
+    // A core reset from the first clk_reg edge after the earlier possible
+    // commit edge to the third after the later one, or a register reset
+    // between the first two clk_core edges after the sampling edge, may give
+    // either outcome.
     if (kind == 0) begin
       first_ps = next_reg_edge(commit_ps);
-      second_ps = next_reg_edge(commit_ps + core_period_ps);
+      second_ps = next_reg_edge(next_reg_edge(next_reg_edge(commit_ps + core_period_ps)));
     end else begin
       first_ps = commit_ps - 2 * core_period_ps;
       second_ps = commit_ps - core_period_ps;
