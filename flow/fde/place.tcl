@@ -97,7 +97,7 @@ foreach macro [$block getInsts] {
     set chain {}
     foreach master $driver_masters {
       set inst [odb::dbInst_create $block $master ${name}_$stage]
-      set output [odb::dbNet_create $block ${name}_$stage]
+      set output [odb::dbNet_create $block ${name}_net$stage]
       foreach pin [$inst getITerms] {
         if {[$pin getSigType] ne "SIGNAL"} continue
         $pin connect [expr {[$pin isOutputSignal] ? $output : $input}]
