@@ -212,6 +212,7 @@ repair_timing -recover_power 100 -setup_margin 0.1
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence $setup_repair_moves
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
+restore_sram_chains
 
 detailed_placement
 pull_port_flops

@@ -301,6 +301,7 @@ for {set pass 1} {$pass <= 2 && [llength $pending]} {incr pass} {
     }
   }
 }
+restore_sram_chains
 lap "repair"
 
 # LEGALIZATION

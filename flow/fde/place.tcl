@@ -431,6 +431,7 @@ if {!$ci_stop} {
   repair_design
   repair_tie_fanout -separation 5 $tie_cell/LO
   repair_tie_fanout -separation 5 $tie_cell/HI
+  restore_sram_chains
 }
 
 # DETAILED PLACEMENT

@@ -76,6 +76,7 @@ if {!$resume} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence $setup_repair_moves
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
+  restore_sram_chains
   detailed_placement
   global_route -allow_congestion -congestion_report_file $build/reports/route_congestion_repair.rpt -verbose
   estimate_parasitics -global_routing

@@ -251,6 +251,23 @@ proc check_unconstrained {} {
   }
 }
 
+# The first cell of each SRAM pin chain (place.tcl) cannot be dont_touch,
+# and power recovery and repair_design downsized it (buf_8 to buf_1 on
+# layout E's clock stage, 0.052 ns at 27 pins), so it gets its master back
+# after each repair, before legalization.
+proc restore_sram_chains {} {
+  global sram_drivers
+  set first [lindex $sram_drivers 0]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sram_driver_\d+_0$} [$inst getName]] && [[$inst getMaster] getName] ne $first} {
+      replace_cell [$inst getName] $first
+      incr count
+    }
+  }
+  puts "SRAM chains: $count first cells restored to $first"
+}
+
 proc check_supplies {} {
   set block [ord::get_db_block]
   set open 0
