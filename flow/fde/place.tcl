@@ -223,6 +223,32 @@ foreach object $held {
 }
 puts "SRAM input drivers: [expr {[llength $drivers] / [llength $driver_masters]}] chains"
 
+# ROW ENDS
+# The row ends hold rows only for the chains above. Open to global
+# placement, the final revision's face strips pushed 2,327 cells into them
+# and the outer channels on layout FE, and the moves out of the channels
+# below then overfilled the band (1,386 global-route overflows, -35.8 ns).
+# They are closed to it like the port flop strips.
+set row_end_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set key [expr {[$box yMin] < ([$core yMin] + [$core yMax]) / 2 ? "south" : "north"}]
+  if {![dict exists $row_end_boxes $key]} {
+    dict set row_end_boxes $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign [dict get $row_end_boxes $key] x0 y0 x1 y1
+  dict set row_end_boxes $key [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+dict for {key box} $row_end_boxes {
+  lassign $box x0 y0 x1 y1
+  set y0 [expr {$y0 - $halo}]
+  set y1 [expr {$y1 + $halo}]
+  lappend strips [odb::dbBlockage_create $block [$core xMin] $y0 $x0 $y1]
+  lappend strips [odb::dbBlockage_create $block $x1 $y0 [$core xMax] $y1]
+}
+
 # GLOBAL PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $place_density
