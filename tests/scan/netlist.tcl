@@ -172,6 +172,13 @@ while {[llength $front]} {
     }
   }
 }
+# The SRAM pin chains are dont_touch, which odb enforces when a cell goes.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {![dict exists $keep [$inst getName]]} {
