@@ -1,0 +1,67 @@
+Layouts E and FE
+================
+
+Layout E is the base and FE the final revision, laid out again after three
+changes to the design: the offset correlator's terms widened to 14 bits,
+the register port's resets made synchronous qualifiers across the two
+clocks, and the SRAM address and mask pins held to the kit's 0.04 ns slew
+limit by a chain of three cells beside each pin (run record
+``sram_pin_slew``). The machine had been replaced, so every stage ran from
+synthesis in the build folder, at eight threads for placement and nine to
+ten after it for the base. Each stage was started by make. The chain work
+needed four tries of the place stage, each fixed in the flow before the
+next: cells left unplaced, supplies skipped on dont_touch cells, and the
+resizer's stop at a dont_touch load (RSZ-3006) in global placement and in
+``repair_design``.
+
+Two fixes came in after the placed databases of E and FE were written,
+and were applied to them by script before the clock stage, with nothing
+else changed: the chain nets were renamed apart from their cells (a
+Verilog netlist cannot hold both names), and after the clock stage the
+first cells of the chains got their ``buf_8`` back (power recovery had
+downsized 27 of E's and 16 of FE's to ``buf_1``, and those pins read
+0.052 ns). The flow now does both itself.
+
+Base
+----
+
+E was placed at commit 31e6219, clocked at commit 77953d7 (the chain
+restore applied by the script above), and routed from commit 7d0eca6.
+
+=====================  ===========  ===========  ===========  =============  ==========
+E stage                WNS (ns)     TNS (ns)     hold (ns)    utilization    overflow
+=====================  ===========  ===========  ===========  =============  ==========
+placement              -0.76        -26.87       --           --             --
+clock tree, repaired   -0.17        -0.21        --           44.66%         --
+global route           -1.737       -633.7       +0.026       --             0
+after repair           -0.750       -149.5       +0.092       --             0
+=====================  ===========  ===========  ===========  =============  ==========
+
+Against layout D4 (-0.88, -0.10, -1.361 and -0.662 ns, 43.67% after the
+clock tree), E's global route reads 0.38 ns worse before repair and
+0.09 ns worse after it, and the clock stage ends a point higher, about a
+third of which is the chains' 10,900 um2. The route judgement passed and
+detailed routing started from the repaired global routes. The SRAM pins
+read 0.0369 ns at the median and 0.0375 ns at worst after the clock
+stage, on placement estimates.
+
+Final
+-----
+
+FE's first placement, with the same flow as E, read -4.98 ns placed and
+-1.25 ns after the clock tree (49.35%), against FD10's -2.80 and
+-0.25 ns. Its global route overflowed::
+
+   Total          1314879        555095           42.22%            12 / 10 / 1386
+   [INFO GRT-0018] Total wirelength: 5229737 um
+   global route           setup WNS -35.842 TNS -1969.428  hold WNS  -0.816
+
+with 24% more wire than E for 8% more logic, and it was stopped during
+repair. The worst placed path ran from ``u_weight``'s divider through five
+wire buffers across the gap between ``u_bank3`` and ``u_wgt1``. The place
+stage had moved 2,327 cells out of the channels, against 230 on E: the
+new rows in the row ends gave global placement room outside the band,
+which the final's face strips (``PLACE_FACE_DENSITY=0.7``) pushed it to
+use, and the moves back into the band then overfilled it. The row ends are
+now closed to global placement like the port flop strips (commit
+d3b68ab), and FE was placed again.
