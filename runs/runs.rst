@@ -116,6 +116,13 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `gap_mouths`_              D6, mouths      detailed place     -1.37     -52.3     --     --        --       --           --
 `gap_mouths`_              D6              clock tree         -0.40     -1.78     --     --        --       --           43.96%
 `gap_mouths`_              D6              global route       -1.50     -453.2    +0.01  92        --       --           --
+`sram_pin_slew`_           E, chains       detailed place     -0.76     -26.87    --     --        --       --           --
+`layout_e`_                E               clock tree         -0.17     -0.21     --     --        --       --           44.66%
+`layout_e`_                E               global route       -1.737    -633.7    +0.03  0         --       --           --
+`layout_e`_                E               after repair       -0.750    -149.5    +0.09  0         --       --           --
+`layout_e`_                FE, row ends    detailed place     -4.98     -309.3    --     --        --       --           --
+`layout_e`_                FE              clock tree         -1.25     -32.69    --     --        --       --           49.35%
+`layout_e`_                FE              global route       -35.84    -1969     -0.82  1,386     --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -150,3 +157,5 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _layout_d4: layout_d4.rst
 .. _final_routability: final_routability.rst
 .. _gap_mouths: gap_mouths.rst
+.. _layout_e: layout_e.rst
+.. _sram_pin_slew: sram_pin_slew.rst
