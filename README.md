@@ -20,104 +20,97 @@ chip team in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The block is flat, so its own timing is its flat timing. Every timing figure
-rests on the SRAMs' typical-only Liberty views, so each is an estimate. The
-RTL figures come from commit c732694 (the RTL freeze) with the bench of
-commit 8d5cb8a. The layout figures come from these layouts in the outline
-derived again at 500 rows, and this text describes commit 6ef65f1 and
-the records after it:
+rests on the SRAMs' typical-only Liberty views, so each is an estimate.
 
-* **C**, the base, the best setup figure after ECO rounds
-  (runs/outline_c.rst): a clean clone of commit a0f56e4 through the flow of
-  commits 3b7d614, 6bcc670 and 6c92aa7, resumed by hand past the route
-  judgement and through its second ECO round. `signoff run
-  signoff/fde.toml`: `SIGNOFF FAIL`, 23 passed.
-* **D4**, the base on the fitted wire values with the global-route reserve
-  of commit 6f0d0b7 (runs/route_reserve.rst, runs/layout_d4.rst): a clean
-  clone built by make at eight threads, started at commit 6f0d0b7 and
-  moved to commit 4cd377f while its clock stage ran, which make then ran
-  again from the placed database; no stage was resumed by hand. Its first
-  global route read -1.36 ns with no overflow, and detailed routing
-  converged in 42 iterations. A copy was finished from its route stage and
-  judged by `make signoff-revision` while make went on with the ECO rounds: `SIGNOFF FAIL`, 25 passed; failed: slack (setup
-  -0.135 ns, and hold on two SRAM address pins, which only the ECO's hold
-  repair serves) and record (runs/signoff.csv holds layout D's figures);
-  open: antenna, electrical. D4 was built again on a new machine from a
-  clean clone of commit 0d8dc49 (twelve threads after placement), with
-  the same figures through its detailed route, and again in the
-  project's build folder from commit 5b9bb92 at six threads, with placed
-  and clock-tree databases identical byte for byte. Its fourth ECO round,
-  whose violations sat at the mouth of the north gap under the register
-  port's pins (673 of 925 reported at its fifth iteration), ended its
-  route capped at 30 iterations with 7 violations, and its rip-up passes
-  made it worse (13, then 19). Its fifth round, with the route uncapped
-  from commit 5b9bb92, converged to no violations in its 40th iteration
-  (1 h 51 min); run again without antenna rounds at commit 1d7d8f3 it
-  repeated that route exactly. `signoff run signoff/fde.toml` on that
-  database, finished directly outside make: `SIGNOFF FAIL`, 25 passed;
-  failed: slack (setup -1.5135 ns on 85 endpoints) and record; open:
-  antenna (67 nets) and electrical (slew on 512 pins, capacitance on
-  21); hold, LVS, DRC and routing pass. The setup and slew misses sit
-  behind long nets of placement buffers that the round routed again;
-  eight of them read three to five times their route-stage capacitance
-  (runs/layout_d4.rst). Its second round, at commit c1e2411, built by
-  make from the first, converged in 48 iterations; `signoff run` on its
-  finished database: `SIGNOFF FAIL`, 24 passed; failed: slack (setup
-  -1.6245 ns on 99 endpoints, hold passes) and clocks (clock slew
-  159.5 ps on 20 pins); open: antenna (11 nets, from 67) and electrical
-  (slew on 753 pins); DRC, LVS and routing pass.
-* **FD**, the final revision (runs/layout_d.rst), at commit b2fa455 on the
-  LEF's wire values, resumed past the route judgement and finished from
-  its route stage: `SIGNOFF FAIL`, 25 passed; failed: clocks and record,
-  only on pending rows under which nothing failed (removed since); open:
-  antenna, slack, electrical. The final's layouts on the fitted values
-  up to FD7 were each stopped at or before the route judgement, the last
-  at -1.91 ns (FD7) after global-route repair, on the engine's complex
-  multipliers.
-* **FD10**, the final placed without routability and with the strips
-  along the macros' band faces capped at 0.7 (runs/final_routability.rst):
-  -0.90 ns and no overflow after global-route repair, the best final so
-  far. Its detailed route was started by hand from its global routes; its
-  result is not in these figures.
+Two design faults were mended at commit 7786f12, after the RTL freeze of
+commit c732694: the offset correlator's terms wrapped on a unique-word
+sample at (-2048, -2048) (run record ``uw_limit``), and each register-port
+reset cleared flops of the other clock domain asynchronously (run records
+``reset_domains`` and ``reset_sweep``). The SRAM address and mask pins are
+held to the kit's 0.04 ns slew limit from commit 044cc68 on, where earlier
+layouts had it waived (run record ``sram_pin_slew``). The RTL figures come
+from the clean-clone CI run of commit 7d0eca6. The layouts:
 
-Neither revision is signed off. Layouts D (LEF wire values) and D2 (fitted
-values, the old reserve; runs/layout_d2.rst) are superseded by D4.
+* **E**, the base with the mended RTL and the SRAM pin chains
+  (runs/layout_e.rst): built by make from synthesis in the build folder,
+  placed at commit 31e6219 and routed from commit 7d0eca6. It passed the
+  route judgement at -0.750 ns with no overflow after global-route repair,
+  and its detailed route had not finished when this text was written.
+* **FE**, the final with the same changes: its first placement overfilled
+  the band (1,386 global-route overflows, -35.8 ns) through the new row-end
+  rows, which are closed to global placement from commit d3b68ab, and it
+  was being placed again.
+* **C**, **D4** and **FD**, the layouts of the RTL before commit 7786f12 with
+  the SRAM pin limit waived, are kept for comparison (runs/outline_c.rst,
+  runs/layout_d4.rst, runs/layout_d.rst, runs/final_routability.rst). Their
+  sign-off runs all gave `SIGNOFF FAIL`: C 23 passed, with setup -0.026 ns
+  after two ECO rounds; D4 25 passed at its route stage (setup -0.135 ns)
+  and 24 after its fifth ECO round (setup -1.625 ns, behind long nets that
+  the round rerouted); FD 25 passed at its route stage (setup -1.540 ns).
 
-| target | required | base, layout C | base, layout D4 (route stage; fifth ECO round's first round; its second) | final, layout FD | where |
+Neither revision is signed off, and neither has a routed layout of the
+present RTL.
+
+| target | required | base, layout E (this RTL) | base, earlier layouts (C; D4) | final (FE; FD) | where |
 |---|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.026 ns on 2 of 14,568 endpoints | -0.135 ns on 6 of 14,566; -1.514 ns on 85; -1.625 ns on 99 | -1.540 ns on 626 of 15,588 (route stage) | sign-off |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns | -0.068 ns on two `u_bank2` address pins (-0.118 ns at ss); +0.005 ns, passes at every corner; passes at every corner | +0.031 ns | sign-off |
-| detailed routing, LVS | no violations, no shorts | clean | clean | clean | sign-off |
-| DRC (sign-off deck) | clean | clean | clean | clean | sign-off |
-| antennas | none over the ratio | none | 234 nets; 67 nets; 11 nets | 124 nets (route stage, before the ECO) | sign-off |
-| clock slew at tt_025C_1v80 | <= 150 ps | 305 ps on 23 of 6,272 clock pins | 122 ps, passes; passes; 159.5 ps on 20 of 6,272 | 134 ps, passes | sign-off |
-| slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 24 pins | slew over on 263 pins, none on capacitance (worst 1.333 ns on a net with an antenna diode); slew over on 512 pins (worst 2.674 ns), capacitance on 21; slew over on 753 pins (worst 3.931 ns), capacitance on 20 | slew over on 11 pins | sign-off |
-| clock-domain crossings | every synchronizer first stage feeds one flop | scan chain 0 ended on `u_ack_sync` | passes | passes | sign-off |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.750 ns after global-route repair (estimate); routing | -0.026 ns on 2 endpoints; -0.135 ns route stage, -1.625 ns after ECO | FE -1.25 ns after the clock tree (first placement); FD -1.540 ns | sign-off |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.092 ns after global-route repair (estimate) | +0.058 ns; passes after ECO | FD +0.031 ns | sign-off |
+| detailed routing, LVS, DRC | clean | not yet routed | clean; clean | FD clean | sign-off |
+| antennas | none over the ratio | not yet routed | none; 11 nets after ECO | FD 124 nets (route stage) | sign-off |
+| clock slew at tt_025C_1v80 | <= 150 ps | not yet measured | 305 ps; 122 ps route stage, 159.5 ps after ECO | FD 134 ps | sign-off |
+| slew at SRAM address and mask pins | kit Liberty, 0.04 ns (10% to 90%) | 0.0375 ns at the worst of 168 pins after the clock tree (placement estimate) | waived, held to 0.75 ns, so SRAM input timing past 0.04 ns was unchecked (C read 0.918 ns on an address pin) | FE as E; FD waived | sign-off `electrical` |
+| other slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | not yet measured | slew over on 24 pins; 263 pins route stage, 753 after ECO | FD slew over on 11 pins | sign-off |
+| clock-domain crossings | every synchronizer first stage feeds one flop | passes on the placed database (`--only crossings`) | scan chain 0 ended on `u_ack_sync`; passes | FD passes | sign-off |
+| reset domains | no flop cleared from another domain's reset | passes (RTL of both revisions) | fails the RTL before commit 7786f12 on 8 flops | passes | `scripts/reset_domains.py` |
 | throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | 642.8 | 642.8 | bench `test=workload` |
 | throughput, shortest stated burst (15 blocks) | <= 650 cycles a block | 647.5 | 647.5 | 647.5 | bench `test=short_burst`, `scripts/targets.sh` |
-| latency, last sample in to first symbol out | <= 700 cycles | 624 (latency run), 663 at most over all runs (specification bound 687) | same | 626 with LLRs, 665 at most over all runs | bench, bench_max_latency_cycles; runs/latency_bound.rst |
-| first-block delay (specification bound) | <= 2,200 cycles | 1,933 | 1,933 | 1,934 | bench `test=first_block`, `scripts/targets.sh` |
-| size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 54,458 cells, 482,789 um2 (unit-delay mapping) | 63,479 cells, 499,326 um2 (cell-delay mapping) | 62,296 cells, 506,930 um2; at commit 1ac38f3 69,571 cells, 536,184 um2 (7.4% over the base) | doc/spec.rst, runs/abc_delay_model.rst, runs/final_relax.rst |
+| latency, last sample in to first symbol out | <= 700 cycles | 623 (latency run), 663 at most over all runs (specification bound 687) | 624 | 626 with LLRs | bench, bench_max_latency_cycles; runs/latency_bound.rst |
+| first-block delay (specification bound) | <= 2,200 cycles | 1,932 | 1,933 | 1,935 | bench `test=first_block`, `scripts/targets.sh` |
+| size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 63,244 cells, 489,281 um2 (synthesis) | 54,458 cells; 63,479 cells | FD 62,296 cells; 69,571 at commit 1ac38f3 | doc/spec.rst, runs/abc_delay_model.rst |
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | 4 | doc/spec.rst |
-| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90, 6 x 884 and 878; all flush | same; all flush | 6,705 flops; 90 and 7 x 945; all flush | `tests/scan/run.sh` |
-| utilization (specification definition) | base 43.5% and final 47%, each within one point | 43.17% | 45.84%, fails | 45.77%, fails | `scripts/utilization.tcl` |
-| placement density where logic sits | about 55% | band 0.459, 90th percentile of 50 um bins 0.584 | 0.529, 0.640, fails (limit 0.640, on the placed database, the same as D3's) | 0.489, 0.590 | `scripts/density.tcl` |
-| outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same | same outline, pins and met5 straps (sign-off `frozen` passes) | doc/floorplan.rst, sign-off `goals` |
-| static IR drop | <= 3% per rail | 0.108% at 128.2 mW on the workload | 0.108% at 135.0 mW | 0.108% at 131.9 mW | sign-off |
+| flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90, 6 x 884 and 878; all flush (CI) | same | FD 6,705 flops; 90 and 7 x 945 | `tests/scan/run.sh` |
+| utilization (specification definition) | base 43.5% and final 47%, each within one point | 44.66% after the clock tree | 43.17%; 45.84%, fails | FE 49.35% after the clock tree; FD 45.77%, fails | `scripts/utilization.tcl` |
+| placement density where logic sits | about 55% | band 0.535, 90th percentile of 50 um bins 0.645, fails (limit 0.640) | 0.459, 0.584; 0.529, 0.640, fails | FD 0.489, 0.590 | `scripts/density.tcl` |
+| outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same | same outline, pins and met5 straps | doc/floorplan.rst, sign-off `goals` |
+| static IR drop | <= 3% per rail | not yet measured | 0.108% at 128.2 mW; 0.108% at 135.0 mW | FD 0.108% at 131.9 mW | sign-off |
 | coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | same | 98.1% lines, 96.3% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | same | 27 of 30, 19 of 20 | signoff mutants, runs/mutants.rst |
-
-RTL freeze is declared at commit c732694, the last change to rtl/. The back
-end has called for no RTL change.
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface specification and review table; bit-exact model
-  and generated cases; full RTL at four lanes, frozen; testbench of twelve
-  runs, all passing bit for bit on the RTL and the netlist; coverage and
-  mutant bars met; the four-state reset check passes; all 20 of the model's
-  own checks pass.
+  and generated cases; full RTL at four lanes; testbench of twelve runs,
+  all passing bit for bit on the RTL of both revisions (the gate-level runs
+  of sign-off last passed on layouts of the RTL before commit 7786f12);
+  coverage and mutant bars met; the four-state reset check passes; all 24
+  of the model's own checks pass.
+- The offset correlator's terms are 14 bits wide (commit 7786f12), so a
+  unique-word sample at (-2048, -2048) gives the exact +4096. The case
+  `uw_limit` (six bursts, such samples in unique words 0 to 3, in Cr and in
+  Ci) fails on the old RTL at its first symbol and passes on both
+  revisions (runs/uw_limit.rst). No other unit negates a value that can
+  reach its most negative code.
+- The register port's resets (commit 7786f12): neither reset clears a flop
+  of the other domain, and the clk_reg side takes the core reset pin
+  through a synchronizer of its own, so every flop of an access sees one
+  verdict. `scripts/reset_domains.py` fails the old RTL on 8 flops and
+  passes both revisions, in CI and in `make signoff`
+  (runs/reset_domains.rst). The bench sweeps each reset across every
+  clk_core cycle around the commit edge and every clk_reg cycle around the
+  sampling edge and the acknowledge (runs/reset_sweep.rst). The outcomes
+  are restated in the specification's Resets section, reviewed (rows R1 to
+  R6) and amended.
+- The SRAM address and mask pins keep the kit's 0.04 ns limit, which is
+  0.030 ns in the cells' 20% to 80% measure. Each of the 168 pins gets a
+  `buf_8`, `inv_16` and `clkinv_16` chain beside it, fixed before global
+  placement, and the row ends keep rows for the chains at the outer
+  macros' end faces (runs/sram_pin_slew.rst, doc/floorplan.rst).
+- The documents state when a cleared `CONTROL.enable` stops transfers, the
+  latency of a west transfer to the registers, the edges of `r_ack`, the
+  context that a new burst takes, a request held through `rst_reg_n`, and
+  what the throughput table's rows bind.
 - Synthesis with ABC's choice mapper and `memory -nowiden -nordff`; the
   `rtl` check passes on layouts C, D and FD. The mapper now works on the
   cells' own delays instead of the unit delays of the scl genlib
@@ -184,16 +177,35 @@ Closed:
   25 min 18 s beside two layout runs, and on commit 29bd55d in 25 min
   6 s beside three (runs/ci_time.rst). CI now also runs the final
   revision's sign-off groups, the enable-cleared workload against the
-  base's vectors among them, and its four-state check, on 2 jobs for each
-  revision beside a flow of 2 threads. On 4 cores it passed in 16 min 26 s
-  on a scratch copy without the two reset runs and with the flow's
-  endpoint check printing instead of stopping (see Open).
+  base's vectors among them, its four-state check and the reset-domain
+  check of both revisions, on 2 jobs for each revision beside a flow of 2
+  threads. A clean clone of commit 7d0eca6 passed every RTL check of both
+  revisions and failed only the scan flush, on the chains' dont_touch nets,
+  in 19 min 49 s beside two layout runs; commit 511a8d9 mends the flush,
+  which then passed on that clone's database.
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
 
 Open:
 
+- Layout E's detailed route, and its finish and sign-off, had not ended
+  when this text was written; nor had FE's new placement. So the present
+  RTL has no routed layout, and every sign-off figure of a routed layout
+  in this README is of the RTL before commit 7786f12 with the SRAM pin
+  limit waived.
+- E's global route reads 0.38 ns worse than D4's before repair and
+  0.09 ns worse after it, and its clock stage ends a point higher
+  (44.66%). Its placement density reaches 0.645 at the 90th percentile of
+  the band's bins, over the 0.640 limit. The row ends' routing margin for
+  the chains' stripe pair (1.10 by the plan's arithmetic) is to be read on
+  E's routed layout (review row R9).
+- The SRAM pins read 0.0375 ns at worst on placement estimates, 2.5 ps
+  inside the limit; the extracted figure is not yet known.
+- The bound of 200 clk_core cycles on a `REF_DATA` write's memory wait is
+  not derived again after the interface was brought into line with job
+  order (review row R6), and no bench run times a reset against the end of
+  that wait, which the ports do not show.
 - Setup. Layout C misses by 26 ps on two complex-multiplier endpoints
   after two sizing rounds. Layout D4 misses by 0.135 ns on 6 endpoints
   (`u_engine.g_cmul[2]`) at its route stage. Its fifth ECO round's first
@@ -278,10 +290,6 @@ Open:
   `signoff run --release` was not run this time.
 - Five mutants survive in the base (the bars pass), each shown unreachable
   from the ports (runs/mutants.rst).
-- CI fails from commit 7786f12 on: the bench runs `reset_core` and
-  `reset_reg` fail on both revisions, and the flow's check finds one
-  unconstrained endpoint, the first flop of the core reset's clk_reg
-  synchronizer (runs/ci_time.rst).
 
 ## Layout of the repository
 
