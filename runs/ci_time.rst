@@ -449,3 +449,25 @@ With CI's own counts (2 and 2 sign-off jobs, 2 flow threads, 4 early-run
 jobs) the RTL checks should end after about 8 minutes and the run after
 about 15, an estimate from the parts above. That configuration was not
 run as one, because it takes more than the 4 cores that we kept to.
+
+CI's own counts on a clean clone
+--------------------------------
+
+A clean clone of commit 7d0eca6, with the reset runs rewritten and the
+endpoint check mended, ran ``.ci/run`` with CI's own counts beside the
+route stage of two layout runs (nine and six threads). Every RTL check of
+both revisions passed (bench 16 of 16, coverage, mutants, four-state and
+reset-domain checks), as did the early run and the floorplan check. The
+scan flush failed::
+
+   [ERROR ODB-0372] Attempt to disconnect iterm u_bank0.u_macro/wmask0[3] of dont_touch net sram_driver_19_net2
+   SCAN FAIL
+   exit 2 after 1189 s
+
+since its shift netlist drops cells and the SRAM pin chains' nets are
+dont_touch. The flush now clears dont_touch first (commit 511a8d9), and on
+that clone's ``place_global.odb`` it passed (``SCAN PASS``, 49 s). The
+density check passed on that database, which has no repair buffers; layout
+E's repaired placement reads 0.645 against 0.640 (a pending row). The whole
+run took 19 minutes 49 seconds, the final's mutants the long pole (606 s on
+2 jobs).
