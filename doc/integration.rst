@@ -20,7 +20,13 @@ another layout is named. Pin positions were read from that database by the
 pin table of ``make handoff``, and the timing-model figures come from the
 models that ``make handoff`` wrote from it with its sign-off parasitics. The SRAMs have a typical Liberty view only, so every
 timing figure is an estimate. The block is not signed off (see Known
-misses).
+misses). Layout C was built from the RTL before commit 7786f12, which
+mended the offset correlator's overflow and the register port's
+cross-domain resets, and with the SRAM pins' 0.04 ns slew limit waived.
+No layout of the present RTL has finished yet, so every view of this note
+is of the earlier design. Its ports, pins, straps and register map are
+those of the present design, and the reset outcomes of the register port
+are those of the specification's Resets section.
 
 Revisions
 ---------
@@ -174,7 +180,8 @@ VGND     1360.10                                758.87 to 2548.51
 The last five rows are straps near the south and north edges that run
 over the core only. pdngen leaves the northern ones in pieces at
 different heights, with a break from x = 757.27 to 758.87 um. Below met5
-the block has met4 stripes of 1.6 um at a pitch of 54.28 um and met1 rails on every row, none
+the block has met4 stripes of 1.6 um at a pitch of 54.28 um, a pair more
+in each row end beside the outer macros, and met1 rails on every row, none
 of which are pins.
 
 The abstract obstructs every layer up to met4 over the whole outline and
@@ -225,7 +232,10 @@ and a hold uncertainty of 0.05 ns.
 
 Both resets assert asynchronously and are released through a two-stage
 synchronizer on their own clock. Either may be asserted alone or both
-together, in any order. In the test modes each synchronizer passes its
+together, in any order. Neither clears a register of the other clock
+domain. The ``clk_reg`` side sees ``rst_core_n`` through a synchronizer
+of its own, so the pin also reaches the D input of that synchronizer's
+first flop, under the same ``set_max_delay``. In the test modes each synchronizer passes its
 reset pin straight through, so the tester drives the resets directly in
 capture.
 The raw reset pins are bounded by a ``set_max_delay`` of one ``clk_core``
@@ -374,7 +384,8 @@ driven from each chain's last flop through a buffer.
 Known misses
 ------------
 
-Neither revision is signed off. These items stand open, each with the
+Neither revision is signed off, and no layout of the present RTL has
+finished (run record ``layout_e``). These items stand open, each with the
 figure of the sign-off run on layout C, D4 or FD (run records
 ``outline_c``, ``layout_d4`` and ``layout_d``). The views of this note's
 figures are those of layout C; layouts D, D2, D4 and FD were handed off
@@ -391,6 +402,10 @@ too (``make handoff`` in their sign-off runs).
   which the ECO's hold repair serves.
 * Clock slew at tt_025C_1v80 is 305 ps against 150 ps on 23 clock pins of
   layout C; it passes on D2 (103 ps), D4 (122 ps) and FD.
+* The SRAM address and mask pins were held to 0.75 ns on these layouts,
+  not to the macros' 0.04 ns, so their SRAM input timing was read past the
+  tables' range. The present flow drives each pin from a chain of three
+  cells (0.0375 ns at worst on layout E's placement estimates).
 * Slew over 0.75 ns at ss_100C_1v60 on 24 pins of layout C (an SRAM
   address pin of ``u_ibuf1`` the worst, 0.918 ns), on 263 pins of layout
   D4's route stage (the worst, 1.333 ns, on a net that carries an antenna
