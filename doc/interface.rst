@@ -90,9 +90,11 @@ the clocks at 82.5 and 25 MHz, the edges of ``r_ack`` are:
 
 * It rises at the third to fifth rising edge of ``clk_reg`` after the
   sampling edge, and at the third when neither synchronizer takes an extra
-  cycle. A ``REF_DATA`` write that is not refused can raise it later,
-  because it also waits one to 200 ``clk_core`` cycles for a free cycle on
-  its weight memory.
+  cycle. A ``REF_DATA`` write that is not refused can raise it up to one
+  edge later, because it also waits one to three ``clk_core`` cycles for a
+  free cycle on its weight memory. Only the weight unit's writes go ahead
+  of it there, and they reach each memory in pairs of cycles, so the write
+  waits behind at most one pair.
 * It falls at the second rising edge of ``clk_reg`` after ``r_req`` falls,
   or at the third to fifth edge after it rose if that is later.
 
