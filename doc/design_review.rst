@@ -467,9 +467,11 @@ yet, or does not pass yet, says so.
        pass 3.
      - minor
      - The interface now says that the write takes one cycle ahead of the
-       pass's reads and waits only for the weight unit's writes. The bound
-       of 200 ``clk_core`` cycles on that wait is not derived again.
-     - specification text; bound open
+       pass's reads and waits only for the weight unit's writes. Its bound
+       on that wait is derived from the weight unit's write order, which
+       reaches each memory in pairs of cycles.
+     - specification text; the bound is read from event probes in a
+       simulation copy of the RTL on the bench runs
    * - R7
      - The floorplan note described a pair of driver cells where the flow
        places a chain of three.

@@ -108,9 +108,10 @@ Closed:
   placement, and the row ends keep rows for the chains at the outer
   macros' end faces (runs/sram_pin_slew.rst, doc/floorplan.rst).
 - The documents state when a cleared `CONTROL.enable` stops transfers, the
-  latency of a west transfer to the registers, the edges of `r_ack`, the
-  context that a new burst takes, a request held through `rst_reg_n`, and
-  what the throughput table's rows bind.
+  latency of a west transfer to the registers, the edges of `r_ack` with
+  the bound on a `REF_DATA` write's memory wait, the context that a new
+  burst takes, a request held through `rst_reg_n`, and what the throughput
+  table's rows bind.
 - Synthesis with ABC's choice mapper and `memory -nowiden -nordff`; the
   `rtl` check passes on layouts C, D and FD. The mapper now works on the
   cells' own delays instead of the unit delays of the scl genlib
@@ -202,10 +203,8 @@ Open:
   E's routed layout (review row R9).
 - The SRAM pins read 0.0375 ns at worst on placement estimates, 2.5 ps
   inside the limit; the extracted figure is not yet known.
-- The bound of 200 clk_core cycles on a `REF_DATA` write's memory wait is
-  not derived again after the interface was brought into line with job
-  order (review row R6), and no bench run times a reset against the end of
-  that wait, which the ports do not show.
+- No bench run times a reset against the end of a `REF_DATA` write's
+  memory wait, which the ports do not show.
 - Setup. Layout C misses by 26 ps on two complex-multiplier endpoints
   after two sizing rounds. Layout D4 misses by 0.135 ns on 6 endpoints
   (`u_engine.g_cmul[2]`) at its route stage. Its fifth ECO round's first
