@@ -64,4 +64,21 @@ new rows in the row ends gave global placement room outside the band,
 which the final's face strips (``PLACE_FACE_DENSITY=0.7``) pushed it to
 use, and the moves back into the band then overfilled it. The row ends are
 now closed to global placement like the port flop strips (commit
-d3b68ab), and FE was placed again.
+d3b68ab), and FE was placed again, every stage by make from that commit's
+flow (FE2).
+
+=====================  ===========  ===========  ===========  =============  ==========
+FE2 stage              WNS (ns)     TNS (ns)     hold (ns)    utilization    overflow
+=====================  ===========  ===========  ===========  =============  ==========
+placement              -3.20        -276.7       --           --             --
+clock tree, repaired   -0.27        -3.80        --           49.62%         --
+global route           -1.891       -638.6       +0.033       --             0
+after repair           -0.975       -233.5       +0.094       --             0
+=====================  ===========  ===========  ===========  =============  ==========
+
+FE2 reads within 0.1 ns of FD10 at every stage and passed the route
+judgement. Its place stage still moved 2,184 cells out of the outer
+channels, so the row ends were not the main source of the first
+placement's channel cells. The global route then carried 4.73 m of wire
+against FE's 5.23 m and E's 4.22 m. The clock stage ends 0.47 points
+above FD10, at 49.62% against the final's 47% within one point.

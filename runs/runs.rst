@@ -120,9 +120,13 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_e`_                E               clock tree         -0.17     -0.21     --     --        --       --           44.66%
 `layout_e`_                E               global route       -1.737    -633.7    +0.03  0         --       --           --
 `layout_e`_                E               after repair       -0.750    -149.5    +0.09  0         --       --           --
-`layout_e`_                FE, row ends    detailed place     -4.98     -309.3    --     --        --       --           --
+`layout_e`_                FE, open ends   detailed place     -4.98     -309.3    --     --        --       --           --
 `layout_e`_                FE              clock tree         -1.25     -32.69    --     --        --       --           49.35%
 `layout_e`_                FE              global route       -35.84    -1969     -0.82  1,386     --       --           --
+`layout_e`_                FE2, row ends   detailed place     -3.20     -276.7    --     --        --       --           --
+`layout_e`_                FE2             clock tree         -0.27     -3.80     --     --        --       --           49.62%
+`layout_e`_                FE2             global route       -1.891    -638.6    +0.03  0         --       --           --
+`layout_e`_                FE2             after repair       -0.975    -233.5    +0.09  0         --       --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
