@@ -36,10 +36,12 @@ from the clean-clone CI run of commit 7d0eca6. The layouts:
   placed at commit 31e6219 and routed from commit 7d0eca6. It passed the
   route judgement at -0.750 ns with no overflow after global-route repair,
   and its detailed route had not finished when this text was written.
-* **FE**, the final with the same changes: its first placement overfilled
-  the band (1,386 global-route overflows, -35.8 ns) through the new row-end
-  rows, which are closed to global placement from commit d3b68ab, and it
-  was being placed again.
+* **FE2**, the final with the same changes, built by make from commit
+  d3b68ab's flow: -0.975 ns with no overflow after global-route repair
+  (FD10: -0.90 ns), and in detailed routing when this text was written. Its
+  first placement, FE, had overfilled the band (1,386 global-route
+  overflows, -35.8 ns) through cells that global placement put into the
+  outer channels and the new row-end rows.
 * **C**, **D4** and **FD**, the layouts of the RTL before commit 7786f12 with
   the SRAM pin limit waived, are kept for comparison (runs/outline_c.rst,
   runs/layout_d4.rst, runs/layout_d.rst, runs/final_routability.rst). Their
@@ -53,8 +55,8 @@ present RTL.
 
 | target | required | base, layout E (this RTL) | base, earlier layouts (C; D4) | final (FE; FD) | where |
 |---|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.750 ns after global-route repair (estimate); routing | -0.026 ns on 2 endpoints; -0.135 ns route stage, -1.625 ns after ECO | FE -1.25 ns after the clock tree (first placement); FD -1.540 ns | sign-off |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.092 ns after global-route repair (estimate) | +0.058 ns; passes after ECO | FD +0.031 ns | sign-off |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.750 ns after global-route repair (estimate); routing | -0.026 ns on 2 endpoints; -0.135 ns route stage, -1.625 ns after ECO | FE2 -0.975 ns after global-route repair (estimate); FD -1.540 ns | sign-off |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.092 ns after global-route repair (estimate) | +0.058 ns; passes after ECO | FE2 +0.094 ns (estimate); FD +0.031 ns | sign-off |
 | detailed routing, LVS, DRC | clean | not yet routed | clean; clean | FD clean | sign-off |
 | antennas | none over the ratio | not yet routed | none; 11 nets after ECO | FD 124 nets (route stage) | sign-off |
 | clock slew at tt_025C_1v80 | <= 150 ps | not yet measured | 305 ps; 122 ps route stage, 159.5 ps after ECO | FD 134 ps | sign-off |
@@ -69,7 +71,7 @@ present RTL.
 | size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 63,244 cells, 489,281 um2 (synthesis) | 54,458 cells; 63,479 cells | FD 62,296 cells; 69,571 at commit 1ac38f3 | doc/spec.rst, runs/abc_delay_model.rst |
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | 4 | doc/spec.rst |
 | flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90, 6 x 884 and 878; all flush (CI) | same | FD 6,705 flops; 90 and 7 x 945 | `tests/scan/run.sh` |
-| utilization (specification definition) | base 43.5% and final 47%, each within one point | 44.66% after the clock tree | 43.17%; 45.84%, fails | FE 49.35% after the clock tree; FD 45.77%, fails | `scripts/utilization.tcl` |
+| utilization (specification definition) | base 43.5% and final 47%, each within one point | 44.66% after the clock tree | 43.17%; 45.84%, fails | FE2 49.62% after the clock tree; FD 45.77%, fails | `scripts/utilization.tcl` |
 | placement density where logic sits | about 55% | band 0.535, 90th percentile of 50 um bins 0.645, fails (limit 0.640) | 0.459, 0.584; 0.529, 0.640, fails | FD 0.489, 0.590 | `scripts/density.tcl` |
 | outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same | same outline, pins and met5 straps | doc/floorplan.rst, sign-off `goals` |
 | static IR drop | <= 3% per rail | not yet measured | 0.108% at 128.2 mW; 0.108% at 135.0 mW | FD 0.108% at 131.9 mW | sign-off |
@@ -190,8 +192,8 @@ Closed:
 
 Open:
 
-- Layout E's detailed route, and its finish and sign-off, had not ended
-  when this text was written; nor had FE's new placement. So the present
+- The detailed routes of layouts E and FE2, and their finish and
+  sign-off, had not ended when this text was written. So the present
   RTL has no routed layout, and every sign-off figure of a routed layout
   in this README is of the RTL before commit 7786f12 with the SRAM pin
   limit waived.
