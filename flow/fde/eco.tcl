@@ -248,10 +248,12 @@ if {$antenna_nets} {
   if {$listed != $antenna_nets} {
     error "eco: check_antennas counted $antenna_nets nets and its report lists $listed"
   }
+  release_sram_chains
   repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
   set stripped [strip_diodes $block $with_diodes]
   puts "eco: $stripped diodes and the wires taken off [dict size $with_diodes] failing nets that had diodes"
   global_connect
+  hold_sram_chains
 }
 lap "antenna repair"
 
@@ -488,7 +490,9 @@ foreach inst [$block getInsts] {
   }
 }
 set diodes_before [diode_count $block $diode_cell]
+release_sram_chains
 repair_antennas $diode_cell -iterations 1 -ratio_margin 30 -allow_congestion
+hold_sram_chains
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -670,7 +674,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   puts "antenna round $round: $antenna_nets nets"
   if {!$antenna_nets} break
   set diodes_before [diode_count $block $diode_cell]
+  release_sram_chains
   repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
+  hold_sram_chains
   set added_diodes [expr {[diode_count $block $diode_cell] - $diodes_before}]
   puts "antenna round $round: $added_diodes diodes added"
   if {!$added_diodes} {

@@ -115,7 +115,9 @@ if {!$resume} {
 # and 2,275 diodes to its ECO, whose detailed route then started from
 # 11,377 violations. With -allow_congestion the reroute accepts what
 # overflow the judgement let through.
+release_sram_chains
 repair_antennas $diode_cell -iterations 3 -ratio_margin 30 -allow_congestion
+hold_sram_chains
 check_placement -verbose
 global_connect
 

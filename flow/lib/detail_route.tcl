@@ -8,7 +8,9 @@ proc detail_route_with_antennas {diode_cell stage route_args {rounds 3}} {
     set violations [check_antennas -report_file $build/reports/${stage}_antenna.rpt]
     puts "antenna round $round: $violations nets"
     if {!$violations} break
+    release_sram_chains
     repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
+    hold_sram_chains
     global_connect
     detailed_route -output_drc $build/reports/${stage}_drc.rpt {*}$route_args
   }

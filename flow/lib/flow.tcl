@@ -268,6 +268,35 @@ proc restore_sram_chains {} {
   puts "SRAM chains: $count first cells restored to $first"
 }
 
+# repair_antennas stops (ODB-0373) where it would put a diode on a
+# dont_touch net, so the chains are released around it, and a diode may go
+# on a chain net like any other.
+proc release_sram_chains {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match sram_driver_* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sram_driver_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+}
+
+proc hold_sram_chains {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^sram_driver_\d+_net\d$} [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sram_driver_\d+_[12]$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 proc check_supplies {} {
   set block [ord::get_db_block]
   set open 0
