@@ -82,3 +82,31 @@ channels, so the row ends were not the main source of the first
 placement's channel cells. The global route then carried 4.73 m of wire
 against FE's 5.23 m and E's 4.22 m. The clock stage ends 0.47 points
 above FD10, at 49.62% against the final's 47% within one point.
+
+Detailed routes
+---------------
+
+E's detailed route, at nine threads, followed D4's counts (76,883, 54,470,
+51,317 and 18,848 violations in its first four iterations, against D4's
+75,455, 53,586, 49,959 and 17,323) and then stopped in its fifth on a
+fault of the router::
+
+   Completing 100% with 9158 violations.
+   Error: net36438 1 pin not visited #guides = 114
+   Error: checkConnectivity break, net net36438
+   [ERROR DRT-0206] checkConnectivity error.
+
+on the scan-enable net of ``u_phase.u_rot.y_q[2][5]``. The router repeats
+exactly at a fixed thread count, so the route was started again from E's
+global-route database (``ROUTE_FROM=global_route``) at ten threads.
+
+FE2's route stage stopped in its antenna repair on the global routes::
+
+   [INFO GRT-0012] Found 881 antenna violations.
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net sram_driver_142_net2
+
+because the repair put a diode on a chain net, whose macro pin carries
+the 0.06 um2 gate area that the flow's LEF copy gives every SRAM input.
+The chains are now released from dont_touch around each antenna repair
+(commit c32c032) and FE2 was started again from its global-route database
+at five threads. Neither route had ended when this record was written.

@@ -34,11 +34,16 @@ from the clean-clone CI run of commit 7d0eca6. The layouts:
 * **E**, the base with the mended RTL and the SRAM pin chains
   (runs/layout_e.rst): built by make from synthesis in the build folder,
   placed at commit 31e6219 and routed from commit 7d0eca6. It passed the
-  route judgement at -0.750 ns with no overflow after global-route repair,
-  and its detailed route had not finished when this text was written.
+  route judgement at -0.750 ns with no overflow after global-route repair.
+  Its detailed route followed D4's counts for four iterations and then
+  stopped on a fault of the router (DRT-0206, a connectivity check on the
+  scan-enable net), so it was started again from its global routes at
+  another thread count, and had not finished when this text was written.
 * **FE2**, the final with the same changes, built by make from commit
   d3b68ab's flow: -0.975 ns with no overflow after global-route repair
-  (FD10: -0.90 ns), and in detailed routing when this text was written. Its
+  (FD10: -0.90 ns). Its antenna repair stopped on a diode for a dont_touch
+  chain net (ODB-0373), which the flow allows from commit c32c032, and it
+  was in detailed routing again when this text was written. Its
   first placement, FE, had overfilled the band (1,386 global-route
   overflows, -35.8 ns) through cells that global placement put into the
   outer channels and the new row-end rows.
