@@ -627,7 +627,8 @@ of ``slot_reuse`` pairs 0 and 1 in the ``third_burst`` run: it lost 89
 slots to the carrier 13 weights and 2 to the bench's reference load. The
 weights alone give 660 (bench) in the ``back_to_back`` run (block 5 of the
 carrier 12 burst) and in the ``registers`` run. The largest drain loss is
-49 slots.
+49 slots. The ``uw_limit`` case, which the ``third_burst`` run now also
+plays, came later, and its 18 blocks are not in the step figures.
 
 First-block delay
 ~~~~~~~~~~~~~~~~~
