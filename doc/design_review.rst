@@ -492,5 +492,7 @@ yet, or does not pass yet, says so.
        about 36 tracks against 32.5 crossing nets at the band end of a west
        row end, 1.10 against the 1.2 asked of the gaps.
      - minor
-     - Judged on the first routed layout's congestion at the row ends.
-     - run record of layout E
+     - Judged on the first layouts' global routes: E and FE2 routed with no
+       overflow anywhere, the row ends included, before and after repair.
+       Their detailed routes are still to show it.
+     - run record ``layout_e``

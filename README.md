@@ -206,8 +206,9 @@ Open:
   0.09 ns worse after it, and its clock stage ends a point higher
   (44.66%). Its placement density reaches 0.645 at the 90th percentile of
   the band's bins, over the 0.640 limit. The row ends' routing margin for
-  the chains' stripe pair (1.10 by the plan's arithmetic) is to be read on
-  E's routed layout (review row R9).
+  the chains' stripe pair (1.10 by the plan's arithmetic) held at global
+  route, where E and FE2 had no overflow, and is still to be seen in a
+  detailed route (review row R9).
 - The SRAM pins read 0.0375 ns at worst on placement estimates, 2.5 ps
   inside the limit; the extracted figure is not yet known.
 - No bench run times a reset against the end of a `REF_DATA` write's
