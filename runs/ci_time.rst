@@ -471,3 +471,9 @@ density check passed on that database, which has no repair buffers; layout
 E's repaired placement reads 0.645 against 0.640 (a pending row). The whole
 run took 19 minutes 49 seconds, the final's mutants the long pole (606 s on
 2 jobs).
+
+A clean clone of commit 0391329 passed ``.ci/run`` in 17 minutes 19 seconds
+beside two detailed routes (load about 15), and one of commit 6c353a3,
+after the flow's antenna changes, in 24 minutes 40 seconds beside two
+detailed routes at ten and five threads (load 14 to 15). On such a load
+CI runs past its 20-minute aim.
