@@ -45,6 +45,10 @@ detailed routing started from the repaired global routes. The SRAM pins
 read 0.0369 ns at the median and 0.0375 ns at worst after the clock
 stage, on placement estimates.
 
+Picture: ``layout_e_cts.png`` (``make image-cts`` on E's clock-stage
+database: macros, gap blockages and cell density in 20 um bins). The
+chains show as the light cells along the band faces and in the row ends.
+
 Final
 -----
 

@@ -9,7 +9,7 @@ It is built for sky130hd at 82.5 MHz, with eight SRAM macros, and is the
 base revision. The final revision (LLR scaling) is built from an RTL patch
 with its bench and model, in the same outline, pins and power grid.
 
-![layout D4, the base with the global-route reserve of commit 6f0d0b7, finished from its route stage](runs/layout_d4_gds.png)
+![layout D4, the base of the RTL before commit 7786f12 with the global-route reserve of commit 6f0d0b7, finished from its route stage](runs/layout_d4_gds.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan and clocking
