@@ -160,7 +160,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_h
 
 # tapcell leaves the row-end rows, under 14 um, without a tap, so each gets
 # one at its core edge. No point of such a row is then further than its
-# 12.72 um from a tap.
+# 12.42 um from a tap.
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tapped [dict create]
 foreach inst [$block getInsts] {

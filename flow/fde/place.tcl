@@ -76,7 +76,6 @@ set row [expr {round($row_height * $dbu)}]
 set halo [expr {round($macro_halo * $dbu)}]
 set driver_masters [lmap name $sram_drivers {$db findMaster $name}]
 set drivers {}
-set held {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
@@ -103,10 +102,6 @@ foreach macro [$block getInsts] {
         $pin connect [expr {[$pin isOutputSignal] ? $output : $input}]
       }
       lappend chain $inst
-      lappend held $output
-      if {$stage > 0} {
-        lappend held $inst
-      }
       set input $output
       incr stage
     }
@@ -218,9 +213,7 @@ foreach inst $order {
 
 # global_connect skips dont_touch cells, so the supplies go on first.
 global_connect
-foreach object $held {
-  $object setDoNotTouch 1
-}
+hold_sram_chains
 puts "SRAM input drivers: [expr {[llength $drivers] / [llength $driver_masters]}] chains"
 
 # ROW ENDS
@@ -394,7 +387,6 @@ set leaving_names [dict create]
 foreach inst $leaving {
   dict set leaving_names [$inst getName] 1
 }
-set halo [expr {round($macro_halo * $dbu)}]
 foreach inst $leaving {
   set sum_x 0
   set sum_y 0

@@ -230,7 +230,6 @@ proc check_unconstrained {} {
   # the clk_reg side's synchronizer). Such an endpoint is taken off the list
   # when a max-delay path reaches it.
   set kept {}
-  set held 0
   foreach line [split $report \n] {
     set name [string trim $line]
     if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $name]} continue
@@ -238,7 +237,6 @@ proc check_unconstrained {} {
       set paths [capture {report_checks -to [get_pins $name] -path_delay max -format full}]
       if {[regexp -line {^\s+[\d.-]+\s+[\d.-]+\s+max_delay$} $paths]} {
         puts "endpoint held by set_max_delay: $name"
-        incr held
         continue
       }
     }
