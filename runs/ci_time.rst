@@ -475,5 +475,6 @@ run took 19 minutes 49 seconds, the final's mutants the long pole (606 s on
 A clean clone of commit 0391329 passed ``.ci/run`` in 17 minutes 19 seconds
 beside two detailed routes (load about 15), and one of commit 6c353a3,
 after the flow's antenna changes, in 24 minutes 40 seconds beside two
-detailed routes at ten and five threads (load 14 to 15). On such a load
-CI runs past its 20-minute aim.
+detailed routes at ten and five threads (load 14 to 15), and one of commit
+2e64d7a, after a clean-up of the place stage, in 23 minutes 10 seconds
+beside the same routes. On such a load CI runs past its 20-minute aim.

@@ -190,9 +190,9 @@ Closed:
   threads. A clean clone of commit 7d0eca6 passed every RTL check of both
   revisions and failed only the scan flush, on the chains' dont_touch nets,
   in 19 min 49 s beside two layout runs; commit 511a8d9 mends the flush.
-  Clean clones of commits 0391329 and 6c353a3 then passed `.ci/run` in
-  17 min 19 s and 24 min 40 s beside two detailed routes (load 14 to 15),
-  past the 20-minute aim on that load.
+  Clean clones of commits 0391329, 6c353a3 and 2e64d7a then passed
+  `.ci/run` in 17 min 19 s, 24 min 40 s and 23 min 10 s beside two
+  detailed routes (load 14 to 15), past the 20-minute aim on that load.
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
