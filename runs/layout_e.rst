@@ -113,4 +113,6 @@ because the repair put a diode on a chain net, whose macro pin carries
 the 0.06 um2 gate area that the flow's LEF copy gives every SRAM input.
 The chains are now released from dont_touch around each antenna repair
 (commit c32c032) and FE2 was started again from its global-route database
-at five threads. Neither route had ended when this record was written.
+at five threads. Neither route had ended when session 14 stopped. Run
+record ``route_resume`` gives what the resumed routes did next, and why
+they were stopped.

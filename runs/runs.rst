@@ -127,6 +127,10 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `layout_e`_                FE2             clock tree         -0.27     -3.80     --     --        --       --           49.62%
 `layout_e`_                FE2             global route       -1.891    -638.6    +0.03  0         --       --           --
 `layout_e`_                FE2             after repair       -0.975    -233.5    +0.09  0         --       --           --
+`route_resume`_            E, resumed      detailed iter 12   --        --        --     --        4,109    --           --
+`route_resume`_            FE2, resumed    detailed iter 5    --        --        --     --        32,307   --           --
+`route_resume`_            E, one session  detailed iter 1    --        --        --     --        54,470   --           --
+`route_resume`_            E, resume + GR  detailed iter 0    --        --        --     --        70,329   --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
@@ -163,3 +167,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _gap_mouths: gap_mouths.rst
 .. _layout_e: layout_e.rst
 .. _sram_pin_slew: sram_pin_slew.rst
+.. _route_resume: route_resume.rst

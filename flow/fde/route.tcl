@@ -20,6 +20,13 @@ proc overflow {report} {
   return $total
 }
 
+proc set_layer_adjustments {} {
+  global layer_adjustments
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 proc report_slack {label} {
   global build
   set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
@@ -34,7 +41,8 @@ proc report_slack {label} {
 }
 
 # ROUTE_FROM=global_route resumes from the database that the judge below
-# stopped on, whose global routes are kept in it.
+# stopped on, and routes it globally again before the antenna repair (see
+# RESUMED GLOBAL ROUTE).
 set ::clock_tree_built 1
 set resume [expr {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) eq "global_route"}]
 read_stage [expr {$resume ? "global_route" : "cts"}]
@@ -50,9 +58,7 @@ if {!$resume} {
   # held back on met2 and 0.1 on met4 the first 40 um gaps filled and about
   # 15,000 overflows spilled over the macros. The gaps are now 81 um wide,
   # and the adjustments (setup.tcl) hold back part of met1 and met2 only.
-  dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  set_layer_adjustments
   pin_access
   global_route -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt -verbose
   estimate_parasitics -global_routing
@@ -103,6 +109,17 @@ if {!$resume} {
   if {$overflow > $overflow_limit || $setup < -1.5 || $hold < -0.3} {
     error [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $setup $hold]
   }
+} else {
+  # RESUMED GLOBAL ROUTE
+  # A new session has only the guides saved in the database. Repaired and
+  # detail-routed from those, layout E's first iteration left 93,367
+  # violations and its tenth 6,766, where the same database routed in one
+  # session left 70,694 in its first. Routed globally again, with the same
+  # adjustments, on the same placement, it left 70,329
+  # (runs/route_resume.rst).
+  set_layer_adjustments
+  pin_access
+  global_route -allow_congestion -congestion_report_file $build/reports/route_congestion_resume.rpt -verbose
 }
 
 # ANTENNAS ON THE GLOBAL ROUTES
@@ -127,8 +144,10 @@ global_connect
 # iterations for a run that is known to be dirty, where the last iterations
 # cannot clear what global routing left. The antennas that remain are left
 # to the ECO stage by default, whose detailed route then serves its timing
-# repair and the diodes together.
-set route_args [list -verbose 1]
+# repair and the diodes together. The router's markers are written every
+# fifth iteration, so that a route that is stopped or stalls leaves a map of
+# where its violations lie.
+set route_args [list -verbose 1 -drc_report_iter_step 5]
 if {[info exists ::env(ROUTE_END_ITER)]} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }

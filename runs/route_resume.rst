@@ -1,0 +1,66 @@
+Resumed route stage
+===================
+
+Layout E's and FE2's route stages had been started again from their saved
+global-route databases (``ROUTE_FROM=global_route``) after a router fault
+and a flow fault (run record ``layout_e``). This session ran both again
+that way, E at eight threads and FE2 at seven, from commit 69173a8.
+
+Neither converged. The router's counts, iteration by iteration::
+
+   E resumed     93,367  72,600  69,770  28,265  15,947  11,636  8,997
+                  7,951   7,228   6,766   5,222   4,526   4,109
+   FE2 resumed  139,723 115,605 108,922  55,938  39,006  32,307
+   D4, one run   75,455  53,586  49,959  17,323  ...     1,723 in the 8th
+
+E's thirteen iterations took 3 h 50 min, and from the eighth on each
+removed only 7 to 20% of what was left, where D4 had 1,723 in its eighth
+and 101 in its 22nd. At that rate E would have needed tens of further
+iterations, so both runs were stopped.
+
+The router's report after E's second iteration (a scratch run of the
+same resume at seven threads, with a report after every iteration) put
+20,020 of its 20,328 markers in the band (the report holds at most 10,000
+of one type), 63 within 3 um of an SRAM input chain, 150 in the north
+outer channel and 62 in the middle north gap, mostly met1 shorts and
+spacing. So the markers lay where the logic is, not at the chains or the
+row ends.
+
+The cause: the resume itself
+----------------------------
+
+The same database was then routed in one session, from E's clock-stage
+database with the route stage as committed (scratch build folder, seven
+threads, capped at two iterations). Its global route and repair gave
+E's figures to the picosecond (-1.737 ns, then -0.750 ns with no
+overflow), and the router's counts were::
+
+   E, one session   70,694  54,470
+
+against 93,367 and 72,600 for the resume. Session 14's first route of E,
+in one session, had also read 54,470 in its second iteration. A resumed
+session has no global routes of the router's own, only the guides saved
+in the database, and its antenna repair and detailed route worked from
+those (1,005 antenna violations found in both, then 682 left against 693,
+371 jumpers against 361, 3,674 diodes against 3,685); the detailed route
+that followed started a third worse and fell behind from there. FD's resumed route in session 13 (105,627 falling to 8,008 in
+eleven iterations, run record ``layout_d4``) fits the same pattern.
+
+Change
+------
+
+From this commit the resumed route stage routes the block globally again,
+with the same layer adjustments, before its antenna repair (flow/fde/
+route.tcl, RESUMED GLOBAL ROUTE), and the router writes its markers every
+fifth iteration (``-drc_report_iter_step 5``), so that a stalled route
+leaves a map.
+
+The changed stage was tried on a copy of E's global-route database
+(scratch build folder, seven threads, stopped in its second iteration).
+Its global route came to 4,256,996 um of wire against the one-session
+stage's 4,260,122 um, with no overflow, and its first iteration left
+70,329 violations, against 70,694 in one session and 93,367 for the old
+resume.
+
+E's route stage was then started again by make in one session, from its
+clock-stage database, at eight threads (the build's ``route.log``).
