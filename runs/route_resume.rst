@@ -26,6 +26,11 @@ outer channel and 62 in the middle north gap, mostly met1 shorts and
 spacing. So the markers lay where the logic is, not at the chains or the
 row ends.
 
+Picture: ``route_resume_markers.png``, E's clock-stage density picture
+(``make image-cts``) with those 20,328 markers in orange, drawn by
+``flow/lib/layout_image.py`` from the scratch run's report. They spread
+over the band, with a cluster at the mouth of the middle north gap.
+
 The cause: the resume itself
 ----------------------------
 
@@ -49,7 +54,7 @@ eleven iterations, run record ``layout_d4``) fits the same pattern.
 Change
 ------
 
-From this commit the resumed route stage routes the block globally again,
+From commit d73e793 the resumed route stage routes the block globally again,
 with the same layer adjustments, before its antenna repair (flow/fde/
 route.tcl, RESUMED GLOBAL ROUTE), and the router writes its markers every
 fifth iteration (``-drc_report_iter_step 5``), so that a stalled route

@@ -33,18 +33,22 @@ from the clean-clone CI run of commit 7d0eca6. The layouts:
 
 * **E**, the base with the mended RTL and the SRAM pin chains
   (runs/layout_e.rst): built by make from synthesis in the build folder,
-  placed at commit 31e6219 and routed from commit 7d0eca6. It passed the
-  route judgement at -0.750 ns with no overflow after global-route repair.
-  Its detailed route followed D4's counts for four iterations and then
-  stopped on a fault of the router (DRT-0206, a connectivity check on the
-  scan-enable net), so it was started again from its global routes at
-  another thread count, and had not finished when this text was written.
+  placed at commit 31e6219. It passed the route judgement at -0.750 ns with
+  no overflow after global-route repair. Its first detailed route stopped
+  on a fault of the router (DRT-0206) in its fifth iteration. Resumed from
+  its global-route database, it did not converge: 4,109 violations were
+  left after thirteen iterations in 3 h 50 min, against D4's 1,723 after
+  eight. The resume was the cause. Routed in one session, the same
+  database left 70,694 violations after the first iteration, against
+  93,367 resumed. From commit d73e793 the resumed stage routes the block
+  globally again first, and then left 70,329 (runs/route_resume.rst). E's
+  route stage was started again by make in one session, and had not
+  ended when this text was written.
 * **FE2**, the final with the same changes, built by make from commit
   d3b68ab's flow: -0.975 ns with no overflow after global-route repair
-  (FD10: -0.90 ns). Its antenna repair stopped on a diode for a dont_touch
-  chain net (ODB-0373), which the flow allows from commit c32c032, and it
-  was in detailed routing again when this text was written. Its
-  first placement, FE, had overfilled the band (1,386 global-route
+  (FD10: -0.90 ns). Its resumed detailed route had 32,307 violations left
+  after six iterations and was stopped for the same reason. Its first
+  placement, FE, had overfilled the band (1,386 global-route
   overflows, -35.8 ns) through cells that global placement put into the
   outer channels and the new row-end rows.
 * **C**, **D4** and **FD**, the layouts of the RTL before commit 7786f12 with
@@ -199,11 +203,16 @@ Closed:
 
 Open:
 
-- The detailed routes of layouts E and FE2, and their finish and
-  sign-off, had not ended when this text was written. So the present
-  RTL has no routed layout, and every sign-off figure of a routed layout
-  in this README is of the RTL before commit 7786f12 with the SRAM pin
-  limit waived.
+- The present RTL has no routed layout, so every sign-off figure of a
+  routed layout in this README is of the RTL before commit 7786f12, with
+  the SRAM pin limit waived. E's route stage, in one session, was running
+  when this text was written. FE2 needs a route stage of its own, about
+  four hours at seven threads going by its resumed counts.
+- The final's utilization: FE2 is at 49.62% after the clock tree. Against
+  E, its cells add 39,400 um2 of logic, 15,400 um2 of flops, 16,000 um2
+  of buffers and 4,700 um2 of clock cells (cell areas of both clock-stage
+  databases, read in this session). The 47% target within one point would
+  need about 25,000 um2 less.
 - E's global route reads 0.38 ns worse than D4's before repair and
   0.09 ns worse after it, and its clock stage ends a point higher
   (44.66%). Its placement density reaches 0.645 at the 90th percentile of
