@@ -478,3 +478,9 @@ after the flow's antenna changes, in 24 minutes 40 seconds beside two
 detailed routes at ten and five threads (load 14 to 15), and one of commit
 2e64d7a, after a clean-up of the place stage, in 23 minutes 10 seconds
 beside the same routes. On such a load CI runs past its 20-minute aim.
+
+A clean clone of commit f32a011, after the resumed route stage's change,
+passed ``.ci/run`` in 23 minutes 26 seconds beside one detailed route at
+eight threads (load about 15), the final's mutants again the long pole
+(752 s); placed at 41.29%, band density 0.525 and 90th percentile bin
+0.633 against 0.640, every chain flushed.
