@@ -87,6 +87,19 @@ placement's channel cells. The global route then carried 4.73 m of wire
 against FE's 5.23 m and E's 4.22 m. The clock stage ends 0.47 points
 above FD10, at 49.62% against the final's 47% within one point.
 
+The cell areas of E's and FE2's clock-stage databases, read by a scratch
+script in session 15 (um2; the total counts the chains, 11,058 in both, and
+the tie cells, but not the taps)::
+
+   cells        logic     flops   buffers   clock   inverters   total
+   E          357,346   191,746    93,221  30,323       9,555  693,260
+   FE2        396,727   207,152   109,232  35,001      10,817  770,006
+
+Against 1,551,800 um2 of core outside the macros, FE2 is 25,000 um2 above
+the top of the final's band (48%). The LLR logic and flops take 54,800
+um2 of the 76,700 um2 difference, and the buffers and clock cells
+another 20,700.
+
 Detailed routes
 ---------------
 
