@@ -68,4 +68,24 @@ stage's 4,260,122 um, with no overflow, and its first iteration left
 resume.
 
 E's route stage was then started again by make in one session, from its
-clock-stage database, at eight threads (the build's ``route.log``).
+clock-stage database, at eight threads, with commit d73e793's flow (whose
+one-session path is unchanged). It followed session 14's one-session
+route at nine threads iteration by iteration (70,694, 54,470, 51,314,
+18,845 and 9,158 against 76,883, 54,470, 51,317, 18,848 and 9,158) and
+stopped at the end of its fifth iteration on the same fault::
+
+   Completing 100% with 9158 violations.
+   Error: net36438 1 pin not visited #guides = 114
+   Error: checkConnectivity break, net net36438
+   INSTTERM: (INST/CELL/TERM/NET) u_phase.u_rot.y_q\[2\]\[5\]$_DFF_P_ sky130_fd_sc_hd__sdfxtp_2 SCE net36438
+   [ERROR DRT-0206] checkConnectivity error.
+
+The pieces that the check could not reach are a short met1 and met2
+path from the SCE pin of that flop, so the router left the pin's own
+stub apart from the rest of the scan-enable net. The fault repeats at
+eight and at nine threads. The route stage now takes ``ROUTE_SEED``,
+the router's seed for the order of its rip-up and reroute (``-or_seed``),
+and E's route stage was started again in a scratch build folder with
+seed 7 and eight threads.
+
+That run had not reached its fifth iteration when this record was written.

@@ -131,6 +131,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `route_resume`_            FE2, resumed    detailed iter 5    --        --        --     --        32,307   --           --
 `route_resume`_            E, one session  detailed iter 1    --        --        --     --        54,470   --           --
 `route_resume`_            E, resume + GR  detailed iter 0    --        --        --     --        70,329   --           --
+`route_resume`_            E, one session  detailed iter 4    --        --        --     --        9,158    --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst

@@ -151,6 +151,14 @@ set route_args [list -verbose 1 -drc_report_iter_step 5]
 if {[info exists ::env(ROUTE_END_ITER)]} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
+# ROUTE_SEED sets the router's seed for the order of its rip-up and
+# reroute. Layout E's route in one session stopped at the end of its fifth
+# iteration on the same connectivity fault (DRT-0206, the scan-enable net
+# of u_phase.u_rot.y_q[2][5]) at eight and at nine threads
+# (runs/route_resume.rst).
+if {[info exists ::env(ROUTE_SEED)]} {
+  lappend route_args -or_seed $::env(ROUTE_SEED)
+}
 set antenna_rounds [expr {[info exists ::env(ROUTE_ANTENNA_ROUNDS)] ? $::env(ROUTE_ANTENNA_ROUNDS) : 0}]
 detail_route_with_antennas $diode_cell route $route_args $antenna_rounds
 
