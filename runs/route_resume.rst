@@ -89,3 +89,12 @@ and E's route stage was started again in a scratch build folder with
 seed 7 and eight threads.
 
 That run had not reached its fifth iteration when this record was written.
+
+FE2 in one session
+------------------
+
+FE2's route stage was run the same way, in one session from its
+clock-stage database (scratch build folder, seven threads, capped at two
+iterations). Its global route and repair gave FE2's figures again
+(-1.891 ns, then -0.975 ns with no overflow), and its first iteration
+left 92,723 violations, against 139,723 for its resume.

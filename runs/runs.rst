@@ -132,6 +132,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `route_resume`_            E, one session  detailed iter 1    --        --        --     --        54,470   --           --
 `route_resume`_            E, resume + GR  detailed iter 0    --        --        --     --        70,329   --           --
 `route_resume`_            E, one session  detailed iter 4    --        --        --     --        9,158    --           --
+`route_resume`_            FE2, one sess.  detailed iter 0    --        --        --     --        92,723   --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst
