@@ -50,7 +50,8 @@ from the clean-clone CI run of commit 7d0eca6. The layouts:
 * **FE2**, the final with the same changes, built by make from commit
   d3b68ab's flow: -0.975 ns with no overflow after global-route repair
   (FD10: -0.90 ns). Its resumed detailed route had 32,307 violations left
-  after six iterations and was stopped for the same reason. Its first
+  after six iterations and was stopped for the same reason; in one
+  session its first iteration left 92,723 against 139,723 resumed. Its first
   placement, FE, had overfilled the band (1,386 global-route
   overflows, -35.8 ns) through cells that global placement put into the
   outer channels and the new row-end rows.
