@@ -88,7 +88,11 @@ the router's seed for the order of its rip-up and reroute (``-or_seed``),
 and E's route stage was started again in a scratch build folder with
 seed 7 and eight threads.
 
-That run had not reached its fifth iteration when this record was written.
+It gave the same counts, iteration by iteration (70,694, 54,470, 51,314,
+18,845), and stopped on the same fault at the end of its fifth: this
+router's seed does not move it. A resumed stage with its new global route
+starts from a slightly different state (70,329 against 70,694) and was
+not taken past its first iteration.
 
 FE2 in one session
 ------------------

@@ -133,6 +133,7 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `route_resume`_            E, resume + GR  detailed iter 0    --        --        --     --        70,329   --           --
 `route_resume`_            E, one session  detailed iter 4    --        --        --     --        9,158    --           --
 `route_resume`_            FE2, one sess.  detailed iter 0    --        --        --     --        92,723   --           --
+`route_resume`_            E, seed 7       detailed iter 4    --        --        --     --        9,158    --           --
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst

@@ -154,8 +154,8 @@ if {[info exists ::env(ROUTE_END_ITER)]} {
 # ROUTE_SEED sets the router's seed for the order of its rip-up and
 # reroute. Layout E's route in one session stopped at the end of its fifth
 # iteration on the same connectivity fault (DRT-0206, the scan-enable net
-# of u_phase.u_rot.y_q[2][5]) at eight and at nine threads
-# (runs/route_resume.rst).
+# of u_phase.u_rot.y_q[2][5]) at eight and at nine threads, and with
+# seed 7 too (runs/route_resume.rst).
 if {[info exists ::env(ROUTE_SEED)]} {
   lappend route_args -or_seed $::env(ROUTE_SEED)
 }

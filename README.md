@@ -44,9 +44,8 @@ from the clean-clone CI run of commit 7d0eca6. The layouts:
   globally again first, and then left 70,329 (runs/route_resume.rst). E's
   route stage, started again by make in one session, followed the first
   route's counts and stopped on the same router fault at the end of its
-  fifth iteration, at eight threads as at nine. The stage now takes a
-  router seed (`ROUTE_SEED`), and a route with seed 7 was running when
-  this text was written.
+  fifth iteration, at eight threads as at nine, and with the router's
+  seed set to 7 (`ROUTE_SEED`) as well.
 * **FE2**, the final with the same changes, built by make from commit
   d3b68ab's flow: -0.975 ns with no overflow after global-route repair
   (FD10: -0.90 ns). Its resumed detailed route had 32,307 violations left
@@ -212,9 +211,11 @@ Open:
 - The present RTL has no routed layout, so every sign-off figure of a
   routed layout in this README is of the RTL before commit 7786f12, with
   the SRAM pin limit waived. E's route stage stops on a router fault
-  (DRT-0206) at the end of its fifth iteration whenever it runs in one
-  session without a seed; a run with a seed was under way when this text
-  was written. FE2 needs a route stage of its own, about
+  (DRT-0206, the scan-enable pin of `u_phase.u_rot.y_q[2][5]`) at the
+  end of its fifth iteration each time it runs in one session, at eight
+  or nine threads and with or without a seed. The resumed stage with its
+  new global route starts from a slightly different state and has not
+  been taken past its first iteration. FE2 needs a route stage of its own, about
   four hours at seven threads going by its resumed counts.
 - The final's utilization: FE2 is at 49.62% after the clock tree. Against
   E, its cells add 39,400 um2 of logic, 15,400 um2 of flops, 16,000 um2
