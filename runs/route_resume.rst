@@ -83,14 +83,15 @@ stopped at the end of its fifth iteration on the same fault::
 The pieces that the check could not reach are a short met1 and met2
 path from the SCE pin of that flop, so the router left the pin's own
 stub apart from the rest of the scan-enable net. The fault repeats at
-eight and at nine threads. The route stage now takes ``ROUTE_SEED``,
-the router's seed for the order of its rip-up and reroute (``-or_seed``),
-and E's route stage was started again in a scratch build folder with
-seed 7 and eight threads.
+eight and at nine threads. E's route stage was started again in a
+scratch build folder with the router's seed for the order of its rip-up
+and reroute set to 7 (``-or_seed 7``, through a ``ROUTE_SEED`` variable of
+commit 1e97ecb's route stage), at eight threads.
 
 It gave the same counts, iteration by iteration (70,694, 54,470, 51,314,
 18,845), and stopped on the same fault at the end of its fifth: this
-router's seed does not move it. A resumed stage with its new global route
+router's seed does not move it, and the variable was taken out of the
+flow again. A resumed stage with its new global route
 starts from a slightly different state (70,329 against 70,694) and was
 not taken past its first iteration.
 

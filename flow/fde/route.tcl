@@ -20,13 +20,6 @@ proc overflow {report} {
   return $total
 }
 
-proc set_layer_adjustments {} {
-  global layer_adjustments
-  dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
-
 proc report_slack {label} {
   global build
   set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
@@ -49,6 +42,12 @@ read_stage [expr {$resume ? "global_route" : "cts"}]
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
+# The adjustments (setup.tcl) serve both the stage's global routes and a
+# resumed one; see GLOBAL ROUTE.
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
 if {!$resume} {
   file delete $build/reports/route_slack.rpt $build/reports/route_congestion.rpt $build/reports/route_congestion_repair.rpt
 
@@ -57,9 +56,7 @@ if {!$resume} {
   # gaps or the row ends, because the macros block met1 to met4. With 0.35
   # held back on met2 and 0.1 on met4 the first 40 um gaps filled and about
   # 15,000 overflows spilled over the macros. The gaps are now 81 um wide,
-  # and the adjustments (setup.tcl) hold back part of met1 and met2 only.
-  set_layer_adjustments
-  pin_access
+  # and the adjustments hold back part of met1 and met2 only.
   global_route -allow_congestion -congestion_report_file $build/reports/route_congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_slack "global route"
@@ -117,8 +114,6 @@ if {!$resume} {
   # session left 70,694 in its first. Routed globally again, with the same
   # adjustments, on the same placement, it left 70,329
   # (runs/route_resume.rst).
-  set_layer_adjustments
-  pin_access
   global_route -allow_congestion -congestion_report_file $build/reports/route_congestion_resume.rpt -verbose
 }
 
@@ -150,14 +145,6 @@ global_connect
 set route_args [list -verbose 1 -drc_report_iter_step 5]
 if {[info exists ::env(ROUTE_END_ITER)]} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
-}
-# ROUTE_SEED sets the router's seed for the order of its rip-up and
-# reroute. Layout E's route in one session stopped at the end of its fifth
-# iteration on the same connectivity fault (DRT-0206, the scan-enable net
-# of u_phase.u_rot.y_q[2][5]) at eight and at nine threads, and with
-# seed 7 too (runs/route_resume.rst).
-if {[info exists ::env(ROUTE_SEED)]} {
-  lappend route_args -or_seed $::env(ROUTE_SEED)
 }
 set antenna_rounds [expr {[info exists ::env(ROUTE_ANTENNA_ROUNDS)] ? $::env(ROUTE_ANTENNA_ROUNDS) : 0}]
 detail_route_with_antennas $diode_cell route $route_args $antenna_rounds

@@ -45,7 +45,7 @@ from the clean-clone CI run of commit 7d0eca6. The layouts:
   route stage, started again by make in one session, followed the first
   route's counts and stopped on the same router fault at the end of its
   fifth iteration, at eight threads as at nine, and with the router's
-  seed set to 7 (`ROUTE_SEED`) as well.
+  seed set to 7 as well.
 * **FE2**, the final with the same changes, built by make from commit
   d3b68ab's flow: -0.975 ns with no overflow after global-route repair
   (FD10: -0.90 ns). Its resumed detailed route had 32,307 violations left
@@ -220,7 +220,7 @@ Open:
 - The final's utilization: FE2 is at 49.62% after the clock tree. Against
   E, its cells add 39,400 um2 of logic, 15,400 um2 of flops, 16,000 um2
   of buffers and 4,700 um2 of clock cells (cell areas of both clock-stage
-  databases, read in this session). The 47% target within one point would
+  databases, runs/layout_e.rst). The 47% target within one point would
   need about 25,000 um2 less.
 - E's global route reads 0.38 ns worse than D4's before repair and
   0.09 ns worse after it, and its clock stage ends a point higher
