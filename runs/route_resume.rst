@@ -108,7 +108,7 @@ Resumed route with its own global route, and FE2 in one session
 ---------------------------------------------------------------
 
 Both routes were started by make at commit e5d017f, side by side, at
-07:44, and were still routing when this record was written (14:40):
+07:44, and were still routing when this record was written (14:35):
 
 * E, ``ROUTE_FROM=global_route make route BACK_END_THREADS=8`` (the
   resumed stage, which routes the block globally again; 4.26 m of wire,
