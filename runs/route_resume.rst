@@ -165,3 +165,7 @@ routes' crowding is at a north gap mouth, in one 100 um bin each, and
 not at the chains or the row ends. A soft blockage or a lower placement
 density at those mouths, judged at global route, is the change that the
 maps point to; it was not tried.
+
+At 14:44 E's 27th iteration had left 704 violations and FE2's 20th 821.
+Both routes were still running and end with the session, so neither
+route database is kept.
