@@ -108,7 +108,8 @@ Resumed route with its own global route, and FE2 in one session
 ---------------------------------------------------------------
 
 Both routes were started by make at commit e5d017f, side by side, at
-07:44, and were still routing when this record was written (14:35):
+07:44 on 2026-12-28, and were still routing when the session ended,
+so neither route database is kept and neither revision has a sign-off:
 
 * E, ``ROUTE_FROM=global_route make route BACK_END_THREADS=8`` (the
   resumed stage, which routes the block globally again; 4.26 m of wire,
@@ -118,22 +119,25 @@ Both routes were started by make at commit e5d017f, side by side, at
 
 E's resumed route passed the point where every one-session route of E
 had stopped on DRT-0206 (its fourth optimization iteration, the fifth in
-all), and ran 26 iterations without a router fault::
+all), and ran 27 iterations without a router fault (counts to 14:44)::
 
    E, resumed   76,430 53,309 52,180 19,341 9,928 6,134 3,959 3,362 2,836
                 2,551 1,607 1,420 1,078 961 931 906 827 1,848 966 635 534
-                531 498 498 436 1,195
+                531 498 498 436 1,195 704
    D4           75,455 53,586 49,959 17,323 ...  1,723 in the 8th, 101 in
                 the 22nd, none in the 42nd
 
-So it converges, but slower than D4: 436 violations after 25 iterations,
+So it falls, but slower than D4: 436 violations after 25 iterations,
 where D4 had 101 after 22. Its first iteration left 76,430, against
 70,329 on the copy resumed in session 15 and 70,694 in one session, so
 the resume's first global route does not give the same state from run
 to run. The later iterations ran on about one thread (7 to 23 minutes
-each), so the violations sit in few routing windows. The router's map of
-its 25th iteration (``reports/route_drc.rpt-25.rpt``, read by a scratch
-script)::
+each), so the violations sit in few routing windows.
+
+The router's marker files were binned by a scratch script, which is not
+in the tree (regions by the floorplan's coordinates, 100 um bins, nets
+counted over all markers). E's 25th iteration
+(``reports/route_drc.rpt-25.rpt``)::
 
    markers 1,195: band 1,052, gap M north 127, over u_bank2 16
    types   Short 960, Metal Spacing 231, cut 3, Min Hole 1
@@ -141,31 +145,24 @@ script)::
    densest 100 um bin: x 1,200 to 1,300, y 900 to 1,000 um, 1,121 markers
    within 3 um of an SRAM input chain: none
 
-and of its 20th: 534 markers, 430 in the same bin. They stand at the
-north mouth of the middle gap, beside the south-east corner of
-``u_bank2``: the spot where D4's fifth ECO round's last violations also
-stood (1,249 by 946 um). The nets with most markers there include
-``u_regs.rdata_core[5]`` and ``[13]``, register read data that crosses
-the gap.
+and its 20th: 534 markers, 430 in the same bin. The bin is the north
+mouth of the middle gap, beside the south-east corner of ``u_bank2``,
+where D4's fifth ECO round's last violations also stood (1,249 by
+946 um). Among the nets with most markers overall are
+``u_regs.rdata_core[5]`` and ``[13]``, register read data.
 
-FE2's route reached 1,171 violations in its 19th iteration::
+FE2's route, counts to 14:44::
 
    FE2          99,839 74,935 70,407 31,608 17,597 12,318 9,461 7,947
                 6,654 5,509 3,785 3,055 2,005 1,744 1,652 1,553 1,402
-                2,889 1,171
+                2,889 1,171 821
 
-Its map of the 15th iteration: 1,553 markers, 1,313 in the band, 236 at
-the north mouth of the east gap and 909 in the bin at x 1,700 to 1,800,
-y 900 to 1,000 um, beside the east gap's north mouth, and none near a
-chain.
+Its 15th iteration's markers: 1,553, of which 1,313 in the band and 236 at
+the north mouth of the east gap, 909 in the bin at x 1,700 to 1,800,
+y 900 to 1,000 um beside that mouth, and none near a chain.
 
-Neither route had ended when the session had to stop, so neither
-revision has a routed database of the present RTL, nor a sign-off. Both
-routes' crowding is at a north gap mouth, in one 100 um bin each, and
-not at the chains or the row ends. A soft blockage or a lower placement
-density at those mouths, judged at global route, is the change that the
-maps point to; it was not tried.
-
-At 14:44 E's 27th iteration had left 704 violations and FE2's 20th 821.
-Both routes were still running and end with the session, so neither
-route database is kept.
+Both routes' crowding is at a north gap mouth, in one 100 um bin each,
+and not at the chains or the row ends. A soft blockage or a lower
+placement density at those mouths, judged at global route, is the change
+that the maps point to; it was not tried. No new picture was drawn for
+these routes; ``route_resume_markers.png`` is the session-15 resume's.

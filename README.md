@@ -45,21 +45,14 @@ from the clean-clone CI run of commit 7d0eca6. The layouts:
   route stage, started again by make in one session, followed the first
   route's counts and stopped on the same router fault at the end of its
   fifth iteration, at eight threads as at nine, and with the router's
-  seed set to 7 as well. The resumed stage of commit e5d017f
-  (`ROUTE_FROM=global_route make route BACK_END_THREADS=8`) passed that
-  point and ran 26 iterations without a fault, down to 436 violations in
-  its 25th (D4: 101 in its 22nd), and had not converged when the session
-  stopped; its violations crowd one 100 um bin at the north mouth of the
-  middle gap (runs/route_resume.rst).
+  seed set to 7 as well. The resumed stage passed that point; see the
+  open list.
 * **FE2**, the final with the same changes, built by make from commit
   d3b68ab's flow: -0.975 ns with no overflow after global-route repair
   (FD10: -0.90 ns). Its resumed detailed route had 32,307 violations left
   after six iterations and was stopped for the same reason; in one
-  session its first iteration left 92,723 against 139,723 resumed. Its
-  route stage in one session, by make at commit e5d017f, reached 1,171
-  violations in its 19th iteration and had not converged when the session
-  stopped; its violations crowd the north mouth of the east gap
-  (runs/route_resume.rst). Its first
+  session its first iteration left 92,723 against 139,723 resumed; see
+  the open list for its full one-session route. Its first
   placement, FE, had overfilled the band (1,386 global-route
   overflows, -35.8 ns) through cells that global placement put into the
   outer channels and the new row-end rows.
@@ -223,15 +216,18 @@ Open:
   (DRT-0206, the scan-enable pin of `u_phase.u_rot.y_q[2][5]`) at the
   end of its fifth iteration each time it runs in one session, at eight
   or nine threads and with or without a seed. The resumed stage with its
-  new global route (`ROUTE_FROM=global_route`) passed that point and ran
-  26 iterations, down to 436 violations, without converging in the
-  session's time; so the base's route needs that stage, about seven hours
-  or more at eight threads, and make's default one-session stage does not
-  reach a routed database for E. FE2's one-session route stage ran 19
-  iterations, to 1,171 violations, without converging. Both routes'
-  violations crowd one 100 um bin each, at the north mouth of the middle
-  gap (E) and of the east gap (FE2), where D4's last ECO violations also
-  stood; no change there has been tried (runs/route_resume.rst).
+  new global route (`ROUTE_FROM=global_route make route
+  BACK_END_THREADS=8`, by make at commit e5d017f) passed that point and
+  ran 27 iterations without a fault, down to 436 violations in its 25th
+  and 704 in its 27th (D4: 101 in its 22nd), and had not converged after
+  seven hours, when the session ended. So make's default one-session
+  stage does not reach a routed database for E, and the resumed stage
+  needs more than a session. FE2's one-session route stage, by make at
+  the same commit, reached 821 violations in its 20th iteration without
+  converging. Most of each route's markers lie in one 100 um bin, at the
+  north mouth of the middle gap (E) and of the east gap (FE2); D4's last
+  ECO violations also stood at E's. No change there has been tried
+  (runs/route_resume.rst).
 - The final's utilization: FE2 is at 49.62% after the clock tree. Against
   E, its cells add 39,400 um2 of logic, 15,400 um2 of flops, 16,000 um2
   of buffers and 4,700 um2 of clock cells (cell areas of both clock-stage
