@@ -171,3 +171,4 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 .. _layout_e: layout_e.rst
 .. _sram_pin_slew: sram_pin_slew.rst
 .. _route_resume: route_resume.rst
+.. _route_capped: route_capped.rst

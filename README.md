@@ -226,8 +226,14 @@ Open:
   the same commit, reached 821 violations in its 20th iteration without
   converging. Most of each route's markers lie in one 100 um bin, at the
   north mouth of the middle gap (E) and of the east gap (FE2); D4's last
-  ECO violations also stood at E's. No change there has been tried
-  (runs/route_resume.rst).
+  ECO violations also stood at E's (runs/route_resume.rst). Both knots
+  are cells at the mouth: the register file's read data and select
+  decode for E, the weight unit's divider for FE2. Two global-route
+  changes there (more of met1 to met3 held back, or half the capacity at
+  the gap mouths) overflowed and left the corner's nets nearly as many,
+  so the change has to come at placement. Capped routes of both, to be
+  finished from the route stage and signed off, were lost once to an
+  edit of the route script while they ran (runs/route_capped.rst).
 - The final's utilization: FE2 is at 49.62% after the clock tree. Against
   E, its cells add 39,400 um2 of logic, 15,400 um2 of flops, 16,000 um2
   of buffers and 4,700 um2 of clock cells (cell areas of both clock-stage
