@@ -83,3 +83,77 @@ box), so the global router cannot take them away from it. The change that
 the knots call for is at placement, where record ``gap_mouths`` showed
 that a cap on the whole mouth only moves the register file south and
 fills the gap. It is still open.
+
+Second attempt
+--------------
+
+The stages were started again by make at 18:23 with the flow of commit
+e17058f, whose only change is the ``ROUTE_FROM=route`` path, with lower
+caps to leave time for the finish and the sign-off: E resumed at 8
+threads with ``ROUTE_END_ITER=9``, FE2 in one session at 7 threads with
+``ROUTE_END_ITER=5``. The router runs iterations 0 to the cap, so E ran
+ten and FE2 six, with the same counts as above (E 2,551 after its tenth,
+FE2 12,318 after its sixth). E's detailed route took 1 h 45 min.
+
+Each route database was finished by ``FINISH_STAGE=route openroad
+-threads 4 -no_init -exit flow/fde/finish.tcl`` (fill and GDS, no ECO),
+and each revision was then signed off by the steps of ``make
+signoff-revision`` run one by one (``signoff run ... -j 6 --record``,
+``make handoff``, ``make check-database``, the four-state, reset-domain,
+targets and scan scripts and ``scripts/utilization.tcl`` on the finished
+database), because a sub-make's ``make check`` would have built the
+earlier stages again: their flow inputs changed after E and FE2 were
+placed (run record ``layout_e``).
+
+Base, layout E
+~~~~~~~~~~~~~~
+
+::
+
+   detailed route         setup WNS  -0.128 TNS    -0.272  hold WNS   0.091
+   utilization 46.71%
+   SIGNOFF FAIL fde (not signed off): 22 passed; failed: routing, drc, lvs,
+   clocks; open: antenna, slack, electrical
+
+================================  ========================================
+sign-off item                     layout E, capped route
+================================  ========================================
+setup, func, ss_100C_1v60         -0.220 ns, 10 of 14,581 endpoints,
+                                  TNS -0.690 ns (u_engine.g_cmul[0])
+hold                              +0.074 ns
+clock slew at tt_025C_1v80        134.75 ps (limit 150), no pin over
+SRAM address and mask pins        worst 0.0441 ns at ss on u_wgt0
+                                  wmask0[0], the only one over 0.04;
+                                  0.0281 ns at tt, 0.0216 ns at ff
+other slew at ss_100C_1v60        207 pins over 0.75 ns, worst 1.074 ns
+capacitance, fanout               pass
+antennas                          160 nets over the ratio
+routing (sign-off's check)        1,191 met1, 405 met2, 42 met3 shorts;
+                                  765 spacing, 6 cut, 1 minimum hole
+DRC (layout deck)                 417 (m1.2 372, m2.2 158 among them)
+LVS                               88 shorts
+static IR drop                    0.108% VPWR, 0.063% VGND, 135.7 mW
+utilization (project's script)    46.71%, outside 42.5% to 44.5%
+band density, placed database     0.645 at the 90th percentile (0.640)
+================================  ========================================
+
+The clock check failed only because its pending row no longer matched a
+miss, so the row is removed. Bench, gate-level simulation, equivalence,
+crossings, coverage, mutants, the power grid, IR drop, the macros and
+the ports pass, and so do the project's four-state, reset-domain, scan
+(eight chains flush, 2,716 shift cycles) and targets scripts and the
+hand-off views, which were all written and read back. The floorplan check
+passes and the density check fails as before.
+
+Against layout D4's route stage (-0.135 ns, 122 ps, 263 slew pins, 234
+antenna nets, 45.84%), E reads 0.085 ns worse on setup, with the SRAM
+pins now held to the kit's limit, 13 ps worse on clock slew (both within
+150 ps), better on slew and antennas, and 0.87 points higher in
+utilization. Its routing, DRC and LVS
+misses all come from the router's violations, which the route was
+stopped on, so they say nothing about the layout that a converged route
+would give. The setup and slew figures are read on wires that still
+carry those violations.
+
+Picture: ``route_capped_e_gds.png`` (``make image-gds`` on E's finished
+GDS).

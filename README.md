@@ -9,7 +9,7 @@ It is built for sky130hd at 82.5 MHz, with eight SRAM macros, and is the
 base revision. The final revision (LLR scaling) is built from an RTL patch
 with its bench and model, in the same outline, pins and power grid.
 
-![layout D4, the base of the RTL before commit 7786f12 with the global-route reserve of commit 6f0d0b7, finished from its route stage](runs/layout_d4_gds.png)
+![layout E, the base of the present RTL, routed with the router capped at ten iterations and finished from its route stage](runs/route_capped_e_gds.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan and clocking
@@ -33,20 +33,14 @@ from the clean-clone CI run of commit 7d0eca6. The layouts:
 
 * **E**, the base with the mended RTL and the SRAM pin chains
   (runs/layout_e.rst): built by make from synthesis in the build folder,
-  placed at commit 31e6219. It passed the route judgement at -0.750 ns with
-  no overflow after global-route repair. Its first detailed route stopped
-  on a fault of the router (DRT-0206) in its fifth iteration. Resumed from
-  its global-route database, it did not converge: 4,109 violations were
-  left after thirteen iterations in 3 h 50 min, against D4's 1,723 after
-  eight. The resume was the cause. Routed in one session, the same
-  database left 70,694 violations after the first iteration, against
-  93,367 resumed. From commit d73e793 the resumed stage routes the block
-  globally again first, and then left 70,329 (runs/route_resume.rst). E's
-  route stage, started again by make in one session, followed the first
-  route's counts and stopped on the same router fault at the end of its
-  fifth iteration, at eight threads as at nine, and with the router's
-  seed set to 7 as well. The resumed stage passed that point; see the
-  open list.
+  placed at commit 31e6219, -0.750 ns with no overflow after global-route
+  repair. Its detailed route does not converge in one session: in one
+  go it stops on a router fault (DRT-0206) in its fifth iteration, and
+  resumed with a new global route (`ROUTE_FROM=global_route`) it ran 27
+  iterations in seven hours down to 436 to 1,195 violations
+  (runs/route_resume.rst). For the figures in the table its resumed route
+  was capped at ten iterations (2,551 violations left), finished from the
+  route stage and signed off at commit e17058f (runs/route_capped.rst).
 * **FE2**, the final with the same changes, built by make from commit
   d3b68ab's flow: -0.975 ns with no overflow after global-route repair
   (FD10: -0.90 ns). Its resumed detailed route had 32,307 violations left
@@ -64,18 +58,19 @@ from the clean-clone CI run of commit 7d0eca6. The layouts:
   and 24 after its fifth ECO round (setup -1.625 ns, behind long nets that
   the round rerouted); FD 25 passed at its route stage (setup -1.540 ns).
 
-Neither revision is signed off, and neither has a routed layout of the
-present RTL.
+Neither revision is signed off. The layouts of the present RTL are routed
+only with the router capped, so their routing, DRC and LVS misses are the
+router's unfinished work, and their timing is read on those wires.
 
 | target | required | base, layout E (this RTL) | base, earlier layouts (C; D4) | final (FE; FD) | where |
 |---|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.750 ns after global-route repair (estimate); routing | -0.026 ns on 2 endpoints; -0.135 ns route stage, -1.625 ns after ECO | FE2 -0.975 ns after global-route repair (estimate); FD -1.540 ns | sign-off |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.092 ns after global-route repair (estimate) | +0.058 ns; passes after ECO | FE2 +0.094 ns (estimate); FD +0.031 ns | sign-off |
-| detailed routing, LVS, DRC | clean | not yet routed | clean; clean | FD clean | sign-off |
-| antennas | none over the ratio | not yet routed | none; 11 nets after ECO | FD 124 nets (route stage) | sign-off |
-| clock slew at tt_025C_1v80 | <= 150 ps | not yet measured | 305 ps; 122 ps route stage, 159.5 ps after ECO | FD 134 ps | sign-off |
-| slew at SRAM address and mask pins | kit Liberty, 0.04 ns (10% to 90%) | 0.0375 ns at the worst of 168 pins after the clock tree (placement estimate) | waived, held to 0.75 ns, so SRAM input timing past 0.04 ns was unchecked (C read 0.918 ns on an address pin) | FE as E; FD waived | sign-off `electrical` |
-| other slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | not yet measured | slew over on 24 pins; 263 pins route stage, 753 after ECO | FD slew over on 11 pins | sign-off |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.220 ns on 10 endpoints, capped route (estimate) | -0.026 ns on 2 endpoints; -0.135 ns route stage, -1.625 ns after ECO | FE2 -0.975 ns after global-route repair (estimate); FD -1.540 ns | sign-off |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.074 ns, capped route (estimate) | +0.058 ns; passes after ECO | FE2 +0.094 ns (estimate); FD +0.031 ns | sign-off |
+| detailed routing, LVS, DRC | clean | capped at ten iterations: 2,551 router violations left, 88 LVS shorts, 417 DRC | clean; clean | FD clean | sign-off |
+| antennas | none over the ratio | 160 nets, capped route | none; 11 nets after ECO | FD 124 nets (route stage) | sign-off |
+| clock slew at tt_025C_1v80 | <= 150 ps | 134.75 ps, capped route | 305 ps; 122 ps route stage, 159.5 ps after ECO | FD 134 ps | sign-off |
+| slew at SRAM address and mask pins | kit Liberty, 0.04 ns (10% to 90%) | 0.0441 ns on one of 168 pins at ss (`u_wgt0` `wmask0[0]`), the rest within; 0.0281 ns at worst at tt; capped route | waived, held to 0.75 ns, so SRAM input timing past 0.04 ns was unchecked (C read 0.918 ns on an address pin) | FE as E; FD waived | sign-off `electrical` |
+| other slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 207 pins (worst 1.074 ns), capped route | slew over on 24 pins; 263 pins route stage, 753 after ECO | FD slew over on 11 pins | sign-off |
 | clock-domain crossings | every synchronizer first stage feeds one flop | passes on the placed database (`--only crossings`) | scan chain 0 ended on `u_ack_sync`; passes | FD passes | sign-off |
 | reset domains | no flop cleared from another domain's reset | passes (RTL of both revisions) | fails the RTL before commit 7786f12 on 8 flops | passes | `scripts/reset_domains.py` |
 | throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | 642.8 | 642.8 | bench `test=workload` |
@@ -85,10 +80,10 @@ present RTL.
 | size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 63,244 cells, 489,281 um2 (synthesis) | 54,458 cells; 63,479 cells | FD 62,296 cells; 69,571 at commit 1ac38f3 | doc/spec.rst, runs/abc_delay_model.rst |
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | 4 | doc/spec.rst |
 | flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90, 6 x 884 and 878; all flush (CI) | same | FD 6,705 flops; 90 and 7 x 945 | `tests/scan/run.sh` |
-| utilization (specification definition) | base 43.5% and final 47%, each within one point | 44.66% after the clock tree | 43.17%; 45.84%, fails | FE2 49.62% after the clock tree; FD 45.77%, fails | `scripts/utilization.tcl` |
+| utilization (specification definition) | base 43.5% and final 47%, each within one point | 46.71% routed (44.66% after the clock tree), fails | 43.17%; 45.84%, fails | FE2 49.62% after the clock tree; FD 45.77%, fails | `scripts/utilization.tcl` |
 | placement density where logic sits | about 55% | band 0.535, 90th percentile of 50 um bins 0.645, fails (limit 0.640) | 0.459, 0.584; 0.529, 0.640, fails | FD 0.489, 0.590 | `scripts/density.tcl` |
 | outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same | same outline, pins and met5 straps | doc/floorplan.rst, sign-off `goals` |
-| static IR drop | <= 3% per rail | not yet measured | 0.108% at 128.2 mW; 0.108% at 135.0 mW | FD 0.108% at 131.9 mW | sign-off |
+| static IR drop | <= 3% per rail | 0.108% at 135.7 mW, capped route | 0.108% at 128.2 mW; 0.108% at 135.0 mW | FD 0.108% at 131.9 mW | sign-off |
 | coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | same | 98.1% lines, 96.3% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | same | 27 of 30, 19 of 20 | signoff mutants, runs/mutants.rst |
 
