@@ -157,3 +157,56 @@ carry those violations.
 
 Picture: ``route_capped_e_gds.png`` (``make image-gds`` on E's finished
 GDS).
+
+Final, layout FE2
+~~~~~~~~~~~~~~~~~
+
+::
+
+   detailed route         setup WNS  -0.250 TNS    -1.526  hold WNS   0.051
+   utilization 51.75%
+   SIGNOFF FAIL fde_final (not signed off): 24 passed; failed: routing,
+   drc, lvs; open: antenna, slack, electrical
+
+================================  ========================================
+sign-off item                     layout FE2, capped route
+================================  ========================================
+setup, func, ss_100C_1v60         -1.438 ns, 117 of 15,693 endpoints,
+                                  TNS -49.65 ns (u_weight.div_rem_q)
+hold                              +0.042 ns
+clock slew at tt_025C_1v80        126.28 ps, no pin over
+SRAM address and mask pins        worst 0.0449 ns at ss, u_wgt0
+                                  wmask0[0] again, the only one over
+other slew at ss_100C_1v60        663 pins over 0.75 ns, worst 1.353 ns
+capacitance                       3 pins over, worst u_bank3 dout1[13]
+                                  83.0 fF (27.56 fF)
+antennas                          267 nets over the ratio
+routing (sign-off's check)        6,363 met1, 1,764 met2, 153 met3
+                                  shorts; 3,135 spacing, 29 cut
+DRC (layout deck)                 2,563 (m1.2 1,748, m2.2 560 among them)
+LVS                               399 shorts
+static IR drop                    0.108% VPWR, 0.064% VGND, 141.4 mW
+frozen outline, pins and met5     no change against E
+utilization (route stage)         51.75%, outside 46% to 48%
+================================  ========================================
+
+The bench (with the enable-cleared comparison with the base), gate-level
+simulation, equivalence, crossings, coverage, mutants and the frozen
+items pass. FE2 was stopped four iterations earlier than E and left five
+times the violations, so its setup is read on wires that are further
+from a finished route: the route stage's own estimate on placement
+parasitics was -0.250 ns. The three capacitance misses are on macro
+outputs whose nets still carry router shorts.
+
+What is left
+------------
+
+* Neither route converges in a session. The knots at the gap mouths are
+  the cause that the marker maps show, and the fix that they call for is
+  at placement.
+* ``ROUTE_FROM=route`` lets a capped route go on in a later session. It
+  was started on E's capped database at the end of this session; whether
+  the router picks up from the saved wires was not seen here.
+* Both routes sit above their utilization bands (46.71% against 43.5%,
+  51.75% against 47%), about two points above their clock stages, from
+  the route stage's repair and antenna diodes.

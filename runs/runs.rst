@@ -134,6 +134,8 @@ run                        design          stage reached      WNS (ns)  TNS (ns)
 `route_resume`_            E, one session  detailed iter 4    --        --        --     --        9,158    --           --
 `route_resume`_            FE2, one sess.  detailed iter 0    --        --        --     --        92,723   --           --
 `route_resume`_            E, seed 7       detailed iter 4    --        --        --     --        9,158    --           --
+`route_capped`_            E, capped 10    sign-off           -0.220    -0.690    +0.07  --        2,551    0.725 mm2    46.71%
+`route_capped`_            FE2, capped 6   sign-off           -1.438    -49.65    +0.04  --        12,318   0.803 mm2    51.75%
 =========================  ==============  =================  ========  ========  =====  ========  =======  ===========  ===========
 
 .. _trial_flow: trial_flow.rst

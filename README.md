@@ -43,13 +43,13 @@ from the clean-clone CI run of commit 7d0eca6. The layouts:
   route stage and signed off at commit e17058f (runs/route_capped.rst).
 * **FE2**, the final with the same changes, built by make from commit
   d3b68ab's flow: -0.975 ns with no overflow after global-route repair
-  (FD10: -0.90 ns). Its resumed detailed route had 32,307 violations left
-  after six iterations and was stopped for the same reason; in one
-  session its first iteration left 92,723 against 139,723 resumed; see
-  the open list for its full one-session route. Its first
-  placement, FE, had overfilled the band (1,386 global-route
-  overflows, -35.8 ns) through cells that global placement put into the
-  outer channels and the new row-end rows.
+  (FD10: -0.90 ns). Its one-session route reached 821 violations in 20
+  iterations without converging (runs/route_resume.rst). For the table
+  it was capped at six iterations (12,318 violations left), finished and
+  signed off like E (runs/route_capped.rst). Its first placement, FE,
+  had overfilled the band (1,386 global-route overflows, -35.8 ns)
+  through cells that global placement put into the outer channels and
+  the new row-end rows.
 * **C**, **D4** and **FD**, the layouts of the RTL before commit 7786f12 with
   the SRAM pin limit waived, are kept for comparison (runs/outline_c.rst,
   runs/layout_d4.rst, runs/layout_d.rst, runs/final_routability.rst). Their
@@ -62,15 +62,15 @@ Neither revision is signed off. The layouts of the present RTL are routed
 only with the router capped, so their routing, DRC and LVS misses are the
 router's unfinished work, and their timing is read on those wires.
 
-| target | required | base, layout E (this RTL) | base, earlier layouts (C; D4) | final (FE; FD) | where |
+| target | required | base, layout E (this RTL) | base, earlier layouts (C; D4) | final (FE2; FD) | where |
 |---|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.220 ns on 10 endpoints, capped route (estimate) | -0.026 ns on 2 endpoints; -0.135 ns route stage, -1.625 ns after ECO | FE2 -0.975 ns after global-route repair (estimate); FD -1.540 ns | sign-off |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.074 ns, capped route (estimate) | +0.058 ns; passes after ECO | FE2 +0.094 ns (estimate); FD +0.031 ns | sign-off |
-| detailed routing, LVS, DRC | clean | capped at ten iterations: 2,551 router violations left, 88 LVS shorts, 417 DRC | clean; clean | FD clean | sign-off |
-| antennas | none over the ratio | 160 nets, capped route | none; 11 nets after ECO | FD 124 nets (route stage) | sign-off |
-| clock slew at tt_025C_1v80 | <= 150 ps | 134.75 ps, capped route | 305 ps; 122 ps route stage, 159.5 ps after ECO | FD 134 ps | sign-off |
-| slew at SRAM address and mask pins | kit Liberty, 0.04 ns (10% to 90%) | 0.0441 ns on one of 168 pins at ss (`u_wgt0` `wmask0[0]`), the rest within; 0.0281 ns at worst at tt; capped route | waived, held to 0.75 ns, so SRAM input timing past 0.04 ns was unchecked (C read 0.918 ns on an address pin) | FE as E; FD waived | sign-off `electrical` |
-| other slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 207 pins (worst 1.074 ns), capped route | slew over on 24 pins; 263 pins route stage, 753 after ECO | FD slew over on 11 pins | sign-off |
+| clk_core setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | -0.220 ns on 10 endpoints, capped route (estimate) | -0.026 ns on 2 endpoints; -0.135 ns route stage, -1.625 ns after ECO | FE2 -1.438 ns on 117 endpoints, capped route (estimate); FD -1.540 ns | sign-off |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.074 ns, capped route (estimate) | +0.058 ns; passes after ECO | FE2 +0.042 ns, capped route (estimate); FD +0.031 ns | sign-off |
+| detailed routing, LVS, DRC | clean | capped at ten iterations: 2,551 router violations left, 88 LVS shorts, 417 DRC | clean; clean | FE2 capped at six iterations: 12,318 router violations left, 399 LVS shorts, 2,563 DRC; FD clean | sign-off |
+| antennas | none over the ratio | 160 nets, capped route | none; 11 nets after ECO | FE2 267 nets, capped route; FD 124 nets (route stage) | sign-off |
+| clock slew at tt_025C_1v80 | <= 150 ps | 134.75 ps, capped route | 305 ps; 122 ps route stage, 159.5 ps after ECO | FE2 126.28 ps; FD 134 ps | sign-off |
+| slew at SRAM address and mask pins | kit Liberty, 0.04 ns (10% to 90%) | misses on one of 168 pins at ss, 0.0441 ns (`u_wgt0` `wmask0[0]`), whose timing past 0.04 ns is unchecked; the rest within, 0.0281 ns at worst at tt; capped route | waived, held to 0.75 ns, so SRAM input timing past 0.04 ns was unchecked (C read 0.918 ns on an address pin) | FE2 0.0449 ns on the same pin, the rest within; FD waived | sign-off `electrical` |
+| other slew and capacitance at ss_100C_1v60 | Liberty limits, 0.75 ns | slew over on 207 pins (worst 1.074 ns), capped route | slew over on 24 pins; 263 pins route stage, 753 after ECO | FE2 slew over on 663 pins (worst 1.353 ns), capacitance on 3; FD slew over on 11 pins | sign-off |
 | clock-domain crossings | every synchronizer first stage feeds one flop | passes on the placed database (`--only crossings`) | scan chain 0 ended on `u_ack_sync`; passes | FD passes | sign-off |
 | reset domains | no flop cleared from another domain's reset | passes (RTL of both revisions) | fails the RTL before commit 7786f12 on 8 flops | passes | `scripts/reset_domains.py` |
 | throughput, sustained workload (2 carriers, 16-block bursts) | <= 650 cycles a block | 642.8 | 642.8 | 642.8 | bench `test=workload` |
@@ -80,10 +80,10 @@ router's unfinished work, and their timing is read on those wires.
 | size | about 37,000 cells (first plan); at most 111,000 by the locked limit | 63,244 cells, 489,281 um2 (synthesis) | 54,458 cells; 63,479 cells | FD 62,296 cells; 69,571 at commit 1ac38f3 | doc/spec.rst, runs/abc_delay_model.rst |
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | 4 | doc/spec.rst |
 | flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90, 6 x 884 and 878; all flush (CI) | same | FD 6,705 flops; 90 and 7 x 945 | `tests/scan/run.sh` |
-| utilization (specification definition) | base 43.5% and final 47%, each within one point | 46.71% routed (44.66% after the clock tree), fails | 43.17%; 45.84%, fails | FE2 49.62% after the clock tree; FD 45.77%, fails | `scripts/utilization.tcl` |
+| utilization (specification definition) | base 43.5% and final 47%, each within one point | 46.71% routed (44.66% after the clock tree), fails | 43.17%; 45.84%, fails | FE2 51.75% routed (49.62% after the clock tree), fails; FD 45.77%, fails | `scripts/utilization.tcl` |
 | placement density where logic sits | about 55% | band 0.535, 90th percentile of 50 um bins 0.645, fails (limit 0.640) | 0.459, 0.584; 0.529, 0.640, fails | FD 0.489, 0.590 | `scripts/density.tcl` |
 | outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same | same outline, pins and met5 straps | doc/floorplan.rst, sign-off `goals` |
-| static IR drop | <= 3% per rail | 0.108% at 135.7 mW, capped route | 0.108% at 128.2 mW; 0.108% at 135.0 mW | FD 0.108% at 131.9 mW | sign-off |
+| static IR drop | <= 3% per rail | 0.108% at 135.7 mW, capped route | 0.108% at 128.2 mW; 0.108% at 135.0 mW | FE2 0.108% at 141.4 mW; FD 0.108% at 131.9 mW | sign-off |
 | coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | same | 98.1% lines, 96.3% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | same | 27 of 30, 19 of 20 | signoff mutants, runs/mutants.rst |
 
@@ -113,8 +113,9 @@ Closed:
   sampling edge and the acknowledge (runs/reset_sweep.rst). The outcomes
   are restated in the specification's Resets section, reviewed (rows R1 to
   R6) and amended.
-- The SRAM address and mask pins keep the kit's 0.04 ns limit, which is
-  0.030 ns in the cells' 20% to 80% measure. Each of the 168 pins gets a
+- The SRAM address and mask pins are held to the kit's 0.04 ns limit
+  again (one of them misses by 4 ps on the capped routes, see the open
+  list), which is 0.030 ns in the cells' 20% to 80% measure. Each of the 168 pins gets a
   `buf_8`, `inv_16` and `clkinv_16` chain beside it, fixed before global
   placement, and the row ends keep rows for the chains at the outer
   macros' end faces (runs/sram_pin_slew.rst, doc/floorplan.rst).
@@ -226,9 +227,10 @@ Open:
   decode for E, the weight unit's divider for FE2. Two global-route
   changes there (more of met1 to met3 held back, or half the capacity at
   the gap mouths) overflowed and left the corner's nets nearly as many,
-  so the change has to come at placement. Capped routes of both, to be
-  finished from the route stage and signed off, were lost once to an
-  edit of the route script while they ran (runs/route_capped.rst).
+  so the change has to come at placement (runs/route_capped.rst). The
+  figures in the table come from routes capped at ten (E) and six (FE2)
+  iterations. `ROUTE_FROM=route` (commit e17058f) goes on with a capped
+  route in a later session.
 - The final's utilization: FE2 is at 49.62% after the clock tree. Against
   E, its cells add 39,400 um2 of logic, 15,400 um2 of flops, 16,000 um2
   of buffers and 4,700 um2 of clock cells (cell areas of both clock-stage
@@ -239,10 +241,15 @@ Open:
   (44.66%). Its placement density reaches 0.645 at the 90th percentile of
   the band's bins, over the 0.640 limit. The row ends' routing margin for
   the chains' stripe pair (1.10 by the plan's arithmetic) held at global
-  route, where E and FE2 had no overflow, and is still to be seen in a
-  detailed route (review row R9).
-- The SRAM pins read 0.0375 ns at worst on placement estimates, 2.5 ps
-  inside the limit; the extracted figure is not yet known.
+  route, where E and FE2 had no overflow, and the router's last marker
+  reports of E (15th iteration) and FE2 (9th) hold none in a row end; a
+  converged route is still to show it (review row R9).
+- The SRAM pins: on the capped routes one mask pin, `u_wgt0`
+  `wmask0[0]`, reads 0.0441 ns (E) and 0.0449 ns (FE2) at ss against the
+  kit's 0.04 ns, so the SRAM tables are read past their range there and
+  that pin's setup and hold are unchecked. The other 167 pins are within
+  (0.0375 ns at worst on placement estimates). The chain at that pin was
+  not looked at.
 - No bench run times a reset against the end of a `REF_DATA` write's
   memory wait, which the ports do not show.
 - Setup. Layout C misses by 26 ps on two complex-multiplier endpoints
