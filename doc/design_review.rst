@@ -494,5 +494,7 @@ yet, or does not pass yet, says so.
      - minor
      - Judged on the first layouts' global routes: E and FE2 routed with no
        overflow anywhere, the row ends included, before and after repair.
-       Their detailed routes are still to show it.
-     - run record ``layout_e``
+       The router's last marker reports of their capped routes (E's 15th
+       iteration, FE2's 9th) hold no marker in a row end. A converged
+       route is still to show it.
+     - run records ``layout_e`` and ``route_capped``

@@ -23,8 +23,10 @@ timing figure is an estimate. The block is not signed off (see Known
 misses). Layout C was built from the RTL before commit 7786f12, which
 mended the offset correlator's overflow and the register port's
 cross-domain resets, and with the SRAM pins' 0.04 ns slew limit waived.
-No layout of the present RTL has finished yet, so every view of this note
-is of the earlier design. Its ports, pins, straps and register map are
+Layouts E and FE2 of the present RTL have been routed only with the router
+stopped early, so they still carry shorts, and ``make handoff`` wrote their
+views for a check of the flow and not for use (run record *Capped routes of
+E and FE2*). Every view of this note is therefore of the earlier design. Its ports, pins, straps and register map are
 those of the present design, and the reset outcomes of the register port
 are those of the specification's Resets section.
 
