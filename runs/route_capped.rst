@@ -205,8 +205,13 @@ What is left
   the cause that the marker maps show, and the fix that they call for is
   at placement.
 * ``ROUTE_FROM=route`` lets a capped route go on in a later session. It
-  was started on E's capped database at the end of this session; whether
-  the router picks up from the saved wires was not seen here.
+  was started on E's capped database at 21:03 (8 threads,
+  ``ROUTE_END_ITER=7``) and picked up from the saved wires: its first
+  iteration stood at 571 violations when half done and at 1,314 at 70%,
+  against the 76,430 of a route from global routes. It had not ended
+  when this record was written.
+* FE2's placed database reads 0.686 at the 90th percentile of the band's
+  density bins, over the 0.640 limit (E: 0.645).
 * Both routes sit above their utilization bands (46.71% against 43.5%,
   51.75% against 47%), about two points above their clock stages, from
   the route stage's repair and antenna diodes.
