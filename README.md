@@ -81,7 +81,7 @@ router's unfinished work, and their timing is read on those wires.
 | engine width `LANES` | 2 to 4 | 4 (the cycle targets are four-sample figures; 2 is not built) | 4 | 4 | doc/spec.rst |
 | flops and scan chains | 8 chains, <= 1,000 flops, no mixed domains | 6,272 flops; chains of 90, 6 x 884 and 878; all flush (CI) | same | FD 6,705 flops; 90 and 7 x 945 | `tests/scan/run.sh` |
 | utilization (specification definition) | base 43.5% and final 47%, each within one point | 46.71% routed (44.66% after the clock tree), fails | 43.17%; 45.84%, fails | FE2 51.75% routed (49.62% after the clock tree), fails; FD 45.77%, fails | `scripts/utilization.tcl` |
-| placement density where logic sits | about 55% | band 0.535, 90th percentile of 50 um bins 0.645, fails (limit 0.640) | 0.459, 0.584; 0.529, 0.640, fails | FD 0.489, 0.590 | `scripts/density.tcl` |
+| placement density where logic sits | about 55% | band 0.535, 90th percentile of 50 um bins 0.645, fails (limit 0.640) | 0.459, 0.584; 0.529, 0.640, fails | FE2 90th percentile 0.686, fails; FD 0.489, 0.590 | `scripts/density.tcl` |
 | outline | near 2:1, long axis west to east; die at most 3,567,195 um2 | core 2,538.74 x 1,360.00 um, die 2,558.98 x 1,381.76 um (3,535,896 um2), derived again at commit a0f56e4 | same | same outline, pins and met5 straps | doc/floorplan.rst, sign-off `goals` |
 | static IR drop | <= 3% per rail | 0.108% at 135.7 mW, capped route | 0.108% at 128.2 mW; 0.108% at 135.0 mW | FE2 0.108% at 141.4 mW; FD 0.108% at 131.9 mW | sign-off |
 | coverage | 90% of lines and branches | 97.6% lines, 95.6% branches | same | 98.1% lines, 96.3% branches | signoff coverage |
