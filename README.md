@@ -198,8 +198,8 @@ Closed:
   Clean clones of commits 0391329, 6c353a3 and 2e64d7a then passed
   `.ci/run` in 17 min 19 s, 24 min 40 s and 23 min 10 s beside two
   detailed routes (load 14 to 15), past the 20-minute aim on that load,
-  and one of commit f32a011 in 23 min 26 s beside one route at eight
-  threads.
+  and ones of commits f32a011 and a7a4bce in 23 min 26 s and 19 min 27 s
+  beside one route at eight threads.
 - The final revision's front end: the LLR patch in eco/final/, the model's
   arithmetic, vectors, the proposed format, and signoff/fde_final.toml,
   whose RTL-level checks pass.
