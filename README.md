@@ -137,8 +137,8 @@ Closed:
   (farthest 87.8 um on D, 92.8 um on FD).
 - Every stage of layout D ran from make on a clean clone (`make place`,
   `cts`, `route`, `finish` and `signoff-revision` in turn, none resumed by
-  hand), and runs/signoff.csv holds the figures of D and FD from
-  `--record`.
+  hand). runs/signoff.csv holds the figures of the capped routes of E
+  and FE2 from `--record` (runs/route_capped.rst).
 - The outline, derived again for 43.5% from the routed area of layout B
   (doc/floorplan.rst, review rows O1 to O6). Layout C routed at 43.17% and
   the final at 46.57% in it, both within their one-point bands.
