@@ -204,12 +204,19 @@ What is left
 * Neither route converges in a session. The knots at the gap mouths are
   the cause that the marker maps show, and the fix that they call for is
   at placement.
-* ``ROUTE_FROM=route`` lets a capped route go on in a later session. It
-  was started on E's capped database at 21:03 (8 threads,
-  ``ROUTE_END_ITER=7``) and picked up from the saved wires: its first
-  iteration stood at 571 violations when half done and at 1,314 at 70%,
-  against the 76,430 of a route from global routes. It had not ended
-  when this record was written.
+* ``ROUTE_FROM=route`` is meant to carry a capped route on in a later
+  session. Started on E's capped database at 21:03 (8 threads,
+  ``ROUTE_END_ITER=7``), it picked up from the saved wires (1,314
+  violations at 60% of its first iteration, against 76,430 from global
+  routes) and then stopped 40 s into that iteration::
+
+     [ERROR DRT-1231] Pin u_regs.bursts\[19\]$_DFFE_PN0P_/RESET_B does not have access point
+     Error: route.tcl, 157 DRT-1231
+
+  This is the pin-access fault that the ECO stage meets on routed
+  databases and answers by routing the pin's nets again in a new
+  attempt. The route stage has no such answer, so the path does not yet
+  work.
 * FE2's placed database reads 0.686 at the 90th percentile of the band's
   density bins, over the 0.640 limit (E: 0.645).
 * Both routes sit above their utilization bands (46.71% against 43.5%,

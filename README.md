@@ -229,8 +229,10 @@ Open:
   the gap mouths) overflowed and left the corner's nets nearly as many,
   so the change has to come at placement (runs/route_capped.rst). The
   figures in the table come from routes capped at ten (E) and six (FE2)
-  iterations. `ROUTE_FROM=route` (commit e17058f) goes on with a capped
-  route in a later session.
+  iterations. `ROUTE_FROM=route` (commit e17058f), meant to carry a
+  capped route on in a later session, stopped on a pin without an access
+  point (DRT-1231) in its first iteration on E, which the route stage
+  does not handle as the ECO stage does.
 - The final's utilization: FE2 is at 49.62% after the clock tree. Against
   E, its cells add 39,400 um2 of logic, 15,400 um2 of flops, 16,000 um2
   of buffers and 4,700 um2 of clock cells (cell areas of both clock-stage
