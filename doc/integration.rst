@@ -26,9 +26,10 @@ cross-domain resets, and with the SRAM pins' 0.04 ns slew limit waived.
 Layouts E and FE2 of the present RTL have been routed only with the router
 stopped early, so they still carry shorts, and ``make handoff`` wrote their
 views for a check of the flow and not for use (run record *Capped routes of
-E and FE2*). Every view of this note is therefore of the earlier design. Its ports, pins, straps and register map are
-those of the present design, and the reset outcomes of the register port
-are those of the specification's Resets section.
+E and FE2*). Every view of this note is therefore of the earlier design.
+Its ports, pins, straps and register map are those of the present design,
+and the reset outcomes of the register port are those of the
+specification's Resets section.
 
 Revisions
 ---------

@@ -215,8 +215,9 @@ What is left
 
   This is the pin-access fault that the ECO stage meets on routed
   databases and answers by routing the pin's nets again in a new
-  attempt. The route stage has no such answer, so the path does not yet
-  work.
+  attempt. Since the ECO stage already routes on from a routed database,
+  the route stage's own path was taken out again; the ECO stage has not
+  been run on E's capped route.
 * FE2's placed database reads 0.686 at the 90th percentile of the band's
   density bins, over the 0.640 limit (E: 0.645).
 * Both routes sit above their utilization bands (46.71% against 43.5%,

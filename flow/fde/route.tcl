@@ -35,15 +35,10 @@ proc report_slack {label} {
 
 # ROUTE_FROM=global_route resumes from the database that the judge below
 # stopped on, and routes it globally again before the antenna repair (see
-# RESUMED GLOBAL ROUTE). ROUTE_FROM=route goes on with a detailed route that
-# ROUTE_END_ITER stopped, in a later session: the router keeps the saved
-# wires and works from the violations that they hold.
+# RESUMED GLOBAL ROUTE).
 set ::clock_tree_built 1
-set from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "cts"}]
-if {$from ni {cts global_route route}} {
-  error "ROUTE_FROM must be global_route or route, not $from"
-}
-read_stage $from
+set resume [expr {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) eq "global_route"}]
+read_stage [expr {$resume ? "global_route" : "cts"}]
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -53,7 +48,7 @@ dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-if {$from eq "cts"} {
+if {!$resume} {
   file delete $build/reports/route_slack.rpt $build/reports/route_congestion.rpt $build/reports/route_congestion_repair.rpt
 
   # GLOBAL ROUTE
@@ -111,7 +106,7 @@ if {$from eq "cts"} {
   if {$overflow > $overflow_limit || $setup < -1.5 || $hold < -0.3} {
     error [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $setup $hold]
   }
-} elseif {$from eq "global_route"} {
+} else {
   # RESUMED GLOBAL ROUTE
   # A new session has only the guides saved in the database. Repaired and
   # detail-routed from those, layout E's first iteration left 93,367
@@ -132,13 +127,11 @@ if {$from eq "cts"} {
 # and 2,275 diodes to its ECO, whose detailed route then started from
 # 11,377 violations. With -allow_congestion the reroute accepts what
 # overflow the judgement let through.
-if {$from ne "route"} {
-  release_sram_chains
-  repair_antennas $diode_cell -iterations 3 -ratio_margin 30 -allow_congestion
-  hold_sram_chains
-  check_placement -verbose
-  global_connect
-}
+release_sram_chains
+repair_antennas $diode_cell -iterations 3 -ratio_margin 30 -allow_congestion
+hold_sram_chains
+check_placement -verbose
+global_connect
 
 # DETAILED ROUTE
 # The layers come from set_routing_layers, since this OpenROAD stops on the

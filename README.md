@@ -114,8 +114,9 @@ Closed:
   are restated in the specification's Resets section, reviewed (rows R1 to
   R6) and amended.
 - The SRAM address and mask pins are held to the kit's 0.04 ns limit
-  again (one of them misses by 4 ps on the capped routes, see the open
-  list), which is 0.030 ns in the cells' 20% to 80% measure. Each of the 168 pins gets a
+  again, which is 0.030 ns in the cells' 20% to 80% measure (one pin
+  misses by 4 ps on the capped routes, see the open list). Each of the
+  168 pins gets a
   `buf_8`, `inv_16` and `clkinv_16` chain beside it, fixed before global
   placement, and the row ends keep rows for the chains at the outer
   macros' end faces (runs/sram_pin_slew.rst, doc/floorplan.rst).
@@ -229,10 +230,12 @@ Open:
   the gap mouths) overflowed and left the corner's nets nearly as many,
   so the change has to come at placement (runs/route_capped.rst). The
   figures in the table come from routes capped at ten (E) and six (FE2)
-  iterations. `ROUTE_FROM=route` (commit e17058f), meant to carry a
-  capped route on in a later session, stopped on a pin without an access
-  point (DRT-1231) in its first iteration on E, which the route stage
-  does not handle as the ECO stage does.
+  iterations. A route stage that went on from a capped route
+  (`ROUTE_FROM=route`, added at commit e17058f) stopped on a pin
+  without an access point (DRT-1231) in its first iteration on E and was
+  taken out again. The ECO stage already routes on from a routed
+  database and answers that fault with a new attempt; it has not been
+  run on E's capped route.
 - The final's utilization: FE2 is at 49.62% after the clock tree. Against
   E, its cells add 39,400 um2 of logic, 15,400 um2 of flops, 16,000 um2
   of buffers and 4,700 um2 of clock cells (cell areas of both clock-stage
