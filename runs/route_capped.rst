@@ -204,8 +204,8 @@ What is left
 * Neither route converges in a session. The knots at the gap mouths are
   the cause that the marker maps show, and the fix that they call for is
   at placement.
-* ``ROUTE_FROM=route`` is meant to carry a capped route on in a later
-  session. Started on E's capped database at 21:03 (8 threads,
+* ``ROUTE_FROM=route`` (commit e17058f) was meant to carry a capped
+  route on in a later session. Started on E's capped database at 21:03 (8 threads,
   ``ROUTE_END_ITER=7``), it picked up from the saved wires (1,314
   violations at 60% of its first iteration, against 76,430 from global
   routes) and then stopped 40 s into that iteration::
